@@ -39,4 +39,23 @@ package fxm_pkg;
   // MULTIFRAME STROBE
   localparam int STROBE_PERIOD = 8912896;
 
+  // FRAME BUILDER
+  localparam int INSTANCE_WORD_BITS = LANE_BITS / 2;
+  localparam int PARITY_BITS = ROW_BITS - ROW_DATA_BITS;
+  localparam int GEARBOX_BITS = INSTANCE_WORD_BITS - 1 + UNIT_BITS;
+  localparam int OFFSET_BITS = $clog2(INSTANCE_WORD_BITS);
+  localparam int OVERHEAD_BITS = 51;
+  localparam int CM_LAT = 4;
+
+  // TOP
+  localparam int PARTITIONS = 8;
+  localparam int STROBE_FIRST = 4;
+  localparam logic [15:0] SELECT_IDENTITY = 16'hE4E4;
+  localparam logic [1:0] LINE_MODE_1600G = 2'd0;
+  localparam logic [1:0] LINE_MODE_RESERVED = 2'd3;
+  localparam logic [3:0] TOP_NODE = 4'd8;
+  localparam logic [7:0] TOP_ADDR_LINE_MODE = 8'h00;
+  localparam logic [7:0] TOP_ADDR_SELECT = 8'h01;
+  localparam logic [7:0] TOP_ADDR_COMMIT = 8'h02;
+
 endpackage

@@ -34,14 +34,19 @@ module fxm_mf_counter
 
   // STROBE REPEATERS
   // One kit flop per partition, placed beside its mf_strobe pin. They are
-  // instantiated so that synthesis cannot merge the eight equal registers.
-  DFFHQx4_ASAP7_75t_R u_strobe_rep0 (.CLK(clk), .D(strobe), .Q(mf_strobe[0]));
-  DFFHQx4_ASAP7_75t_R u_strobe_rep1 (.CLK(clk), .D(strobe), .Q(mf_strobe[1]));
-  DFFHQx4_ASAP7_75t_R u_strobe_rep2 (.CLK(clk), .D(strobe), .Q(mf_strobe[2]));
-  DFFHQx4_ASAP7_75t_R u_strobe_rep3 (.CLK(clk), .D(strobe), .Q(mf_strobe[3]));
-  DFFHQx4_ASAP7_75t_R u_strobe_rep4 (.CLK(clk), .D(strobe), .Q(mf_strobe[4]));
-  DFFHQx4_ASAP7_75t_R u_strobe_rep5 (.CLK(clk), .D(strobe), .Q(mf_strobe[5]));
-  DFFHQx4_ASAP7_75t_R u_strobe_rep6 (.CLK(clk), .D(strobe), .Q(mf_strobe[6]));
-  DFFHQx4_ASAP7_75t_R u_strobe_rep7 (.CLK(clk), .D(strobe), .Q(mf_strobe[7]));
+  // instantiated so that synthesis cannot merge the eight equal registers,
+  // and take the inverted strobe because the scannable flop has QN only.
+  logic strobe_n;
+
+  assign strobe_n = ~strobe;
+
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep0 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[0]));
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep1 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[1]));
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep2 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[2]));
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep3 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[3]));
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep4 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[4]));
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep5 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[5]));
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep6 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[6]));
+  DFFHQNx2_ASAP7_75t_R u_strobe_rep7 (.CLK(clk), .D(strobe_n), .QN(mf_strobe[7]));
 
 endmodule

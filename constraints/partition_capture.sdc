@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name clk_test -period 1250 [get_ports clk]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST CONTROLS
+# Capture holds the scan enable low with the test mode high.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# PORTS
+set port_clock clk_test
+set ring_clock clk_ring
+set ring_budget 5000
+
+# Outside shift the scan ports carry no data, but their paths still exist.
+# scan_in takes the input budget of the other ports, and scan_out leaves the
+# top the time after the half cycle in which its lockup latch opens.
+set scan_in_budget 400
+set scan_out_budget 200
+source constraints/partition_ports.tcl
+
+# TEST AND RING CROSSINGS
+# Ring settings and status cross through two-flop synchronizers or a held bus
+# qualified by a synchronized toggle. One test period bounds the wire and logic
+# up to the first stage and keeps a held bus settled before its toggle is seen.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_test]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_ring]
+
+# The two clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
+set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]

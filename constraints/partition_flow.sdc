@@ -1,0 +1,35 @@
+# CLOCKS
+create_clock -name clk_core -period 888.9 [get_ports clk]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# PORTS
+set port_clock clk_core
+set ring_clock clk_ring
+set ring_budget 5000
+
+# Outside shift the scan ports carry no data, but their paths still exist.
+# scan_in takes the input budget of the other ports, and scan_out leaves the
+# top the time after the half cycle in which its lockup latch opens.
+set scan_in_budget 400
+set scan_out_budget 200
+source constraints/partition_ports.tcl
+
+# TEST CONTROLS
+# The flow leaves scan_en and test_mode free, so that repair sees the shift
+# paths. They are timed from the core clock edge with the whole period, which
+# is the nearest the core clock comes to the 3 ns that shift leaves the enable.
+set_input_delay {*}$port_arrival 0 [get_ports {scan_en test_mode}]
+
+# CORE AND RING CROSSINGS
+# Ring settings and status cross through two-flop synchronizers or a held bus
+# qualified by a synchronized toggle. One core period bounds the wire and logic
+# up to the first stage and keeps a held bus settled before its toggle is seen.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# The two clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -1,0 +1,48 @@
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# UNCERTAINTY AND DERATES
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so it takes twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# REFERENCE ARRIVALS
+source /opt/signoff/sdc.tcl
+set port_arrival [at_mean_arrival $port_clock]
+set ring_arrival [at_mean_arrival $ring_clock]
+
+# CLIENT INTERFACE
+set_input_delay {*}$port_arrival -max 400 [get_ports {cli_data[*] cli_valid}]
+set_input_delay {*}$port_arrival -min 0 [get_ports {cli_data[*] cli_valid}]
+set_output_delay {*}$port_arrival -max 400 [get_ports cli_ready]
+set_output_delay {*}$port_arrival -min 0 [get_ports cli_ready]
+
+# LANE INTERFACE
+set_output_delay {*}$port_arrival -max 400 [get_ports {lane_data[*] lane_start}]
+set_output_delay {*}$port_arrival -min 0 [get_ports {lane_data[*] lane_start}]
+
+# STROBE AND CORE RESET
+# The core reset reaches the reset logic of every register and also gates
+# cli_ready directly, so it takes the strobe's short budget.
+set_input_delay {*}$port_arrival -max 200 [get_ports {mf_strobe rst_n}]
+set_input_delay {*}$port_arrival -min 0 [get_ports {mf_strobe rst_n}]
+
+# RING INTERFACE
+set_input_delay {*}$ring_arrival -max $ring_budget [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay {*}$ring_arrival -max $ring_budget [get_ports ring_out_*]
+set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
+
+# SCAN INTERFACE
+set_input_delay {*}$port_arrival -max $scan_in_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$port_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$port_arrival -max $scan_out_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$port_arrival -min 0 [get_ports {scan_out[*]}]

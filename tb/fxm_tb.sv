@@ -1,0 +1,1236 @@
+`timescale 1ns / 1ps
+
+module fxm_tb;
+
+  import fxm_model::*;
+
+  localparam int PARTS = 8;
+  localparam int DEPTH = fxm_pkg::ILV_DEPTH;
+  localparam int LATENCY_BOUND = 2 * DEPTH + 9;
+
+  // ring registers
+  localparam int TOP_NODE = 8;
+  localparam int REG_CTRL = 8'h00;
+  localparam int REG_BIST = 8'h01;
+  localparam int REG_STATUS = 8'h02;
+  localparam int REG_GID = 8'h03;
+  localparam int REG_CM = 8'h04;
+  localparam int REG_LINE_MODE = 8'h00;
+  localparam int REG_SELECT = 8'h01;
+  localparam int REG_COMMIT = 8'h02;
+  localparam int SELECT_IDENTITY = 16'hE4E4;
+
+  // status bits
+  localparam int BIST_BUSY = 0;
+  localparam int BIST_DONE = 1;
+  localparam int BIST_FAIL = 2;
+  localparam int BIST_REFUSED = 3;
+  localparam int OVERFLOW = 4;
+  localparam int UNDERFLOW = 5;
+  localparam int LANE_RUN = 6;
+  localparam int CLIENT_RUN = 7;
+
+  // bench bounds, in clk_core cycles
+  localparam int SETTING_SETTLE = 40;       // ring register to the core side
+  localparam int STOP_BOUND = 8;            // response of a disabling write to cli_ready low
+  localparam int START_BOUND = 8 + 2 + 3 + 12 + DEPTH + LANE_PIPELINE;  // core reset release to lane_start
+  localparam int RING_TIMEOUT = 400;        // clk_ring cycles for one access
+  localparam int BIST_TIMEOUT = 12000;      // clk_core cycles for one BIST run
+  localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // CLOCKS AND RESETS
+  real core_period = 0.8889;
+  real test_period = 1.25;
+  real ring_period = 10.0;
+  bit core_clock_on = 1;
+  bit ring_clock_on = 1;
+
+  logic clk_core = 0;
+  logic clk_test = 0;
+  logic clk_ring = 0;
+  logic rst_core_n = 0;
+  logic rst_ring_n = 0;
+  logic rst_test_n = 0;
+
+  initial begin
+    #0.137;
+    forever begin
+      if (core_clock_on) begin
+        clk_core = 1;
+      end
+      #(core_period / 2);
+      clk_core = 0;
+      #(core_period / 2);
+    end
+  end
+
+  initial begin
+    #0.411;
+    forever begin
+      clk_test = 1;
+      #(test_period / 2);
+      clk_test = 0;
+      #(test_period / 2);
+    end
+  end
+
+  initial begin
+    #3.217;
+    forever begin
+      if (ring_clock_on) begin
+        clk_ring = 1;
+      end
+      #(ring_period / 2);
+      clk_ring = 0;
+      #(ring_period / 2);
+    end
+  end
+
+  // DESIGN PORTS
+  logic [263:0] cli_data [PARTS];
+  logic cli_valid [PARTS];
+  wire cli_ready [PARTS];
+  wire [199:0] lane_data [PARTS];
+  wire lane_start [PARTS];
+  wire [1:0] lane_mode;
+
+  int ring_tickets = 0;
+  int ring_serving = 0;
+  logic ring_req = 0;
+  logic ring_write = 0;
+  logic [11:0] ring_addr = '0;
+  logic [31:0] ring_wdata = '0;
+  wire ring_ready;
+  wire ring_resp;
+  wire [31:0] ring_rdata;
+  wire ring_err;
+
+  logic [23:0] scan_in = '0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  wire [23:0] scan_out;
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      cli_data[p] = '0;
+      cli_valid[p] = 0;
+    end
+  end
+
+  fxm_top dut (
+    .clk_core     (clk_core),
+    .clk_test     (clk_test),
+    .clk_ring     (clk_ring),
+    .rst_core_n   (rst_core_n),
+    .rst_ring_n   (rst_ring_n),
+    .rst_test_n   (rst_test_n),
+    .cli0_data    (cli_data[0]),
+    .cli1_data    (cli_data[1]),
+    .cli2_data    (cli_data[2]),
+    .cli3_data    (cli_data[3]),
+    .cli4_data    (cli_data[4]),
+    .cli5_data    (cli_data[5]),
+    .cli6_data    (cli_data[6]),
+    .cli7_data    (cli_data[7]),
+    .cli0_valid   (cli_valid[0]),
+    .cli1_valid   (cli_valid[1]),
+    .cli2_valid   (cli_valid[2]),
+    .cli3_valid   (cli_valid[3]),
+    .cli4_valid   (cli_valid[4]),
+    .cli5_valid   (cli_valid[5]),
+    .cli6_valid   (cli_valid[6]),
+    .cli7_valid   (cli_valid[7]),
+    .cli0_ready   (cli_ready[0]),
+    .cli1_ready   (cli_ready[1]),
+    .cli2_ready   (cli_ready[2]),
+    .cli3_ready   (cli_ready[3]),
+    .cli4_ready   (cli_ready[4]),
+    .cli5_ready   (cli_ready[5]),
+    .cli6_ready   (cli_ready[6]),
+    .cli7_ready   (cli_ready[7]),
+    .lane0_data   (lane_data[0]),
+    .lane1_data   (lane_data[1]),
+    .lane2_data   (lane_data[2]),
+    .lane3_data   (lane_data[3]),
+    .lane4_data   (lane_data[4]),
+    .lane5_data   (lane_data[5]),
+    .lane6_data   (lane_data[6]),
+    .lane7_data   (lane_data[7]),
+    .lane0_start  (lane_start[0]),
+    .lane1_start  (lane_start[1]),
+    .lane2_start  (lane_start[2]),
+    .lane3_start  (lane_start[3]),
+    .lane4_start  (lane_start[4]),
+    .lane5_start  (lane_start[5]),
+    .lane6_start  (lane_start[6]),
+    .lane7_start  (lane_start[7]),
+    .lane_mode    (lane_mode),
+    .ring_req     (ring_req),
+    .ring_write   (ring_write),
+    .ring_addr    (ring_addr),
+    .ring_wdata   (ring_wdata),
+    .ring_ready   (ring_ready),
+    .ring_resp    (ring_resp),
+    .ring_rdata   (ring_rdata),
+    .ring_err     (ring_err),
+    .scan_in      (scan_in),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_out     (scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  longint seed = 1;
+  longint random_state = 64'h9E37_79B9_7F4A_7C15;
+  longint cycle = 0;
+  int misses = 0;
+  int printed = 0;
+  bit judging = 0;
+
+  fxm_partition_model models [PARTS];
+  logic [31:0] gid_value [PARTS];
+  bit client_kind [PARTS];         // 0 Ethernet, 1 ODU
+  bit burst_mode [PARTS];
+  bit bursting [PARTS];
+  int credit [PARTS];
+  bit type_register [PARTS];
+  int force_valid [PARTS];          // cycles of valid forced high
+  int force_idle [PARTS];           // cycles of valid forced low
+  longint ready_low_from [PARTS];   // cli_ready must be low from this cycle
+  longint ready_low_until [PARTS];  // through this one
+  bit low_until_rejoin [PARTS];
+  bit client_enabled [PARTS];       // CLIENT_EN as last written
+  bit start_pending [PARTS];        // a stopped client was enabled
+  longint enable_taken [PARTS];
+  longint enable_answered [PARTS];
+  bit ready_seen [PARTS];
+
+  int route [PARTS];               // partition seen at each lane port
+  int next_route [PARTS];
+  logic [1:0] mode_expected = 2'd0;
+  logic [1:0] mode_next = 2'd0;
+  bit switch_armed = 0;
+  longint switch_after = 0;
+  longint switch_cycle = -1;
+  longint mode_grace_until = 0;
+
+  longint core_reset_cycle = 0;
+  longint core_release_cycle = -1;
+  longint first_start_after_release = -1;
+  bit ring_reset_on = 0;
+
+  function void miss(string text);
+    misses++;
+    if (printed < 40) begin
+      $display("MISS %s", text);
+      printed++;
+    end
+  endfunction
+
+  // xorshift64, so that stimulus does not depend on the simulator's own generator
+  function automatic logic [63:0] draw();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int draw_below(int limit);
+    return int'(draw() % 64'(limit));
+  endfunction
+
+  // CLIENT DATA
+  function automatic logic [263:0] client_word(bit kind);
+    logic [263:0] word;
+    logic [1:0] header;
+    int pick;
+
+    if (kind) begin
+      for (int i = 0; i < 5; i++) begin
+        word[64 * i +: 64] = draw();
+      end
+      return word;
+    end
+    for (int i = 0; i < 4; i++) begin
+      pick = draw_below(100);
+      header = pick < 88 ? 2'b01 : pick < 98 ? 2'b10 : pick < 99 ? 2'b00 : 2'b11;
+      word[66 * i +: 66] = {draw(), header};
+    end
+    return word;
+  endfunction
+
+  // Valid for the next cycle. The credit counts accepted units against the nominal rate and is
+  // kept within +/-12 units, so that any window stays within the +/-24 bound.
+  function automatic bit next_valid(int p);
+    int numerator;
+    int denominator;
+    int bound;
+
+    numerator = client_kind[p] ? 8 : 25;
+    denominator = client_kind[p] ? 11 : 36;
+    if (force_valid[p] > 0) begin
+      force_valid[p]--;
+      return 1;
+    end
+    if (force_idle[p] > 0) begin
+      force_idle[p]--;
+      return 0;
+    end
+    if (burst_mode[p]) begin
+      bound = 12 * denominator;
+      if (bursting[p] && credit[p] + denominator - numerator > bound) begin
+        bursting[p] = 0;
+      end else if (!bursting[p] && credit[p] - numerator < -bound) begin
+        bursting[p] = 1;
+      end
+      return bursting[p];
+    end
+    bound = 11 * denominator;
+    if (credit[p] + denominator - numerator > bound) begin
+      return 0;
+    end
+    if (credit[p] - numerator < -bound) begin
+      return 1;
+    end
+    return draw_below(denominator) < numerator;
+  endfunction
+
+  // CLIENT START
+  // First frame whose prefill_req may start a stopped client enabled at edge after. The client
+  // must also have been seen stopped at that frame's frame_req, so that the buffer was emptied.
+  function automatic longint start_frame(int p, longint after);
+    longint frame;
+
+    frame = 0;
+    while ((models[p].ready_rise_edge(frame) <= after || models[p].ready_at(models[p].frame_req_edge(frame))) && frame < 64) begin
+      frame++;
+    end
+    return frame;
+  endfunction
+
+  // An enable that lands between request and response may catch a prefill_req or miss it.
+  function void check_start(int p, bit rose);
+    longint first;
+    longint late;
+
+    if (!start_pending[p] || !models[p].anchored || enable_answered[p] < 0) begin
+      return;
+    end
+    first = models[p].ready_rise_edge(start_frame(p, enable_taken[p]));
+    late = first > enable_answered[p] ? first : models[p].ready_rise_edge(start_frame(p, first));
+    if (rose) begin
+      if (cycle != first && cycle != late) begin
+        miss($sformatf("cycle %0d: client %0d started, expected at the prefill_req edge %0d", cycle, p, first));
+      end
+      start_pending[p] = 0;
+    end else if (cycle > late) begin
+      miss($sformatf("cycle %0d: client %0d not started at the prefill_req edge %0d", cycle, p, late));
+      start_pending[p] = 0;
+    end
+  endfunction
+
+  // CORE SIDE MONITOR AND DRIVERS
+  int run_length [PARTS];
+  int gap_length [PARTS];
+  int longest_run [PARTS];
+  int longest_gap [PARTS];
+
+  always @(posedge clk_core) begin
+    int fed [PARTS];
+    bit valid;
+    int numerator;
+    int denominator;
+
+    cycle++;
+
+    if (judging) begin
+      // lane switch at the period start after a commit
+      if (switch_armed && cycle > switch_after && lane_start[0]) begin
+        route = next_route;
+        mode_expected = mode_next;
+        switch_armed = 0;
+        switch_cycle = cycle;
+      end
+
+      for (int p = 0; p < PARTS; p++) begin
+        if (cli_valid[p] && cli_ready[p]) begin
+          models[p].accept(cli_data[p], client_kind[p], cycle);
+        end
+        models[p].ready(cli_ready[p], cycle);
+        check_start(p, cli_ready[p] && !ready_seen[p]);
+        ready_seen[p] = cli_ready[p];
+        if (low_until_rejoin[p] && models[p].rejoin_cycle > ready_low_from[p]) begin
+          ready_low_until[p] = models[p].rejoin_cycle;
+          low_until_rejoin[p] = 0;
+        end
+        if (cli_ready[p] && cycle >= ready_low_from[p] && cycle <= ready_low_until[p]) begin
+          miss($sformatf("cycle %0d: cli%0d_ready high while it must be low", cycle, p));
+        end
+        fed[p] = -1;
+      end
+
+      for (int e = 0; e < PARTS; e++) begin
+        if (fed[route[e]] < 0) begin
+          models[route[e]].lane(lane_data[e], lane_start[e], cycle);
+          fed[route[e]] = e;
+        end else if (lane_data[e] != lane_data[fed[route[e]]] || lane_start[e] != lane_start[fed[route[e]]]) begin
+          miss($sformatf("cycle %0d: lane %0d differs from lane %0d of the same partition", cycle, e, fed[route[e]]));
+        end
+        if (!models[route[e]].lane_idle() && !models[route[0]].lane_idle() && lane_start[e] != lane_start[0]) begin
+          miss($sformatf("cycle %0d: lane%0d_start differs from lane0_start", cycle, e));
+        end
+      end
+
+      if (cycle > mode_grace_until && lane_mode != mode_expected) begin
+        miss($sformatf("cycle %0d: lane_mode %0d, expected %0d", cycle, lane_mode, mode_expected));
+      end
+
+      if (core_release_cycle >= 0 && first_start_after_release < 0 && lane_start[0]) begin
+        first_start_after_release = cycle;
+        if (cycle - core_release_cycle > START_BOUND) begin
+          miss($sformatf("cycle %0d: first lane_start %0d cycles after core reset release, bound %0d",
+                         cycle, cycle - core_release_cycle, START_BOUND));
+        end
+      end
+    end
+
+    // client drivers
+    for (int p = 0; p < PARTS; p++) begin
+      numerator = client_kind[p] ? 8 : 25;
+      denominator = client_kind[p] ? 11 : 36;
+      if (cli_ready[p] === 1'b1) begin
+        credit[p] += (cli_valid[p] ? denominator : 0) - numerator;
+        if (cli_valid[p]) begin
+          run_length[p]++;
+          gap_length[p] = 0;
+          longest_run[p] = run_length[p] > longest_run[p] ? run_length[p] : longest_run[p];
+        end else begin
+          gap_length[p]++;
+          run_length[p] = 0;
+          longest_gap[p] = gap_length[p] > longest_gap[p] ? gap_length[p] : longest_gap[p];
+        end
+      end else begin
+        credit[p] = 0;
+        bursting[p] = 1;
+        run_length[p] = 0;
+        gap_length[p] = 0;
+      end
+      valid = next_valid(p);
+      cli_valid[p] <= valid;
+      cli_data[p] <= client_word(client_kind[p]);
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (judging && ring_reset_on && ring_ready === 1'b1) begin
+      miss($sformatf("cycle %0d: ring_ready high in ring reset", cycle));
+    end
+  end
+
+  // RING HOST
+  task automatic ring_access(input bit write, input int node, input int address, input logic [31:0] data,
+                             output logic [31:0] read_data, output bit error, output longint taken, output longint answered);
+    int waited;
+    int turn;
+
+    // one request outstanding; forked sequences take turns in order
+    turn = ring_tickets;
+    ring_tickets++;
+    while (turn != ring_serving) begin
+      @(posedge clk_ring);
+    end
+    ring_req <= 1;
+    ring_write <= write;
+    ring_addr <= {node[3:0], address[7:0]};
+    ring_wdata <= data;
+    waited = 0;
+    do begin
+      @(posedge clk_ring);
+      waited++;
+    end while (ring_ready !== 1'b1 && waited < RING_TIMEOUT);
+    taken = cycle;
+    ring_req <= 0;
+    waited = 0;
+    do begin
+      @(posedge clk_ring);
+      waited++;
+    end while (ring_resp !== 1'b1 && waited < RING_TIMEOUT);
+    answered = cycle;
+    read_data = ring_rdata;
+    error = ring_err;
+    ring_serving++;
+    if (waited >= RING_TIMEOUT) begin
+      miss($sformatf("ring access node %0d address %02h timed out", node, address));
+    end
+  endtask
+
+  task automatic ring_write_expect(int node, int address, logic [31:0] data, bit error_expected);
+    logic [31:0] read_data;
+    bit error;
+    longint taken;
+    longint answered;
+
+    ring_access(1, node, address, data, read_data, error, taken, answered);
+    if (error !== error_expected) begin
+      miss($sformatf("write node %0d address %02h: ring_err %0d, expected %0d", node, address, error, error_expected));
+    end
+    if (read_data !== '0) begin
+      miss($sformatf("write node %0d address %02h: ring_rdata %08h, expected 0", node, address, read_data));
+    end
+  endtask
+
+  task automatic ring_read(int node, int address, output logic [31:0] read_data, output longint answered);
+    bit error;
+    longint taken;
+
+    ring_access(0, node, address, '0, read_data, error, taken, answered);
+    if (error !== (node > TOP_NODE)) begin
+      miss($sformatf("read node %0d address %02h: ring_err %0d", node, address, error));
+    end
+  endtask
+
+  task automatic ring_read_expect(int node, int address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] read_data;
+    longint answered;
+
+    ring_read(node, address, read_data, answered);
+    if ((read_data & mask) !== (expected & mask)) begin
+      miss($sformatf("cycle %0d: %s: node %0d address %02h read %08h, expected %08h under mask %08h",
+                     answered, what, node, address, read_data, expected, mask));
+    end
+  endtask
+
+  // settings that reach the frame overhead
+  task automatic set_gid(int p, logic [31:0] value);
+    logic [31:0] read_data;
+    bit error;
+    longint taken;
+    longint answered;
+
+    ring_access(1, p, REG_GID, value, read_data, error, taken, answered);
+    gid_value[p] = value;
+    models[p].gid_change(value, taken, answered + SETTING_SETTLE);
+  endtask
+
+  task automatic set_control(int p, bit enable, bit kind);
+    logic [31:0] read_data;
+    bit error;
+    longint taken;
+    longint answered;
+    longint cycle_of_start;
+
+    // the client may start before the response comes back
+    start_pending[p] = enable && !client_enabled[p] && !low_until_rejoin[p];
+    enable_answered[p] = -1;
+    ring_access(1, p, REG_CTRL, {30'd0, kind, enable}, read_data, error, taken, answered);
+    enable_taken[p] = taken;
+    enable_answered[p] = answered;
+    if (start_pending[p] && cli_ready[p]) begin
+      cycle_of_start = models[p].ready_changes[models[p].ready_changes.size() - 1];
+      if (cycle_of_start != models[p].ready_rise_edge(start_frame(p, taken))) begin
+        miss($sformatf("cycle %0d: client %0d started, expected at the prefill_req edge %0d",
+                       cycle_of_start, p, models[p].ready_rise_edge(start_frame(p, taken))));
+      end
+      start_pending[p] = 0;
+    end
+    if (kind != type_register[p]) begin
+      models[p].type_change(kind, taken, answered + SETTING_SETTLE);
+    end
+    type_register[p] = kind;
+    client_enabled[p] = enable;
+    if (enable) begin
+      if (!low_until_rejoin[p]) begin
+        ready_low_until[p] = taken;
+      end
+    end else begin
+      start_pending[p] = 0;
+      ready_low_from[p] = answered + STOP_BOUND;
+      ready_low_until[p] = FOREVER;
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset(int length);
+    @(negedge clk_core);
+    #0.05;
+    rst_core_n = 0;
+    core_reset_cycle = cycle;
+    for (int p = 0; p < PARTS; p++) begin
+      models[p].core_reset(cycle);
+      ready_low_from[p] = cycle + 2;
+      ready_low_until[p] = FOREVER;
+      route[p] = p;
+    end
+    switch_armed = 0;
+    mode_expected = 2'd0;
+    mode_grace_until = cycle + 3;
+    wait_cycles(length - 1);
+    for (int p = 0; p < PARTS; p++) begin
+      force_valid[p] = 3;
+    end
+    wait_cycles(1);
+    #0.3;
+    rst_core_n = 1;
+    core_release_cycle = cycle;
+    first_start_after_release = -1;
+    for (int p = 0; p < PARTS; p++) begin
+      // an enabled client starts again at the first prefill_req
+      ready_low_until[p] = cycle + 2;
+      start_pending[p] = client_enabled[p];
+      enable_taken[p] = cycle;
+      enable_answered[p] = cycle;
+      models[p].gid_change(32'd0, core_reset_cycle, core_reset_cycle);
+      models[p].gid_change(gid_value[p], core_reset_cycle, cycle + SETTING_SETTLE);
+      if (type_register[p]) begin
+        models[p].type_change(0, core_reset_cycle, core_reset_cycle);
+        models[p].type_change(1, core_reset_cycle, cycle + SETTING_SETTLE);
+      end
+    end
+  endtask
+
+  // Ring registers are back at zero: clients stop, GID and client type clear.
+  function void ring_reset_effects(longint assert_cycle);
+    for (int p = 0; p < PARTS; p++) begin
+      models[p].gid_change(32'd0, assert_cycle, cycle + SETTING_SETTLE);
+      gid_value[p] = 0;
+      if (type_register[p]) begin
+        models[p].type_change(0, assert_cycle, cycle + SETTING_SETTLE);
+      end
+      type_register[p] = 0;
+      client_enabled[p] = 0;
+      start_pending[p] = 0;
+      ready_low_from[p] = assert_cycle + 12 + STOP_BOUND;
+      ready_low_until[p] = FOREVER;
+    end
+  endfunction
+
+  task automatic power_on();
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    rst_test_n = 0;
+    wait_cycles(4);
+    judging = 1;
+    for (int p = 0; p < PARTS; p++) begin
+      models[p].core_reset(cycle);
+    end
+    mode_grace_until = cycle + 3;
+    for (int p = 0; p < PARTS; p++) begin
+      ready_low_from[p] = cycle;
+      ready_low_until[p] = FOREVER;
+    end
+    repeat (3) @(posedge clk_ring);
+    #1.3;
+    rst_ring_n = 1;
+    rst_test_n = 1;
+    wait_cycles(5);
+    for (int p = 0; p < PARTS; p++) begin
+      force_valid[p] = 3;
+    end
+    wait_cycles(1);
+    #0.3;
+    rst_core_n = 1;
+    core_release_cycle = cycle;
+    for (int p = 0; p < PARTS; p++) begin
+      ready_low_until[p] = cycle + 2;
+    end
+  endtask
+
+  task automatic configure(int p, bit enable);
+    set_gid(p, gid_value[p]);
+    if (client_kind[p]) begin
+      set_control(p, 0, 1);
+    end
+    if (enable) begin
+      set_control(p, 1, client_kind[p]);
+    end
+  endtask
+
+  task automatic check_status(int p, logic [31:0] mask, logic [31:0] expected, string what);
+    ring_read_expect(p, REG_STATUS, mask, expected, what);
+  endtask
+
+  // Cm register against the Cm values that the lane carried
+  task automatic check_cm_register(int p);
+    logic [31:0] read_data;
+    longint answered;
+    bit found;
+
+    ring_read(p, REG_CM, read_data, answered);
+    found = 0;
+    for (int i = 0; i < models[p].cm_seen.size(); i++) begin
+      found |= read_data[11:0] == 12'(models[p].cm_seen[i]) && i >= models[p].cm_seen.size() - 2;
+    end
+    if (!found) begin
+      miss($sformatf("part%0d CM register %0d is not the Cm of a recent frame", p, read_data[11:0]));
+    end
+  endtask
+
+  // BIST
+  task automatic bist_run(int p, int fault_bank, logic [31:0] expected_banks);
+    logic [31:0] status;
+    longint answered;
+    longint previous;
+    longint started;
+
+    started = cycle;
+    models[p].bist_started(cycle);
+    ready_low_from[p] = cycle;
+    ready_low_until[p] = FOREVER;
+    low_until_rejoin[p] = 1;
+    ring_write_expect(p, REG_BIST, 32'd1, 0);
+
+    // The stuck cell appears once BIST holds the banks, so that no lane word meets it.
+    if (fault_bank >= 0) begin
+      wait_cycles(16);
+      fxm_fault_pkg::address[p] = 7 + 13 * fault_bank;
+      fxm_fault_pkg::bit_index[p] = fault_bank >= 2 ? 199 - 61 * (fault_bank - 2) : 37 + 200 * fault_bank;
+      fxm_fault_pkg::value[p] = fault_bank[0];
+      fxm_fault_pkg::bank[p] = fault_bank;
+    end
+    previous = cycle;
+    do begin
+      ring_read(p, REG_STATUS, status, answered);
+      if (!status[BIST_DONE]) begin
+        previous = answered;
+        if (!status[BIST_BUSY]) begin
+          miss($sformatf("part%0d BIST neither busy nor done, status %08h", p, status));
+        end
+        if (status[LANE_RUN] || status[CLIENT_RUN]) begin
+          miss($sformatf("part%0d lane or client running in BIST, status %08h", p, status));
+        end
+      end
+    end while (!status[BIST_DONE] && cycle - started < BIST_TIMEOUT);
+    fxm_fault_pkg::bank[p] = -1;
+    models[p].bist_done(previous - SETTING_SETTLE, answered);
+    if (!status[BIST_DONE]) begin
+      miss($sformatf("part%0d BIST not done after %0d cycles", p, BIST_TIMEOUT));
+    end
+    if (status[BIST_BUSY] || status[BIST_FAIL] != (expected_banks != 0) || status[11:8] != expected_banks[3:0] || status[BIST_REFUSED]) begin
+      miss($sformatf("part%0d BIST status %08h, expected fail banks %04b", p, status, expected_banks[3:0]));
+    end
+    $display("part%0d BIST done at cycle %0d, status %03h", p, answered, status[11:0]);
+  endtask
+
+  // SCENARIOS
+  task automatic run_workload();
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(19000);
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status in traffic");
+      check_cm_register(p);
+    end
+    wait_until(21400);
+  endtask
+
+  task automatic run_odu();
+    for (int p = 0; p < PARTS; p++) begin
+      client_kind[p] = 1;
+    end
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(13000);
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status in traffic");
+    end
+    wait_until(14300);
+  endtask
+
+  task automatic run_burst();
+    for (int p = 0; p < PARTS; p++) begin
+      burst_mode[p] = 1;
+      bursting[p] = 1;
+    end
+    client_kind[6] = 1;
+    client_kind[7] = 1;
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(13400);
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status after bursts at the bounds");
+    end
+    wait_until(14300);
+    for (int p = 0; p < PARTS; p++) begin
+      $display("part%0d longest valid run %0d, longest gap %0d", p, longest_run[p], longest_gap[p]);
+      if (longest_run[p] < (client_kind[p] ? 85 : 76) || longest_gap[p] < (client_kind[p] ? 31 : 33)) begin
+        miss($sformatf("part%0d bursts did not reach the bounds", p));
+      end
+    end
+  endtask
+
+  task automatic run_reset_core();
+    longint units_before_reset [PARTS];
+
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(7700);
+    for (int p = 0; p < PARTS; p++) begin
+      units_before_reset[p] = models[p].units_checked;
+    end
+    fork
+      core_reset(300);
+      begin
+        // ring side keeps its registers, status reads as reset
+        wait_cycles(40);
+        ring_read_expect(3, REG_CTRL, 32'h3, 32'h1, "CTRL during core reset");
+        ring_read_expect(3, REG_STATUS, 32'h0000_0FFF, 32'h0, "STATUS during core reset");
+      end
+    join
+    ring_read_expect(5, REG_GID, 32'hFFFF_FFFF, gid_value[5], "GID after core reset");
+    wait_until(15300);
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status after core reset");
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (models[p].units_checked == units_before_reset[p]) begin
+        miss($sformatf("part%0d carried no client unit after the core reset", p));
+      end
+    end
+  endtask
+
+  task automatic run_reset_ring();
+    longint assert_cycle;
+
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(7700);
+    @(negedge clk_ring);
+    #2.1;
+    rst_ring_n = 0;
+    assert_cycle = cycle;
+    @(posedge clk_ring);
+    ring_reset_on = 1;
+    repeat (5) @(posedge clk_ring);
+    #3.7;
+    rst_ring_n = 1;
+    ring_reset_on = 0;
+    ring_reset_effects(assert_cycle);
+    // a request waits from the first ring cycle after the release
+    ring_read_expect(2, REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after ring reset");
+    ring_read_expect(TOP_NODE, REG_SELECT, 32'hFFFF_FFFF, SELECT_IDENTITY, "SELECT after ring reset");
+    ring_read_expect(TOP_NODE, REG_LINE_MODE, 32'hFFFF_FFFF, 32'h0, "LINE_MODE after ring reset");
+    ring_read_expect(6, REG_GID, 32'hFFFF_FFFF, 32'h0, "GID after ring reset");
+    ring_read_expect(11, REG_CTRL, 32'hFFFF_FFFF, 32'h0, "node 11");
+    for (int p = 0; p < PARTS; p++) begin
+      ring_read_expect(p, REG_STATUS, 1 << CLIENT_RUN | 1 << LANE_RUN, 1 << LANE_RUN, "STATUS after ring reset");
+    end
+    wait_until(13200);
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, 32'h0000_0FFF, 1 << LANE_RUN, "status after the stopped clients drained");
+    end
+    wait_until(14300);
+  endtask
+
+  task automatic run_reset_test();
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(7700);
+    @(negedge clk_test);
+    #0.2;
+    rst_test_n = 0;
+    repeat (24) @(posedge clk_test);
+    @(posedge clk_ring);
+    #0.2;
+    rst_test_n = 1;
+    // first cycle after the release: a transfer on every client and a ring access
+    for (int p = 0; p < PARTS; p++) begin
+      force_valid[p] = 2;
+    end
+    ring_read_expect(4, REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after test reset");
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status after test reset");
+    end
+    wait_until(9600);
+  endtask
+
+  task automatic run_switch();
+    longint commit_cycle;
+
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(8000);
+
+    // new set: each quad in reverse order, two 800G
+    ring_write_expect(TOP_NODE, REG_LINE_MODE, 32'h1, 0);
+    ring_write_expect(TOP_NODE, REG_SELECT, 32'h1B1B, 0);
+    ring_read_expect(TOP_NODE, REG_COMMIT, 32'h1, 32'h0, "PENDING before commit");
+    ring_write_expect(TOP_NODE, REG_COMMIT, 32'h1, 0);
+    commit_cycle = cycle;
+    for (int e = 0; e < PARTS; e++) begin
+      next_route[e] = 4 * (e / 4) + (3 - e % 4);
+    end
+    mode_next = 2'd1;
+    switch_after = commit_cycle + 12;
+    switch_armed = 1;
+
+    // writes while pending are refused and change nothing
+    ring_read_expect(TOP_NODE, REG_COMMIT, 32'h1, 32'h1, "PENDING after commit");
+    ring_write_expect(TOP_NODE, REG_SELECT, 32'h4E4E, 1);
+    ring_write_expect(TOP_NODE, REG_LINE_MODE, 32'h2, 1);
+    ring_write_expect(TOP_NODE, REG_COMMIT, 32'h1, 1);
+    ring_read_expect(TOP_NODE, REG_SELECT, 32'hFFFF, 32'h1B1B, "SELECT after a refused write");
+    ring_read_expect(TOP_NODE, REG_LINE_MODE, 32'h3, 32'h1, "LINE_MODE after a refused write");
+    ring_read_expect(TOP_NODE, 8'h07, 32'hFFFF_FFFF, 32'h0, "undefined top register");
+
+    wait_until(34000);
+    if (switch_cycle >= 0) begin
+      miss($sformatf("lanes switched at cycle %0d, before the period start", switch_cycle));
+    end
+    ring_read_expect(TOP_NODE, REG_COMMIT, 32'h1, 32'h1, "PENDING before the period start");
+    wait_until(35400);
+    if (switch_cycle < 0) begin
+      miss("lanes did not switch at the period start");
+    end else begin
+      $display("lanes switched at cycle %0d", switch_cycle);
+    end
+    ring_read_expect(TOP_NODE, REG_COMMIT, 32'h1, 32'h0, "PENDING after the switch");
+
+    // ring reset keeps the active set
+    @(negedge clk_ring);
+    rst_ring_n = 0;
+    begin
+      longint assert_cycle;
+      assert_cycle = cycle;
+      @(posedge clk_ring);
+      ring_reset_on = 1;
+      repeat (3) @(posedge clk_ring);
+      #1.1;
+      rst_ring_n = 1;
+      ring_reset_on = 0;
+      ring_reset_effects(assert_cycle);
+    end
+    ring_read_expect(TOP_NODE, REG_SELECT, 32'hFFFF_FFFF, SELECT_IDENTITY, "SELECT after ring reset");
+    wait_until(36000);
+
+    // core reset returns to the identity set
+    core_reset(20);
+    wait_until(36400);
+  endtask
+
+  task automatic run_bist();
+    power_on();
+    configure(0, 1);
+    configure(3, 1);
+    for (int p = 1; p < PARTS; p++) begin
+      if (p != 3) begin
+        configure(p, 0);
+      end
+    end
+    wait_until(7800);
+
+    // start refused in traffic
+    ring_write_expect(0, REG_BIST, 32'd1, 0);
+    check_status(0, 32'h0000_0FFF, (1 << BIST_REFUSED) | (1 << LANE_RUN) | (1 << CLIENT_RUN), "BIST refused in traffic");
+    set_control(0, 0, 0);
+    set_control(3, 0, 0);
+
+    // every partition, a stuck cell in each bank of part4 to part7
+    fork
+      begin
+        bist_run(1, -1, 4'b0000);
+        // enable at once after a clean run
+        set_control(1, 1, 0);
+      end
+      bist_run(0, -1, 4'b0000);
+      bist_run(2, -1, 4'b0000);
+      bist_run(3, -1, 4'b0000);
+      bist_run(4, 0, 4'b0001);
+      bist_run(5, 1, 4'b0010);
+      bist_run(6, 2, 4'b0100);
+      bist_run(7, 3, 4'b1000);
+    join
+    check_status(2, 32'h0000_0FFF, 1 << BIST_DONE, "status after BIST");
+    wait_until(34500);
+    check_status(1, 32'h0000_0FFF, 1 << BIST_DONE, "status before the lane rejoins");
+    wait_until(35400);
+    check_status(5, 1 << LANE_RUN, 1 << LANE_RUN, "lane running after BIST");
+    wait_until(42600);
+    check_status(1, 32'h0000_00FF, (1 << BIST_DONE) | (1 << LANE_RUN) | (1 << CLIENT_RUN), "client running after BIST");
+  endtask
+
+  task automatic run_enable();
+    client_kind[1] = 1;
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, p >= 4);
+    end
+
+    // enables at scattered points of frames 0 and 1
+    wait_until(3100);
+    set_control(0, 1, 0);
+    wait_until(5300);
+    set_control(1, 1, 1);
+    wait_until(6880);
+    set_control(2, 1, 0);
+
+    // Clients past their bounds: a flood fills the buffer to 128 and drops units, a pause empties
+    // it while the client runs.
+    wait_until(8000);
+    force_valid[4] = 260;
+    force_idle[6] = 160;
+    force_idle[7] = 160;
+    wait_until(8300);
+    for (int p = 0; p < PARTS; p++) begin
+      credit[p] = 0;
+    end
+    wait_until(9000);
+    for (int p = 4; p < PARTS; p++) begin
+      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW), flag_bits(p == 4, p >= 6), "flags after bound violations");
+    end
+    wait_until(9900);
+    set_control(3, 1, 0);
+
+    // stop in mid-frame and start again
+    wait_until(10400);
+    for (int p = 5; p < PARTS; p++) begin
+      set_control(p, 0, 0);
+    end
+
+    // Enabled again inside the frame of its stop, part5 waits for a frame_req that sees it
+    // stopped, so that the buffer is empty when it starts.
+    wait_until(11500);
+    set_control(5, 1, 0);
+
+    // The ODU client flooded up to frame_req takes Cm to its clamp in frame 2.
+    wait_until(models[1].frame_req_edge(2) - 340);
+    force_valid[1] = 340;
+
+    // A stop just ahead of frame_req leaves units that only the buffer clear removes. The write
+    // goes out 106 cycles early, the ring and synchronizer delay to part4's cli_ready plus margin.
+    wait_until(models[4].frame_req_edge(2) - 106);
+    set_control(4, 0, 0);
+    wait_until(models[1].frame_req_edge(2) + 1);
+    credit[1] = 0;
+
+    // the drain after a stop sets no UNDERFLOW
+    wait_until(16000);
+    for (int p = 4; p < PARTS; p++) begin
+      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW) | (1 << CLIENT_RUN), flag_bits(p == 4, p >= 6), "flags after a stop");
+    end
+    wait_until(16200);
+    for (int p = 4; p < PARTS; p++) begin
+      if (p != 5) begin
+        set_control(p, 1, 0);
+      end
+    end
+
+    // flags clear when a client starts
+    wait_until(21600);
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW) | (1 << CLIENT_RUN), flag_bits(p == 1, 0) | (1 << CLIENT_RUN), "flags after a new start");
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if ((models[p].units_dropped > 0) != (p == 1 || p == 4) || (models[p].running_underflows > 0) != (p >= 6)) begin
+        miss($sformatf("part%0d: %0d units dropped, %0d pair reads missed while running, not the intended violation",
+                       p, models[p].units_dropped, models[p].running_underflows));
+      end
+    end
+    if (!(2558 inside {models[1].cm_seen})) begin
+      miss("the flooded ODU client did not reach the Cm clamp");
+    end
+    if (models[4].units_cleared == 0) begin
+      miss("the stop of part4 left no units for the buffer clear");
+    end
+  endtask
+
+  function automatic logic [31:0] flag_bits(bit overflow, bit underflow);
+    return (32'(overflow) << OVERFLOW) | (32'(underflow) << UNDERFLOW);
+  endfunction
+
+  task automatic run_shift();
+    power_on();
+    wait_cycles(200);
+
+    // into shift: functional clocks parked low, then test_mode and scan_en
+    @(negedge clk_core);
+    core_clock_on = 0;
+    @(negedge clk_ring);
+    ring_clock_on = 0;
+    judging = 0;
+    @(negedge clk_test);
+    test_mode = 1;
+    rst_core_n = 1;
+    rst_ring_n = 1;
+    rst_test_n = 1;
+    @(negedge clk_test);
+    scan_en = 1;
+    for (int i = 0; i < 2400; i++) begin
+      @(negedge clk_test);
+      if (i % 4 == 0) begin
+        scan_in = draw();
+      end
+    end
+    scan_en = 0;
+    repeat (12) @(negedge clk_test);
+    test_mode = 0;
+    repeat (4) @(negedge clk_test);
+
+    // back to function through a reset
+    core_clock_on = 1;
+    ring_clock_on = 1;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    wait_cycles(4);
+    for (int p = 0; p < PARTS; p++) begin
+      models[p] = new(p, DEPTH, 32'd0, 0);
+      models[p].core_reset(cycle);
+    end
+    judging = 1;
+    repeat (3) @(posedge clk_ring);
+    rst_ring_n = 1;
+    wait_cycles(6);
+    #0.3;
+    rst_core_n = 1;
+    core_release_cycle = cycle;
+    first_start_after_release = -1;
+    wait_cycles(400);
+    if (first_start_after_release < 0) begin
+      miss("no lane_start after the return from shift");
+    end
+  endtask
+
+  // VERDICT
+  task automatic finish_run();
+    real slowest;
+    real rate;
+    int worst;
+    int model_misses;
+
+    slowest = 1.0e9;
+    worst = 0;
+    model_misses = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      model_misses += models[p].misses;
+      if (models[p].first_start >= 0) begin
+        rate = real'(models[p].words_seen) * 200.0 * 1.125 / real'(cycle - models[p].first_start + 1);
+        slowest = rate < slowest ? rate : slowest;
+      end
+      worst = models[p].worst_latency > worst ? models[p].worst_latency : worst;
+      $display("part%0d: %0d words checked, %0d frames, %0d units, Cm %p, worst read to lane %0d cycles",
+               p, models[p].words_checked, models[p].frames_checked, models[p].units_checked, models[p].cm_seen, models[p].worst_latency);
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE lane_gbps %.3f", slowest);
+      $display("FIGURE read_to_lane_cycles %0d", worst);
+      if (worst > LATENCY_BOUND) begin
+        miss($sformatf("buffer read to lane %0d cycles, bound %0d", worst, LATENCY_BOUND));
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        if (models[p].units_checked == 0) begin
+          miss($sformatf("part%0d carried no client unit", p));
+        end
+      end
+    end
+    $display("%s: %0d cycles, %0d misses", test_name, cycle, misses + model_misses);
+    if (misses + model_misses == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d misses", misses + model_misses);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  // A quarter over the run's own length, so that a hang costs little in mutant runs.
+  function automatic real watchdog_ns(string name);
+    case (name)
+      "workload": return 24000.0;
+      "odu": return 16000.0;
+      "burst": return 16000.0;
+      "reset_core": return 18000.0;
+      "reset_ring": return 16000.0;
+      "reset_test": return 11000.0;
+      "switch": return 41000.0;
+      "bist": return 48000.0;
+      "enable": return 24000.0;
+      "shift": return 8000.0;
+      default: return 1000.0;
+    endcase
+  endfunction
+
+  initial begin
+    #1;
+    #(watchdog_ns(test_name));
+    $display("MISS watchdog: %s still running at cycle %0d", test_name, cycle);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    real period;
+
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    random_state ^= seed * 64'h2545_F491_4F6C_DD1D;
+    for (int p = 0; p < PARTS; p++) begin
+      gid_value[p] = draw();
+      client_kind[p] = 0;
+      burst_mode[p] = 0;
+      bursting[p] = 1;
+      credit[p] = 0;
+      type_register[p] = 0;
+      force_valid[p] = 0;
+      force_idle[p] = 0;
+      ready_low_from[p] = 0;
+      ready_low_until[p] = FOREVER;
+      low_until_rejoin[p] = 0;
+      client_enabled[p] = 0;
+      start_pending[p] = 0;
+      ready_seen[p] = 0;
+      route[p] = p;
+      next_route[p] = p;
+      run_length[p] = 0;
+      gap_length[p] = 0;
+      longest_run[p] = 0;
+      longest_gap[p] = 0;
+      models[p] = new(p, DEPTH, 32'd0, 0);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "odu": run_odu();
+      "burst": run_burst();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_test": run_reset_test();
+      "switch": run_switch();
+      "bist": run_bist();
+      "enable": run_enable();
+      "shift": run_shift();
+      default: miss($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

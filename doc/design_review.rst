@@ -26,8 +26,9 @@ specification carries the fix. Testbench runs are named by their plusargs.
      - The phase generator has a parked state with all phases low. It starts on phase 0,
        finishes started pulses and parks again, so a burst of N shifts takes 4N + 2 test
        cycles. The muxes switch only while it is parked and ``clk_test`` is low.
-     - ``test=shift``, and the scan shift simulation on the final netlists with shift,
-       capture and shift bursts through all 24 chains
+     - ``make test-clocks`` (phase generator and muxes in RTL), ``test=shift``, and the
+       scan shift simulation on the final netlists with shift, capture and shift bursts
+       through all 24 chains
    * - DR-2
      - ``cli_valid`` high in the cycles in which ``rst_n`` is still asserted after
        ``rst_core_n`` rises. The port takes the word and drops it inside, and about 0.694
@@ -112,7 +113,7 @@ specification carries the fix. Testbench runs are named by their plusargs.
      - minor
      - Pair reads into a 2 x 257-bit read register, bit 256 in a flop array with two read
        ports, and a one-entry skid that empties before the next pair
-     - ``test=bursts`` with ``cli_valid`` high in consecutive cycles, and an assertion that
+     - ``test=burst`` with ``cli_valid`` high in consecutive cycles, and an assertion that
        the skid never overflows
    * - DR-11
      - The target equals the maximum, so 34,816 words counted over 34,817 cycles print
@@ -127,7 +128,7 @@ specification carries the fix. Testbench runs are named by their plusargs.
      - minor
      - The client keeps its accepted units within nominal x W +/- 24 over any window, and the
        fill target is 64. The specification derives a fill of 35 to 104 units.
-     - ``test=bursts`` at both bounds
+     - ``test=burst`` at both bounds
    * - DR-13
      - With VDD and VSS alternating on a 50 um grid, each rail has one bump per
        5,000 um\ :sup:`2`. Scaled from a known ASAP7 mesh figure, a sparse mesh gives about 3%
@@ -150,7 +151,9 @@ specification carries the fix. Testbench runs are named by their plusargs.
        high until the generator has parked. It drives the scan flops, clock gates and SRAM
        enables at the top and in all partitions, and the clock-mux selects follow it half a
        test cycle later, while ``clk_test`` is low.
-     - ``test=shift``, and the scan shift simulation with load, capture and unload patterns
+     - ``make test-clocks`` (load, capture and unload bursts at the earliest allowed
+       ``scan_en`` changes, checked against the RTL), ``test=shift``, and the scan shift
+       simulation with load, capture and unload patterns on the final netlists
    * - SR-2
      - BIST compares the interleaver at the rotate register, behind the bank select. With
        the select on ``u_ilv_bank0``, a stuck bit in ``u_ilv_bank1`` stops at the select and

@@ -618,8 +618,8 @@ ports:
      - First access after it ends
    * - ``rst_core_n``
      - ``cliN_ready`` low, ``laneN_start`` low and ``lane_mode`` 0. ``laneN_data`` is zero
-       from the third cycle of ``rst_n``, because the top's three lane registers are not
-       reset. The host port works normally.
+       after the fourth ``clk_core`` edge of the reset, because the partition's lane register
+       clears and the top's three lane registers are not reset. The host port works normally.
      - ``cliN_valid`` from the first cycle after ``rst_core_n`` rises is not taken.
        ``cliN_ready`` rises one edge after the first ``prefill_req`` at which the client can
        start, which comes after the lane runs. The first strobe comes at most 8 cycles after

@@ -612,7 +612,7 @@ from frame to frame.
      - 29
 
 The fill therefore stays between 35 and 104 units, which leaves 24 units (19%) to overflow and
-35 units to underflow. The testbench run ``test=bursts`` drives both bounds.
+35 units to underflow. The testbench run ``test=burst`` drives both bounds.
 
 Client running state
 ====================
@@ -879,7 +879,8 @@ Mode changes
 ------------
 
 #. Power up with all three resets asserted, ``test_mode`` 0 and ``scan_en`` 0.
-#. To enter test mode, stop ``clk_core`` and ``clk_ring`` low, hold ``clk_test`` low with the
+#. To enter test mode, stop ``clk_core`` and ``clk_ring`` low (``clk_ring`` must also be low
+   whenever ``scan_en_int`` changes, because the ring-clock muxes switch then), hold ``clk_test`` low with the
    generator parked, and raise ``test_mode``. The muxes then select ``clk_test`` for the
    partitions' ``clk`` and the top's core registers (capture).
 #. To shift, raise ``scan_en`` and run ``clk_test``. After the retiming delay the muxes select
@@ -953,8 +954,11 @@ Reset of one clock domain
        core-side status (so STATUS and CM read 0), a running BIST, the
        strobe counter, the active switch set (identity, 1.6T) and ``commit_ack``. The lanes
        send zero words until the first period after the first strobe.
-     - All ring registers and the shadow set. A commit pending across the reset completes at
-       the first ``lane_start`` after it. A client with CLIENT_EN set starts again at the
+     - All ring registers and the shadow set. A commit whose request is still high across the
+       reset completes at the first ``lane_start`` after it. A commit that was already loaded,
+       with its request dropped and only the acknowledgement still high, is lost: the reset
+       restores identity and 1.6T and PENDING clears without a reload, so the host must
+       commit again after a core reset. A client with CLIENT_EN set starts again at the
        first ``prefill_req`` after the lane runs.
    * - ring (``rst_ring_n``)
      - The ring master and nodes (a request in flight gets no response), CTRL (so every

@@ -322,7 +322,7 @@ Lane port
 ---------
 
 ``laneE_data`` carries the lane word of the partition that encoder E's active select names,
-three cycles after that partition's lane register. Symbol position p is in bits 10p + 9 to
+four cycles after that partition's lane register. Symbol position p is in bits 10p + 9 to
 10p. The symbol and gap at each position are given by the lane-output map of the
 specification (*Lane word and interleaver*). ``laneE_start`` marks output word 0 of each
 interleaver period, and all running lanes mark the same cycle. A lane that is not running
@@ -618,8 +618,8 @@ ports:
      - First access after it ends
    * - ``rst_core_n``
      - ``cliN_ready`` low, ``laneN_start`` low and ``lane_mode`` 0. ``laneN_data`` is zero
-       after the fourth ``clk_core`` edge of the reset, because the partition's lane register
-       clears and the top's three lane registers are not reset. The host port works normally.
+       after the fifth ``clk_core`` edge of the reset, because the partition's lane register
+       clears and the top's four lane registers are not reset. The host port works normally.
      - ``cliN_valid`` from the first cycle after ``rst_core_n`` rises is not taken.
        ``cliN_ready`` rises one edge after the first ``prefill_req`` at which the client can
        start, which comes after the lane runs. The first strobe comes at most 8 cycles after

@@ -746,9 +746,11 @@ loaded by a four-phase handshake:
    is held, and PENDING reads 1.
 #. ``commit_req`` crosses to ``clk_core`` through one ``fxm_sync``.
 #. The switch loads the whole set on the edge where the synchronized request is high and a
-   ``lane_start`` (the OR of the eight at the switch inputs) arrives. The word that carries
-   ``lane_start`` is the first to leave through the new set, and ``lane_mode`` changes with it
-   at the outputs.
+   ``lane_start`` (the OR of the eight near registers, which stand beside the partitions)
+   moves into the hold registers. The word that carries ``lane_start`` is the first to leave
+   through the new set, and ``lane_mode`` changes with it at the outputs. The starts are
+   taken from the near registers and not from the partition pins because the OR spans the
+   whole 1,000 um column, which one cycle cannot cross from a partition's output budget.
 #. The core side raises ``commit_ack``, which crosses back to ``clk_ring``.
 #. The ring side drops ``commit_req``, and then the core side drops ``commit_ack``.
 
@@ -1000,8 +1002,9 @@ Latency budgets
        7 cycles for registers that timing closure may add.
    * - Partition lane register to top lane output
      - 4 cycles
-     - A top register beside the partition, the switch register and the output register give
-       3 cycles, with one spare.
+     - The near and hold registers beside the partition, the switch register and the output
+       register give 4 cycles. The hold register takes the cycle that the plan kept spare, so
+       that the commit can be loaded from registered starts (see the lane switch).
 
 The buffer latency runs from the edge that samples the bank address of a unit to the edge
 that loads the last of the unit's bits into the lane register:

@@ -24,8 +24,8 @@ package fxm_model;
   // Edges as the bench numbers them: a transfer carries the number of the edge that takes it, and
   // a port value carries the number of the first edge at which the bench samples it. Word W of the
   // builder is the one that the gearbox buffer loads at edge t(W).
-  localparam int TOP_LANE_DELAY = 3;        // partition lane register to lane port
-  localparam int LANE_PIPELINE = 7;         // t(W) .. sample of the word read while W is written
+  localparam int TOP_LANE_DELAY = 4;        // partition lane register to lane port
+  localparam int LANE_PIPELINE = 4 + TOP_LANE_DELAY;  // t(W) .. sample of the word read while W is written
   localparam int FRAME_REQ_LEAD = 8;        // fill and running sampled at t(frame's first word) - 8
   localparam int PREFILL_TO_READY = 2;      // t(prefill word) .. cli_ready first sampled high
   localparam int WRITE_DELAY = 2;           // a transfer at edge a enters the fill at edge a + 2
@@ -309,7 +309,7 @@ package fxm_model;
     function void miss(string text);
       misses++;
       if (printed < PRINT_LIMIT) begin
-        $display("MISS part%0d %s", index, text);
+        $display("mismatch: part%0d %s", index, text);
         printed++;
       end
     endfunction

@@ -19,16 +19,22 @@ module fxm_client_rx
 
   logic accept;
   logic data_clk;
+  logic ready_q;
 
+  // Ready falls with rst_n itself, not one edge later, so that no transfer is
+  // offered while the logic behind the port is in reset. ready_q is low for
+  // thousands of cycles after a reset ends, so only the falling rst_n reaches
+  // the port through this gate.
+  assign cli_ready = ready_q & rst_n;
   assign accept = cli_valid & cli_ready;
 
   // READY AND VALID
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cli_ready <= 1'b0;
+      ready_q <= 1'b0;
       rx_valid <= 1'b0;
     end else begin
-      cli_ready <= ready_next;
+      ready_q <= ready_next;
       rx_valid <= accept;
     end
   end

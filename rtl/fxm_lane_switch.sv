@@ -18,6 +18,12 @@ module fxm_lane_switch
   output logic [1:0]                           lane_mode
 );
 
+  // LANE STAGES
+  logic [PARTITIONS-1:0][LANE_BITS-1:0] near_data;
+  logic [PARTITIONS-1:0]                near_start;
+  logic [PARTITIONS-1:0][LANE_BITS-1:0] hold_data;
+  logic [PARTITIONS-1:0]                hold_start;
+
   // COMMIT HANDSHAKE
   logic                    commit_seen;
   logic                    period_start;
@@ -32,9 +38,11 @@ module fxm_lane_switch
     .q     (commit_seen)
   );
 
-  // The set is loaded by the edge that takes a lane_start into the near
-  // registers, so the switch register applies it to that first word.
-  assign period_start = |part_start;
+  // The starts are taken from the near registers, which stand beside the
+  // partitions, because the OR spans the whole column. The set is loaded by the
+  // edge that moves the first word into the hold registers, so the switch
+  // register applies it to that word.
+  assign period_start = |near_start;
   assign commit_load = commit_seen & ~commit_ack & period_start;
 
   always_ff @(posedge clk) begin
@@ -53,11 +61,9 @@ module fxm_lane_switch
     end
   end
 
-  // NEAR REGISTERS
+  // NEAR AND HOLD REGISTERS
   // Lane data carries no reset. The partitions send zero words in reset and
-  // until their first period, and these flush the three stages.
-  logic [PARTITIONS-1:0][LANE_BITS-1:0] near_data;
-  logic [PARTITIONS-1:0]                near_start;
+  // until their first period, and these flush the four stages.
 
   always_ff @(posedge clk) begin
     near_data <= part_data;
@@ -68,6 +74,18 @@ module fxm_lane_switch
       near_start <= '0;
     end else begin
       near_start <= part_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_data <= near_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_start <= '0;
+    end else begin
+      hold_start <= near_start;
     end
   end
 
@@ -84,14 +102,14 @@ module fxm_lane_switch
     assign choice = active_select[2*e +: 2];
 
     always_ff @(posedge clk) begin
-      switch_data[e] <= near_data[QUAD_BASE + int'(choice)];
+      switch_data[e] <= hold_data[QUAD_BASE + int'(choice)];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         switch_start[e] <= 1'b0;
       end else begin
-        switch_start[e] <= near_start[QUAD_BASE + int'(choice)];
+        switch_start[e] <= hold_start[QUAD_BASE + int'(choice)];
       end
     end
   end

@@ -2,9 +2,9 @@ package fxm_fault_pkg;
 
   // STUCK-AT CELL PER PARTITION
   // bank: 0 gmp0, 1 gmp1, 2 ilv0, 3 ilv1, -1 none
-  int bank [8] = '{default: -1};
-  int address [8] = '{default: 0};
-  int bit_index [8] = '{default: 0};
-  bit value [8] = '{default: 1'b0};
+  int bank [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int address [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int bit_index [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  bit value [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
 endpackage

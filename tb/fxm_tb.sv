@@ -223,7 +223,7 @@ module fxm_tb;
   function void miss(string text);
     misses++;
     if (printed < 40) begin
-      $display("MISS %s", text);
+      $display("mismatch: %s", text);
       printed++;
     end
   endfunction
@@ -434,7 +434,7 @@ module fxm_tb;
     int waited;
     int turn;
 
-    // one request outstanding; forked sequences take turns in order
+    // one request at a time, forked callers in turn
     turn = ring_tickets;
     ring_tickets++;
     while (turn != ring_serving) begin
@@ -568,7 +568,7 @@ module fxm_tb;
     core_reset_cycle = cycle;
     for (int p = 0; p < PARTS; p++) begin
       models[p].core_reset(cycle);
-      ready_low_from[p] = cycle + 2;
+      ready_low_from[p] = cycle + 1;
       ready_low_until[p] = FOREVER;
       route[p] = p;
     end
@@ -818,10 +818,9 @@ module fxm_tb;
     @(negedge clk_ring);
     #2.1;
     rst_ring_n = 0;
-    assert_cycle = cycle;
-    @(posedge clk_ring);
     ring_reset_on = 1;
-    repeat (5) @(posedge clk_ring);
+    assert_cycle = cycle;
+    repeat (6) @(posedge clk_ring);
     #3.7;
     rst_ring_n = 1;
     ring_reset_on = 0;
@@ -913,12 +912,11 @@ module fxm_tb;
     // ring reset keeps the active set
     @(negedge clk_ring);
     rst_ring_n = 0;
+    ring_reset_on = 1;
     begin
       longint assert_cycle;
       assert_cycle = cycle;
-      @(posedge clk_ring);
-      ring_reset_on = 1;
-      repeat (3) @(posedge clk_ring);
+      repeat (4) @(posedge clk_ring);
       #1.1;
       rst_ring_n = 1;
       ring_reset_on = 0;
@@ -965,12 +963,29 @@ module fxm_tb;
       bist_run(7, 3, 4'b1000);
     join
     check_status(2, 32'h0000_0FFF, 1 << BIST_DONE, "status after BIST");
+    // reserved line mode 3 behaves as 1.6T
+    ring_write_expect(TOP_NODE, REG_LINE_MODE, 32'h3, 0);
+    ring_write_expect(TOP_NODE, REG_COMMIT, 32'h1, 0);
+    ring_read_expect(TOP_NODE, REG_LINE_MODE, 32'h3, 32'h3, "LINE_MODE holds the reserved value");
+    mode_next = 2'd0;
+    switch_after = cycle + 12;
+    switch_armed = 1;
+
     wait_until(34500);
     check_status(1, 32'h0000_0FFF, 1 << BIST_DONE, "status before the lane rejoins");
     wait_until(35400);
     check_status(5, 1 << LANE_RUN, 1 << LANE_RUN, "lane running after BIST");
+    ring_read_expect(TOP_NODE, REG_COMMIT, 32'h1, 32'h0, "PENDING after the reserved mode commit");
+    if (switch_cycle < 0) begin
+      miss("reserved mode commit not taken at the period start");
+    end
     wait_until(42600);
     check_status(1, 32'h0000_00FF, (1 << BIST_DONE) | (1 << LANE_RUN) | (1 << CLIENT_RUN), "client running after BIST");
+    for (int p = 0; p < PARTS; p++) begin
+      if (models[p].rejoin_cycle < 0) begin
+        miss($sformatf("part%0d lane did not go idle for BIST and rejoin", p));
+      end
+    end
   endtask
 
   task automatic run_enable();
@@ -991,7 +1006,9 @@ module fxm_tb;
     // Clients past their bounds: a flood fills the buffer to 128 and drops units, a pause empties
     // it while the client runs.
     wait_until(8000);
+    force_valid[0] = 260;
     force_valid[4] = 260;
+    force_valid[5] = 260;
     force_idle[6] = 160;
     force_idle[7] = 160;
     wait_until(8300);
@@ -999,8 +1016,8 @@ module fxm_tb;
       credit[p] = 0;
     end
     wait_until(9000);
-    for (int p = 4; p < PARTS; p++) begin
-      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW), flag_bits(p == 4, p >= 6), "flags after bound violations");
+    for (int p = 0; p < PARTS; p++) begin
+      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW), flag_bits(p == 0 || p == 4 || p == 5, p >= 6), "flags after bound violations");
     end
     wait_until(9900);
     set_control(3, 1, 0);
@@ -1030,7 +1047,7 @@ module fxm_tb;
     // the drain after a stop sets no UNDERFLOW
     wait_until(16000);
     for (int p = 4; p < PARTS; p++) begin
-      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW) | (1 << CLIENT_RUN), flag_bits(p == 4, p >= 6), "flags after a stop");
+      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW) | (1 << CLIENT_RUN), flag_bits(p == 4 || p == 5, p >= 6), "flags after a stop");
     end
     wait_until(16200);
     for (int p = 4; p < PARTS; p++) begin
@@ -1042,10 +1059,10 @@ module fxm_tb;
     // flags clear when a client starts
     wait_until(21600);
     for (int p = 0; p < PARTS; p++) begin
-      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW) | (1 << CLIENT_RUN), flag_bits(p == 1, 0) | (1 << CLIENT_RUN), "flags after a new start");
+      check_status(p, (1 << OVERFLOW) | (1 << UNDERFLOW) | (1 << CLIENT_RUN), flag_bits(p <= 1, 0) | (1 << CLIENT_RUN), "flags after a new start");
     end
     for (int p = 0; p < PARTS; p++) begin
-      if ((models[p].units_dropped > 0) != (p == 1 || p == 4) || (models[p].running_underflows > 0) != (p >= 6)) begin
+      if ((models[p].units_dropped > 0) != (p <= 1 || p == 4 || p == 5) || (models[p].running_underflows > 0) != (p >= 6)) begin
         miss($sformatf("part%0d: %0d units dropped, %0d pair reads missed while running, not the intended violation",
                        p, models[p].units_dropped, models[p].running_underflows));
       end
@@ -1063,6 +1080,9 @@ module fxm_tb;
   endfunction
 
   task automatic run_shift();
+    real shift_start_ns;
+    real shift_end_ns;
+
     power_on();
     wait_cycles(200);
 
@@ -1079,12 +1099,14 @@ module fxm_tb;
     rst_test_n = 1;
     @(negedge clk_test);
     scan_en = 1;
+    shift_start_ns = $realtime;
     for (int i = 0; i < 2400; i++) begin
       @(negedge clk_test);
       if (i % 4 == 0) begin
         scan_in = draw();
       end
     end
+    shift_end_ns = $realtime;
     scan_en = 0;
     repeat (12) @(negedge clk_test);
     test_mode = 0;
@@ -1112,6 +1134,10 @@ module fxm_tb;
     if (first_start_after_release < 0) begin
       miss("no lane_start after the return from shift");
     end
+
+    // window for shift power
+    $display("FIGURE shift_start_ns %.1f", shift_start_ns);
+    $display("FIGURE shift_end_ns %.1f", shift_end_ns);
   endtask
 
   // VERDICT
@@ -1176,7 +1202,7 @@ module fxm_tb;
   initial begin
     #1;
     #(watchdog_ns(test_name));
-    $display("MISS watchdog: %s still running at cycle %0d", test_name, cycle);
+    $display("mismatch: watchdog time-out, %s still running at cycle %0d", test_name, cycle);
     $display("BENCH FAIL watchdog");
     $finish;
   end

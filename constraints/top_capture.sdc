@@ -1,0 +1,71 @@
+# CLOCKS
+create_clock -name clk_test -period 1250 [get_ports clk_test]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST CONTROLS
+# test_mode high with the clock select low puts clk_test on every core clock
+# and clk_ring on every ring clock.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins u_test_clocks/u_shift_select/Q]
+
+# clk_core is held low in test mode.
+set_case_analysis 0 [get_ports clk_core]
+
+# The internal scan enable is low through the capture pulses. It is set at the
+# driver of the scan_en_int net, because synthesis names the gate, and the
+# value reaches every buffer that repair adds behind it.
+set scan_enable [get_pins -of_objects [get_nets scan_en_int] -filter "direction == output"]
+set_case_analysis 0 $scan_enable
+
+# The tester holds the scan inputs through capture.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source constraints/top_common.tcl
+set test_arrival [at_mean_arrival clk_test]
+set ring_arrival [at_mean_arrival clk_ring]
+
+# CLIENT INTERFACE
+set_input_delay {*}$test_arrival -max 360 [get_ports {cli*_data[*] cli*_valid}]
+set_input_delay {*}$test_arrival -min 0 [get_ports {cli*_data[*] cli*_valid}]
+set_output_delay {*}$test_arrival -max 360 [get_ports cli*_ready]
+set_output_delay {*}$test_arrival -min 0 [get_ports cli*_ready]
+
+# LANE INTERFACE
+set_output_delay {*}$test_arrival -max 400 [get_ports {lane*_data[*] lane*_start lane_mode[*]}]
+set_output_delay {*}$test_arrival -min 0 [get_ports {lane*_data[*] lane*_start lane_mode[*]}]
+
+# RING INTERFACE
+set_input_delay {*}$ring_arrival -max 5000 [get_ports {ring_req ring_write ring_addr[*] ring_wdata[*]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_req ring_write ring_addr[*] ring_wdata[*]}]
+set_output_delay {*}$ring_arrival -max 5000 [get_ports {ring_ready ring_resp ring_rdata[*] ring_err}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_ready ring_resp ring_rdata[*] ring_err}]
+
+# SCAN INTERFACE
+# scan_out is strobed only while shifting, so it has no requirement here.
+set_output_delay {*}$test_arrival -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$test_arrival -min 0 [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# RESETS
+# In test mode the resets bypass their synchronizers and reach the registers
+# directly. Each is asynchronous to the capture pulses and is bounded by one
+# period of the clock it reaches, with no hold relation to any clock.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_test_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n rst_test_n}]
+
+# TEST AND RING CROSSINGS
+# The commit request, the held line mode and selects, and the acknowledgement
+# cross between clk_ring and the test clock through two-flop synchronizers.
+# One test period bounds the wire and logic up to the first stage and keeps the
+# held set settled before the synchronized request loads it.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_test]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_ring]
+
+# The two clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
+set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]

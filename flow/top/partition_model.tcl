@@ -1,0 +1,32 @@
+# Timing view of fxm_partition from a partition database, for the top to use
+# before the partition's own hand-off views exist. One session writes one
+# corner, because with several corners loaded every view would get the slow
+# clock-to-output. Run with PARTITION_DB, VIEW_DIR and CORNER (SS, TT or FF).
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set corner $::env(CORNER)
+set date_codes {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+
+# LIBRARIES
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+  foreach {group code} $date_codes {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${code}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# DATABASE AND CONSTRAINTS
+# The view is written from the functional constraints with ideal port drivers,
+# because a driving cell would count into every arc of the view.
+read_db $::env(PARTITION_DB)
+read_sdc constraints/partition_func.sdc
+set_drive 0 [all_inputs]
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# VIEW
+write_timing_model -library_name fxm_partition_$corner -cell_name fxm_partition \
+  $::env(VIEW_DIR)/fxm_partition_$corner.lib

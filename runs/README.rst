@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a record beside it.
+Slack figures are at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, in ps.
+Hold is the worst hold slack of the stage. Overflow is the global router's, or the global
+placer's final overflow where routing was not reached. Commits name the RTL and scripts the
+run used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 8 8 8 10 8 12 8
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - partition
+     - global placement, stopped in stitching
+     - -1,480
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,737 (synthesis)
+     - `partition_place`_
+   * - P2
+     - partition
+     - detailed placement
+     - -156.7
+     - -8,006.9
+     - -6.8
+     - 0.098 (placer)
+     - n/a
+     - 10,108
+     - `partition_place`_
+   * - P3
+     - partition
+     - detailed placement, floorplan check, early sign-off
+     - +26.9
+     - 0
+     - -6.9
+     - 0.099 (placer)
+     - n/a
+     - 10,104
+     - `partition_place`_
+   * - T1
+     - top
+     - power grid, grid-only IR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 251,418 (die)
+     - `top_grid_ir`_
+   * - B1
+     - top (RTL)
+     - testbench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_mutants`_
+
+.. _partition_place: partition_place.rst
+.. _top_grid_ir: top_grid_ir.rst
+.. _bench_mutants: bench_mutants.rst

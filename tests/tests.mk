@@ -6,7 +6,7 @@ SIMULATE := tests/simulate.sh
 # For netlists, XCHECK_FILES lists them with the two models below and the
 # kit's cell models in place of tests/cells.
 XCHECK_RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" design.json)
-XCHECK_MODELS := tests/fxm_fault_pkg_icarus.sv model/fakeram7_64x256.sv
+XCHECK_MODELS := tb/fxm_fault_pkg.sv model/fakeram7_64x256.sv
 XCHECK_FILES ?= $(XCHECK_RTL) $(XCHECK_MODELS) $(TEST_CELLS)
 
 CLOCKS_RTL := rtl/fxm_sync.sv rtl/fxm_reset_sync.sv rtl/fxm_clock_mux.sv rtl/fxm_test_clocks.sv

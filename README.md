@@ -1,0 +1,76 @@
+# Chachalaca-FXM
+
+Chachalaca-FXM is the FlexO/ZR frame adapter and FEC-lane mapper of a 1.6T coherent DSP. Eight
+identical partitions each take one 200G client (Ethernet as 66-bit blocks, or ODU words),
+transcode it to 257-bit units, map it by GMP into two 100G FlexO instances with markers and
+overhead, and interleave the two into one 200-bit lane word a cycle with the FEC parity
+columns left as gaps. The top aligns the partitions with a multiframe strobe, configures them
+over a register ring and switches their lanes onto eight encoders in 1.6T, 800G and 400G line
+modes. It is built in ASAP7 at 1.125 GHz, with four 64x256 SRAMs in each partition, full scan
+with staggered shift phases and a march BIST.
+
+![Placed partition](doc/images/fxm_partition.png)
+
+The design is **not signed off**. The partition has been taken through placement on its
+designed floorplan, the top through synthesis, floorplan, power grid and a grid-only IR
+estimate. Clock trees, routing and the sign-off runs are the next work.
+
+## Targets and results
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s | bench `test=workload` (B1) | 3ef5418 |
+| Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles | bench `test=workload` (B1) | 3ef5418 |
+| Partition lane register to top output | at most 4 cycles | 4 cycles (by construction) | RTL | 3ef5418 |
+| Strobe register to marker register | exactly 2 cycles | 2 (by construction, no own check yet) | RTL | 3ef5418 |
+| Partition setup at SS, placed, flow SDC | WNS no worse than -44 ps | +26.9 ps | P3 | 0d9944c |
+| Partition setup by mode, placed | func, shift, capture | +52.6, +310.7, +235.7 ps | P3 | 0d9944c |
+| Hold at FF | not negative | not run (ideal clocks at placement: -6.9 ps) | P3 | 0d9944c |
+| SLVT share of cells | at most 32% | 31.1% (partition, placed) | P3 | 0d9944c |
+| Partition size | about 26,000 cells | 26,917 placed cells | P3 | 0d9944c |
+| Top's own size | about 19,000 cells | 18,940 synthesized cells | T1 | f89587c |
+| Static IR drop, top share | 2.5% at 1.25 times power | 1.00% (VSS), grid only, estimated currents | T1 | f89587c |
+| Static IR drop, both levels and modes | 3% at 1.25 times power | not run | | |
+| Scan chains per partition | 16, equal within one flop | 16 stitched, 275 to 276 flops | P3 | 0d9944c |
+| Sign-off of both levels | SIGNOFF PASS | not run beyond `--only lock,design,bench,mutants` and `--early` | | |
+
+The runs are recorded in [runs/](runs/README.rst). Mutants: 25 of 30 over all modules are
+caught (26 are needed) and 16 of 20 in control logic (14 are needed), so `fxm_top:mutants`
+stands in `signoff/pending`.
+
+## What is needed
+
+- `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as signed off.
+- OpenROAD-flow-scripts with its asap7 platform (`FLOW_HOME`, default `/opt/orfs/flow`),
+  OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make
+  and Python 3.
+
+## Use
+
+```
+make test                                   # own checks: X check, test clocks, their faults
+signoff run signoff/fxm_top.toml --only lock,design,bench --out build/signoff_bench
+make partition-place                        # ORFS synthesis, then our stages to placement
+make partition-check                        # floorplan and scan targets on the placed database
+make top-synth top-floorplan top-pdn top-ir-grid
+.ci/run                                     # what CI runs on every landing
+```
+
+`make test` is the test command: it runs a four-state Icarus simulation of the top in which
+no control output may be unknown after each reset, a directed test of the phase generator
+and clock muxes (design review DR-1 and the second review's first case), and shows each of
+them failing on a deliberately broken copy of the RTL.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model and the SRAM's behavioural model |
+| `tb/` | self-checking top-level testbench |
+| `doc/` | specification, interface, design review, integration notes |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configurations and the flow's own Tcl stages |
+| `signoff/` | sign-off configurations, locked limits and the open-item list |
+| `tests/` | own checks and their cases |
+| `runs/` | run table and records |

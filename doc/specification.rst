@@ -30,10 +30,17 @@ Levels
      - ``signoff/fxm_top.toml``
 
 The size estimates are 26,000 cells and four 64x256 SRAMs per partition, and 19,000 cells of
-the top's own logic. The interleaver depth ``ILV_DEPTH`` (D) is 64 rows as planned and may
-drop to 32 after the trial synthesis. It is a localparam of ``fxm_pkg``, and the RTL, the
-reference model and the testbench work at both depths. The latency bound and the lane-output
-map below follow D.
+the top's own logic. The interleaver depth ``ILV_DEPTH`` (D) is a localparam of ``fxm_pkg``,
+and the RTL, the reference model and the testbench work at 64 and at 32. The latency bound and
+the lane-output map below follow D.
+
+The trial synthesis gave 29,177 cells for the partition before placement (26,917 placed, with
+scan flops and placement buffers) and 18,940 for the top's own logic. We keep D = 64. A bank is
+a 64-row macro at either depth, so D = 32 would save no area and would leave half of each
+interleaver bank unused, and the measured worst buffer-read-to-lane latency of 123 cycles is
+within the 137-cycle bound of D = 64. The partition is 3.5% over its estimate after placement.
+The frame builder with its two gearboxes is the largest unit, at about 11,000 cells in a
+synthesis of its own. Nothing was added or cut to meet the figure.
 
 Clocks, modes and resets
 ========================
@@ -1079,8 +1086,10 @@ Partition
 
 We estimate the partition at 170 x 115 um (1.5:1). Its core of 19,550 um\ :sup:`2` holds
 6,224 um\ :sup:`2` of macros (32%), so 53% utilization, counting cells and macros, leaves
-4,137 um\ :sup:`2` for 26,000 cells, or 0.16 um\ :sup:`2` a cell. The trial synthesis replaces
-this estimate with the real cell area and sets the outline. From west to east the partition
+4,137 um\ :sup:`2` for 26,000 cells, or 0.16 um\ :sup:`2` a cell. The trial synthesis replaced
+this estimate: 3,672 um\ :sup:`2` of synthesized cells and 6,224 um\ :sup:`2` of macros at 53%
+and 1.5:1 give a core of 167.022 x 111.780 um inside a 1.08 um margin (die 169.182 x 113.940
+um). From west to east the partition
 holds:
 
 * the client pins, ``fxm_client_rx``, ``fxm_transcoder`` and the buffer's write side

@@ -52,6 +52,16 @@ run used.
      - n/a
      - 10,104
      - `partition_place`_
+   * - P4
+     - partition
+     - P3 repeated by the CI script on a clean checkout (commit c46367b)
+     - +26.9
+     - 0
+     - -6.9
+     - 0.099 (placer)
+     - n/a
+     - 10,104
+     - `partition_place`_
    * - T1
      - top
      - power grid, grid-only IR
@@ -61,6 +71,16 @@ run used.
      - n/a
      - n/a
      - 251,418 (die)
+     - `top_grid_ir`_
+   * - T2
+     - top
+     - detailed placement on an early partition abstract
+     - not meaningful (see record)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65% utilization
      - `top_grid_ir`_
    * - B1
      - top (RTL)

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Partition: synthesis through placement
-=====================================
+======================================
 
 Runs P1 to P3 took ``fxm_partition`` from the first full RTL through ORFS synthesis and our
 own floorplan, power grid, scan swap, global and detailed placement stages, four threads

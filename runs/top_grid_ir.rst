@@ -1,6 +1,6 @@
-=====================
+======================
 Top: grid-only IR drop
-=====================
+======================
 
 Run T1 built the top's floorplan and power grid and solved the static drop of the grid alone
 with estimated currents, before the floorplan is frozen (design review DR-13). It ran
@@ -57,3 +57,18 @@ about 40% worse than VDD in every case; the cause was not found.
 
 Not run: the shift-mode current map, DRC of the M8 and M9 via arrays, and a solve with the
 partitions' own grids in place of the current tiles. These figures are estimates.
+
+Placement on the early abstract
+===============================
+
+Run T2 placed the top (``make top-place``, 12.4 min) on the same floorplan: ``check_placement``
+is clean at 65% utilization, the switch registers of each encoder sit at their partition's
+height, and the strobe repeaters are fixed beside each ``mf_strobe`` pin. ``buffer_ports``
+added 2,168 input and 1,669 output buffers and ``repair_design`` 4,276 more. Its timing is not
+meaningful yet: the partition's Liberty came from a placed, unrepaired partition and gave
+``cli_data`` a setup of about 3.1 ns, so the worst top slack read -4,106 ps. With an estimated
+model in its place, the one real failure was the switch's commit load at -311 ps, which taking
+the starts from the near registers removed in the RTL.
+
+``signoff run --early`` on the synthesized top gave SIGNOFF PARTIAL (lock, exceptions 3 of 3,
+constrained 26 of 26, sdc 31 of 31).

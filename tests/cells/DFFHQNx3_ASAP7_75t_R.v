@@ -1,0 +1,12 @@
+// Flip-flop on the rising clock edge with an inverted output.
+module DFFHQNx3_ASAP7_75t_R (
+  input      CLK,
+  input      D,
+  output reg QN
+);
+
+  always @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule

@@ -22,19 +22,21 @@ estimate. Clock trees, routing and the sign-off runs are the next work.
 | Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s | bench `test=workload` (B1) | 3ef5418 |
 | Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles | bench `test=workload` (B1) | 3ef5418 |
 | Partition lane register to top output | at most 4 cycles | 4 cycles (by construction) | RTL | 3ef5418 |
-| Strobe register to marker register | exactly 2 cycles | 2 (by construction, no own check yet) | RTL | 3ef5418 |
+| Strobe register to marker register | exactly 2 cycles | 2 for all eight partitions (`make check-strobe`, synthesized top and partition netlists) | C1 | 2e5f374 |
 | Partition setup at SS, placed, flow SDC | WNS no worse than -44 ps | +26.9 ps | P3 | 0d9944c |
 | Partition setup by mode, placed | func, shift, capture | +52.6, +310.7, +235.7 ps | P3 | 0d9944c |
 | Hold at FF | not negative | not run (ideal clocks at placement: -6.9 ps) | P3 | 0d9944c |
-| SLVT share of cells | at most 32% | 31.1% (partition, placed) | P3 | 0d9944c |
+| SLVT share of cells | at most 32% | partition 30.5% placed, 26.6% after the clock tree; top 28.5% synthesized (`make check-slvt`) | C1 | 2e5f374 |
 | Partition size | about 26,000 cells | 26,917 placed cells | P3 | 0d9944c |
 | Top's own size | about 19,000 cells | 18,940 synthesized cells | T1 | f89587c |
 | Static IR drop, top share | 2.5% at 1.25 times power | 1.00% (VSS), grid only, estimated currents | T1 | f89587c |
 | Static IR drop, both levels and modes | 3% at 1.25 times power | not run | | |
-| Scan chains per partition | 16, equal within one flop | 16 stitched, 275 to 276 flops | P3 | 0d9944c |
+| Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, each shifted through in simulation (`make check-scan-partition`, clock-tree netlist) | C1 | 2e5f374 |
 | Sign-off of both levels | SIGNOFF PASS | not run beyond `--only lock,design,bench,mutants` and `--early` | | |
 
-The runs are recorded in [runs/](runs/README.rst). Mutants: 25 of 30 over all modules are
+The runs are recorded in [runs/](runs/README.rst); C1 is the own netlist checks of
+[runs/own_checks.rst](runs/own_checks.rst). CI (`.ci/run`) passed on a clean checkout of
+6261fa3 in 26.7 minutes on 15 cores, against an aim of 20. Mutants: 25 of 30 over all modules are
 caught (26 are needed) and 16 of 20 in control logic (14 are needed), so `fxm_top:mutants`
 stands in `signoff/pending`.
 

@@ -10,6 +10,21 @@ export FLOW_HOME
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 SIGNOFF := signoff
 
+# CONTENT STAMPS
+# A source enters a rule through its stamp, which is rewritten only when the
+# file's content changes, so a checkout laid anew over a kept build/ does not
+# redo finished stages. A first stamp is dated back, since a build without
+# stamps is taken as current; an empty build/ is rebuilt anyway.
+stamp = $(patsubst %,build/stamps/%.sha1,$(1))
+
+build/stamps/%.sha1: % FORCE
+	@mkdir -p $(dir $@)
+	@if [ ! -f $@ ]; then sha1sum $< > $@; touch -d @0 $@; \
+	elif ! sha1sum $< | cmp -s - $@; then sha1sum $< > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # PARTITION
 PARTITION_BUILD := build/partition
 PARTITION_LOGS := $(PARTITION_BUILD)/logs
@@ -18,6 +33,15 @@ PARTITION_SYNTH_RESULTS := $(PARTITION_ORFS)/results/asap7/fxm_partition/base
 PARTITION_RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/fxm_partition.json)
 PARTITION_SDC := $(wildcard constraints/partition_*.sdc) constraints/partition_ports.tcl
 PARTITION_COMMON := flow/scripts/partition_common.tcl $(PARTITION_SDC)
+PARTITION_VIEWS := $(PARTITION_BUILD)/views
+
+# The GDS is streamed by the platform's KLayout technology, whose layer map is
+# kept, with LEF paths counted from the DEF's folder.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+PARTITION_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(ASAP7)/lef/fakeram7_64x256.lef
+PARTITION_CELL_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the list
 # is given on the command line.
@@ -32,6 +56,7 @@ ORFS_PARTITION := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan
 .PHONY: partition-global-place partition-place partition-check partition-check-fault partition-early
+.PHONY: partition-cts partition-route partition-final partition-views partition-image
 .PHONY: ci-partition ci clean-partition
 
 partition-synth: $(PARTITION_BUILD)/synth.v
@@ -40,29 +65,79 @@ partition-pdn: $(PARTITION_BUILD)/pdn.odb
 partition-scan: $(PARTITION_BUILD)/scan.odb
 partition-global-place: $(PARTITION_BUILD)/global_place.odb
 partition-place: $(PARTITION_BUILD)/placed.odb
+partition-cts: $(PARTITION_BUILD)/cts.odb
+partition-route: $(PARTITION_BUILD)/route.odb
+partition-final: $(PARTITION_BUILD)/final.gds
+partition-views: $(PARTITION_VIEWS)/fxm_partition.lef
+partition-image: $(PARTITION_BUILD)/partition.png
 
 $(PARTITION_LOGS):
 	mkdir -p $@
 
-$(PARTITION_BUILD)/synth.v: $(PARTITION_RTL) designs/fxm_partition.json flow/partition/config.mk | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/synth.v: $(call stamp,$(PARTITION_RTL)) $(call stamp,designs/fxm_partition.json) $(call stamp,flow/partition/config.mk) | $(PARTITION_LOGS)
 	$(ORFS_PARTITION) synth
 	cp $(PARTITION_SYNTH_RESULTS)/1_2_yosys.v $@
 	cp $(PARTITION_ORFS)/reports/asap7/fxm_partition/base/synth_stat.txt $(PARTITION_LOGS)/synth_stat.txt
 
-$(PARTITION_BUILD)/floorplan.odb: $(PARTITION_BUILD)/synth.v flow/scripts/partition_floorplan.tcl $(PARTITION_COMMON) | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/floorplan.odb: $(PARTITION_BUILD)/synth.v $(call stamp,flow/scripts/partition_floorplan.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_floorplan.tcl 2>&1 | tee $(PARTITION_LOGS)/floorplan.log
 
-$(PARTITION_BUILD)/pdn.odb: $(PARTITION_BUILD)/floorplan.odb flow/scripts/partition_pdn.tcl $(PARTITION_COMMON) | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/pdn.odb: $(PARTITION_BUILD)/floorplan.odb $(call stamp,flow/scripts/partition_pdn.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_pdn.tcl 2>&1 | tee $(PARTITION_LOGS)/pdn.log
 
-$(PARTITION_BUILD)/scan.odb: $(PARTITION_BUILD)/pdn.odb flow/scripts/partition_scan.tcl $(PARTITION_COMMON) | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/scan.odb: $(PARTITION_BUILD)/pdn.odb $(call stamp,flow/scripts/partition_scan.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_scan.tcl 2>&1 | tee $(PARTITION_LOGS)/scan.log
 
-$(PARTITION_BUILD)/global_place.odb: $(PARTITION_BUILD)/scan.odb flow/scripts/partition_global_place.tcl flow/scripts/partition_stitch.tcl $(PARTITION_COMMON) | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/global_place.odb: $(PARTITION_BUILD)/scan.odb $(call stamp,flow/scripts/partition_global_place.tcl) $(call stamp,flow/scripts/partition_stitch.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_global_place.tcl 2>&1 | tee $(PARTITION_LOGS)/global_place.log
 
-$(PARTITION_BUILD)/placed.odb: $(PARTITION_BUILD)/global_place.odb flow/scripts/partition_place.tcl $(PARTITION_COMMON) | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/placed.odb: $(PARTITION_BUILD)/global_place.odb $(call stamp,flow/scripts/partition_place.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_place.tcl 2>&1 | tee $(PARTITION_LOGS)/place.log
+
+$(PARTITION_BUILD)/cts.odb: $(PARTITION_BUILD)/placed.odb $(call stamp,flow/scripts/partition_cts.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+	$(OPENROAD) flow/scripts/partition_cts.tcl 2>&1 | tee $(PARTITION_LOGS)/cts.log
+
+$(PARTITION_BUILD)/global_route.odb: $(PARTITION_BUILD)/cts.odb $(call stamp,flow/scripts/partition_global_route.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+	$(OPENROAD) flow/scripts/partition_global_route.tcl 2>&1 | tee $(PARTITION_LOGS)/global_route.log
+
+$(PARTITION_BUILD)/route.odb: $(PARTITION_BUILD)/global_route.odb $(call stamp,flow/scripts/partition_detail_route.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+	$(OPENROAD) flow/scripts/partition_detail_route.tcl 2>&1 | tee $(PARTITION_LOGS)/detail_route.log
+
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_final.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+	$(OPENROAD) flow/scripts/partition_final.tcl 2>&1 | tee $(PARTITION_LOGS)/final.log
+
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS.
+$(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.odb | $(PARTITION_LOGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(PARTITION_BUILD)/klayout.lyt \
+		--lef-files $(PARTITION_LEFS) \
+		--reference-dir $(PARTITION_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+		-rd design_name=fxm_partition \
+		-rd in_def=$(PARTITION_BUILD)/final.def \
+		-rd in_files="$(PARTITION_CELL_GDS)" \
+		-rd seal_file= \
+		-rd layer_map= \
+		-rd tech_file=$(PARTITION_BUILD)/klayout.lyt \
+		-rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PARTITION_LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, and the abstract last.
+$(PARTITION_VIEWS)/fxm_partition.lef: $(PARTITION_BUILD)/final.gds $(call stamp,flow/scripts/partition_views.tcl) $(call stamp,flow/scripts/partition_abstract.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS) $(OPENROAD) flow/scripts/partition_views.tcl \
+			2>&1 | tee $(PARTITION_LOGS)/views_$$corner.log; \
+	done
+	cp $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS)/fxm_partition.gds
+	cp $(PARTITION_BUILD)/final.v $(PARTITION_VIEWS)/fxm_partition.v
+	cp $(PARTITION_BUILD)/final.spef $(PARTITION_VIEWS)/fxm_partition.spef
+	VIEW_DIR=$(PARTITION_VIEWS) $(OPENROAD) flow/scripts/partition_abstract.tcl 2>&1 | tee $(PARTITION_LOGS)/abstract.log
+
+$(PARTITION_BUILD)/partition.png: $(PARTITION_BUILD)/final.gds $(call stamp,flow/scripts/layout_image.py)
+	klayout -zz -rd input=$< -rd layers=$(ASAP7)/KLayout/asap7.lyp -rd output=$@ -r flow/scripts/layout_image.py
 
 partition-check: $(PARTITION_BUILD)/placed.odb | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/check_floorplan.tcl 2>&1 | tee $(PARTITION_LOGS)/check_floorplan.log

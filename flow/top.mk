@@ -41,7 +41,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 # top-views again after a partition run.
 TOP_PARTITION_DB ?= $(firstword $(wildcard $(addprefix build/partition/,final.odb cts.odb placed.odb)))
 
-$(TOP_VIEWS)/fxm_partition.lef: flow/top/partition_views.tcl flow/top/partition_model.tcl $(TOP_RTL)
+$(TOP_VIEWS)/fxm_partition.lef: $(call stamp,flow/top/partition_views.tcl) $(call stamp,flow/top/partition_model.tcl) $(call stamp,$(TOP_RTL))
 	mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
 	KIT_LIBS="$(TOP_KIT_LIBS)" PARTITION_FILES="$(TOP_RTL)" VIEW_DIR=$(TOP_VIEWS) \
 		yosys -q -l $(TOP_LOGS)/partition_views.log -c flow/top/partition_views.tcl
@@ -57,7 +57,7 @@ top-views:
 	$(MAKE) --no-print-directory $(TOP_VIEWS)/fxm_partition.lef
 
 # SYNTHESIS
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/top/config.mk $(TOP_SDC) $(TOP_VIEWS)/fxm_partition.lef
+$(TOP_BUILD)/1_synth.v: $(call stamp,$(TOP_RTL)) $(call stamp,flow/top/config.mk) $(call stamp,$(TOP_SDC)) $(TOP_VIEWS)/fxm_partition.lef
 	mkdir -p $(TOP_LOGS)
 	$(ORFS_TOP) synth
 	cp $(TOP_SYNTH_RESULTS)/1_2_yosys.v $@
@@ -65,17 +65,17 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/top/config.mk $(TOP_SDC) $(TOP_VIEWS)/fx
 	cp $(TOP_SYNTH_REPORTS)/synth_stat.txt $(TOP_LOGS)/synth_stat.txt
 
 # FLOORPLAN, GRID AND PLACEMENT
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call stamp,flow/top/floorplan.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP_LOGS)/floorplan.log
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON)
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(call stamp,flow/top/pdn.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_LOGS)/pdn.log
 
-$(TOP_BUILD)/ir_grid/summary.txt: $(TOP_BUILD)/2_pdn.odb flow/top/ir_grid.tcl $(TOP_COMMON)
+$(TOP_BUILD)/ir_grid/summary.txt: $(TOP_BUILD)/2_pdn.odb $(call stamp,flow/top/ir_grid.tcl) $(call stamp,$(TOP_COMMON))
 	mkdir -p $(TOP_BUILD)/ir_grid
 	$(TOP_OPENROAD) flow/top/ir_grid.tcl 2>&1 | tee $(TOP_LOGS)/ir_grid.log
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(call stamp,flow/top/place.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/place.log
 
 top-early: $(TOP_BUILD)/1_synth.v

@@ -56,7 +56,7 @@ ORFS_PARTITION := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan
 .PHONY: partition-global-place partition-place partition-check partition-check-fault partition-early
-.PHONY: partition-cts partition-route partition-final partition-views partition-image
+.PHONY: partition-cts partition-route partition-final partition-views partition-image partition-picture
 .PHONY: ci-partition ci clean-partition
 
 partition-synth: $(PARTITION_BUILD)/synth.v
@@ -137,7 +137,14 @@ $(PARTITION_VIEWS)/fxm_partition.lef: $(PARTITION_BUILD)/final.gds $(call stamp,
 	VIEW_DIR=$(PARTITION_VIEWS) $(OPENROAD) flow/scripts/partition_abstract.tcl 2>&1 | tee $(PARTITION_LOGS)/abstract.log
 
 $(PARTITION_BUILD)/partition.png: $(PARTITION_BUILD)/final.gds $(call stamp,flow/scripts/layout_image.py)
-	klayout -zz -rd input=$< -rd layers=$(ASAP7)/KLayout/asap7.lyp -rd output=$@ -r flow/scripts/layout_image.py
+	klayout -zz -rd input=$< -rd output=$@ -r flow/scripts/layout_image.py
+
+# The README's picture: cells coloured by unit, macros grey.
+PICTURE_DB ?= $(PARTITION_BUILD)/placed.odb
+
+partition-picture: $(PICTURE_DB) flow/scripts/placement_dump.tcl flow/scripts/placement_picture.py
+	PICTURE_DB=$(PICTURE_DB) PICTURE_CSV=$(PARTITION_BUILD)/picture.csv $(OPENROAD) flow/scripts/placement_dump.tcl
+	python3 flow/scripts/placement_picture.py $(PARTITION_BUILD)/picture.csv doc/images/fxm_partition.png
 
 partition-check: $(PARTITION_BUILD)/placed.odb | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/check_floorplan.tcl 2>&1 | tee $(PARTITION_LOGS)/check_floorplan.log

@@ -11,6 +11,11 @@ with staggered shift phases and a march BIST.
 
 ![Placed partition](doc/images/fxm_partition.png)
 
+The placed partition (run P3), 169 x 114 um, drawn by `make partition-picture`: the GMP banks
+(west) and interleaver banks (east) in grey with their pins facing east, the frame builder in
+green, the GMP buffer's logic in light blue, the interleaver's in orange, the client ingress
+and transcoder in the west strip, the lane register in pink in the east strip.
+
 The design is **not signed off**. The partition has been taken through placement on its
 designed floorplan, the top through synthesis, floorplan, power grid and a grid-only IR
 estimate. Clock trees, routing and the sign-off runs are the next work.

@@ -71,6 +71,21 @@ P3: placed and checked
      - n/a
      - 1.15
 
+The worst path of the flow SDC, which leaves ``scan_en`` free and times it from the clock
+edge, is the scan enable's buffer chain into the read register's scan pins; in the sign-off
+modes ``scan_en`` is held in func and capture and has 5 ns in shift. The worst path in func
+(+52.6 ps) is ``rst_n`` through the ready gate to ``cli_ready``. From the clean-checkout
+repeat (P4)::
+
+  56.5   56.5 ^ scan_en (in)
+  91.1  147.5 ^ fanout540/Y (BUFx2_ASAP7_75t_L)
+  ...
+ 117.0  775.3 ^ fanout464/Y (BUFx2_ASAP7_75t_L)
+   2.0  777.3 ^ u_gmp_buffer/unit_a[54]$_SDFF_PN0_/SE (SDFHx1_ASAP7_75t_L)
+ -27.0  861.9   clock uncertainty
+ -57.7  804.2   library setup time
+         26.9   slack (MET)
+
 The core is 167.022 x 111.780 um (die 169.182 x 113.940 um), sized from 3,672 um2 of
 synthesized cells and 6,224 um2 of macros at 53% and 1.5:1. The synthesized partition has
 29,177 cells before the scan swap and placement buffering, against the estimate of 26,000.

@@ -313,8 +313,9 @@ Client port
 -----------
 
 A unit is transferred on a ``clk_core`` edge at which ``cliN_valid`` and ``cliN_ready`` are
-both high. ``cliN_ready`` is a register that is high only while the client is running
-(specification, *Client running state*). It is not a per-cycle back pressure, and the client
+both high. ``cliN_ready`` is a register, gated by the partition's reset, that is high only while the
+client is running (specification, *Client running state*). The gate makes it fall as soon as
+the reset reaches the partition, so no edge in reset can take a unit. It is not a per-cycle back pressure, and the client
 must keep to the burst bound (specification, *GMP buffer and client bursts*). The bit layout of
 ``cliN_data`` for each client type is given in the specification, *Client transcoding*.
 

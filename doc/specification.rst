@@ -625,7 +625,9 @@ Client running state
 ====================
 
 The buffer accepts units only while the client is running. ``cli_ready`` is a register that
-is low in reset, low while the client is not running, and high otherwise.
+is low while the client is not running and high otherwise, gated by ``rst_n`` so that it falls
+with the reset itself rather than on the first edge of it. The register stays low for
+thousands of cycles after a reset ends, so the gate passes only the reset's falling edge.
 
 * The client starts running at a ``prefill_req`` edge where the synchronized CLIENT_EN is 1,
   no BIST is active or waiting for the lane to rejoin, the lane is running, and the client was

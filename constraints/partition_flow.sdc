@@ -17,6 +17,11 @@ set scan_in_budget 400
 set scan_out_budget 200
 source constraints/partition_ports.tcl
 
+# In shift the ring inputs are timed against the mean arrival of all
+# registers, which can lie 10 ps ahead of the ring flops' own mean after
+# routing. The flow holds them 15 ps longer to cover it.
+set_input_delay {*}$ring_arrival -min -15 [get_ports {ring_in_* ring_rst_n}]
+
 # TEST CONTROLS
 # The flow leaves scan_en and test_mode free, so that repair sees the shift
 # paths. They are timed from the core clock edge with the whole period, which
@@ -30,6 +35,10 @@ set_input_delay {*}$port_arrival 0 [get_ports {scan_en test_mode}]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# The two clocks are asynchronous, so no hold relation exists between them.
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# The scan ports reach the ring flops from a port that already counts the core
+# tree, so their bound counts the ring tree as well.
+set_max_delay 888.9 -from [get_ports {scan_en scan_in[*]}] -to [get_clocks clk_ring]
+
+# Hold between the two clocks is kept in the flow, although they are
+# asynchronous in func. In shift both clock ports carry one phase, so paths
+# from the ring flops into the synchronizers are timed against the clk tree.

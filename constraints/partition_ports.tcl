@@ -1,5 +1,9 @@
 # ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the port drivers, because a driving cell
+# would count into every arc of the view.
+if {![info exists ::partition_ideal_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # UNCERTAINTY AND DERATES

@@ -5,18 +5,31 @@ set partition_build build/partition
 set partition_flavours {LVT RVT SLVT}
 
 # The kit's Liberty has timing groups on output pins, which OpenSTA reports and
-# skips.
-proc read_partition_libraries {} {
-  global lib_dir partition_flavours
+# skips. A single corner is the slow one and stays the default corner, as the
+# stages up to placement use it.
+set partition_corner_files {slow SS typical TT fast FF}
+
+proc read_partition_libraries {{corners slow}} {
+  global lib_dir partition_flavours partition_corner_files
   suppress_message STA 1212
-  foreach flavour $partition_flavours {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $lib_dir/fakeram7_64x256.lib
+  foreach corner $corners {
+    set process [dict get $partition_corner_files $corner]
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach flavour $partition_flavours {
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+    }
+    read_liberty {*}$options $lib_dir/fakeram7_64x256.lib
+  }
 }
 
 proc read_partition_lefs {} {
@@ -39,10 +52,10 @@ proc read_partition_sdc {file} {
 
 # The fanout limit makes repair build trees for the scan enable and other wide
 # nets instead of chains of buffers.
-proc load_partition {stage} {
+proc load_partition {stage {corners slow}} {
   global partition_build
   read_db $partition_build/$stage.odb
-  read_partition_libraries
+  read_partition_libraries $corners
   read_partition_sdc constraints/partition_flow.sdc
   set_partition_layers
   set_partition_dont_use

@@ -2,6 +2,11 @@ source flow/scripts/partition_common.tcl
 
 load_partition global_place
 
+# PORT BUFFERS
+# Each port gets a buffer of its own, so that a port drives or loads one cell
+# and hold repair can delay an input ahead of its registers.
+buffer_ports
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

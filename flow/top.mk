@@ -85,3 +85,17 @@ CI_TOP := top-synth
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# FLOORPLAN CHECK
+# Column, channels, margins, pin sides and routing layers of the top, and the
+# same check failing on a column with one channel too wide.
+top-check: $(TOP_BUILD)/2_floorplan.odb
+	$(TOP_OPENROAD) flow/top/check_floorplan.tcl 2>&1 | tee $(TOP_LOGS)/check_floorplan.log
+
+top-check-fault: $(TOP_BUILD)/2_floorplan.odb
+	mkdir -p $(TOP_BUILD)/tests
+	FAULT_INPUT=$< FAULT_OUTPUT=$(TOP_BUILD)/tests/wide_channel.odb $(TOP_OPENROAD) tests/cases/top_wide_channel.tcl
+	if FLOORPLAN_DB=$(TOP_BUILD)/tests/wide_channel.odb $(TOP_OPENROAD) flow/top/check_floorplan.tcl \
+	    > $(TOP_LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "The top floorplan check passed a wide channel"; exit 1; fi
+	grep "channel below u_part7" $(TOP_LOGS)/check_floorplan_fault.log

@@ -62,6 +62,26 @@ run used.
      - n/a
      - 10,104
      - `partition_place`_
+   * - P5
+     - partition
+     - clock tree, global and detailed route, fill, GDS, views
+     - +25.7
+     - 0
+     - -7.5
+     - 0
+     - 0
+     - 10,544
+     - `partition_route`_
+   * - P6
+     - partition
+     - sign-off timing group on the final database
+     - +38.6
+     - 0
+     - -7.5 (FF)
+     - n/a
+     - n/a
+     - 10,544
+     - `partition_route`_
    * - T1
      - top
      - power grid, grid-only IR
@@ -94,5 +114,6 @@ run used.
      - `bench_mutants`_
 
 .. _partition_place: partition_place.rst
+.. _partition_route: partition_route.rst
 .. _top_grid_ir: top_grid_ir.rst
 .. _bench_mutants: bench_mutants.rst

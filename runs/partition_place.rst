@@ -33,6 +33,12 @@ so this path is now register to port.
 P3: placed and checked
 ======================
 
+.. image:: ../doc/images/fxm_partition.png
+
+The placed cells coloured by unit (``make partition-picture``): GMP banks and interleaver
+banks in grey, frame builder green, GMP buffer light blue, interleaver orange, client
+ingress and transcoder in the west strip, lane register pink in the east strip.
+
 ::
 
   worst slack max 26.9

@@ -9,16 +9,19 @@ over a register ring and switches their lanes onto eight encoders in 1.6T, 800G 
 modes. It is built in ASAP7 at 1.125 GHz, with four 64x256 SRAMs in each partition, full scan
 with staggered shift phases and a march BIST.
 
-![Placed partition](doc/images/fxm_partition.png)
+![Routed partition](doc/images/fxm_partition_routed.png)
 
-The placed partition (run P3), 169 x 114 um, drawn by `make partition-picture`: the GMP banks
-(west) and interleaver banks (east) in grey with their pins facing east, the frame builder in
-green, the GMP buffer's logic in light blue, the interleaver's in orange, the client ingress
-and transcoder in the west strip, the lane register in pink in the east strip.
+The routed partition (run P5), 169 x 114 um, M3 to M6 drawn by `make partition-image`: the
+GMP banks (west) and interleaver banks (east) under their M5 grid, the frame builder and
+buffer logic in the centre channel between them. A picture of the placed cells coloured by
+unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
-The design is **not signed off**. The partition has been taken through placement on its
-designed floorplan, the top through synthesis, floorplan, power grid and a grid-only IR
-estimate. Clock trees, routing and the sign-off runs are the next work.
+The design is **not signed off**. The partition is routed with no router violations and its
+sign-off timing group has run: setup passes at both corners in every mode, hold misses by
+7.5 ps at FF on three endpoints, and port-register skew is over its limit. The top has been
+taken through synthesis, floorplan, power grid, a grid-only IR estimate and a first
+placement on an early partition abstract; its clock tree, routing and the sign-off runs of
+both levels are the next work.
 
 ## Targets and results
 
@@ -30,14 +33,17 @@ estimate. Clock trees, routing and the sign-off runs are the next work.
 | Strobe register to marker register | exactly 2 cycles | 2 for all eight partitions (`make check-strobe`, synthesized top and partition netlists) | C1 | 2e5f374 |
 | Partition setup at SS, placed, flow SDC | WNS no worse than -44 ps | +26.9 ps | P3 | 0d9944c |
 | Partition setup by mode, placed | func, shift, capture | +52.6, +310.7, +235.7 ps | P3 | 0d9944c |
-| Hold at FF | not negative | not run (ideal clocks at placement: -6.9 ps) | P3 | 0d9944c |
+| Partition setup at sign-off, all modes, SS and FF | not negative | +38.6 ps | P6 | d16a556 |
+| Partition hold at sign-off | not negative | -7.5 ps at FF, 3 of 9,785 endpoints (pending) | P6 | d16a556 |
+| Partition port-register skew | 5% of the period | 90.6 ps against 44.4 ps (pending) | P6 | d16a556 |
+| Partition routing | no violations | 0 router violations, 0 antenna violations | P5 | d16a556 |
 | SLVT share of cells | at most 32% | partition 30.5% placed, 26.6% after the clock tree; top 28.5% synthesized (`make check-slvt`) | C1 | 2e5f374 |
 | Partition size | about 26,000 cells | 26,917 placed cells | P3 | 0d9944c |
 | Top's own size | about 19,000 cells | 18,940 synthesized cells | T1 | f89587c |
 | Static IR drop, top share | 2.5% at 1.25 times power | 1.00% (VSS), grid only, estimated currents | T1 | f89587c |
 | Static IR drop, both levels and modes | 3% at 1.25 times power | not run | | |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, each shifted through in simulation (`make check-scan-partition`, clock-tree netlist) | C1 | 2e5f374 |
-| Sign-off of both levels | SIGNOFF PASS | not run beyond `--only lock,design,bench,mutants` and `--early` | | |
+| Sign-off of both levels | SIGNOFF PASS | partition: timing group only (FAIL: slack, clocks); top: not run beyond `--only lock,design,bench,mutants` and `--early` | P6 | d16a556 |
 
 The runs are recorded in [runs/](runs/README.rst); C1 is the own netlist checks of
 [runs/own_checks.rst](runs/own_checks.rst). CI (`.ci/run`) passed on a clean checkout of

@@ -47,7 +47,7 @@ both levels are the next work.
 
 The runs are recorded in [runs/](runs/README.rst); C1 is the own netlist checks of
 [runs/own_checks.rst](runs/own_checks.rst). CI (`.ci/run`) passed on a clean checkout of
-6261fa3 in 26.7 minutes on 15 cores, against an aim of 20. Mutants: 25 of 30 over all modules are
+d8329f1 with an empty home folder in 21.4 minutes on 15 cores, against an aim of 20. Mutants: 25 of 30 over all modules are
 caught (26 are needed) and 16 of 20 in control logic (14 are needed), so `fxm_top:mutants`
 stands in `signoff/pending`.
 

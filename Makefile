@@ -175,3 +175,4 @@ ci: ci-partition $(CI_TOP)
 
 # PROJECT TESTS
 -include tests/tests.mk
+-include tests/power.mk

@@ -75,6 +75,23 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gmp_buffer.overflow", "u_gmp_mapper.client_run", "u_gmp_mapper.underflow", "u_lane_tx.lane_run", "u_mbist.bist_active", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.bist_fail_banks", "u_mbist.bist_refused", "u_ring_node.bist_request", "u_ring_node.cm_ack", "u_ring_node.cm_request", "u_ring_node.ctrl_client_en", "u_ring_node.ctrl_client_type", "u_ring_node.gid_ack", "u_ring_node.gid_request"]
+reason = "status bits and the ring settings are levels from one register each, and the GID and Cm request and acknowledge toggles cross in both directions, each through a two-flop synchronizer in the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.gid_hold"]
+to = ["u_ring_node.gid"]
+reason = "the GID word is held on clk_ring from a request toggle until its acknowledgement, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cm_hold"]
+to = ["u_ring_node.cm_ring"]
+reason = "the last Cm is held on clk from a request toggle until its acknowledgement, and the ring node loads it only on the synchronized request"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -99,6 +99,123 @@ puts [format "Ring tree delayed by %d buffers: core %.1f ps, ring %.1f ps" $ring
   [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_ring slow]]
 report_clock_skew
 
+# PORT REGISTERS NEAR THE MEAN
+# Port budgets count from the mean clock arrival, and a port register on a leaf
+# far from it eats into the budget. Each ungated port register that lies more
+# than 25 ps from the mean at SS moves to the nearest ungated leaf whose
+# registers sit within 8 ps of the mean. Registers behind a clock gate keep
+# their gate and are only reported.
+proc gated_net {net} {
+  global gated_nets
+  if {[info exists gated_nets($net)]} {
+    return $gated_nets($net)
+  }
+  set gated 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+    } elseif {[set input [$driver findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+      set gated [gated_net [$input getNet]]
+    }
+  }
+  set gated_nets($net) $gated
+  return $gated
+}
+
+proc port_registers {} {
+  set skip {scan_en test_mode rst_n ring_rst_n}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach inst [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    set inst [sta::sta_to_db_inst $inst]
+    if {$inst ne "NULL" && [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+proc balance_port_registers {corner limit window} {
+  global gated_nets
+  array unset gated_nets
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set moved 0
+  set kept {}
+  foreach clock [dict keys $latencies] {
+    set arrival {}
+    set net_times {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      if {![dict exists $corners $corner]} continue
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set arrival [[$iterm getInst] getName] $time
+      dict lappend net_times [$iterm getNet] $time
+    }
+    if {![dict size $arrival]} continue
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+
+    # Ungated leaves whose registers sit near the mean
+    set targets {}
+    dict for {net times} $net_times {
+      set net_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {abs($net_mean - $mean) <= $window && ![gated_net $net]} {
+        lappend targets $net
+      }
+    }
+
+    foreach inst [port_registers] {
+      set name [$inst getName]
+      if {![dict exists $arrival $name]} continue
+      set offset [expr {[dict get $arrival $name] - $mean}]
+      if {abs($offset) <= $limit} continue
+      set clock_pin [$inst findITerm CLK]
+      if {[gated_net [$clock_pin getNet]] || ![llength $targets]} {
+        lappend kept [format "%s %+.1f ps" $name $offset]
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set nearest ""
+      foreach net $targets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+              set best $distance
+              set nearest $net
+            }
+          }
+        }
+      }
+      $clock_pin disconnect
+      $clock_pin connect $nearest
+      incr moved
+      puts [format "%s: %+.1f ps from the %s mean, moved to %s" $name $offset $clock [$nearest getName]]
+    }
+  }
+  foreach line $kept {
+    puts "Port register behind a clock gate or without a target leaf: $line"
+  }
+  estimate_parasitics -placement
+  return $moved
+}
+
+set ::clock_tree_built 1
+balance_port_registers slow 25 8
+
 # POST-TREE CONSTRAINTS
 # The port budgets are set against the mean arrival at the registers, which
 # exists only once the tree is built.
@@ -109,7 +226,7 @@ report_partition_timing tree
 # Setup and hold at the slow and fast corners, with margins for the
 # difference between placement estimates and extracted wires.
 repair_timing -setup -setup_margin 10 -skip_crit_vt_swap -verbose
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1

@@ -27,7 +27,7 @@ proc reroute_repaired {report} {
 
 repair_design
 repair_timing -setup -setup_margin 10 -skip_crit_vt_swap -verbose
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 set_placement_padding -global -left 1 -right 1
 reroute_repaired congestion_repair.rpt
 

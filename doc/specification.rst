@@ -1135,6 +1135,43 @@ straps.
 The top routes on M1 to M7. M7 straps join the partitions' M6 pins to an M8 and M9 mesh, fed
 from the bump array.
 
+Outlines at RTL freeze
+----------------------
+
+The RTL was frozen at commit 3ef5418, the last change to ``rtl/``. Synthesis of the frozen RTL
+(run F1 at commit c9b40cc) repeats the trial synthesis exactly, so the outlines below are the
+ones that the floorplan already uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Partition
+     - Top
+   * - Synthesized standard-cell area
+     - 3,672 um\ :sup:`2`
+     - 5,432 um\ :sup:`2`
+   * - Macro area
+     - 6,224 um\ :sup:`2` (four SRAMs)
+     - 154,213 um\ :sup:`2` (eight partitions)
+   * - Core at 53% (cells and macros)
+     - 18,672 um\ :sup:`2`
+     - n/a (see below)
+   * - Outline
+     - core 167.022 x 111.780 um, die 169.182 x 113.940 um
+     - die 244.404 x 1,028.700 um
+
+For the partition, 18,672 um\ :sup:`2` at 1.5:1 gives 167.35 x 111.57 um, which snaps to 3,093
+sites of 0.054 um and 414 rows of 0.27 um. A 1.08 um margin (four rows) on every side keeps the
+outer rails inside the die.
+
+The top is not sized by its cells. Its 5,432 um\ :sup:`2` would fill 10,250 um\ :sup:`2` at 53%,
+or a strip about 10 um wide beside the column. The width is instead set by the column (169.182 um
+partitions), a west port margin of 15.2 um (14 um rounded up to the track step) and an east strip of 60 um that carries 800 vertical
+lane wires a quad, and the height by eight partitions, seven channels of 8.1 um and the north and
+south pin rows. The top's cells then take about 6% of the 97,200 um\ :sup:`2` outside the partitions.
+
 Power and IR drop
 =================
 

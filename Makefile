@@ -56,7 +56,7 @@ ORFS_PARTITION := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan
 .PHONY: partition-global-place partition-place partition-check partition-check-fault partition-early
-.PHONY: partition-cts partition-route partition-final partition-views partition-image partition-picture
+.PHONY: partition-cts partition-route partition-eco partition-final partition-views partition-image partition-picture
 .PHONY: ci-partition ci clean-partition
 
 partition-synth: $(PARTITION_BUILD)/synth.v
@@ -67,6 +67,7 @@ partition-global-place: $(PARTITION_BUILD)/global_place.odb
 partition-place: $(PARTITION_BUILD)/placed.odb
 partition-cts: $(PARTITION_BUILD)/cts.odb
 partition-route: $(PARTITION_BUILD)/route.odb
+partition-eco: $(PARTITION_BUILD)/eco.odb
 partition-final: $(PARTITION_BUILD)/final.gds
 partition-views: $(PARTITION_VIEWS)/fxm_partition.lef
 partition-image: $(PARTITION_BUILD)/partition.png
@@ -103,7 +104,11 @@ $(PARTITION_BUILD)/global_route.odb: $(PARTITION_BUILD)/cts.odb $(call stamp,flo
 $(PARTITION_BUILD)/route.odb: $(PARTITION_BUILD)/global_route.odb $(call stamp,flow/scripts/partition_detail_route.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_detail_route.tcl 2>&1 | tee $(PARTITION_LOGS)/detail_route.log
 
-$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_final.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+# Hold and setup are repaired once more on the extracted routed database.
+$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_eco.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+	$(OPENROAD) flow/scripts/partition_eco.tcl 2>&1 | tee $(PARTITION_LOGS)/eco.log
+
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/eco.odb $(call stamp,flow/scripts/partition_final.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_final.tcl 2>&1 | tee $(PARTITION_LOGS)/final.log
 
 # The SRAM has no layout in the kit, so its cell stays empty in the GDS.

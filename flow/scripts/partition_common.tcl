@@ -118,6 +118,25 @@ proc report_threshold_mix {} {
     [expr {100.0 * [dict get $counts SL] / $total}]]
 }
 
+# CLOCK CELLS
+# Every cell that drives a clock net is held in place once the tree is
+# legal, so that later legalization moves only data cells.
+proc fix_clock_cells {} {
+  set fixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+        break
+      }
+    }
+  }
+  puts "Clock cells held in place: $fixed"
+}
+
 # CLOCK TRACING
 # The port that clocks a pin, found back through clock gates, buffers and
 # inverters.

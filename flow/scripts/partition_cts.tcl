@@ -103,7 +103,7 @@ report_clock_skew
 # Port budgets count from the mean clock arrival, and a port register on a leaf
 # far from it eats into the budget. Each ungated port register that lies more
 # than 25 ps from the mean at SS moves to the nearest ungated leaf whose
-# registers sit within 8 ps of the mean. Registers behind a clock gate keep
+# registers sit within 8 ps of the mean, four at most to a leaf. Registers behind a clock gate keep
 # their gate and are only reported.
 proc gated_net {net} {
   global gated_nets
@@ -167,8 +167,10 @@ proc balance_port_registers {corner limit window} {
     if {![dict size $arrival]} continue
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
 
-    # Ungated leaves whose registers sit near the mean
+    # Ungated leaves whose registers sit near the mean, each taking four more
+    # registers at most
     set targets {}
+    set added {}
     dict for {net times} $net_times {
       set net_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       if {abs($net_mean - $mean) <= $window && ![gated_net $net]} {
@@ -189,6 +191,7 @@ proc balance_port_registers {corner limit window} {
       lassign [$inst getLocation] x y
       set nearest ""
       foreach net $targets {
+        if {[dict exists $added $net] && [dict get $added $net] >= 4} continue
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal]} {
             lassign [[$iterm getInst] getLocation] driver_x driver_y
@@ -202,6 +205,7 @@ proc balance_port_registers {corner limit window} {
       }
       $clock_pin disconnect
       $clock_pin connect $nearest
+      dict incr added $nearest
       incr moved
       puts [format "%s: %+.1f ps from the %s mean, moved to %s" $name $offset $clock [$nearest getName]]
     }
@@ -213,8 +217,14 @@ proc balance_port_registers {corner limit window} {
   return $moved
 }
 
-set ::clock_tree_built 1
+# Clock buffers are legalized once, ahead of the balancing, and then held in
+# place. Legalization after hold repair had moved a leaf buffer far enough
+# to lose 22 ps of hold behind it.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
 balance_port_registers slow 25 8
+fix_clock_cells
 
 # POST-TREE CONSTRAINTS
 # The port budgets are set against the mean arrival at the registers, which
@@ -229,7 +239,11 @@ repair_timing -setup -setup_margin 10 -skip_crit_vt_swap -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
 # DETAILED PLACEMENT
-set_placement_padding -global -left 1 -right 1
+# Legalizing the hold buffers moves their neighbours, so hold is repaired once
+# more on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

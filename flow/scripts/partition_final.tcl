@@ -1,6 +1,6 @@
 source flow/scripts/partition_common.tcl
 
-read_db $partition_build/route.odb
+read_db $partition_build/eco.odb
 
 # FILL
 # Every gap in the rows is filled, decaps first, so that each n-well run

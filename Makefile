@@ -105,8 +105,9 @@ $(PARTITION_BUILD)/route.odb: $(PARTITION_BUILD)/global_route.odb $(call stamp,f
 	$(OPENROAD) flow/scripts/partition_detail_route.tcl 2>&1 | tee $(PARTITION_LOGS)/detail_route.log
 
 # Hold and setup are repaired once more on the extracted routed database.
-$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_eco.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_eco.tcl) $(call stamp,flow/scripts/partition_eco_apply.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_eco.tcl 2>&1 | tee $(PARTITION_LOGS)/eco.log
+	$(OPENROAD) flow/scripts/partition_eco_apply.tcl 2>&1 | tee $(PARTITION_LOGS)/eco_apply.log
 
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/eco.odb $(call stamp,flow/scripts/partition_final.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_final.tcl 2>&1 | tee $(PARTITION_LOGS)/final.log
@@ -181,3 +182,41 @@ ci: ci-partition $(CI_TOP)
 # PROJECT TESTS
 -include tests/tests.mk
 -include tests/power.mk
+
+# SIGN-OFF
+# Both levels are rebuilt to GDS and views, then the sign-off command runs on
+# every configuration and the project's own checks run on the final netlists.
+# A miss does not stop the rest: each verdict goes to verdicts.txt, and the
+# target fails if any configuration fails or any own check does.
+SIGNOFF_BUILD := build/signoff
+SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml $(wildcard signoff/*_shift.toml)
+OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
+	check-slvt check-strobe check-negative-netlist check-negative-top check-ir
+
+.PHONY: signoff signoff-build signoff-run
+
+signoff: signoff-build
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-build:
+	$(MAKE) --no-print-directory partition-views partition-image
+	$(MAKE) --no-print-directory top-final top-image
+
+signoff-run:
+	mkdir -p $(SIGNOFF_BUILD)
+	: > $(SIGNOFF_BUILD)/verdicts.txt
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config -j $(NUM_CORES) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
+	  echo "$$name: $$(grep '^SIGNOFF' $(SIGNOFF_BUILD)/$$name.log | tail -1)" >> $(SIGNOFF_BUILD)/verdicts.txt; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD)/$$check.log 2>&1; then \
+	    echo "$$check: pass" >> $(SIGNOFF_BUILD)/verdicts.txt; \
+	  else \
+	    echo "$$check: FAIL" >> $(SIGNOFF_BUILD)/verdicts.txt; status=1; \
+	  fi; \
+	done; \
+	cat $(SIGNOFF_BUILD)/verdicts.txt; \
+	exit $$status

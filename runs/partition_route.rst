@@ -118,3 +118,91 @@ Not run on the final database: the layout, logic, decks and function groups. On 
 global-route netlist, size, structure, equiv and rtl passed, and crossings failed on 63
 crossings that have no ``[[crossing]]`` entry yet. All three misses stand in
 ``signoff/pending``.
+
+Second pass (P7)
+================
+
+Run P7 rebuilt the partition from an empty build folder at eight threads
+(``make partition-views NUM_CORES=8``, commits c9b40cc to b56c08a for the stages up to routing,
+then the ECO stage of the commit that introduced it). Placement took ten minutes and matched
+P3 (27,509 cells with port buffers, 10,147 um\ :sup:`2`, 54%, +17.7 ps with ideal clocks).
+Three changes came from the P6 misses:
+
+- Port registers more than 25 ps from the mean arrival at SS now move to the nearest ungated
+  leaf whose registers sit within 8 ps of it, four at most to a leaf. Fourteen moved, among
+  them ``scan_lockup_out_14`` (+113.3 ps), ``scan_lockup_out_15`` (+105.1 ps) and seven
+  ``lane_data`` registers of one late leaf (+79.5 ps).
+- The hold margin of the tree and global-route stages went from 8 to 15 ps.
+- Clock cells are legalized once and then held FIRM. In the first tree run of P7 the
+  legalization after hold repair moved ``clkbuf_leaf_271_clk_regs`` and left
+  ``u_gmp_mapper/cm_sum[1]`` 51 ps behind its launching flop at FF (-7.7 ps, after repair had
+  reached +15.0). Hold is now repaired once more after legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Cells
+     - Area, utilization
+   * - clock tree, first run
+     - +6.1
+     - -7.7
+     - n/a
+     - 33,780
+     - 10,681 um2, 57%
+   * - clock tree, kept
+     - +8.9
+     - +15.0
+     - n/a
+     - 33,681 (5,694 hold buffers)
+     - 10,674 um2, 57%
+   * - global route, before repair
+     - -69.6
+     - -29.1
+     - 0
+     - 33,681
+     - 10,674 um2, 57%
+   * - global route, repaired
+     - +12.9
+     - -0.5
+     - 0
+     - 34,292
+     - 10,722 um2, 57%
+   * - routed, extracted
+     - +27.2
+     - -3.6
+     - n/a
+     - 34,292
+     - 10,722 um2, 57%
+   * - ECO, extracted
+     - +17.2
+     - +8.3
+     - n/a
+     - 34,292
+     - 10,722 um2, 57%
+
+Slack is from the flow SDC at SS (setup) and FF (hold). At global route the setup loss came
+from the ``scan_en`` fanout tree, a chain of five BUFx2 on global-route wires (-69.6 ps into
+``u_interleaver/bist_rd[192]``/SE), which repair recovered. Detailed routing took 53 minutes
+at eight threads, from 12,662 violations to 2,758, 2,349, 101, 3 and 0, with 307,439 um of
+wire, 406,358 vias and no antenna violation.
+
+The worst hold path after routing ran from ``u_interleaver/bist_rd[6]`` to
+``u_lane_tx/lane_data[6]``, whose leaf is 76 ps later at FF. The first ECO inserted hold
+buffers and rerouted the 252 touched nets, and the detailed router then reported 1.5 million
+violations on its first pass and stopped with a segmentation fault. The kept ECO
+(``flow/scripts/partition_eco.tcl``) swaps cells on each missing path, the launching register
+last, to a slower threshold flavour where setup keeps 30 ps. The flavours share footprint and
+pins, so the routing and the extracted wires stay valid. 30 swaps in four rounds cleared all
+25 endpoints under the 8 ps target::
+
+  ECO round 1: 25 endpoints under 8 ps of hold
+  ECO round 4: 0 endpoints under 8 ps of hold
+  ECO end: setup 17.2 ps, hold 8.3 ps
+
+A swapped cell loses its pins' annotation, and the timer then read setup as -880 ps until the
+SPEF was read again. Fill, GDS and the hand-off views followed, each timing view in a session
+of its own.

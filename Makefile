@@ -185,13 +185,14 @@ ci: ci-partition $(CI_TOP)
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS and views, then the sign-off command runs on
-# every configuration and the project's own checks run on the final netlists.
+# every configuration, power and drop run in func and in shift at both levels,
+# and the project's own checks run on the final netlists.
 # A miss does not stop the rest: each verdict goes to verdicts.txt, and the
 # target fails if any configuration fails or any own check does.
 SIGNOFF_BUILD := build/signoff
-SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml $(wildcard signoff/*_shift.toml)
+SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml
 OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
-	check-slvt check-strobe check-negative-netlist check-negative-top check-ir
+	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault
 
 .PHONY: signoff signoff-build signoff-run
 
@@ -211,6 +212,11 @@ signoff-run:
 	  $(SIGNOFF) run $$config -j $(NUM_CORES) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
 	  echo "$$name: $$(grep '^SIGNOFF' $(SIGNOFF_BUILD)/$$name.log | tail -1)" >> $(SIGNOFF_BUILD)/verdicts.txt; \
 	done; \
+	if $(MAKE) --no-print-directory power-signoff > $(SIGNOFF_BUILD)/power-signoff.log 2>&1; then \
+	  echo "power-signoff: ran" >> $(SIGNOFF_BUILD)/verdicts.txt; \
+	else \
+	  echo "power-signoff: FAIL" >> $(SIGNOFF_BUILD)/verdicts.txt; status=1; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD)/$$check.log 2>&1; then \
 	    echo "$$check: pass" >> $(SIGNOFF_BUILD)/verdicts.txt; \

@@ -1,4 +1,4 @@
-include = "signoff/fxm_partition.limits.toml"
+include = ["signoff/fxm_partition.limits.toml", "signoff/fxm_partition.sources.toml"]
 design = "designs/fxm_partition.json"
 
 [[macro]]
@@ -9,6 +9,21 @@ model = ["model/fakeram7_64x256.sv"]
 synth = "build/partition/synth.v"
 odb = "build/partition/final.odb"
 gds = "build/partition/final.gds"
+
+# The drop is solved at the specification's corner, in func unless -D sets the
+# mode and run (make power-partition-shift). Each run prints its own power
+# window, which leaves out reset and configuration. ODU clients draw a little
+# more than Ethernet ones (run I3), so they are the functional load.
+[vars]
+power_mode = "func"
+power_run = "test=odu,seed=2"
+
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+corner = "SS"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [[mode]]
 name = "func"

@@ -689,6 +689,10 @@ module fxm_tb;
     ready_low_until[p] = FOREVER;
     low_until_rejoin[p] = 1;
     ring_write_expect(p, REG_BIST, 32'd1, 0);
+    // window for BIST power, on the partition that sign-off reports
+    if (p == 0) begin
+      $display("FIGURE power_from_ns %.1f", $realtime);
+    end
 
     // The stuck cell appears once BIST holds the banks, so that no lane word meets it.
     if (fault_bank >= 0) begin
@@ -712,6 +716,9 @@ module fxm_tb;
       end
     end while (!status[BIST_DONE] && cycle - started < BIST_TIMEOUT);
     fxm_fault_pkg::bank[p] = -1;
+    if (p == 0) begin
+      $display("FIGURE power_to_ns %.1f", $realtime);
+    end
     models[p].bist_done(previous - SETTING_SETTLE, answered);
     if (!status[BIST_DONE]) begin
       miss($sformatf("part%0d BIST not done after %0d cycles", p, BIST_TIMEOUT));
@@ -728,12 +735,16 @@ module fxm_tb;
     for (int p = 0; p < PARTS; p++) begin
       configure(p, 1);
     end
+    // window for functional power, once every client carries traffic
+    wait_until(7000);
+    $display("FIGURE power_from_ns %.1f", $realtime);
     wait_until(19000);
     for (int p = 0; p < PARTS; p++) begin
       check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status in traffic");
       check_cm_register(p);
     end
     wait_until(21400);
+    $display("FIGURE power_to_ns %.1f", $realtime);
   endtask
 
   task automatic run_odu();
@@ -744,11 +755,15 @@ module fxm_tb;
     for (int p = 0; p < PARTS; p++) begin
       configure(p, 1);
     end
+    // window for functional power, once every client carries traffic
+    wait_until(7000);
+    $display("FIGURE power_from_ns %.1f", $realtime);
     wait_until(13000);
     for (int p = 0; p < PARTS; p++) begin
       check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status in traffic");
     end
     wait_until(14300);
+    $display("FIGURE power_to_ns %.1f", $realtime);
   endtask
 
   task automatic run_burst();
@@ -1138,6 +1153,8 @@ module fxm_tb;
     // window for shift power
     $display("FIGURE shift_start_ns %.1f", shift_start_ns);
     $display("FIGURE shift_end_ns %.1f", shift_end_ns);
+    $display("FIGURE power_from_ns %.1f", shift_start_ns);
+    $display("FIGURE power_to_ns %.1f", shift_end_ns);
   endtask
 
   // VERDICT

@@ -4,6 +4,8 @@ import sys
 
 import netlist
 
+Element = collections.namedtuple("Element", "kind name root parity pin")
+
 
 # The top port that clocks a flop, through clock buffers and clock gates
 def clock_root(design, path, instance, roots):
@@ -42,6 +44,7 @@ def trace_chain(design, chain, visited, roots):
     net = design.port_net("scan_in", chain)
     while True:
         successors = []
+        data_successors = []
         pending = [(net, False)]
         while pending:
             current, inverted = pending.pop()
@@ -55,6 +58,8 @@ def trace_chain(design, chain, visited, roots):
                 cell = design.cell(member.instance)
                 if cell.state == "ff" and member.pin == "SI":
                     successors.append(("flop", member, inverted))
+                elif cell.state == "ff" and member.pin == "D" and "SI" not in cell.pins:
+                    data_successors.append(("flop", member, inverted))
                 elif cell.state == "latch" and member.pin == "D":
                     successors.append(("latch", member, inverted))
                 else:
@@ -63,6 +68,10 @@ def trace_chain(design, chain, visited, roots):
                         for output in design.output_nets(member.path, member.instance):
                             pending.append((output, inverted != inversion))
 
+        # A plain flop is a chain element only where nothing else continues
+        # the chain, as for a register that the RTL puts in the scan path.
+        if not successors and len(data_successors) == 1:
+            successors = data_successors
         if not successors:
             return elements, inversions, f"ends after {len(elements)} elements without reaching a scan output"
         if len(successors) > 1:
@@ -80,13 +89,23 @@ def trace_chain(design, chain, visited, roots):
         if name in visited:
             return elements, inversions, f"reaches {name} a second time (also on chain {visited[name]})"
         visited[name] = chain
-        elements.append((kind, name, clock_root(design, target.path, target.instance, roots)))
-        if kind == "flop":
-            inversions += 1
-        outputs = design.output_nets(target.path, target.instance)
+        outputs = connected_outputs(design, target.path, target.instance)
         if len(outputs) != 1:
             return elements, inversions, f"{name} has {len(outputs)} connected outputs"
-        net = outputs[0]
+        pin, net = outputs[0]
+        inversions += pin.endswith("N")
+        root = clock_root(design, target.path, target.instance, roots)
+        elements.append(Element(kind, name, root, inversions % 2, target))
+
+
+# Output pins in use, with their nets. A QN output inverts the stored bit.
+def connected_outputs(design, path, instance):
+    outputs = []
+    for pin in design.cell(instance).outputs():
+        net = design.pin_net(path, instance, pin)
+        if net is not None:
+            outputs.append((pin, net))
+    return outputs
 
 
 def describe(item):
@@ -140,16 +159,16 @@ def main():
     listing = []
     for chain in range(arguments.chains):
         elements, inverted, fault = trace_chain(design, chain, visited, roots)
-        listing.extend(f"{chain} {position} {kind} {name}" for position, (kind, name, _) in enumerate(elements))
+        listing.extend(f"{chain} {position} {element.kind} {element.name}" for position, element in enumerate(elements))
         if fault is not None:
             faults.append(f"chain {chain} {fault}")
-        elif not elements or elements[-1][0] != "latch":
+        elif not elements or elements[-1].kind != "latch":
             faults.append(f"chain {chain} does not end in a lockup latch")
 
         crossings = 0
         launching = None
         latch_clocks = []
-        for kind, name, root in elements:
+        for kind, name, root, _, _ in elements:
             if kind == "latch":
                 latch_clocks.append(root)
                 continue
@@ -162,8 +181,8 @@ def main():
         if launching is not None and latch_clocks and launching not in latch_clocks:
             faults.append(f"chain {chain} ends in a lockup latch on {latch_clocks[-1]} after a flop on {launching}")
 
-        flops = collections.Counter(root for kind, _, root in elements if kind == "flop")
-        latches = sum(1 for kind, _, _ in elements if kind == "latch")
+        flops = collections.Counter(element.root for element in elements if element.kind == "flop")
+        latches = sum(1 for element in elements if element.kind == "latch")
         lengths.append(sum(flops.values()))
         inversions.append(inverted)
         clocks = ", ".join(f"{count} on {root}" for root, count in sorted(flops.items()))

@@ -61,7 +61,7 @@ test-negative:
 NETLIST_BUILD := $(TESTS_BUILD)/netlist
 PARTITION_TEST_DB ?= $(firstword $(wildcard $(addprefix build/partition/,final.odb route.odb cts.odb placed.odb)))
 PARTITION_TEST_NETLIST := $(if $(PARTITION_TEST_DB),$(NETLIST_BUILD)/fxm_partition.v,build/partition/synth.v)
-TOP_TEST_DB ?=
+TOP_TEST_DB ?= $(firstword $(wildcard $(addprefix build/top/,6_final.odb final.odb 5_route.odb 4_cts.odb)))
 TOP_TEST_NETLIST ?= $(if $(TOP_TEST_DB),$(NETLIST_BUILD)/fxm_top.v,build/top/1_synth.v)
 WRITTEN_NETLISTS := $(filter $(NETLIST_BUILD)/%,$(PARTITION_TEST_NETLIST) $(TOP_TEST_NETLIST))
 SLVT_NETLISTS ?= $(PARTITION_TEST_NETLIST) $(TOP_TEST_NETLIST)
@@ -73,7 +73,8 @@ COMBINATIONAL_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7)
 CELL_MODELS := $(NETLIST_BUILD)/cell_models.v
 NETLIST_MODELS := $(CELL_MODELS) $(TEST_CELLS) $(XCHECK_MODELS)
 
-.PHONY: check-scan-partition check-slvt check-strobe check-negative-netlist netlist-force
+.PHONY: check-scan-partition check-scan-top check-flat-timing check-slvt check-strobe
+.PHONY: check-negative-netlist check-negative-top netlist-force
 
 netlist-force:
 
@@ -101,6 +102,59 @@ check-scan-partition: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	python3 tests/scan_chains.py $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
 	  --table $(SCAN_BUILD)/fxm_scan_chains.svh --elements $(SCAN_BUILD)/chains.txt
 	$(SIMULATE) $(SCAN_BUILD) fxm_scan_tb SCAN $(NETLIST_MODELS) $(PARTITION_TEST_NETLIST) tests/fxm_scan_tb.sv -I$(SCAN_BUILD)
+
+# TOP SCAN SHIFT
+# Both levels' netlists, the partition linked into all eight instances, with
+# the phases made by the top's own generator from clk_test. The trace fails
+# while chains 16 to 23 are missing, and the shift simulation still runs on
+# the chains that it found.
+SCAN_TOP_BUILD := $(TESTS_BUILD)/scan_top
+VERILATE := tests/verilate.sh
+
+check-scan-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
+	mkdir -p $(SCAN_TOP_BUILD)
+	@trace=0; \
+	python3 tests/top_scan_chains.py $(TOP_TEST_NETLIST) $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
+	  --table $(SCAN_TOP_BUILD) --elements $(SCAN_TOP_BUILD)/chains.txt > $(SCAN_TOP_BUILD)/trace.log || trace=$$?; \
+	grep -v "^Chain" $(SCAN_TOP_BUILD)/trace.log; \
+	if [ $$trace -gt 1 ]; then exit 2; fi; \
+	simulation=0; \
+	$(VERILATE) $(SCAN_TOP_BUILD)/sim fxm_scan_top_tb SCAN $(NETLIST_MODELS) $(TOP_TEST_NETLIST) \
+	  $(PARTITION_TEST_NETLIST) $(SCAN_TOP_BUILD)/fxm_scan_top_probes.sv tests/fxm_scan_top_tb.sv \
+	  -I$(SCAN_TOP_BUILD) || simulation=$$?; \
+	echo "check-scan-top: trace status $$trace, simulation status $$simulation ($(TOP_TEST_NETLIST), $(PARTITION_TEST_NETLIST))"; \
+	[ $$trace -eq 0 ] && [ $$simulation -eq 0 ]
+
+# FLAT TIMING
+# One sta session for each mode and corner, three at a time, on the final
+# netlists and SPEF of both levels. The chain crossings between clock trees
+# come from the scan trace.
+FLAT_BUILD := $(TESTS_BUILD)/flat_timing
+FLAT_MODES ?= func shift capture
+FLAT_CORNERS ?= slow typical fast
+FLAT_JOBS ?= 3
+FLAT_PARTITION_NETLIST ?= build/partition/final.v
+FLAT_PARTITION_SPEF ?= build/partition/final.spef
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/top/6_final.v) $(TOP_TEST_NETLIST))
+FLAT_TOP_SPEF ?= build/top/6_final.spef
+FLAT_INPUTS := FLAT_LIB_DIR=$(ASAP7)/lib/NLDM FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
+
+flat-timing-runs = printf '%s\n' $(foreach mode,$(1),$(foreach corner,$(2),$(mode)_$(corner))) | \
+	xargs -P $(FLAT_JOBS) -I RUN sh -c 'mode=$${1%_*}; corner=$${1\#*_}; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(3)/$$1 FLAT_CROSSINGS=$(3)/crossings.txt $(4) \
+	  $(FLAT_INPUTS) sta -no_init -no_splash -exit tests/flat_timing.tcl > $(3)/$$1.log 2>&1; \
+	  echo "$$1: sta status $$?"' run RUN
+
+check-flat-timing: $(WRITTEN_NETLISTS)
+	rm -rf $(FLAT_BUILD)
+	mkdir -p $(FLAT_BUILD)
+	python3 tests/top_scan_chains.py $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(TEST_LIBRARY) \
+	  --crossings $(FLAT_BUILD)/crossings.txt > $(FLAT_BUILD)/trace.log || [ $$? -eq 1 ]
+	$(call flat-timing-runs,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_BUILD))
+	python3 tests/flat_timing.py $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --table $(FLAT_BUILD)/summary.txt
 
 # SLVT SHARE
 check-slvt: $(filter $(NETLIST_BUILD)/%,$(SLVT_NETLISTS))
@@ -163,3 +217,48 @@ check-negative-netlist: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	  exit 1; \
 	fi
 	@echo "check-negative-netlist: all four faults were reported"
+
+# NEGATIVE TOP TESTS
+# Two chains crossed between partitions must fail the trace. u_part6 and
+# u_part7 on the port's scan_en must fail the shift simulation, with the chains
+# intact. A clock 400 ps late inside u_part3 must fail flat hold timing by
+# more than 200 ps on a path into u_part3, on the inputs of check-flat-timing.
+NEGATIVE_TOP := $(TESTS_BUILD)/negative_top
+
+check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
+	rm -rf $(NEGATIVE_TOP)
+	mkdir -p $(NEGATIVE_TOP)/scan $(NEGATIVE_TOP)/flat
+	$(FAULT_CASE) tests/cases/scan_top_crossed_chains.py $(TOP_TEST_NETLIST) $(NEGATIVE_TOP)/crossed.v
+	@status=0; \
+	python3 tests/top_scan_chains.py $(NEGATIVE_TOP)/crossed.v $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
+	  > $(NEGATIVE_TOP)/crossed.log || status=$$?; \
+	grep "ends at" $(NEGATIVE_TOP)/crossed.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "chain 4 ends at scan_out\[5\]" $(NEGATIVE_TOP)/crossed.log; then \
+	  echo "check-negative-top: the top trace missed chains 4 and 5 crossed at u_part4" >&2; \
+	  exit 1; \
+	fi
+	$(FAULT_CASE) tests/cases/scan_top_enable_from_port.py $(TOP_TEST_NETLIST) $(NEGATIVE_TOP)/enable.v
+	python3 tests/top_scan_chains.py $(NEGATIVE_TOP)/enable.v $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
+	  --table $(NEGATIVE_TOP)/scan > $(NEGATIVE_TOP)/enable_trace.log || [ $$? -eq 1 ]
+	@status=0; \
+	$(VERILATE) $(NEGATIVE_TOP)/scan/sim fxm_scan_top_tb SCAN $(NETLIST_MODELS) $(NEGATIVE_TOP)/enable.v \
+	  $(PARTITION_TEST_NETLIST) $(NEGATIVE_TOP)/scan/fxm_scan_top_probes.sv tests/fxm_scan_top_tb.sv \
+	  -I$(NEGATIVE_TOP)/scan > $(NEGATIVE_TOP)/enable.log || status=$$?; \
+	grep -m 4 "(u_part[67])" $(NEGATIVE_TOP)/enable.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "SCAN FAIL chain .*(u_part[67])" $(NEGATIVE_TOP)/enable.log || \
+	    grep -q "SCAN FAIL chain .*(u_part[0-5])" $(NEGATIVE_TOP)/enable.log; then \
+	  echo "check-negative-top: the shift simulation missed u_part6 and u_part7 on the port's scan_en" >&2; \
+	  exit 1; \
+	fi
+	$(call flat-timing-runs,func,fast,$(NEGATIVE_TOP)/flat,FLAT_FAULT=tests/cases/flat_late_partition_clock.tcl)
+	@status=0; \
+	python3 tests/flat_timing.py $(NEGATIVE_TOP)/flat --modes func --corners fast --table $(NEGATIVE_TOP)/flat/summary.txt \
+	  > $(NEGATIVE_TOP)/flat.log || status=$$?; \
+	grep "FAIL" $(NEGATIVE_TOP)/flat.log || true; \
+	hold=$$(awk '$$1 == "hold_wns" {print $$2}' $(NEGATIVE_TOP)/flat/func_fast/summary.txt); \
+	if [ $$status -ne 1 ] || ! awk -v slack="$$hold" 'BEGIN {exit !(slack != "" && slack < -200)}' || \
+	    ! grep -q "^Endpoint: u_part3/" $(NEGATIVE_TOP)/flat/func_fast/hold.rpt; then \
+	  echo "check-negative-top: flat timing missed the late clock at u_part3" >&2; \
+	  exit 1; \
+	fi
+	@echo "check-negative-top: all three faults were reported"

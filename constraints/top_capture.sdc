@@ -50,6 +50,20 @@ set_output_delay {*}$test_arrival -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_arrival -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
+# A partition takes scan_in only with its scan_en high, and scan_en_int is held
+# low in this mode, so nothing reaches a partition's scan_in pins. The
+# partition's view times them against its clock all the same. scan_in[8] heads
+# the partition chain that holds its ring flops, so it is timed against
+# clk_ring and keeps the crossing bound below instead.
+# make test-clocks checks that scan_en_int is low at every capture edge.
+set partition_scan_in {}
+foreach pin [get_pins {u_part*/scan_in[*]}] {
+  if {![string match {*/scan_in\[8\]} [get_full_name $pin]]} {
+    lappend partition_scan_in $pin
+  }
+}
+set_false_path -to $partition_scan_in
+
 # RESETS
 # In test mode the resets bypass their synchronizers and reach the registers
 # directly. Each is asynchronous to the capture pulses and is bounded by one

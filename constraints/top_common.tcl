@@ -1,5 +1,9 @@
 # ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with ideal port drivers, because a driving cell
+# would count into every arc of a view.
+if {![info exists ::top_ideal_drivers] || !$::top_ideal_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # UNCERTAINTY

@@ -44,6 +44,21 @@ set_output_delay {*}$core_arrival -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
+# A partition takes scan_in only with its scan_en high, and scan_en_int is held
+# low in this mode, so nothing reaches a partition's scan_in pins. The
+# partition's view times them against its clock all the same. scan_in[8] heads
+# the partition chain that holds its ring flops, so it is timed against
+# clk_ring and keeps the crossing bound below instead.
+# The X-check bench of make test asserts that scan_en_int stays low outside
+# test mode.
+set partition_scan_in {}
+foreach pin [get_pins {u_part*/scan_in[*]}] {
+  if {![string match {*/scan_in\[8\]} [get_full_name $pin]]} {
+    lappend partition_scan_in $pin
+  }
+}
+set_false_path -to $partition_scan_in
+
 # RESETS
 # Each reset is asynchronous and enters its synchronizer on the muxed clock.
 # One period of that clock bounds it, with no hold relation to any clock.
@@ -52,6 +67,14 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_test_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n rst_test_n}]
+
+# A partition drops cli_ready with rst_n itself, through a gate. rst_n falls
+# only through the synchronizer's asynchronous clear, which the bound above
+# covers, and the clocked release of stage2 reaches the gate while the ready
+# register is still low, so the clocked path to cli_ready never changes it.
+# The X-check bench of make test asserts that every ready register is low as
+# the core reset releases.
+set_false_path -from [get_pins {u_test_clocks/u_core_reset_sync/stage2*/CLK}] -to [get_ports {cli*_ready}]
 
 # CORE AND RING CROSSINGS
 # The commit request, the held line mode and selects, and the acknowledgement

@@ -25,26 +25,34 @@ ORFS_TOP := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_RTL="$(abspath $(TOP_RTL))" \
 	TOP_VIEWS=$(abspath $(TOP_VIEWS))
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-ir-grid top-place top-early clean-top
+.PHONY: top-views top-synth top-floorplan top-pdn top-ir-grid top-scan top-global-place top-place top-early clean-top
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_pdn.odb
 top-ir-grid: $(TOP_BUILD)/ir_grid/summary.txt
+top-scan: $(TOP_BUILD)/2_scan.odb
+top-global-place: $(TOP_BUILD)/3_global_place.odb
 top-place: $(TOP_BUILD)/3_place.odb
 
 # PARTITION VIEWS
-# The abstract has the planned outline and the pins by edge. The timing views
-# are estimated from the ports, and replaced by ones written from the
-# partition's latest placed database when there is one. The database is not a
-# prerequisite, so that the top never starts the partition flow: make
-# top-views again after a partition run.
-TOP_PARTITION_DB ?= $(firstword $(wildcard $(addprefix build/partition/,final.odb cts.odb placed.odb)))
+# The early abstract has the planned outline and the pins by edge, and the
+# timing views are estimated from the ports. Once the partition's grid is
+# built, the abstract takes the outline, pins and supply straps from the
+# partition's database, and once its clock tree is built, the timing views are
+# written from it. The databases are not prerequisites, so that the top never
+# starts the partition flow: make top-views again after a partition run.
+TOP_PARTITION_LAYOUT ?= $(wildcard build/partition/pdn.odb)
+TOP_PARTITION_DB ?= $(firstword $(wildcard $(addprefix build/partition/,final.odb cts.odb)))
 
-$(TOP_VIEWS)/fxm_partition.lef: $(call stamp,flow/top/partition_views.tcl) $(call stamp,flow/top/partition_model.tcl) $(call stamp,$(TOP_RTL))
+$(TOP_VIEWS)/fxm_partition.lef: $(call stamp,flow/top/partition_views.tcl) $(call stamp,flow/top/partition_abstract.tcl) $(call stamp,flow/top/partition_model.tcl) $(call stamp,$(TOP_RTL))
 	mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
 	KIT_LIBS="$(TOP_KIT_LIBS)" PARTITION_FILES="$(TOP_RTL)" VIEW_DIR=$(TOP_VIEWS) \
 		yosys -q -l $(TOP_LOGS)/partition_views.log -c flow/top/partition_views.tcl
+	if [ -n "$(TOP_PARTITION_LAYOUT)" ]; then \
+		PARTITION_DB=$(TOP_PARTITION_LAYOUT) VIEW_DIR=$(TOP_VIEWS) \
+			$(TOP_OPENROAD) flow/top/partition_abstract.tcl > $(TOP_LOGS)/partition_abstract.log 2>&1; \
+	fi
 	if [ -n "$(TOP_PARTITION_DB)" ]; then \
 		for corner in SS TT FF; do \
 			PARTITION_DB=$(TOP_PARTITION_DB) VIEW_DIR=$(TOP_VIEWS) CORNER=$$corner \
@@ -57,7 +65,9 @@ top-views:
 	$(MAKE) --no-print-directory $(TOP_VIEWS)/fxm_partition.lef
 
 # SYNTHESIS
-$(TOP_BUILD)/1_synth.v: $(call stamp,$(TOP_RTL)) $(call stamp,flow/top/config.mk) $(call stamp,$(TOP_SDC)) $(TOP_VIEWS)/fxm_partition.lef
+# Synthesis reads only the partition's ports, which follow the RTL, so a new
+# abstract does not redo it.
+$(TOP_BUILD)/1_synth.v: $(call stamp,$(TOP_RTL)) $(call stamp,flow/top/config.mk) $(call stamp,$(TOP_SDC)) | $(TOP_VIEWS)/fxm_partition.lef
 	mkdir -p $(TOP_LOGS)
 	$(ORFS_TOP) synth
 	cp $(TOP_SYNTH_RESULTS)/1_2_yosys.v $@
@@ -65,7 +75,7 @@ $(TOP_BUILD)/1_synth.v: $(call stamp,$(TOP_RTL)) $(call stamp,flow/top/config.mk
 	cp $(TOP_SYNTH_REPORTS)/synth_stat.txt $(TOP_LOGS)/synth_stat.txt
 
 # FLOORPLAN, GRID AND PLACEMENT
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call stamp,flow/top/floorplan.tcl) $(call stamp,$(TOP_COMMON))
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call stamp,$(TOP_VIEWS)/fxm_partition.lef) $(call stamp,flow/top/floorplan.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP_LOGS)/floorplan.log
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(call stamp,flow/top/pdn.tcl) $(call stamp,$(TOP_COMMON))
@@ -75,8 +85,106 @@ $(TOP_BUILD)/ir_grid/summary.txt: $(TOP_BUILD)/2_pdn.odb $(call stamp,flow/top/i
 	mkdir -p $(TOP_BUILD)/ir_grid
 	$(TOP_OPENROAD) flow/top/ir_grid.tcl 2>&1 | tee $(TOP_LOGS)/ir_grid.log
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(call stamp,flow/top/place.tcl) $(call stamp,$(TOP_COMMON))
+# SCAN AND PLACEMENT
+# Flops become scan flops on the grid's database, and the top's own chains are
+# stitched by location after global placement.
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_pdn.odb $(call stamp,flow/top/scan.tcl) $(call stamp,$(TOP_COMMON))
+	$(TOP_OPENROAD) flow/top/scan.tcl 2>&1 | tee $(TOP_LOGS)/scan.log
+
+$(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/2_scan.odb $(call stamp,flow/top/global_place.tcl) $(call stamp,flow/top/stitch.tcl) $(call stamp,$(TOP_COMMON))
+	$(TOP_OPENROAD) flow/top/global_place.tcl 2>&1 | tee $(TOP_LOGS)/global_place.log
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_global_place.odb $(call stamp,flow/top/place.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/place.log
+
+# VIEWS FOR THE TREE
+# The clock tree and every later stage are built on the partition's hand-off
+# views once they exist, and on the early views until then. The copies are
+# rewritten only when their content changes, so that the views' arrival redoes
+# the tree and what follows it, and nothing before it.
+TOP_TREE_VIEWS := $(TOP_BUILD)/tree_views
+TOP_TREE_SOURCE := $(if $(wildcard $(PARTITION_VIEWS)/fxm_partition.lef),$(PARTITION_VIEWS),$(TOP_VIEWS))
+TOP_TREE_FILES := $(addprefix $(TOP_TREE_VIEWS)/,fxm_partition.lef fxm_partition_SS.lib fxm_partition_TT.lib fxm_partition_FF.lib)
+TOP_STAGE := TOP_VIEWS=$(TOP_TREE_VIEWS) $(TOP_OPENROAD)
+
+$(TOP_TREE_VIEWS)/%: FORCE | $(TOP_VIEWS)/fxm_partition.lef
+	@mkdir -p $(@D)
+	@cmp -s $(TOP_TREE_SOURCE)/$* $@ || { cp $(TOP_TREE_SOURCE)/$* $@; echo "Tree view $* from $(TOP_TREE_SOURCE)"; }
+
+# CLOCK TREE, ROUTING AND FILL
+$(TOP_BUILD)/4_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_TREE_FILES) $(call stamp,flow/top/cts.tcl) $(call stamp,$(TOP_COMMON))
+	$(TOP_STAGE) flow/top/cts.tcl 2>&1 | tee $(TOP_LOGS)/cts.log
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_tree.odb $(call stamp,flow/top/cts_repair.tcl) $(call stamp,$(TOP_COMMON))
+	$(TOP_STAGE) flow/top/cts_repair.tcl 2>&1 | tee $(TOP_LOGS)/cts_repair.log
+
+$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_cts.odb $(call stamp,flow/top/global_route.tcl) $(call stamp,$(TOP_COMMON))
+	$(TOP_STAGE) flow/top/global_route.tcl 2>&1 | tee $(TOP_LOGS)/global_route.log
+
+# Detailed routing takes six threads.
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(call stamp,flow/top/detail_route.tcl) $(call stamp,$(TOP_COMMON))
+	TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 6 -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP_LOGS)/detail_route.log
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
+	$(TOP_STAGE) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/final.log
+
+# GDS
+# The partitions are merged from the partition's own GDS once it exists. The
+# SRAMs have no layout in the kit, so their cells stay empty, and so does the
+# partition's until its GDS is written.
+TOP_PARTITION_GDS := $(wildcard $(PARTITION_VIEWS)/fxm_partition.gds)
+TOP_EMPTY_CELLS := $(if $(TOP_PARTITION_GDS),fakeram.*,(fakeram.*|fxm_partition))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(TOP_BUILD)/klayout.lyt \
+		--lef-files $(PARTITION_LEFS) $(TOP_TREE_VIEWS)/fxm_partition.lef \
+		--reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz \
+		-rd design_name=fxm_top \
+		-rd in_def=$(TOP_BUILD)/6_final.def \
+		-rd in_files="$(PARTITION_CELL_GDS) $(TOP_PARTITION_GDS)" \
+		-rd seal_file= \
+		-rd layer_map= \
+		-rd tech_file=$(TOP_BUILD)/klayout.lyt \
+		-rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, then the abstract, the
+# netlist, the parasitics and the constraints of every mode.
+TOP_HANDOFF := $(TOP_BUILD)/views
+
+$(TOP_HANDOFF)/fxm_top.lef: $(TOP_BUILD)/6_final.gds $(call stamp,flow/top/views.tcl flow/top/mode_sdc.tcl flow/top/abstract.tcl) $(call stamp,$(TOP_COMMON))
+	mkdir -p $(TOP_HANDOFF)
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_HANDOFF) $(TOP_STAGE) flow/top/views.tcl \
+			2>&1 | tee $(TOP_LOGS)/views_$$corner.log; \
+	done
+	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/fxm_top.gds
+	cp $(TOP_BUILD)/6_final.v $(TOP_HANDOFF)/fxm_top.v
+	cp $(TOP_BUILD)/6_final.spef $(TOP_HANDOFF)/fxm_top.spef
+	cp $(TOP_BUILD)/scan_chains.txt $(TOP_HANDOFF)/fxm_top_scan_chains.txt
+	for mode in func shift capture; do \
+		VIEW_MODE=$$mode VIEW_DIR=$(TOP_HANDOFF) $(TOP_STAGE) flow/top/mode_sdc.tcl \
+			2>&1 | tee $(TOP_LOGS)/sdc_$$mode.log; \
+	done
+	VIEW_DIR=$(TOP_HANDOFF) $(TOP_STAGE) flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract.log
+
+# The README's picture of the routed top.
+$(TOP_BUILD)/fxm_top.png: $(TOP_BUILD)/6_final.gds $(call stamp,flow/top/layout_image.py)
+	klayout -zz -rd input=$< -rd output=$@ -r flow/top/layout_image.py
+	cp $@ doc/images/fxm_top_routed.png
+
+.PHONY: top-tree top-cts top-global-route top-route top-final top-gds top-image
+top-tree: $(TOP_BUILD)/4_tree.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-global-route: $(TOP_BUILD)/5_global_route.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-final: $(TOP_HANDOFF)/fxm_top.lef
+top-image: $(TOP_BUILD)/fxm_top.png
 
 top-early: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/fxm_top.toml --early $< --out build/signoff_early_top
@@ -99,3 +207,21 @@ top-check-fault: $(TOP_BUILD)/2_floorplan.odb
 	    > $(TOP_LOGS)/check_floorplan_fault.log 2>&1; then \
 	  echo "The top floorplan check passed a wide channel"; exit 1; fi
 	grep "channel below u_part7" $(TOP_LOGS)/check_floorplan_fault.log
+
+# CHAIN CHECK
+# The top's own chains on the placed database, and the same check failing on a
+# chain whose lockup latch between the core and ring trees is taken out.
+CHAIN_DB ?= $(TOP_BUILD)/3_place.odb
+
+top-check-chains:
+	CHAIN_DB=$(CHAIN_DB) $(TOP_OPENROAD) flow/top/check_chains.tcl 2>&1 | tee $(TOP_LOGS)/check_chains.log
+
+top-check-chains-fault:
+	mkdir -p $(TOP_BUILD)/tests
+	FAULT_INPUT=$(CHAIN_DB) FAULT_OUTPUT=$(TOP_BUILD)/tests/missing_lockup.odb $(TOP_OPENROAD) tests/cases/top_missing_lockup.tcl
+	if CHAIN_DB=$(TOP_BUILD)/tests/missing_lockup.odb $(TOP_OPENROAD) flow/top/check_chains.tcl \
+	    > $(TOP_LOGS)/check_chains_fault.log 2>&1; then \
+	  echo "The chain check passed a chain without its lockup latch"; exit 1; fi
+	grep "without a lockup latch" $(TOP_LOGS)/check_chains_fault.log
+
+.PHONY: top-check-chains top-check-chains-fault

@@ -112,8 +112,59 @@ run used.
      - n/a
      - n/a
      - `bench_mutants`_
+   * - F1
+     - partition (RTL)
+     - synthesis of the frozen RTL (3ef5418) at c9b40cc, the outlines in the specification
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,742 (synthesis, with macros)
+     - `partition_route`_
+   * - P7
+     - partition
+     - second pass from an empty build: tree, routes, ECO, fill, GDS, views (8 threads)
+     - +17.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 10,722
+     - `partition_route`_
+   * - P8
+     - partition
+     - full sign-off of P7 before the ECO kept its patches (power and ir left out)
+     - +17.2
+     - 0
+     - +8.3 (FF)
+     - n/a
+     - 10,978 markers
+     - 10,722
+     - `partition_route`_
+   * - P9
+     - partition
+     - sign-off of P7 with the ECO applied to the routed database
+     - +17.2
+     - 0
+     - +8.3 (FF)
+     - n/a
+     - see record
+     - 10,722
+     - `partition_route`_
+   * - I1-I4
+     - both (RTL), partition
+     - activity of the candidate loads, then power and static drop by mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power_ir`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst
 .. _top_grid_ir: top_grid_ir.rst
 .. _bench_mutants: bench_mutants.rst
+.. _power_ir: power_ir.rst

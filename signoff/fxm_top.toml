@@ -1,8 +1,14 @@
 include = "signoff/fxm_top.limits.toml"
 design = "design.json"
 
+# The drop is solved at the specification's corner from the bump pins on the
+# M9 straps, in func unless -D sets the mode, the run and the partition report
+# whose power each partition copy takes (make power-top-shift).
 [vars]
 partition_views = "build/top/partition"
+partition_report = "build/signoff/fxm_partition/report.json"
+power_mode = "func"
+power_run = "test=workload,seed=1"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -10,8 +16,16 @@ model = ["model/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fxm_partition"
+report = "$partition_report"
 lef = "$partition_views/fxm_partition.lef"
 lib = { slow = "$partition_views/fxm_partition_SS.lib", typical = "$partition_views/fxm_partition_TT.lib", fast = "$partition_views/fxm_partition_FF.lib" }
+
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+corner = "SS"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [[mode]]
 name = "func"
@@ -27,6 +41,20 @@ sdc = ["constraints/top_capture.sdc"]
 
 [files]
 synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the top's own chains, where a chain passes between the core and ring trees and at the end of every chain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]", "scan_in[21]", "scan_in[22]", "scan_in[23]",
+         "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"]
+stage = "layout"
+reason = "the top's own scan chains 16 to 23 and their lockup latches are stitched after global placement; the RTL leaves their inputs unread and ties their outputs low"
 
 [[crossing]]
 scheme = "reset"

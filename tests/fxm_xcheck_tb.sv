@@ -155,6 +155,7 @@ module fxm_xcheck_tb;
 
   // CHECKS
   int unknowns = 0;
+  int false_path_misses = 0;
   int core_edges = 0;
   int ring_edges = 0;
   bit core_released = 0;
@@ -172,10 +173,10 @@ module fxm_xcheck_tb;
   task automatic finish();
     $display("XCHECK: %0d core and %0d ring edges checked, %0d ring responses, lane_mode 2 for %0d cycles",
              core_edges, ring_edges, responses, mode_cycles);
-    if (unknowns == 0) begin
+    if (unknowns == 0 && false_path_misses == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $display("XCHECK FAIL: %0d unknown outputs", unknowns);
+      $display("XCHECK FAIL: %0d unknown outputs, %0d false-path conditions broken", unknowns, false_path_misses);
     end
     $finish;
   endtask
@@ -194,6 +195,31 @@ module fxm_xcheck_tb;
 
   always @(posedge rst_ring_n) begin
     ring_released = 1;
+  end
+
+  // FALSE PATHS OF THE TOP
+  // The top's func SDC takes the paths to the partitions' scan_in pins and the
+  // clocked release of the core reset to cli*_ready as false. The first holds
+  // only while scan_en_int is low outside test mode, the second only while
+  // every ready register is low in the cycle in which the core reset releases.
+  logic core_rst_q = 0;
+  wire [PARTS-1:0] ready_registers = {
+    dut.u_part7.u_client_rx.ready_q, dut.u_part6.u_client_rx.ready_q,
+    dut.u_part5.u_client_rx.ready_q, dut.u_part4.u_client_rx.ready_q,
+    dut.u_part3.u_client_rx.ready_q, dut.u_part2.u_client_rx.ready_q,
+    dut.u_part1.u_client_rx.ready_q, dut.u_part0.u_client_rx.ready_q};
+
+  always @(posedge clk_core) begin
+    if (test_mode === 1'b0 && dut.scan_en_int !== 1'b0) begin
+      false_path_misses++;
+      $display("XCHECK: scan_en_int is %b outside test mode at %0.3f ns", dut.scan_en_int, $realtime);
+    end
+    if (dut.core_rst_n === 1'b1 && core_rst_q !== 1'b1 && ready_registers !== '0) begin
+      false_path_misses++;
+      $display("XCHECK: ready registers %b high as the core reset releases at %0.3f ns",
+               ready_registers, $realtime);
+    end
+    core_rst_q <= dut.core_rst_n;
   end
 
   // Outputs are sampled as a register on the clock would take them, before

@@ -28,6 +28,7 @@ test-clocks:
 NEGATIVE_BUILD := $(TESTS_BUILD)/negative
 NEGATIVE_XCHECK := $(NEGATIVE_BUILD)/xcheck
 NEGATIVE_CLOCKS := $(NEGATIVE_BUILD)/clocks
+NEGATIVE_READY := $(NEGATIVE_BUILD)/ready
 
 test-negative:
 	rm -rf $(NEGATIVE_BUILD)
@@ -42,6 +43,17 @@ test-negative:
 	  echo "test-negative: the X check missed the unreset ring register" >&2; \
 	  exit 1; \
 	fi
+	rm -rf $(NEGATIVE_READY) && mkdir -p $(NEGATIVE_READY)
+	cp -r rtl $(NEGATIVE_READY)/
+	patch -s -p1 -d $(NEGATIVE_READY) < tests/cases/xcheck_ready_set_in_reset.patch
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_READY)/sim fxm_xcheck_tb XCHECK \
+	  $(patsubst rtl/%,$(NEGATIVE_READY)/rtl/%,$(XCHECK_RTL)) $(XCHECK_MODELS) $(TEST_CELLS) \
+	  tests/fxm_xcheck_tb.sv > $(NEGATIVE_READY)/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "ready registers .* high as the core reset releases" $(NEGATIVE_READY)/sim.log; then \
+	  echo "test-negative: the X check missed a ready register set in reset" >&2; \
+	  exit 1; \
+	fi
 	cp -r rtl $(NEGATIVE_CLOCKS)/
 	patch -s -p1 -d $(NEGATIVE_CLOCKS) < tests/cases/clocks_enable_from_retimed_request.patch
 	@status=0; \
@@ -52,7 +64,7 @@ test-negative:
 	  echo "test-negative: the clock check missed scan_en_int taken from the retimed enable" >&2; \
 	  exit 1; \
 	fi
-	@echo "test-negative: both checks failed on their faulty copies"
+	@echo "test-negative: every check failed on its faulty copy"
 
 # NETLIST CHECKS
 # These read the flow's databases and netlists, which CI does not build, so

@@ -20,10 +20,12 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 
 # DATABASE AND CONSTRAINTS
 # The view is written from the functional constraints with ideal port drivers,
-# because a driving cell would count into every arc of the view.
+# because a driving cell would count into every arc of the view. The database
+# has its clock tree, so the view carries the tree's insertion delay.
 read_db $::env(PARTITION_DB)
+set ::clock_tree_built 1
+set ::partition_ideal_drivers 1
 read_sdc constraints/partition_func.sdc
-set_drive 0 [all_inputs]
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 

@@ -219,6 +219,12 @@ foreach {corner scale voltage temperature} {SS 1.0 0.63 100 TT 0.72 0.70 25 FF 0
     puts $lib "      direction : $direction ;"
     if {$port in {clk clk_ring}} {
       puts $lib "      clock : true ;\n      capacitance : 2.0 ;"
+      set insertion [format %.1f [expr {$latency * $scale}]]
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        puts $lib "      timing () \{\n        timing_type : $type ;\n        timing_sense : positive_unate ;"
+        puts $lib "        cell_rise (scalar) \{ values (\"$insertion\") ; \}"
+        puts $lib "        cell_fall (scalar) \{ values (\"$insertion\") ; \}\n      \}"
+      }
     } elseif {$direction eq "input"} {
       puts $lib "      capacitance : 0.6 ;"
     }

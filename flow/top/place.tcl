@@ -1,177 +1,75 @@
 source flow/top/top_common.tcl
 
-load_top 2_pdn
+load_top 3_global_place
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set partition_box [[$block findInst u_part0] getBBox]
+set partition_height [to_um [expr {[$partition_box yMax] - [$partition_box yMin]}]]
 
-proc dbu {value} {
-  global dbu
-  return [expr {round($value * $dbu)}]
+# SCAN ENABLE TREE
+# scan_en_int reaches every scan flop and partition, 6,600 pins, and repair
+# did not finish buffering it in 15 minutes. It gets a tree by location first:
+# the pins in bands of 24 by height, each band on a BUFx4 at its centre, and
+# the bands' buffers in turn under BUFx12s, until the driver has 24 loads.
+proc centre_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-proc instances {pattern} {
-  set found {}
-  foreach inst [get_cells -quiet $pattern] {
-    lappend found [sta::sta_to_db_inst $inst]
-  }
-  if {![llength $found]} {
-    error "no instance matches $pattern"
-  }
-  return $found
-}
-
-# Fenced groups take only their own cells, and nothing else may enter.
-proc fence {name box members} {
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType EXCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "Fence %s: %d cells in %.1f x %.1f um" $name [llength $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-}
-
-# STRIP GEOMETRY
-set die [$block getDieArea]
-set die_width [to_um [$die xMax]]
-set part0 [$block findInst u_part0]
-set part4 [$block findInst u_part4]
-set strip_left [to_um [[$part0 getBBox] xMax]]
-set partition_height [to_um [expr {[[$part0 getBBox] yMax] - [[$part0 getBBox] yMin]}]]
-set partition_pitch [expr {[to_um [[[$block findInst u_part1] getBBox] yMin]] - [to_um [[$part0 getBBox] yMin]]}]
-set channel [expr {$partition_pitch - $partition_height}]
-set mid [expr {[to_um [[$part4 getBBox] yMin]] - $channel / 2}]
-
-# The near registers sit in the west 12 um of the strip, beside the partition
-# pins, and the output registers and port buffers in the east 12 um, beside the
-# lane ports. The fences take the middle of the strip.
-set fence_left [expr {$strip_left + 12.0}]
-set fence_right [expr {$die_width - 12.0}]
-set control_half 8.0
-
-# CONTROL AT MID-HEIGHT
-# The clock muxes, phase generator, reset synchronizers, strobe counter and the
-# switch's committed setting sit beside the clock ports, at equal distance from
-# the partitions at both ends of the column.
-set control [concat \
-  [instances u_test_clocks/*] \
-  [instances u_mf_counter/*count*] \
-  [instances u_mf_counter/strobe*] \
-  [instances u_lane_switch/active_*] \
-  [instances u_lane_switch/commit_ack*] \
-  [instances u_lane_switch/switch_mode*] \
-  [instances u_lane_switch/u_commit_sync/*]]
-fence control [list $fence_left [expr {$mid - $control_half}] $fence_right [expr {$mid + $control_half}]] $control
-
-# LANE SWITCH BY ENCODER
-# Encoder e's switch registers and the muxes that feed only them stand at the
-# height of partition e, which feeds the encoder with the identity select. A
-# mux cell that feeds several encoders stays free.
-proc combinational_fanin {iterms} {
-  set found {}
-  set seen [dict create]
-  while {[llength $iterms]} {
-    set iterm [lindex $iterms end]
-    set iterms [lrange $iterms 0 end-1]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[dict exists $seen $inst] || [$master isSequential] || [$master isBlock]} {
-        continue
-      }
-      dict set seen $inst 1
-      lappend found $inst
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend iterms $input
-        }
-      }
+proc split_net {net master_name group level} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend keyed [list $y $x $iterm]
     }
   }
-  return $found
-}
-
-set owner [dict create]
-for {set encoder 0} {$encoder < 8} {incr encoder} {
-  set inputs {}
-  for {set bit 0} {$bit < 200} {incr bit} {
-    set register [$block findInst "u_lane_switch/switch_data\\\[[expr {$encoder * 200 + $bit}]\\\]\$_DFF_P_"]
-    lappend inputs [$register findITerm D]
+  set loads {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend loads [lindex $entry 2]
   }
-  foreach inst [combinational_fanin $inputs] {
-    if {[dict exists $owner $inst] && [dict get $owner $inst] != $encoder} {
-      dict set owner $inst shared
-    } else {
-      dict set owner $inst $encoder
+  set count 0
+  for {set first 0} {$first < [llength $loads]} {incr first $group} {
+    set members [lrange $loads $first [expr {$first + $group - 1}]]
+    set name "[$net getName]_tree${level}_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    lassign [centre_of $members] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
   }
+  return $count
 }
 
-for {set encoder 0} {$encoder < 8} {incr encoder} {
-  set members [instances "u_lane_switch/switch_start\[$encoder\]*"]
-  for {set bit 0} {$bit < 200} {incr bit} {
-    lappend members {*}[instances "u_lane_switch/switch_data\[[expr {$encoder * 200 + $bit}]\]*"]
-  }
-  dict for {inst owner_encoder} $owner {
-    if {$owner_encoder eq $encoder} {
-      lappend members $inst
-    }
-  }
-  set bottom [expr {[to_um [[[$block findInst u_part$encoder] getBBox] yMin]] - $channel / 2}]
-  set top [expr {$bottom + $partition_pitch}]
-  if {$encoder == 3} {
-    set top [expr {$mid - $control_half}]
-  }
-  if {$encoder == 4} {
-    set bottom [expr {$mid + $control_half}]
-  }
-  fence lane$encoder [list $fence_left $bottom $fence_right $top] $members
+set scan_enable [$block findNet scan_en_int]
+set level 0
+set buffers [split_net $scan_enable BUFx4_ASAP7_75t_R 24 $level]
+puts "Scan enable tree level $level: $buffers buffers"
+while {$buffers > 24} {
+  incr level
+  set buffers [split_net $scan_enable BUFx12_ASAP7_75t_R 24 $level]
+  puts "Scan enable tree level $level: $buffers buffers"
 }
+global_connect
 
-# STROBE REPEATERS
-# Each repeater is fixed in the first free row beside its partition's
-# mf_strobe pin, so that the strobe reaches every marker register in two cycles.
-set site_width 0.054
-for {set part 0} {$part < 8} {incr part} {
-  set pin [[$block findInst u_part$part] findITerm mf_strobe]
-  set pin_y [to_um [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]]
-  set x [expr {$strip_left + 1.5}]
-  set placed 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[to_um [$box yMin]] <= $pin_y && $pin_y < [to_um [$box yMax]] && [to_um [$box xMin]] <= $x && $x < [to_um [$box xMax]]} {
-      set origin_x [expr {[$box xMin] + [dbu $site_width] * round(([dbu $x] - [$box xMin]) / double([dbu $site_width]))}]
-      set repeater [$block findInst u_mf_counter/u_strobe_rep$part]
-      $repeater setOrient [$row getOrient]
-      $repeater setOrigin $origin_x [$box yMin]
-      $repeater setPlacementStatus FIRM
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    error "no row beside u_part$part/mf_strobe"
-  }
-}
-
-# PORT BUFFERS
-buffer_ports -inputs -outputs
-
-# GLOBAL PLACEMENT
-global_placement -density 0.6 -pad_left 1 -pad_right 1
-
-# ELECTRICAL REPAIR AND LEGALIZATION
-estimate_parasitics -placement
-repair_design
+# LEGALIZATION
+# Electrical repair waits for the clock tree. Before it, every change near a
+# register made repair estimate the clock net again, which reaches 6,500 pins,
+# and repair had not finished after 15 minutes.
 detailed_placement
 check_placement -verbose
 
@@ -197,3 +95,4 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_db $top_build/3_place.odb
+write_def $top_build/3_place.def

@@ -12,19 +12,32 @@ if {[info exists ::env(TOP_VIEWS)]} {
 }
 
 # The kit's Liberty has timing groups on output pins, which OpenSTA reports and
-# skips.
-proc read_top_libraries {} {
-  global lib_dir top_vts partition_views
+# skips. A single corner is the slow one and stays the default corner, as the
+# stages up to placement use it.
+set top_corner_files {slow SS typical TT fast FF}
+
+proc read_top_libraries {{corners slow}} {
+  global lib_dir top_vts partition_views top_corner_files
   suppress_message STA 1212
-  foreach vt $top_vts {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $lib_dir/fakeram7_64x256.lib
-  read_liberty $partition_views/fxm_partition_SS.lib
+  foreach corner $corners {
+    set process [dict get $top_corner_files $corner]
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach vt $top_vts {
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    read_liberty {*}$options $lib_dir/fakeram7_64x256.lib
+    read_liberty {*}$options $partition_views/fxm_partition_$process.lib
+  }
 }
 
 proc read_top_lefs {} {
@@ -45,10 +58,10 @@ proc read_top_sdc {file} {
   }
 }
 
-proc load_top {stage} {
+proc load_top {stage {corners slow}} {
   global top_build
   read_db $top_build/$stage.odb
-  read_top_libraries
+  read_top_libraries $corners
   read_top_sdc constraints/top_func.sdc
   set_top_layers
 }
@@ -67,4 +80,53 @@ proc set_top_layers {} {
 
 proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# TIMING REPORTS
+# The functional constraints leave the test clock's registers unclocked and
+# the resets without input delays, so check_setup is not a stop here. Each
+# mode is checked whole in sign-off.
+proc report_top_timing {label} {
+  puts "TIMING $label"
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_wns -digits 1
+  report_tns -digits 1
+  report_design_area
+  report_threshold_mix
+}
+
+# The share of each threshold flavour among the standard cells, taps aside.
+proc report_threshold_mix {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master_name]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  puts [format "Cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $total \
+    [expr {100.0 * [dict get $counts L] / $total}] \
+    [expr {100.0 * [dict get $counts R] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+# HOLD REPAIR
+# Every path across a partition's edge carries the derate of about 1.2 ns of
+# clock on each side, so hold repair can reach the resizer's buffer limit
+# (RSZ-0060). The stage then goes on with the buffers placed so far, and the
+# misses that remain show in the stage's report and in sign-off.
+proc hold_repair {margin} {
+  if {[catch {repair_timing -hold -hold_margin $margin -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "HOLD REPAIR STOPPED at the buffer limit: $message"
+  }
 }

@@ -1,0 +1,39 @@
+source flow/top/top_common.tcl
+
+read_db $top_build/5_route.odb
+
+# FILL
+# Every gap in the rows is filled, decaps first, in each threshold flavour, as
+# in the partition.
+set fill_masters {}
+foreach flavour {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# DATABASE, DEF AND NETLIST
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $top_build/6_final.odb
+write_def $top_build/6_final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_masters] $top_build/6_final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_build/6_final.spef
+
+# FINAL TIMING
+# The SPEF is read after the constraints, whose port loads it would otherwise
+# miss, and once for each corner.
+set ::clock_tree_built 1
+read_top_libraries {slow fast}
+read_top_sdc constraints/top_func.sdc
+set_top_layers
+read_spef -corner slow $top_build/6_final.spef
+read_spef -corner fast $top_build/6_final.spef
+report_top_timing final

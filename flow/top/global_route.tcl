@@ -1,0 +1,46 @@
+source flow/top/top_common.tcl
+
+set ::clock_tree_built 1
+load_top 4_cts {slow fast}
+
+# GLOBAL ROUTE
+# Signals route on M2 to M7, clocks on M4 to M7. A quarter of every layer's
+# capacity is held back for the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $top_build/logs/congestion.rpt
+
+estimate_parasitics -global_routing
+report_top_timing global_route
+
+# TIMING REPAIR
+# Repair on global-route parasitics, then legalize and reroute the nets that
+# moved or are new.
+proc reroute_repaired {report} {
+  global top_build
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $top_build/logs/$report
+  estimate_parasitics -global_routing
+}
+
+# Hold is not repaired again here. The misses left after the tree are the
+# client and lane words across the partition edges, about 2,600 endpoints, and
+# a second round on global-route parasitics placed 340 buffers in four minutes
+# without moving the worst slack (-308.5 ps).
+repair_design
+repair_timing -setup -setup_margin 10 -skip_crit_vt_swap -verbose
+set_placement_padding -global -left 1 -right 1
+reroute_repaired congestion_repair.rpt
+check_placement -verbose
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check is expected to
+# be clean and repair to add no diodes.
+check_antennas
+
+report_top_timing repaired
+
+write_guides $top_build/route.guide
+write_db $top_build/5_global_route.odb

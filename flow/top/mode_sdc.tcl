@@ -1,0 +1,12 @@
+source flow/top/top_common.tcl
+
+# Each mode's constraints are written as the timer holds them on the final
+# layout, with the port budgets resolved against its mean clock arrival, so
+# that they read without the project's files.
+set mode $::env(VIEW_MODE)
+read_db $top_build/6_final.odb
+read_top_libraries
+set ::clock_tree_built 1
+read_top_sdc constraints/top_$mode.sdc
+read_spef $top_build/6_final.spef
+write_sdc -no_timestamp $::env(VIEW_DIR)/fxm_top_$mode.sdc

@@ -1,0 +1,226 @@
+=================================
+Top: scan, clock tree and routing
+=================================
+
+Runs T3 to T5 took the top from its synthesized netlist through scan insertion, placement,
+the clock tree and global routing, at four threads (six for detailed routing), each stage
+restarted from its saved database (``build/top/*.odb``). They used the RTL of commit 0a2e627
+and the top's scripts and constraints that this record comes with. Detailed routing did not
+finish, so the top has no GDS, hand-off views or sign-off timing yet.
+
+The partition was rebuilt at the same time, so the top used early partition views: an
+abstract written from the partition's power-grid database, whose outline, pins and supply
+straps are final from that stage on, and timing views written from the partition's
+clock-tree database. The pins of that abstract are the same, shape for shape, as those of
+the abstract written from the routed partition.
+
+The partition's own outline is 169.2 x 113.9 um, against 170.1 x 115.0 um in the planned
+abstract, so the floorplan and grid were built again on it: the column pitch is 123.12 um,
+the channels 9.18 um and the die 243.5 x 1027.6 um, and ``make top-check`` passed.
+
+Scan insertion (T3)
+===================
+
+Every DFFHQN flop of the top became the SDFH flop of its drive and threshold on the grid's
+database, as in the partition. The phase generator with its retiming flops, the reset
+synchronizers and the head and tail registers of the through-chains stay plain flops::
+
+  Swapped 6593 flops for scan flops, 49 other sequential cells left
+  Top scan flops: 6490 on the core tree, 103 on the ring tree
+  Chain 16: 722 core, 103 ring flops
+  Chain 17: 824 core flops
+  Stitched 6593 flops into 8 chains with 9 lockup latches
+
+Chains 16 to 23 are stitched after global placement, each through one strip of the east
+strip from south to north. The 103 ring flops fill the end of chain 16, which runs through
+its core strip, then a lockup latch on the core tree, then the ring master's flops. Every
+chain ends in a lockup latch before its ``scan_out``. The chain map is
+``build/top/scan_chains.txt`` (chain, position, kind, instance, tree), copied to the hand-off
+views as ``fxm_top_scan_chains.txt``. ``make top-check-chains`` traces the chains in the
+database independently of the stitching and passed (824 to 825 flops); ``make
+top-check-chains-fault`` takes out the latch between the trees and the check reports::
+
+  FAIL chain 16 passes from the core tree to the ring tree at
+    u_ring_master/u_ack_sync/stage1$_SDFF_PN0_ without a lockup latch
+
+Placement (T3)
+==============
+
+Two problems were met on the way, each fixed in the flow:
+
+- ``repair_design`` did not finish in 15 minutes, twice. The scan enable reached 6,600 pins
+  and was given a tree by location first (276 BUFx4 under 12 BUFx12). The second stall was
+  the clock net: before the tree, every register that repair resized made it estimate the
+  6,500-pin ``top_clk`` net again. Electrical repair now waits for the clock tree, where it
+  took two minutes.
+- ``buffer_ports`` leaves the ports that the functional constraints hold by case analysis
+  (the 24 scan inputs, ``scan_en``, ``test_mode``) and ``clk_test``. They get a buffer each
+  by odb, since ``insert_buffer`` crashed (signal 11 in ``makeNewInstName``).
+
+The placed top has 26,346 cells and 64% utilization with the partitions counted, and every
+encoder's registers stand at its partition's height as in T2.
+
+Clock tree (T4)
+===============
+
+Each clock mux output gets a tree of its own. The tree builder reads the partition views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` (238 and 365 ps at SS from the partition's
+clock-tree database) and balanced ``clk_core`` with 44 delay buffers and ``clk_ring`` with 29.
+The top's registers then sat near 1.1 ns of insertion at SS, about 0.6 ns of it in the
+``top_clk`` tree below its mux. After the tree, the flow delays whichever side is early at the
+roots of its trees, a BUFx12 a step. The tree builder copied ``u_top_ring_mux`` for the ring
+registers (``clone_1_u_test_clocks/u_top_ring_mux/u_mux``, same inputs), so the flows that
+trace a clock back to its mux accept the copy.
+
+Balancing the means was not enough at the partition edges, and three balances were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance of the pair trees
+     - Worst hold, lane words
+     - Worst hold, client words
+     - Hold repair
+   * - means of top and partition registers
+     - -174.6 ps (``near_data[1504]``)
+     - not measured
+     - not run
+   * - partition's earliest registers after the near registers (11 steps)
+     - met
+     - -121.0 ps (``u_part6/cli_valid``)
+     - stopped at the buffer limit (RSZ-0060), 10,345 buffers
+   * - equal hold slack on both sides (7 steps), kept
+     - -95.2 ps (pair 3)
+     - -77.8 ps (pair 3)
+     - stopped at the buffer limit, 10,341 buffers
+
+Both interfaces miss at once because each path crosses from one mux's tree to another's: the
+5% derate acts on about 0.6 ns of ``top_clk`` tree and 0.4 ns of pair tree that the two ends
+do not share, and the partition's client inputs need 118 ps of hold at FF against the top's
+mean arrival. The kept run leaves hold for the routed repair and sign-off.
+
+``rst_n`` misses setup at every partition (-642 ps after the tree, -382 ps after repair). The
+reset leaves the synchronizer at mid-height and must reach ``u_part0`` and ``u_part7``, each
+about 450 um away, within the partition's 200 ps input budget. No buffering closes that, so
+the fix is in the RTL or the budgets (a reset repeater register beside each partition, as
+for the strobe). The clocked release of the reset also reached ``cli*_ready`` through the
+partitions' reset gate, up to -627 ps; that path cannot change ``cli_ready`` and now has a
+false path with its reason in the functional constraints.
+
+Routing (T5)
+============
+
+Global routing converged after 14 extra iterations with no overflow, with a quarter of every
+layer held back for the detailed router. M6 and M7 are almost unused, since the partitions
+block M1 to M6 and the top's logic sits in the strips beside them::
+
+  M3             3316121        802011           24.19%             0 /  0 /  0
+  M6             1558570          6955            0.45%             0 /  0 /  0
+  M7             1568597         11030            0.70%             0 /  0 /  0
+  Total         14030713       1571477           11.20%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 971858 um
+
+On global-route parasitics setup repair took the worst slack from -887.5 to -277.7 ps, with
+28 endpoints left and the worst of them on ``rst_n``. Hold was not repaired a second time: a first attempt
+placed 340 buffers in four minutes without moving the worst slack (-308.5 ps on
+``u_part6/cli_valid``, 2,597 endpoints), so it was stopped and the stage runs without it. The
+antenna check found nothing, as the kit's technology LEF has no antenna rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router violations
+   * - placed (T3)
+     - 26,346
+     - 64%
+     - +195.8 (ideal clocks)
+     - 0
+     - +30.3
+     - n/a
+     - n/a
+   * - clock tree, before repair (T4)
+     - 32,068
+     - 65%
+     - -642.0
+     - -15,501.9
+     - -167.3
+     - n/a
+     - n/a
+   * - clock tree, repaired (T4)
+     - 42,426
+     - 65%
+     - -382.0
+     - -12,183.5
+     - -86.3
+     - n/a
+     - n/a
+   * - global route, before repair (T5)
+     - 42,426
+     - 65%
+     - -887.5
+     - -11,431.0
+     - -308.5
+     - 0
+     - n/a
+   * - global route, repaired (T5)
+     - 42,666
+     - 65%
+     - -277.7
+     - -2,132.2
+     - -351.1
+     - 0
+     - n/a
+
+Detailed routing (T5)
+=====================
+
+The detailed router was killed by the kernel for want of memory half way through its first
+iteration, while another sign-off run shared the machine::
+
+      Completing 50% with 2430 violations.
+      elapsed time = 00:22:11, memory = 25820.48 (MB).
+  Out of memory: Killed process 28881 (openroad.bin) total-vm:27448060kB, anon-rss:26871608kB
+
+At 26 GB for a design of 43,000 cells the router holds far more than the partition's did.
+A likely cause is the supply mesh, which the router loads as fixed shapes: the grid holds
+8,503 M6-M7, 4,613 M7-M8 and 5,023 M8-M9 via arrays over the whole die, at 0.08 and
+0.114 um cut pitch under 2 um M8 and M9 straps. Whether they hold the memory was not
+checked. The next attempt should run with the machine to itself.
+
+Sign-off
+========
+
+The early run on the repaired clock-tree database (``signoff run signoff/fxm_top.toml
+--early build/top/4_cts.odb -D partition_views=build/top/tree_views``) gave SIGNOFF PARTIAL:
+lock, placement (taps), constrained (26 of 26), exceptions (3 of 3) and sdc (31 of 31) pass.
+It asks for the project's proof of the two false paths inside one clock, on the partitions'
+``scan_in`` pins in func and capture. A first form of that exception, through the pins, left
+the ``clk_core`` to ``clk_ring`` crossings into ``scan_in[8]`` without a bound (constrained
+failed), and a second, from and to the clock, matched no path (exceptions failed).
+
+Not run: detailed routing to the end, fill, GDS, the top's hand-off views, the sign-off
+timing group and every other group on a routed database, DRC, LVS, static IR with placed
+cells, and the picture of the routed top.
+
+Open
+====
+
+- Detailed routing, then ``make top-final`` and the sign-off timing group.
+- The tree rests on the partition's clock-tree views (insertion 238 to 365 ps at SS). The
+  hand-off views give 207 to 305 ps and 75 ps of client hold at FF in place of 111 ps. As
+  they are now in ``build/partition/views``, the next make of the tree copies them into
+  ``build/top/tree_views`` and rebuilds the tree and everything after it.
+- ``rst_n`` to the partitions misses setup, by up to 382 ps after the tree and 278 ps after
+  global routing, which no buffering closes.
+- Hold at the client and lane words misses on both sides of every partition edge, by up to
+  95 ps after the tree and 351 ps on global-route parasitics.
+- Shift and capture are not repaired by the flow, which reads the functional constraints
+  only. The scan paths inside a tree are timed there as well, since the flops' SI arcs do not
+  depend on the scan enable.

@@ -60,3 +60,19 @@ The survivors:
 
 Coverage from the bench's own measurement: 99.7% of lines and 99.0% of branches. Not run
 yet: the sign-off coverage check (due at RTL freeze) and gate-level simulation.
+
+Partition draw (P8)
+===================
+
+The partition's sign-off run P8 (commit 05d983c, the bench reaching the partition through the
+top as ``fxm_tb.dut.u_part0`` to ``u_part7``) drew its own 30 and 20 mutants and caught 27 of
+30 over all modules and 16 of 20 in control logic. Mutants 9 and 12 were set aside by rule
+and redrawn. These survivors have no better test yet:
+
+- 22: ``rtl/fxm_mbist.sv:65``, ``u_mbist.address[0]`` inverted in the data of odd addresses
+- 30: ``rtl/fxm_frame_builder.sv:246``, bit 3 of the period constant of ``word_index``
+- 31: ``rtl/fxm_gmp_mapper.sv:174``, ``req_pipe[4]`` stuck at 1 in reset
+- 96: ``rtl/fxm_gmp_buffer.sv:160``, the reset of ``read_issue`` stuck inactive
+- 101: ``rtl/fxm_mbist.sv:99``, ``pass`` inverted at the last march element
+- 107: ``rtl/fxm_gmp_mapper.sv:135``, ``sum_valid`` stuck at 1 for ``frame_cm``
+- 108: ``rtl/fxm_interleaver.sv:60``, the write enable's ``~bist_en`` stuck at 1

@@ -34,3 +34,69 @@ cells down and the clock tree adds buffers, so the limit is judged on the final 
 top has no scan chains yet, so its chains are not checked. The bad inputs were two chain
 heads traded, one flop's scan enable tied low (found by the simulation, not the trace), every
 RVT cell turned to SLVT, and an extra register in front of ``u_part3/mf_strobe``.
+
+Own checks on the second pass (C2, C3)
+======================================
+
+Run C2 took ``check-slvt`` and ``check-scan-partition`` to the partition's final database of
+run P7 (after the ECO, commit 05d983c), with the top netlist written from its clock-tree
+database. Run C3 ran ``check-scan-top``, ``check-negative-top`` and a first
+``check-flat-timing`` on the same partition and the top's clock-tree database (working tree
+on 0e22b63 with the scripts of commit 9af3d08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - ``check-slvt`` (C2)
+     - Partition 24.45% of 34,292 cells (LVT 9,390, RVT 16,516), top 16.01% of 42,426 at its
+       clock tree. Limit 32%.
+     - 10 s
+   * - ``check-scan-partition`` (C2)
+     - 16 chains of 276 and 275 flops, each shifted through exactly its traced length; load,
+       capture and unload with no unknown bit (1,815 bits changed in capture).
+     - 130 s
+   * - ``check-scan-top`` (C3)
+     - SCAN TRACE PASS and SCAN PASS. Chains 0 to 10 hold 2,210 flops and 11 to 15 hold
+       2,202, each through ``scan_head`` on phase 0, the eight partitions and ``scan_tail`` on
+       phase 3. Chains 16 to 23 hold 824 or 825 top flops on phase 0. 41,930 flops, of
+       which the 17 test-clock flops stay off the chains. Eleven bursts (three of 2,274
+       shifts, short ones at every ``scan_en`` length and one capture window with a
+       ``clk_ring`` pulse), with every flop's content compared after each burst and 54,576
+       unloaded bits in each long burst.
+     - 604 s (500 s to build)
+   * - ``check-negative-top`` (C3)
+     - Chains 4 and 5 crossed at ``u_part4`` are reported (chain 4 ends at ``scan_out[5]``),
+       and a ``scan_en`` taken from the port at ``u_part6`` and ``u_part7`` (the second
+       review's first case) gives 272 of 2,210 flops loaded wrong in ``u_part6``. The third
+       case, a partition clock made 400 ps late, needs the routed top and was not shown.
+     - 20 min
+   * - ``check-flat-timing`` (C3)
+     - Fails in all nine mode and corner runs, because the top has no SPEF before routing.
+       The partitions' nets were all annotated from the partition SPEF, one copy each.
+     - 18 min
+
+Flat timing in shift departs from the mode's SDC in one way. OpenSTA passes no clock edge
+through an ICG whose enable or test enable is constant, and the top's shift SDC holds both,
+so the 12,688 endpoints behind the 40 clock gates would go untimed. In shift the check holds
+the scan enable at the scan flops' SE pins instead of on its net, leaves the held functional
+inputs free and cuts the paths through the scan enable net that the constant would have cut.
+
+On the pre-route top the check's worst figures were -86.4 ps setup in func at SS (client
+inputs into the client clock gate of ``u_part6`` and ``u_part7``) and -189.1 ps hold in shift
+at SS on ``u_ring_node/gid_hold`` to ``gid`` in ``u_part6`` and ``u_part7``. The second is a
+path into the D pin of a scan flop whose SE is high in shift, so it is not exercised in shift,
+but the check still counts it. The closest crossing between trees was ``scan_head[14]`` to
+``u_part0`` at +10 ps at FF. These are not sign-off figures.
+
+Known weaknesses of these checks:
+
+- One nominal SPEF serves every corner in flat timing, where sign-off extracts min and max.
+- About 4,300 partition port nets are reported as partly annotated, because OpenSTA does not
+  join them to the top SPEF, and they are not counted as a failure.
+- The specification says that the paths of the ``scan_en_int`` register must not be excluded
+  in shift and capture, while the shift and capture SDCs exclude them by case analysis. Timed
+  without it, they show -291 ps hold at the SRAM ``ce_in`` pins in shift, on an edge that the
+  test protocol does not use. This is open (``scan_en_int_paths`` in ``signoff/pending``).

@@ -11,45 +11,56 @@ with staggered shift phases and a march BIST.
 
 ![Routed partition](doc/images/fxm_partition_routed.png)
 
-The routed partition (run P5), 169 x 114 um, M3 to M6 drawn by `make partition-image`: the
+The routed partition (run P7), 169 x 114 um, M3 to M6 drawn by `make partition-image`: the
 GMP banks (west) and interleaver banks (east) under their M5 grid, the frame builder and
 buffer logic in the centre channel between them. A picture of the placed cells coloured by
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
-The design is **not signed off**. The partition is routed with no router violations and its
-sign-off timing group has run: setup passes at both corners in every mode, hold misses by
-7.5 ps at FF on three endpoints, and port-register skew is over its limit. The top has been
-taken through synthesis, floorplan, power grid, a grid-only IR estimate and a first
-placement on an early partition abstract; its clock tree, routing and the sign-off runs of
-both levels are the next work.
+The design is **not signed off**. The RTL is frozen at commit 3ef5418 (see below). The
+partition is routed and its sign-off run (P9) passes every group but three: port-register
+clock skew, its own static IR drop in func, and the run record, which is written only by a
+recording run. The top has scan, a clock tree and a global route, but misses setup on its
+reset and hold at every partition edge by large margins, and its detailed route, GDS and
+sign-off runs are not done.
+
+## RTL freeze
+
+The RTL was frozen at commit 3ef5418, the last change to `rtl/`. The runs that followed
+(P7 to P9, T3 to T5, C2, C3, I1 to I4) changed no RTL, and the outlines of both levels are
+derived from the frozen synthesis (run F1) in the specification's floorplan section. The
+bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (sign-off
+`coverage`, also run by CI).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s | bench `test=workload` (B1, and CI) | 3ef5418, d8329f1 |
-| Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles | bench `test=workload` (B1) | 3ef5418 |
+| Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s | bench `test=workload` (B1, P8) | 3ef5418, 05d983c |
+| Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles | bench `test=workload` (B1, P8) | 3ef5418, 05d983c |
 | Partition lane register to top output | at most 4 cycles | 4 cycles (by construction) | RTL | 3ef5418 |
-| Strobe register to marker register | exactly 2 cycles | 2 for all eight partitions (`make check-strobe`, synthesized top and partition netlists) | C1 | 2e5f374 |
-| Partition setup at SS, placed, flow SDC | WNS no worse than -44 ps | +26.9 ps | P3 | 0d9944c |
-| Partition setup by mode, placed | func, shift, capture | +52.6, +310.7, +235.7 ps | P3 | 0d9944c |
-| Partition setup at sign-off, all modes, SS and FF | not negative | +38.6 ps | P6 | d16a556 |
-| Partition hold at sign-off | not negative | -7.5 ps at FF, 3 of 9,785 endpoints (pending) | P6 | d16a556 |
-| Partition port-register skew | 5% of the period | 90.6 ps against 44.4 ps (pending) | P6 | d16a556 |
-| Partition routing | no violations | 0 router violations, 0 antenna violations | P5 | d16a556 |
-| SLVT share of cells | at most 32% | partition 30.5% placed, 26.6% after the clock tree; top 28.5% synthesized (`make check-slvt`) | C1 | 2e5f374 |
-| Partition size | about 26,000 cells | 26,917 placed cells | P3 | 0d9944c |
-| Top's own size | about 19,000 cells | 18,940 synthesized cells | T1 | f89587c |
-| Static IR drop, top share | 2.5% at 1.25 times power | 1.00% (VSS), grid only, estimated currents | T1 | f89587c |
-| Static IR drop, both levels and modes | 3% at 1.25 times power | not run | | |
-| Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, each shifted through in simulation (`make check-scan-partition`, clock-tree netlist) | C1 | 2e5f374 |
-| Sign-off of both levels | SIGNOFF PASS | partition: timing group only (FAIL: slack, clocks); top: not run beyond `--only lock,design,bench,mutants` and `--early` | P6 | d16a556 |
+| Strobe register to marker register | exactly 2 cycles | 2 for all eight partitions (`make check-strobe`) | C1 | 2e5f374 |
+| Partition setup at sign-off, all modes | not negative | +17.2 ps (SS) | P9 | 05d983c |
+| Partition hold at sign-off, all modes | not negative | +8.3 ps (FF) | P9 | 05d983c |
+| Partition port-register skew | 5% of the period (44.4 ps) | 64.4 ps, 159 of 805 registers over at SS (pending) | P9 | 05d983c |
+| Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing and LVS pass | P7, P9 | 05d983c |
+| Partition crossings | every crossing listed and of its scheme | pass | P9 | 05d983c |
+| SLVT share of cells | at most 32% | partition 24.5% routed, top 16.0% at its clock tree (`make check-slvt`) | C2 | 05d983c |
+| Partition size | about 26,000 cells | 27,509 placed with port buffers, 34,292 routed with 6,300 hold buffers | P7 | 05d983c |
+| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,346 placed with scan and port buffers (T3) | T1, T3 | f89587c, 8088dc1 |
+| Static IR drop, partition share | 0.4% at the workload's power | 1.84% VDD, 1.15% VSS in func; 0.38% VDD in shift (pending) | I4 | 9af3d08 |
+| Static IR drop, both levels and modes | 3% at 1.25 times power | top not run; partition alone 2.37% VDD in func at 1.25 times (pending) | I4 | 9af3d08 |
+| Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2 | 05d983c |
+| Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed partition and the top's clock-tree netlist (`make check-scan-top`) | C3 | 9af3d08 |
+| Flat timing across the hierarchy | not negative | not met: the top has no routed SPEF yet (pending) | C3 | 9af3d08 |
+| Top timing | not negative | -277.7 ps setup (`rst_n`), -351.1 ps hold (partition edges) at global route (pending) | T5 | 8088dc1 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL (clocks, ir, record; P9); top only `--early` | P9, T4 | 05d983c, 8088dc1 |
 
-The runs are recorded in [runs/](runs/README.rst); C1 is the own netlist checks of
-[runs/own_checks.rst](runs/own_checks.rst). CI (`.ci/run`) passed on a clean checkout of
-d8329f1 with an empty home folder in 21.4 minutes on 15 cores, against an aim of 20. In that
-run the bench caught 27 of 30 mutants over all modules (26 needed) and 19 of 20 in control
-logic (14 needed). Every miss that is known stands in `signoff/pending` with its figure.
+The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
+d8329f1 with an empty home folder in 21.4 minutes on 15 cores, against an aim of 20. The
+partition's sign-off run P8 drew its own mutants and caught 27 of 30 over all modules (26
+needed) and 16 of 20 in control logic (14 needed); its seven survivors still need better tests
+and are listed in [runs/bench_mutants.rst](runs/bench_mutants.rst).
+Every miss that is known stands in `signoff/pending` with its figure.
 
 ## What is needed
 
@@ -63,16 +74,21 @@ logic (14 needed). Every miss that is known stands in `signoff/pending` with its
 ```
 make test                                   # own checks: X check, test clocks, their faults
 signoff run signoff/fxm_top.toml --only lock,design,bench --out build/signoff_bench
-make partition-place                        # ORFS synthesis, then our stages to placement
-make partition-check                        # floorplan and scan targets on the placed database
-make top-synth top-floorplan top-pdn top-ir-grid
+make partition-views NUM_CORES=8            # partition from RTL to GDS and hand-off views
+make top-final                              # top from RTL to GDS and hand-off views
+make signoff                                # both levels rebuilt, then every sign-off run and own check
 .ci/run                                     # what CI runs on every landing
 ```
 
 `make test` is the test command: it runs a four-state Icarus simulation of the top in which
-no control output may be unknown after each reset, a directed test of the phase generator
-and clock muxes (design review DR-1 and the second review's first case), and shows each of
-them failing on a deliberately broken copy of the RTL.
+no control output may be unknown after each reset and the conditions behind the top's false
+paths hold, a directed test of the phase generator and clock muxes (design review DR-1 and
+the second review's first case), and shows each of them failing on a deliberately broken
+copy of the RTL. `make signoff` collects the verdict of every sign-off run and own check in
+`build/signoff/verdicts.txt`; its own checks are the floorplan checks of both levels, the
+scan shift simulations of both levels, flat timing in sta, the SLVT share, the strobe path,
+the IR budget per mode and the negative cases of each. It has not yet run to its end, since
+the top does not route yet.
 
 ## Repository
 

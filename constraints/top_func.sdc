@@ -73,8 +73,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n rst_test_n}]
 # covers, and the clocked release of stage2 reaches the gate while the ready
 # register is still low, so the clocked path to cli_ready never changes it.
 # The X-check bench of make test asserts that every ready register is low as
-# the core reset releases.
-set_false_path -from [get_pins {u_test_clocks/u_core_reset_sync/stage2*/CLK}] -to [get_ports {cli*_ready}]
+# the core reset releases. The partition's estimated view, used before its
+# layout exists, has no arc from rst_n to cli_ready, so the exception stands
+# only where the view has one.
+if {[llength [get_timing_edges -from [get_pins u_part0/rst_n] -to [get_pins u_part0/cli_ready]]]} {
+  set_false_path -from [get_pins {u_test_clocks/u_core_reset_sync/stage2*/CLK}] -to [get_ports {cli*_ready}]
+}
 
 # CORE AND RING CROSSINGS
 # The commit request, the held line mode and selects, and the acknowledgement

@@ -162,9 +162,41 @@ run used.
      - n/a
      - n/a
      - `power_ir`_
+   * - T3-T5
+     - top
+     - scan insertion, placement, clock tree, global route; detailed route stopped twice
+     - -277.7
+     - -2,132
+     - -351.1
+     - 0
+     - not reached
+     - 65% utilization
+     - `top_flow`_
+   * - T6
+     - top
+     - early sign-off on the global-route database, all three modes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top_flow`_
+   * - C2, C3
+     - both
+     - own checks on the routed partition and the top's clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `own_checks`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst
 .. _top_grid_ir: top_grid_ir.rst
 .. _bench_mutants: bench_mutants.rst
 .. _power_ir: power_ir.rst
+.. _top_flow: top_flow.rst
+.. _own_checks: own_checks.rst

@@ -205,6 +205,14 @@ It asks for the project's proof of the two false paths inside one clock, on the 
 the ``clk_core`` to ``clk_ring`` crossings into ``scan_in[8]`` without a bound (constrained
 failed), and a second, from and to the clock, matched no path (exceptions failed).
 
+A second attempt of detailed routing on the same global-route database, at six threads with
+the machine otherwise running a partition sign-off run and CI, grew from 5.9 GB at 10% of its
+first pass to 6.4 GB at 20% (396 violations) and 25.5 GB at 30% (2,049 violations, 12
+minutes). It was stopped there, so that it could not take the other runs down with it. The
+growth comes within one pass, so the router's tiles in some region hold far more shapes
+than elsewhere; the supply mesh above M6 (8,503 M6-M7, 4,613 M7-M8 and 5,023 M8-M9 via
+arrays) is the first suspect, but it was not confirmed.
+
 Not run: detailed routing to the end, fill, GDS, the top's hand-off views, the sign-off
 timing group and every other group on a routed database, DRC, LVS, static IR with placed
 cells, and the picture of the routed top.
@@ -224,3 +232,15 @@ Open
 - Shift and capture are not repaired by the flow, which reads the functional constraints
   only. The scan paths inside a tree are timed there as well, since the flops' SI arcs do not
   depend on the scan enable.
+
+Early sign-off on the global-route database (T6)
+================================================
+
+``signoff run signoff/fxm_top.toml --early build/top/5_global_route.odb -D
+partition_views=build/partition/views`` (commit 8088dc1 with the routed partition's hand-off
+views) gave SIGNOFF PARTIAL: lock, placement (taps of all 42,666 cells), exceptions (3 of 3),
+constrained (26 of 26) and sdc (31 of 31) pass, with 50,255 timed endpoints in func. The run
+names the false paths to the partitions' ``scan_in`` pins in func and capture as needing the
+project's own proof. They rest on ``scan_en_int`` being low outside test mode, which the
+X-check bench of ``make test`` asserts, and low at every capture edge, which ``make
+test-clocks`` checks. No other group can run before the top is routed.

@@ -149,7 +149,17 @@ run used.
      - 0
      - +8.3 (FF)
      - n/a
-     - see record
+     - 0 (41 windows)
+     - 10,722
+     - `partition_route`_
+   * - P10
+     - partition
+     - full sign-off with power and ir in func, recorded (``--record``)
+     - +17.2
+     - 0
+     - +8.3 (FF)
+     - n/a
+     - 0 (41 windows)
      - 10,722
      - `partition_route`_
    * - I1-I4

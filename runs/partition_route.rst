@@ -206,3 +206,37 @@ pins, so the routing and the extracted wires stay valid. 30 swaps in four rounds
 A swapped cell loses its pins' annotation, and the timer then read setup as -880 ps until the
 SPEF was read again. Fill, GDS and the hand-off views followed, each timing view in a session
 of its own.
+
+Sign-off of the second pass (P8 to P10)
+=======================================
+
+P8 ran every group but power and ir on the first ECO's database (commit 05d983c's scripts
+before the swaps moved to the routed database). That database had lost the router's patches
+to extraction, and the run found them missing: 9,643 V1 enclosure, 1,092 M3 and 237 M2 corner
+spacing markers in the DRC windows, Min_Area and Corner_Spacing markers in the routing check,
+and 4 M2 shapes of the database missing from the GDS. It also found 11 pins over the 320 ps
+slew limit at SS. Hold passed (+8.3 ps), and so did crossings with the new entries.
+
+P9 repeated the layout groups on the database with the swaps applied to the routed one (all
+59,317 patches kept). P10 is the full run with power and ir in func, at four threads in 49
+minutes, and wrote ``runs/signoff.csv`` (``--record``)::
+
+  SIGNOFF OPEN fxm_partition (not signed off): 26 passed; open: ir, clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+  setup_slack_ns=0.017169 hold_slack_ns=0.00828 power_mw=34.923 wire_length_um=3.0744e+05
+  fail drop/VDD: 1.8363 % (at most 0.4), 11.6 mV at clkbuf_5_27__f_clk_regs (113.994, 42.93)
+  fail drop/VSS: 1.154 % (at most 0.4), 7.27 mV at hold9926 (114.291, 30.24)
+  fail port_skew/func/SS/clk_core: 0.064425 ns (at most 0.044445), scan_lockup_out_14/CLK
+    at 0.3783, mean 0.3139; 159 of 805 port registers over
+
+The DRC ran on 41 of the die's 204 windows, as the command draws them. The port skew came out
+worse than in P6 (24 registers over), although the tree stage had every port register within
+25 ps of its estimate of the mean. Comparing each register's arrival on the placement estimate
+with the extracted one shows a spread of 116 ps against 92 ps, an rms difference of 11.8 ps and
+a correlation of 0.73, with the same figures for M3, M4 and M5 clock wire estimates. The
+misses gather under ``clknet_5_26``, ``5_27`` and ``5_30`` (the interleaver read registers
+and the lane registers in the east), whose extracted arrivals are about 42 ps later than
+estimated, so a balance on the placement estimate cannot hold them. Balancing on global-route
+parasitics, or an own trunk to the east half, is the next step. The drop gathers at the same
+clock buffers, between the centre channel and the interleaver banks, where the kit's stock
+M5 straps carry the current (see the power and IR record).

@@ -17,9 +17,8 @@ buffer logic in the centre channel between them. A picture of the placed cells c
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
 The design is **not signed off**. The RTL is frozen at commit 3ef5418 (see below). The
-partition is routed and its sign-off run (P9) passes every group but three: port-register
-clock skew, its own static IR drop in func, and the run record, which is written only by a
-recording run. The top has scan, a clock tree and a global route, but misses setup on its
+partition is routed and its full sign-off run (P10) ends SIGNOFF OPEN: 26 groups pass, and
+port-register clock skew and its own static IR drop in func stay open. The top has scan, a clock tree and a global route, but misses setup on its
 reset and hold at every partition edge by large margins, and its detailed route, GDS and
 sign-off runs are not done.
 
@@ -42,7 +41,7 @@ bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (
 | Partition setup at sign-off, all modes | not negative | +17.2 ps (SS) | P9 | 05d983c |
 | Partition hold at sign-off, all modes | not negative | +8.3 ps (FF) | P9 | 05d983c |
 | Partition port-register skew | 5% of the period (44.4 ps) | 64.4 ps, 159 of 805 registers over at SS (pending) | P9 | 05d983c |
-| Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing and LVS pass | P7, P9 | 05d983c |
+| Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P7, P10 | 05d983c, 7a458c9 |
 | Partition crossings | every crossing listed and of its scheme | pass | P9 | 05d983c |
 | SLVT share of cells | at most 32% | partition 24.5% routed, top 16.0% at its clock tree (`make check-slvt`) | C2 | 05d983c |
 | Partition size | about 26,000 cells | 27,509 placed with port buffers, 34,292 routed with 6,300 hold buffers | P7 | 05d983c |
@@ -53,7 +52,7 @@ bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed partition and the top's clock-tree netlist (`make check-scan-top`) | C3 | 9af3d08 |
 | Flat timing across the hierarchy | not negative | not met: the top has no routed SPEF yet (pending) | C3 | 9af3d08 |
 | Top timing | not negative | -277.7 ps setup (`rst_n`), -351.1 ps hold (partition edges) at global route (pending) | T5 | 8088dc1 |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL (clocks, ir, record; P9); top only `--early` | P9, T4 | 05d983c, 8088dc1 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF OPEN, 26 groups pass, open: clocks and ir (P10); top only `--early` (T6) | P10, T6 | 7a458c9 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
 d8329f1 with an empty home folder in 21.4 minutes on 15 cores, against an aim of 20. The

@@ -67,12 +67,30 @@ Partition draw (P8)
 The partition's sign-off run P8 (commit 05d983c, the bench reaching the partition through the
 top as ``fxm_tb.dut.u_part0`` to ``u_part7``) drew its own 30 and 20 mutants and caught 27 of
 30 over all modules and 16 of 20 in control logic. Mutants 9 and 12 were set aside by rule
-and redrawn. These survivors have no better test yet:
+and redrawn. Two of its seven survivors then got a better test, and the draw was run again
+(``--only mutants``, 751 s): 27 of 30 over all modules and 18 of 20 in control logic.
 
-- 22: ``rtl/fxm_mbist.sv:65``, ``u_mbist.address[0]`` inverted in the data of odd addresses
-- 30: ``rtl/fxm_frame_builder.sv:246``, bit 3 of the period constant of ``word_index``
-- 31: ``rtl/fxm_gmp_mapper.sv:174``, ``req_pipe[4]`` stuck at 1 in reset
-- 96: ``rtl/fxm_gmp_buffer.sv:160``, the reset of ``read_issue`` stuck inactive
-- 101: ``rtl/fxm_mbist.sv:99``, ``pass`` inverted at the last march element
-- 107: ``rtl/fxm_gmp_mapper.sv:135``, ``sum_valid`` stuck at 1 for ``frame_cm``
-- 108: ``rtl/fxm_interleaver.sv:60``, the write enable's ``~bist_en`` stuck at 1
+- 101 (``pass`` inverted at the last march element) makes BIST compare interleaver bank 1
+  in the first run, where the specification compares it only in the second. The bench now
+  fails when a status poll within 1,280 cycles of the BIST write shows bank 1 failed
+  (``mismatch: cycle 10285: part7 interleaver bank 1 failed in the bist_bank 0 run``).
+- 108 (the interleaver's write enable without ``~bist_en``) puts one stale word on the lane
+  in the first BIST cycle. ``test=bist`` now starts part3's BIST about 124 cycles after its
+  client stops, while the lane still carries buffered data, and the model's word check
+  catches it. This depends on the stop and the BIST write being consecutive ring accesses.
+
+These survivors still have no better test, each for the reason given:
+
+- 22: ``rtl/fxm_mbist.sv:65``, ``u_mbist.address[0]`` inverted in the data of odd addresses.
+  The background stays a pattern of 0s and 1s, so a planted stuck cell is still found;
+  catching it needs a coupling fault in the SRAM model.
+- 30: ``rtl/fxm_frame_builder.sv:246``, bit 3 of the period constant of ``word_index``.
+  The period start clears ``word_index`` first, and it always meets the wrap.
+- 31: ``rtl/fxm_gmp_mapper.sv:174``, ``req_pipe[4]`` stuck at 1 in reset. The extra pulse
+  after release carries a zero unit before the first period start, which the gearbox drops.
+- 96: ``rtl/fxm_gmp_buffer.sv:160``, the reset of ``read_issue`` stuck inactive. In reset it
+  follows ``take``, which is zero from the second reset edge, so nothing differs after a
+  reset of more than two cycles.
+- 107: ``rtl/fxm_gmp_mapper.sv:135``, ``sum_valid`` stuck at 1 for ``frame_cm``. It differs
+  only for 10 to 20 cycles after the core reset, and Cm register reads 250 to 410 cycles
+  after the reset's start all gave 0 on the mutant.

@@ -36,6 +36,7 @@ module fxm_tb;
   localparam int START_BOUND = 8 + 2 + 3 + 12 + DEPTH + LANE_PIPELINE;  // core reset release to lane_start
   localparam int RING_TIMEOUT = 400;        // clk_ring cycles for one access
   localparam int BIST_TIMEOUT = 12000;      // clk_core cycles for one BIST run
+  localparam int BIST_PASS_CYCLES = 2 * 10 * 64;  // both backgrounds with bist_bank 0
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // CLOCKS AND RESETS
@@ -682,13 +683,18 @@ module fxm_tb;
     longint answered;
     longint previous;
     longint started;
+    longint taken;
+    bit error;
 
     started = cycle;
     models[p].bist_started(cycle);
     ready_low_from[p] = cycle;
     ready_low_until[p] = FOREVER;
     low_until_rejoin[p] = 1;
-    ring_write_expect(p, REG_BIST, 32'd1, 0);
+    ring_access(1, p, REG_BIST, 32'd1, status, error, taken, answered);
+    if (error || status !== '0) begin
+      miss($sformatf("BIST write node %0d: ring_err %0d, ring_rdata %08h", p, error, status));
+    end
     // window for BIST power, on the partition that sign-off reports
     if (p == 0) begin
       $display("FIGURE power_from_ns %.1f", $realtime);
@@ -712,6 +718,10 @@ module fxm_tb;
         end
         if (status[LANE_RUN] || status[CLIENT_RUN]) begin
           miss($sformatf("part%0d lane or client running in BIST, status %08h", p, status));
+        end
+        // u_ilv_bank1 is compared only once bist_bank is 1
+        if (status[11] && answered < taken + BIST_PASS_CYCLES) begin
+          miss($sformatf("cycle %0d: part%0d interleaver bank 1 failed in the bist_bank 0 run, status %08h", answered, p, status));
         end
       end
     end while (!status[BIST_DONE] && cycle - started < BIST_TIMEOUT);
@@ -962,8 +972,10 @@ module fxm_tb;
     set_control(0, 0, 0);
     set_control(3, 0, 0);
 
-    // every partition, a stuck cell in each bank of part4 to part7
+    // Every partition, a stuck cell in each bank of part4 to part7. Part3 starts first, while its
+    // lane still carries the units buffered before the stop.
     fork
+      bist_run(3, -1, 4'b0000);
       begin
         bist_run(1, -1, 4'b0000);
         // enable at once after a clean run
@@ -971,7 +983,6 @@ module fxm_tb;
       end
       bist_run(0, -1, 4'b0000);
       bist_run(2, -1, 4'b0000);
-      bist_run(3, -1, 4'b0000);
       bist_run(4, 0, 4'b0001);
       bist_run(5, 1, 4'b0010);
       bist_run(6, 2, 4'b0100);

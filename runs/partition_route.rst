@@ -218,7 +218,7 @@ and 4 M2 shapes of the database missing from the GDS. It also found 11 pins over
 slew limit at SS. Hold passed (+8.3 ps), and so did crossings with the new entries.
 
 P9 repeated the layout groups on the database with the swaps applied to the routed one (all
-59,317 patches kept). P10 is the full run with power and ir in func, at four threads in 49
+59,317 patches kept). P10 (commit f0760e2) is the full run with power and ir in func, at four threads in 49
 minutes, and wrote ``runs/signoff.csv`` (``--record``)::
 
   SIGNOFF OPEN fxm_partition (not signed off): 26 passed; open: ir, clocks;

@@ -41,7 +41,7 @@ bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (
 | Partition setup at sign-off, all modes | not negative | +17.2 ps (SS) | P9 | 05d983c |
 | Partition hold at sign-off, all modes | not negative | +8.3 ps (FF) | P9 | 05d983c |
 | Partition port-register skew | 5% of the period (44.4 ps) | 64.4 ps, 159 of 805 registers over at SS (pending) | P9 | 05d983c |
-| Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P7, P10 | 05d983c, 7a458c9 |
+| Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P7, P10 | 05d983c, f0760e2 |
 | Partition crossings | every crossing listed and of its scheme | pass | P9 | 05d983c |
 | SLVT share of cells | at most 32% | partition 24.5% routed, top 16.0% at its clock tree (`make check-slvt`) | C2 | 05d983c |
 | Partition size | about 26,000 cells | 27,509 placed with port buffers, 34,292 routed with 6,300 hold buffers | P7 | 05d983c |
@@ -52,10 +52,11 @@ bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed partition and the top's clock-tree netlist (`make check-scan-top`) | C3 | 9af3d08 |
 | Flat timing across the hierarchy | not negative | not met: the top has no routed SPEF yet (pending) | C3 | 9af3d08 |
 | Top timing | not negative | -277.7 ps setup (`rst_n`), -351.1 ps hold (partition edges) at global route (pending) | T5 | 8088dc1 |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF OPEN, 26 groups pass, open: clocks and ir (P10); top only `--early` (T6) | P10, T6 | 7a458c9 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF OPEN, 26 groups pass, open: clocks and ir (P10); top only `--early` (T6) | P10, T6 | f0760e2, 7a458c9 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
-d8329f1 with an empty home folder in 21.4 minutes on 15 cores, against an aim of 20. The
+7a458c9 with an empty home folder in 18.1 minutes on 15 cores, against an aim of 20, with
+coverage now among its sign-off groups. The
 partition's sign-off run P8 drew its own mutants and caught 27 of 30 over all modules (26
 needed) and 16 of 20 in control logic (14 needed); its seven survivors still need better tests
 and are listed in [runs/bench_mutants.rst](runs/bench_mutants.rst).

@@ -58,8 +58,9 @@ The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a cl
 7a458c9 with an empty home folder in 18.1 minutes on 15 cores, against an aim of 20, with
 coverage now among its sign-off groups. The
 partition's sign-off run P8 drew its own mutants and caught 27 of 30 over all modules (26
-needed) and 16 of 20 in control logic (14 needed); its seven survivors still need better tests
-and are listed in [runs/bench_mutants.rst](runs/bench_mutants.rst).
+needed) and 16 of 20 in control logic (14 needed). Two survivors then got better tests and the
+draw caught 18 of 20 in control logic; the five left are listed with their reasons in
+[runs/bench_mutants.rst](runs/bench_mutants.rst).
 Every miss that is known stands in `signoff/pending` with its figure.
 
 ## What is needed

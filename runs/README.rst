@@ -162,7 +162,7 @@ run used.
      - 0 (41 windows)
      - 10,722
      - `partition_route`_
-   * - I1-I4
+   * - I1-I5
      - both (RTL), partition
      - activity of the candidate loads, then power and static drop by mode
      - n/a

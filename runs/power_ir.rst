@@ -230,3 +230,15 @@ Not run or not checked
 - The SRAM's power is its typical Liberty (2.69 pJ a clock, 13 fJ a pin toggle), so every figure
   here is an estimate.
 - Current density: ASAP7's LEF has no limits, and ``ir/NET.current.csv`` was not checked.
+
+Shift on the final partition (I5)
+=================================
+
+``make power-partition-shift`` on the partition's final database with the ECO applied to the
+routed one (commit 4afba5a) gave 8.56 mW and drops of 0.382% on VDD (2.41 mV at
+``clkbuf_5_27__f_clk_regs``) and 0.231% on VSS (1.45 mV), both within the 0.4% share. The run
+still ends SIGNOFF FAIL, because the pending row ``fxm_partition:ir:drop/*``, which stands for
+the functional drop, matches the same items in the shift run and nothing fails under it
+there. Pending rows are keyed by the design's name, not by the configuration's, so a
+variant name did not separate them. Until the functional drop is mended, the shift run's
+verdict is read from its items, and ``make signoff`` counts ``power-signoff`` as failed.

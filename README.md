@@ -46,7 +46,7 @@ bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (
 | SLVT share of cells | at most 32% | partition 24.5% routed, top 16.0% at its clock tree (`make check-slvt`) | C2 | 05d983c |
 | Partition size | about 26,000 cells | 27,509 placed with port buffers, 34,292 routed with 6,300 hold buffers | P7 | 05d983c |
 | Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,346 placed with scan and port buffers (T3) | T1, T3 | f89587c, 8088dc1 |
-| Static IR drop, partition share | 0.4% at the workload's power | 1.84% VDD, 1.15% VSS in func; 0.38% VDD in shift (pending) | I4 | 9af3d08 |
+| Static IR drop, partition share | 0.4% at the workload's power | 1.84% VDD, 1.15% VSS in func (pending); 0.38% VDD, 0.23% VSS in shift | P10, I5 | f0760e2, 4afba5a |
 | Static IR drop, both levels and modes | 3% at 1.25 times power | top not run; partition alone 2.37% VDD in func at 1.25 times (pending) | I4 | 9af3d08 |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2 | 05d983c |
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed partition and the top's clock-tree netlist (`make check-scan-top`) | C3 | 9af3d08 |

@@ -68,16 +68,16 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_test_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n rst_test_n}]
 
-# A partition drops cli_ready with rst_n itself, through a gate. rst_n falls
-# only through the synchronizer's asynchronous clear, which the bound above
-# covers, and the clocked release of stage2 reaches the gate while the ready
-# register is still low, so the clocked path to cli_ready never changes it.
-# The X-check bench of make test asserts that every ready register is low as
-# the core reset releases. The partition's estimated view, used before its
+# A partition drops cli_ready with rst_n itself, through a gate. rst_n comes
+# from the partition's reset repeater. Its release reaches the gate while the
+# ready register is still low, so the rising path to cli_ready never changes
+# it and is false; the X-check bench of make test asserts that every ready
+# register is low as its partition's reset releases. The falling path, which
+# drops the ready, stays timed. The partition's estimated view, used before its
 # layout exists, has no arc from rst_n to cli_ready, so the exception stands
 # only where the view has one.
 if {[llength [get_timing_edges -from [get_pins u_part0/rst_n] -to [get_pins u_part0/cli_ready]]]} {
-  set_false_path -from [get_pins {u_test_clocks/u_core_reset_sync/stage2*/CLK}] -to [get_ports {cli*_ready}]
+  set_false_path -rise_through [get_pins {u_part*/rst_n}] -to [get_ports {cli*_ready}]
 }
 
 # CORE AND RING CROSSINGS

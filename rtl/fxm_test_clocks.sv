@@ -15,6 +15,7 @@ module fxm_test_clocks (
   output logic       top_clk_ring,
   output logic       scan_en_int,
   output logic       core_rst_n,
+  output logic [7:0] part_rst_n,
   output logic       ring_rst_n
 );
 
@@ -131,12 +132,43 @@ module fxm_test_clocks (
   fxm_clock_mux u_top_ring_mux (.clk0(clk_ring), .clk1(phase[0]), .sel(ring_shift_select), .clk_out(top_clk_ring));
 
   // FUNCTIONAL RESETS
+  logic core_sync_n;
+
   fxm_reset_sync u_core_reset_sync (
     .clk         (top_clk),
     .rst_async_n (rst_core_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (core_rst_n)
+    .rst_sync_n  (core_sync_n)
   );
+
+  // PARTITION RESETS
+  // The core reset leaves its synchronizer beside the clock ports at mid-height
+  // and reaches partitions up to about 450 um away, too far for their input
+  // budget. A third synchronizer stage therefore stands beside each partition's
+  // rst_n pin, and one more here serves the top's own registers, so that the
+  // whole core domain leaves reset on the same edge. Each stage is set
+  // asynchronously by rst_core_n, so the reset still takes hold at once, and
+  // released by the synchronizer. They are kit flops, so that synthesis cannot
+  // merge the nine, and take the inverted reset because the flop has QN only.
+  // In test mode the tester drives every core reset directly.
+  logic       core_sync;
+  logic       core_rst_q;
+  logic [7:0] part_rst_q;
+
+  assign core_sync = ~core_sync_n;
+
+  DFFASRHQNx1_ASAP7_75t_R u_core_rst_rep  (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(core_rst_q));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep0 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[0]));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep1 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[1]));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep2 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[2]));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep3 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[3]));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep4 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[4]));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep5 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[5]));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep6 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[6]));
+  DFFASRHQNx1_ASAP7_75t_R u_part_rst_rep7 (.CLK(top_clk), .D(core_sync), .RESETN(1'b1), .SETN(rst_core_n), .QN(part_rst_q[7]));
+
+  assign core_rst_n = test_mode ? rst_core_n : core_rst_q;
+  assign part_rst_n = test_mode ? {8{rst_core_n}} : part_rst_q;
 
   fxm_reset_sync u_ring_reset_sync (
     .clk         (top_clk_ring),

@@ -74,6 +74,7 @@ module fxm_top
   logic       top_clk_ring;
   logic       scan_en_int;
   logic       core_rst_n;
+  logic [7:0] part_rst_n;
   logic       ring_rst_n;
 
   fxm_test_clocks u_test_clocks (
@@ -91,6 +92,7 @@ module fxm_top
     .top_clk_ring  (top_clk_ring),
     .scan_en_int   (scan_en_int),
     .core_rst_n    (core_rst_n),
+    .part_rst_n    (part_rst_n),
     .ring_rst_n    (ring_rst_n)
   );
 
@@ -204,7 +206,7 @@ module fxm_top
   fxm_partition u_part0 (
     .clk            (pair_clk[0]),
     .clk_ring       (pair_clk_ring[0]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[0]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli0_data),
     .cli_valid      (cli0_valid),
@@ -233,7 +235,7 @@ module fxm_top
   fxm_partition u_part1 (
     .clk            (pair_clk[0]),
     .clk_ring       (pair_clk_ring[0]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[1]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli1_data),
     .cli_valid      (cli1_valid),
@@ -262,7 +264,7 @@ module fxm_top
   fxm_partition u_part2 (
     .clk            (pair_clk[1]),
     .clk_ring       (pair_clk_ring[1]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[2]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli2_data),
     .cli_valid      (cli2_valid),
@@ -291,7 +293,7 @@ module fxm_top
   fxm_partition u_part3 (
     .clk            (pair_clk[1]),
     .clk_ring       (pair_clk_ring[1]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[3]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli3_data),
     .cli_valid      (cli3_valid),
@@ -320,7 +322,7 @@ module fxm_top
   fxm_partition u_part4 (
     .clk            (pair_clk[2]),
     .clk_ring       (pair_clk_ring[2]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[4]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli4_data),
     .cli_valid      (cli4_valid),
@@ -349,7 +351,7 @@ module fxm_top
   fxm_partition u_part5 (
     .clk            (pair_clk[2]),
     .clk_ring       (pair_clk_ring[2]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[5]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli5_data),
     .cli_valid      (cli5_valid),
@@ -378,7 +380,7 @@ module fxm_top
   fxm_partition u_part6 (
     .clk            (pair_clk[3]),
     .clk_ring       (pair_clk_ring[3]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[6]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli6_data),
     .cli_valid      (cli6_valid),
@@ -407,7 +409,7 @@ module fxm_top
   fxm_partition u_part7 (
     .clk            (pair_clk[3]),
     .clk_ring       (pair_clk_ring[3]),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[7]),
     .ring_rst_n     (ring_rst_n),
     .cli_data       (cli7_data),
     .cli_valid      (cli7_valid),

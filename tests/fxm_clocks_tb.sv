@@ -27,6 +27,7 @@ module fxm_clocks_tb;
   wire        top_clk_ring;
   wire        scan_en_int;
   wire        core_rst_n;
+  wire  [7:0] part_rst_n;
   wire        ring_rst_n;
 
   fxm_test_clocks dut (
@@ -44,6 +45,7 @@ module fxm_clocks_tb;
     .top_clk_ring  (top_clk_ring),
     .scan_en_int   (scan_en_int),
     .core_rst_n    (core_rst_n),
+    .part_rst_n    (part_rst_n),
     .ring_rst_n    (ring_rst_n)
   );
 
@@ -476,12 +478,34 @@ module fxm_clocks_tb;
     $display("CLOCKS: %0d bursts in %0d test edges, pair_clk[3] rose %0d times, pair_clk_ring[3] %0d times",
              bursts_done, test_edge, rises[3], rises[7]);
 
-    // Leave test mode and run the functional clocks again
+    // Leave test mode and run the functional clocks again, with a core reset
+    // in their midst for the partition reset check
     #(TEST_PERIOD);
     test_mode = 0;
+    fork
+      begin
+        #(10 * TEST_PERIOD + 0.3);
+        rst_core_n = 0;
+        #(4 * TEST_PERIOD);
+        rst_core_n = 1;
+      end
+    join_none
     run_functional(3);
 
     finish();
+  end
+
+  // PARTITION RESETS
+  // Every partition's reset is the top's core reset: both fall at once with
+  // rst_core_n and leave reset on the same top_clk edge.
+  always @(posedge top_clk or negedge rst_core_n) begin : partition_reset_check
+    #(TOLERANCE * 5);
+    if (part_rst_n !== {8{core_rst_n}}) begin
+      fail($sformatf("partition resets %b with the core reset %b", part_rst_n, core_rst_n));
+    end
+    if (rst_core_n === 1'b0 && core_rst_n !== 1'b0) begin
+      fail("core reset high with rst_core_n low");
+    end
   end
 
 endmodule

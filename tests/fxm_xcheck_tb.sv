@@ -199,10 +199,11 @@ module fxm_xcheck_tb;
 
   // FALSE PATHS OF THE TOP
   // The top's func SDC takes the paths to the partitions' scan_in pins and the
-  // clocked release of the core reset to cli*_ready as false. The first holds
-  // only while scan_en_int is low outside test mode, the second only while
-  // every ready register is low in the cycle in which the core reset releases.
-  logic core_rst_q = 0;
+  // release of each partition's reset to its cli*_ready as false. The first
+  // holds only while scan_en_int is low outside test mode, the second only
+  // while a partition's ready register is low in the cycle in which its reset
+  // releases.
+  logic [PARTS-1:0] part_rst_q = '0;
   wire [PARTS-1:0] ready_registers = {
     dut.u_part7.u_client_rx.ready_q, dut.u_part6.u_client_rx.ready_q,
     dut.u_part5.u_client_rx.ready_q, dut.u_part4.u_client_rx.ready_q,
@@ -214,12 +215,14 @@ module fxm_xcheck_tb;
       false_path_misses++;
       $display("XCHECK: scan_en_int is %b outside test mode at %0.3f ns", dut.scan_en_int, $realtime);
     end
-    if (dut.core_rst_n === 1'b1 && core_rst_q !== 1'b1 && ready_registers !== '0) begin
-      false_path_misses++;
-      $display("XCHECK: ready registers %b high as the core reset releases at %0.3f ns",
-               ready_registers, $realtime);
+    for (int p = 0; p < PARTS; p++) begin
+      if (dut.part_rst_n[p] === 1'b1 && part_rst_q[p] !== 1'b1 && ready_registers[p] !== 1'b0) begin
+        false_path_misses++;
+        $display("XCHECK: u_part%0d ready register high as its reset releases at %0.3f ns",
+                 p, $realtime);
+      end
     end
-    core_rst_q <= dut.core_rst_n;
+    part_rst_q <= dut.part_rst_n;
   end
 
   // Outputs are sampled as a register on the clock would take them, before

@@ -29,6 +29,7 @@ NEGATIVE_BUILD := $(TESTS_BUILD)/negative
 NEGATIVE_XCHECK := $(NEGATIVE_BUILD)/xcheck
 NEGATIVE_CLOCKS := $(NEGATIVE_BUILD)/clocks
 NEGATIVE_READY := $(NEGATIVE_BUILD)/ready
+NEGATIVE_RESET := $(NEGATIVE_BUILD)/reset
 
 test-negative:
 	rm -rf $(NEGATIVE_BUILD)
@@ -50,7 +51,7 @@ test-negative:
 	$(SIMULATE) $(NEGATIVE_READY)/sim fxm_xcheck_tb XCHECK \
 	  $(patsubst rtl/%,$(NEGATIVE_READY)/rtl/%,$(XCHECK_RTL)) $(XCHECK_MODELS) $(TEST_CELLS) \
 	  tests/fxm_xcheck_tb.sv > $(NEGATIVE_READY)/sim.log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q "ready registers .* high as the core reset releases" $(NEGATIVE_READY)/sim.log; then \
+	if [ $$status -ne 1 ] || ! grep -q "ready register high as its reset releases" $(NEGATIVE_READY)/sim.log; then \
 	  echo "test-negative: the X check missed a ready register set in reset" >&2; \
 	  exit 1; \
 	fi
@@ -62,6 +63,17 @@ test-negative:
 	  tests/fxm_clocks_tb.sv || status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	  echo "test-negative: the clock check missed scan_en_int taken from the retimed enable" >&2; \
+	  exit 1; \
+	fi
+	rm -rf $(NEGATIVE_RESET) && mkdir -p $(NEGATIVE_RESET)
+	cp -r rtl $(NEGATIVE_RESET)/
+	patch -s -p1 -d $(NEGATIVE_RESET) < tests/cases/clocks_partition_reset_not_set.patch
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_RESET)/sim fxm_clocks_tb CLOCKS \
+	  $(patsubst rtl/%,$(NEGATIVE_RESET)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
+	  tests/fxm_clocks_tb.sv > $(NEGATIVE_RESET)/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "partition resets 00001000" $(NEGATIVE_RESET)/sim.log; then \
+	  echo "test-negative: the clock check missed a partition reset repeater without its asynchronous set" >&2; \
 	  exit 1; \
 	fi
 	@echo "test-negative: every check failed on its faulty copy"

@@ -63,6 +63,22 @@ set control [concat \
   [instances u_lane_switch/commit_ack*] \
   [instances u_lane_switch/switch_mode*] \
   [instances u_lane_switch/u_commit_sync/*]]
+
+# The partitions' reset stages and the test-mode selects that they drive stand
+# beside the partitions instead.
+set beside {}
+foreach repeater [instances u_test_clocks/u_part_rst_rep*] {
+  lappend beside $repeater
+  foreach iterm [[[$repeater findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}} {
+      lappend beside [$iterm getInst]
+    }
+  }
+}
+if {[llength $beside] < 16} {
+  error "found [llength $beside] partition reset stages and selects, expected 16"
+}
+set control [lmap inst $control {expr {$inst in $beside ? [continue] : $inst}}]
 fence control [list $fence_left [expr {$mid - $control_half}] $fence_right [expr {$mid + $control_half}]] $control
 
 # LANE SWITCH BY ENCODER
@@ -137,30 +153,37 @@ for {set encoder 0} {$encoder < 8} {incr encoder} {
   fence lane$encoder [list $fence_left $bottom $fence_right $top] $members
 }
 
-# STROBE REPEATERS
-# Each repeater is fixed in the first free row beside its partition's
-# mf_strobe pin, so that the strobe reaches every marker register in two cycles.
+# STROBE AND RESET REPEATERS
+# Each strobe repeater is fixed in the first free row beside its partition's
+# mf_strobe pin, so that the strobe reaches every marker register in two
+# cycles, and each partition's reset stage beside its rst_n pin, so that the
+# reset arrives within the partition's input budget.
 set site_width 0.054
-for {set part 0} {$part < 8} {incr part} {
-  set pin [[$block findInst u_part$part] findITerm mf_strobe]
+proc place_beside {inst_name part pin_name offset} {
+  global block site_width strip_left
+  set pin [[$block findInst u_part$part] findITerm $pin_name]
   set pin_y [to_um [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]]
-  set x [expr {$strip_left + 1.5}]
-  set placed 0
+  set x [expr {$strip_left + $offset}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[to_um [$box yMin]] <= $pin_y && $pin_y < [to_um [$box yMax]] && [to_um [$box xMin]] <= $x && $x < [to_um [$box xMax]]} {
       set origin_x [expr {[$box xMin] + [dbu $site_width] * round(([dbu $x] - [$box xMin]) / double([dbu $site_width]))}]
-      set repeater [$block findInst u_mf_counter/u_strobe_rep$part]
-      $repeater setOrient [$row getOrient]
-      $repeater setOrigin $origin_x [$box yMin]
-      $repeater setPlacementStatus FIRM
-      set placed 1
-      break
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "no instance $inst_name"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setOrigin $origin_x [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
     }
   }
-  if {!$placed} {
-    error "no row beside u_part$part/mf_strobe"
-  }
+  error "no row beside u_part$part/$pin_name"
+}
+
+for {set part 0} {$part < 8} {incr part} {
+  place_beside u_mf_counter/u_strobe_rep$part $part mf_strobe 1.5
+  place_beside u_test_clocks/u_part_rst_rep$part $part rst_n 4.0
 }
 
 # PORT BUFFERS

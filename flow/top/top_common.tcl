@@ -122,8 +122,10 @@ proc report_threshold_mix {} {
 # clock on each side, so hold repair can reach the resizer's buffer limit
 # (RSZ-0060). The stage then goes on with the buffers placed so far, and the
 # misses that remain show in the stage's report and in sign-off.
+# The partition edges need several delay cells an endpoint (T5), past the
+# resizer's default of a fifth of the cells.
 proc hold_repair {margin} {
-  if {[catch {repair_timing -hold -hold_margin $margin -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 50 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }

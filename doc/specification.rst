@@ -1138,9 +1138,12 @@ from the bump array.
 Outlines at RTL freeze
 ----------------------
 
-The RTL was frozen at commit 3ef5418, the last change to ``rtl/``. Synthesis of the frozen RTL
-(run F1 at commit c9b40cc) repeats the trial synthesis exactly, so the outlines below are the
-ones that the floorplan already uses.
+The RTL was frozen at commit 1c3f748, the last change to ``rtl/``, which gave each partition a
+reset stage of its own beside its ``rst_n`` pin. The partition's RTL did not change from the
+first freeze (commit 3ef5418), whose synthesis (run F1 at commit c9b40cc) repeats the trial
+synthesis exactly. The top's synthesis of the frozen RTL (run F2, the synthesis stage of T11)
+gives 3,130 um\ :sup:`2`, 4 um\ :sup:`2` more than F1 for the nine stages and selects, so the
+outlines below are the ones that the floorplan already uses.
 
 .. list-table::
    :header-rows: 1
@@ -1151,7 +1154,7 @@ ones that the floorplan already uses.
      - Top
    * - Synthesized standard-cell area
      - 3,672 um\ :sup:`2`
-     - 3,126 um\ :sup:`2`
+     - 3,130 um\ :sup:`2`
    * - Macro area
      - 6,224 um\ :sup:`2` (four SRAMs)
      - 154,213 um\ :sup:`2` (eight partitions)
@@ -1166,9 +1169,9 @@ For the partition, 18,672 um\ :sup:`2` at 1.5:1 gives 167.35 x 111.57 um, which 
 sites of 0.054 um and 414 rows of 0.27 um. A 1.08 um margin (four rows) on every side keeps the
 outer rails inside the die.
 
-The top is not sized by its cells. Its 3,126 um\ :sup:`2` would fill 5,898 um\ :sup:`2` at 53%,
+The top is not sized by its cells. Its 3,130 um\ :sup:`2` would fill 5,906 um\ :sup:`2` at 53%,
 or a strip about 6 um wide beside the column. The top's area is the synthesized total less the
-eight partitions at the area of the timing view that synthesis read (19,565 um\ :sup:`2` each),
+eight partitions at the area of the timing view that synthesis read (10,376 um\ :sup:`2` each in F2),
 not at their outline area. The width is instead set by the column (169.182 um
 partitions), a west port margin of 15.2 um (14 um rounded up to the track step) and an east strip of 60 um that carries 800 vertical
 lane wires a quad, and the height by eight partitions, seven channels of 8.1 um and the north and

@@ -118,7 +118,13 @@ $(TOP_BUILD)/4_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_TREE_FILES) $(call stamp
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_tree.odb $(call stamp,flow/top/cts_repair.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/cts_repair.tcl 2>&1 | tee $(TOP_LOGS)/cts_repair.log
 
-$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_cts.odb $(call stamp,flow/top/global_route.tcl) $(call stamp,$(TOP_COMMON))
+# Hold in shift, then capture, then the functional mode again.
+$(TOP_BUILD)/4_modes.odb: $(TOP_BUILD)/4_cts.odb $(call stamp,flow/top/mode_hold.tcl) $(call stamp,$(TOP_COMMON))
+	HOLD_MODE=shift HOLD_FROM=4_cts HOLD_TO=4_shift $(TOP_STAGE) flow/top/mode_hold.tcl 2>&1 | tee $(TOP_LOGS)/hold_shift.log
+	HOLD_MODE=capture HOLD_FROM=4_shift HOLD_TO=4_capture $(TOP_STAGE) flow/top/mode_hold.tcl 2>&1 | tee $(TOP_LOGS)/hold_capture.log
+	HOLD_MODE=func HOLD_FROM=4_capture HOLD_TO=4_modes $(TOP_STAGE) flow/top/mode_hold.tcl 2>&1 | tee $(TOP_LOGS)/hold_func.log
+
+$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_modes.odb $(call stamp,flow/top/global_route.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/global_route.tcl 2>&1 | tee $(TOP_LOGS)/global_route.log
 
 # Detailed routing takes six threads.
@@ -177,9 +183,10 @@ $(TOP_BUILD)/fxm_top.png: $(TOP_BUILD)/6_final.gds $(call stamp,flow/top/layout_
 	klayout -zz -rd input=$< -rd output=$@ -r flow/top/layout_image.py
 	cp $@ doc/images/fxm_top_routed.png
 
-.PHONY: top-tree top-cts top-global-route top-route top-final top-gds top-image
+.PHONY: top-tree top-cts top-modes top-global-route top-route top-final top-gds top-image
 top-tree: $(TOP_BUILD)/4_tree.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-modes: $(TOP_BUILD)/4_modes.odb
 top-global-route: $(TOP_BUILD)/5_global_route.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-gds: $(TOP_BUILD)/6_final.gds

@@ -451,10 +451,116 @@ the test clocks and reset synchronizer, one clock gate's test enable, one ring-n
 they have no new test yet.
 
 The command draws 515 of the top's 2,575 DRC windows of 10 um, a fifth of the die. A run of
-DRC alone (``--only drc``, four jobs) finished 67 of them in 40 minutes, about five hours for
-all, and was stopped, so the top's DRC is open. The report files of those 67 windows hold
-many markers before the command's own filtering, most of them via enclosure rules on the
-upper layers (V7.M8.AUX.2 25,851, V4.M5.AUX.2 11,444, V6.M7.AUX.2 6,158, V2.M3.AUX.2 5,722,
-V5.M6.AUX.2 3,884), then LIG.S.4-5 (3,947) and M4.S.5 (1,444). Where they lie, top or
-partition, was not examined. The V7 to M8 connections of the bump mesh use a cut pitch of
-0.08 um, and are the first suspect for the largest group.
+DRC alone (``--only drc``, four jobs) spent 4.5 minutes holding the GDS to the database and 7
+minutes cutting the windows, then finished 69 windows in 35 minutes and was stopped with four
+more under way, so the top's DRC is open. The deck takes 30 s to 2.4 minutes a window with
+about 440 MB each, so the whole draw needs about 2 hours at eight jobs.
+
+The windows' report files hold many markers before the command's filtering. We counted them
+again with the command's own rule for what is judged (rules outside the stock list, markers
+touching the window) on all 73 windows, the four stopped ones rerun with the same deck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Raw markers
+     - Judged
+   * - V7.M8.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2 and the other stock rules
+     - 54,065 touching the windows
+     - not judged (stock)
+   * - GCUT.AUX.1
+     - 327 in 45 windows
+     - 0
+   * - M4.W.5
+     - 46 in 19 windows
+     - 0
+   * - V1.M2.EN.2, M2.A.1, M3.W.1, M3.A.1
+     - 19
+     - 0
+
+Every marker outside the stock rules lies within 38 nm of the window's cut edge, 0.6 um
+outside the window, where the cut keeps a shape that touches the edge and drops its
+neighbour (a gate-cut strip without its gate, a via pad without its wire). The partition's
+clean run P10 shows the same bits outside its windows. Cut again with a 2 um margin, four of
+the windows (3, 31, 36, 48) show none of them, and 13 further windows across the die (margins,
+channels, partition edges, SRAM pin edges) ran clean. This count is our own reading of the
+reports and is no sign-off verdict; the other 442 windows of the draw have not run on T8.
+
+Build on the frozen RTL (T11)
+=============================
+
+T11 takes the top from synthesis again, on the RTL frozen at commit 1c3f748 (the reset stages
+of T7 back in), the routed P11 partition's views and the trunks of T10, with the fixes that
+T9's misses and T10's open items asked for:
+
+- Each partition's reset select is fixed in the row of its reset stage, beside the ``rst_n``
+  pin, where T10 had left the selects of ``u_part0`` and ``u_part7`` by the neighbouring
+  partitions.
+- Electrical repair runs with ``test_mode`` and ``scan_en`` free of case analysis.
+  ``repair_design`` passes over a net that case analysis holds constant, which is why T9 found
+  ``test_mode`` at up to 8.35 ns and the top of the scan-enable tree at 1.97 ns. On T8's
+  global-route database the free repair put 70 buffers on 20 such nets and cleared them.
+- Hold is repaired in shift and then capture, each mode in a session of its own on both corners,
+  and the functional mode follows with setup and hold (stage ``4_modes``). T9 had missed hold by
+  376 ps in shift and 443 ps in capture, which the flow had never seen.
+- The ring master's ``select`` register joins the control fence at mid-height. The first
+  attempt (T11a) left it beside the ring ports at the north edge, 500 um from the switch's
+  ``active_select`` register, and that crossing, bound to one core period, missed by 207 ps
+  after repair on global-route parasitics, the only path that did.
+
+The run used four threads for every stage up to global routing, with two partition ECO and
+sign-off runs beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (T11)
+     - Cells
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - placed
+     - 26,375
+     - +110.8 (ideal clocks)
+     - +30.3
+     - 64% utilization
+   * - tree, before repair
+     - 32,314
+     - -40.7
+     - -27.7
+     - 4,966 buffers of electrical repair
+   * - tree, repaired (func)
+     - 34,202
+     - +0.2
+     - +14.2
+     - 1,888 hold buffers
+   * - shift hold
+     - 34,482
+     - +158.1 (shift)
+     - -120.4 to +7.8 (shift)
+     - 280 hold buffers
+   * - capture hold
+     - 35,696
+     - +51.2 (capture)
+     - +5.7 to +15.0 (capture)
+     - 1,214 hold buffers
+   * - functional again
+     - 35,689
+     - -28.9 to -0.9
+     - +15.0
+     - capture's buffers cost func setup
+   * - global route, before repair
+     - 35,689
+     - -2.2
+     - +3.3
+     - no overflow, 948,071 um
+   * - global route, repaired
+     - 35,921
+     - +13.5
+     - +3.3
+     - 235 buffers on 214 nets of electrical repair
+
+The tree put the top's registers at 622 ps of insertion at SS and the partitions' clock pins
+at 430 to 439 ps, as in T10. The cells are 18.3% SLVT. The shift and capture figures are at
+placement parasitics, and no test mode was timed on global-route parasitics.

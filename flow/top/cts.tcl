@@ -378,7 +378,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design_free
 
 # The constraints are read again with the tree built, so that the port
 # budgets count from the registers' mean arrival.

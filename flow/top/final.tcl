@@ -51,6 +51,18 @@ set ::clock_tree_built 1
 read_top_libraries {slow fast}
 read_top_sdc constraints/top_func.sdc
 set_top_layers
+
+# The SPEF reader takes a divider in a name for a level of hierarchy, which
+# the flat database does not have, so it found none of the cells and nets
+# named after their RTL path (u_lane_switch/_31278_) and left their nets
+# without parasitics (STA-1648, STA-1650). The dividers are escaped in this
+# session's copy of the database only, after every output has been written.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first / $name] >= 0} {
+    $object rename [string map {/ \\/} $name]
+  }
+}
 read_spef -corner slow $top_build/6_final.spef
 read_spef -corner fast $top_build/6_final.spef
 report_top_timing final

@@ -54,9 +54,12 @@ set control_half 8.0
 # CONTROL AT MID-HEIGHT
 # The clock muxes, phase generator, reset synchronizers, strobe counter and the
 # switch's committed setting sit beside the clock ports, at equal distance from
-# the partitions at both ends of the column.
+# the partitions at both ends of the column. The ring master's select register
+# joins them: its crossing into the committed setting is bound to one core
+# period, and from beside the ring ports it missed that by 207 ps (T11).
 set control [concat \
   [instances u_test_clocks/*] \
+  [instances u_ring_master/select*] \
   [instances u_mf_counter/*count*] \
   [instances u_mf_counter/strobe*] \
   [instances u_lane_switch/active_*] \
@@ -66,17 +69,22 @@ set control [concat \
 
 # The partitions' reset stages and the test-mode selects that they drive stand
 # beside the partitions instead.
-set beside {}
-foreach repeater [instances u_test_clocks/u_part_rst_rep*] {
-  lappend beside $repeater
+proc reset_selects {repeater} {
+  set selects {}
   foreach iterm [[[$repeater findITerm QN] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}} {
-      lappend beside [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match u_part? [[$iterm getInst] getName]]} {
+      lappend selects [$iterm getInst]
     }
   }
+  if {![llength $selects]} {
+    error "no test-mode select behind [$repeater getName]"
+  }
+  return $selects
 }
-if {[llength $beside] < 16} {
-  error "found [llength $beside] partition reset stages and selects, expected 16"
+
+set beside {}
+foreach repeater [instances u_test_clocks/u_part_rst_rep*] {
+  lappend beside $repeater {*}[reset_selects $repeater]
 }
 set control [lmap inst $control {expr {$inst in $beside ? [continue] : $inst}}]
 fence control [list $fence_left [expr {$mid - $control_half}] $fence_right [expr {$mid + $control_half}]] $control
@@ -175,15 +183,20 @@ proc place_beside {inst_name part pin_name offset} {
       $inst setOrient [$row getOrient]
       $inst setOrigin $origin_x [$box yMin]
       $inst setPlacementStatus FIRM
-      return
+      return [expr {[to_um [expr {$origin_x + [[$inst getMaster] getWidth]}]] - $strip_left}]
     }
   }
   error "no row beside u_part$part/$pin_name"
 }
 
+# The reset's test-mode select follows its stage in the same row, so that the
+# partition's rst_n pin is driven from beside it.
 for {set part 0} {$part < 8} {incr part} {
   place_beside u_mf_counter/u_strobe_rep$part $part mf_strobe 1.5
-  place_beside u_test_clocks/u_part_rst_rep$part $part rst_n 4.0
+  set offset [place_beside u_test_clocks/u_part_rst_rep$part $part rst_n 4.0]
+  foreach select [reset_selects [$block findInst u_test_clocks/u_part_rst_rep$part]] {
+    set offset [place_beside [$select getName] $part rst_n [expr {$offset + 0.216}]]
+  }
 }
 
 # PORT BUFFERS

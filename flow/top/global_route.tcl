@@ -1,7 +1,7 @@
 source flow/top/top_common.tcl
 
 set ::clock_tree_built 1
-load_top 4_cts {slow fast}
+load_top 4_modes {slow fast}
 
 # GLOBAL ROUTE
 # Signals route on M2 to M7, clocks on M4 to M7. A quarter of every layer's
@@ -29,7 +29,7 @@ proc reroute_repaired {report} {
 # client and lane words across the partition edges, about 2,600 endpoints, and
 # a second round on global-route parasitics placed 340 buffers in four minutes
 # without moving the worst slack (-308.5 ps).
-repair_design
+repair_design_free
 repair_timing -setup -setup_margin 10 -skip_crit_vt_swap -verbose
 set_placement_padding -global -left 1 -right 1
 reroute_repaired congestion_repair.rpt

@@ -132,3 +132,14 @@ proc hold_repair {margin} {
     puts "HOLD REPAIR STOPPED at the buffer limit: $message"
   }
 }
+
+# ELECTRICAL REPAIR
+# repair_design passes over nets that case analysis holds constant, which
+# left test_mode and the scan enable with slews of up to 11 ns. It runs with
+# both ports free, and the functional values are set again after it.
+proc repair_design_free {} {
+  set held [get_ports {test_mode scan_en}]
+  unset_case_analysis $held
+  repair_design
+  set_case_analysis 0 $held
+}

@@ -12,6 +12,16 @@ read_top_libraries $corner
 set ::clock_tree_built 1
 set ::top_ideal_drivers 1
 read_top_sdc constraints/top_func.sdc
+
+# Dividers in cell and net names are escaped for the SPEF reader, as in the
+# final stage.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first / $name] >= 0} {
+    $object rename [string map {/ \\/} $name]
+  }
+}
 read_spef $top_build/6_final.spef
 
 # TIMING VIEW

@@ -33,13 +33,13 @@ by `make top-image`.
 
 ## RTL freeze
 
-The RTL was frozen at commit 3ef5418, the last change to `rtl/` that stands. The runs that
-followed (P7 to P11, T3 to T10, C2 to C5, I1 to I7) were made on it, except T7, which tried a
-third reset stage at the top (commit 205fb0f) that commit ab4e0cd took out again, and T10,
-which started from T7's placed database. The
-outlines of both levels are derived from the frozen synthesis (run F1) in the
-specification's floorplan section. The
-bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (sign-off
+The RTL is frozen at commit 1c3f748, the last change to `rtl/` that stands. It gave each
+partition a third reset stage beside its `rst_n` pin (first tried in T7 at commit 205fb0f). The
+partition's RTL has not changed since the first freeze at commit 3ef5418, so the partition runs
+P7 to P11 stand on the frozen RTL. The top runs T3 to T10 and the own checks C2 to C5 were made
+on 3ef5418, and the top's build T11 is the first on 1c3f748. The outlines of both levels are
+derived from the frozen synthesis (runs F1 and F2) in the specification's floorplan section.
+The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branches (sign-off
 `coverage`, also run by CI).
 
 ## Targets and results

@@ -11,8 +11,9 @@ module fakeram7_64x256 (
   reg [255:0] mem [0:63];
 
   // FAULT INJECTION
-  // The testbench plants a stuck-at cell through fxm_fault_pkg. The instance finds its partition
-  // and bank from its own path name, so the netlist and the RTL hierarchy both work.
+  // The testbench plants a stuck-at cell, or a bridge between a cell and its neighbour at the next
+  // bit, through fxm_fault_pkg. The instance finds its partition and bank from its own path name,
+  // so the netlist and the RTL hierarchy both work.
   int part_number = -1;
   int bank_number = -1;
 
@@ -45,10 +46,19 @@ module fakeram7_64x256 (
     end
   end
 
-  function automatic logic [255:0] stuck(logic [255:0] word, logic [5:0] address);
+  // A bridged pair that is written with two different bits holds the fault value in both cells.
+  function automatic logic [255:0] faulty(logic [255:0] word, logic [5:0] address);
+    int index;
+
     if (part_number >= 0 && bank_number >= 0 && fxm_fault_pkg::bank[part_number] == bank_number &&
         fxm_fault_pkg::address[part_number] == int'(address)) begin
-      word[fxm_fault_pkg::bit_index[part_number]] = fxm_fault_pkg::value[part_number];
+      index = fxm_fault_pkg::bit_index[part_number];
+      if (!fxm_fault_pkg::bridge[part_number]) begin
+        word[index] = fxm_fault_pkg::value[part_number];
+      end else if (word[index] != word[index + 1]) begin
+        word[index] = fxm_fault_pkg::value[part_number];
+        word[index + 1] = fxm_fault_pkg::value[part_number];
+      end
     end
     return word;
   endfunction
@@ -57,9 +67,9 @@ module fakeram7_64x256 (
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= stuck(wd_in, addr_in);
+        mem[addr_in] <= faulty(wd_in, addr_in);
       end else begin
-        rd_out <= stuck(mem[addr_in], addr_in);
+        rd_out <= faulty(mem[addr_in], addr_in);
       end
     end
   end

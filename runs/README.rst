@@ -112,6 +112,16 @@ run used.
      - n/a
      - n/a
      - `bench_mutants`_
+   * - B2
+     - both (RTL)
+     - testbench and mutants on the frozen RTL (1c3f748), new checks for the survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_mutants`_
    * - F1
      - partition (RTL)
      - synthesis of the frozen RTL (3ef5418) at c9b40cc, the outlines in the specification

@@ -37,6 +37,8 @@ module fxm_tb;
   localparam int RING_TIMEOUT = 400;        // clk_ring cycles for one access
   localparam int BIST_TIMEOUT = 12000;      // clk_core cycles for one BIST run
   localparam int BIST_PASS_CYCLES = 2 * 10 * 64;  // both backgrounds with bist_bank 0
+  localparam int RESET_PHASES = 24;         // short core resets across one clk_ring period
+  localparam int RESET_SPACING = 282;       // 25 clk_ring cycles and 0.4 ns
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // CLOCKS AND RESETS
@@ -591,8 +593,9 @@ module fxm_tb;
       start_pending[p] = client_enabled[p];
       enable_taken[p] = cycle;
       enable_answered[p] = cycle;
+      // The ring keeps GID, so every frame built after the release carries it.
       models[p].gid_change(32'd0, core_reset_cycle, core_reset_cycle);
-      models[p].gid_change(gid_value[p], core_reset_cycle, cycle + SETTING_SETTLE);
+      models[p].gid_change(gid_value[p], core_reset_cycle, cycle);
       if (type_register[p]) begin
         models[p].type_change(0, core_reset_cycle, core_reset_cycle);
         models[p].type_change(1, core_reset_cycle, cycle + SETTING_SETTLE);
@@ -678,7 +681,7 @@ module fxm_tb;
   endtask
 
   // BIST
-  task automatic bist_run(int p, int fault_bank, logic [31:0] expected_banks);
+  task automatic bist_run(int p, int fault_bank, logic [31:0] expected_banks, bit bridge_fault = 0);
     logic [31:0] status;
     longint answered;
     longint previous;
@@ -700,12 +703,19 @@ module fxm_tb;
       $display("FIGURE power_from_ns %.1f", $realtime);
     end
 
-    // The stuck cell appears once BIST holds the banks, so that no lane word meets it.
+    // The faulty cell appears once BIST holds the banks, so that no lane word meets it.
     if (fault_bank >= 0) begin
       wait_cycles(16);
-      fxm_fault_pkg::address[p] = 7 + 13 * fault_bank;
-      fxm_fault_pkg::bit_index[p] = fault_bank >= 2 ? 199 - 61 * (fault_bank - 2) : 37 + 200 * fault_bank;
-      fxm_fault_pkg::value[p] = fault_bank[0];
+      if (bridge_fault) begin
+        fxm_fault_pkg::address[p] = 20 + fault_bank;
+        fxm_fault_pkg::bit_index[p] = 118;
+        fxm_fault_pkg::value[p] = 0;
+      end else begin
+        fxm_fault_pkg::address[p] = 7 + 13 * fault_bank;
+        fxm_fault_pkg::bit_index[p] = fault_bank >= 2 ? 199 - 61 * (fault_bank - 2) : 37 + 200 * fault_bank;
+        fxm_fault_pkg::value[p] = fault_bank[0];
+      end
+      fxm_fault_pkg::bridge[p] = bridge_fault;
       fxm_fault_pkg::bank[p] = fault_bank;
     end
     previous = cycle;
@@ -802,6 +812,7 @@ module fxm_tb;
 
   task automatic run_reset_core();
     longint units_before_reset [PARTS];
+    longint sweep_start;
 
     power_on();
     for (int p = 0; p < PARTS; p++) begin
@@ -830,6 +841,16 @@ module fxm_tb;
         miss($sformatf("part%0d carried no client unit after the core reset", p));
       end
     end
+
+    // Short resets that release 0.4 ns later in the clk_ring period each time and alternate the
+    // ring side of the GID crossing between its two states. The first frame after every release
+    // must carry the kept GID, and it is checked before the next reset.
+    sweep_start = cycle;
+    for (int i = 0; i < RESET_PHASES; i++) begin
+      wait_until(sweep_start + RESET_SPACING * i);
+      core_reset(20);
+    end
+    wait_until(sweep_start + RESET_SPACING * RESET_PHASES);
   endtask
 
   task automatic run_reset_ring();
@@ -972,8 +993,9 @@ module fxm_tb;
     set_control(0, 0, 0);
     set_control(3, 0, 0);
 
-    // Every partition, a stuck cell in each bank of part4 to part7. Part3 starts first, while its
-    // lane still carries the units buffered before the stop.
+    // Every partition, a stuck cell in each bank of part4 to part7, and in part2 a bridge between
+    // two neighbouring bits, which only the checkerboard background finds. Part3 starts first,
+    // while its lane still carries the units buffered before the stop.
     fork
       bist_run(3, -1, 4'b0000);
       begin
@@ -982,13 +1004,13 @@ module fxm_tb;
         set_control(1, 1, 0);
       end
       bist_run(0, -1, 4'b0000);
-      bist_run(2, -1, 4'b0000);
+      bist_run(2, 1, 4'b0010, 1);
       bist_run(4, 0, 4'b0001);
       bist_run(5, 1, 4'b0010);
       bist_run(6, 2, 4'b0100);
       bist_run(7, 3, 4'b1000);
     join
-    check_status(2, 32'h0000_0FFF, 1 << BIST_DONE, "status after BIST");
+    check_status(2, 32'h0000_0FFF, (1 << BIST_DONE) | (1 << BIST_FAIL) | (4'b0010 << 8), "status after BIST");
     // reserved line mode 3 behaves as 1.6T
     ring_write_expect(TOP_NODE, REG_LINE_MODE, 32'h3, 0);
     ring_write_expect(TOP_NODE, REG_COMMIT, 32'h1, 0);
@@ -1012,6 +1034,11 @@ module fxm_tb;
         miss($sformatf("part%0d lane did not go idle for BIST and rejoin", p));
       end
     end
+
+    // A second start right behind a stop, at another point of the stream, while the lane
+    // still carries the units that part1 buffered.
+    set_control(1, 0, 0);
+    bist_run(1, -1, 4'b0000);
   endtask
 
   task automatic run_enable();
@@ -1216,11 +1243,11 @@ module fxm_tb;
       "workload": return 24000.0;
       "odu": return 16000.0;
       "burst": return 16000.0;
-      "reset_core": return 18000.0;
+      "reset_core": return 25000.0;
       "reset_ring": return 16000.0;
       "reset_test": return 11000.0;
       "switch": return 41000.0;
-      "bist": return 48000.0;
+      "bist": return 52000.0;
       "enable": return 24000.0;
       "shift": return 8000.0;
       default: return 1000.0;

@@ -68,12 +68,13 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
 cb29a2c with an empty home folder in 17.5 minutes on 15 cores, against an aim of 20, with
-coverage among its sign-off groups. The
-partition's sign-off run P8 drew its own mutants and caught 27 of 30 over all modules (26
-needed) and 16 of 20 in control logic (14 needed). Two survivors then got better tests and the
-draw caught 18 of 20 in control logic; the five left are listed with their reasons in
-[runs/bench_mutants.rst](runs/bench_mutants.rst), with four survivors of the top's own draw
-in run T9 that have no better test yet.
+coverage among its sign-off groups. On the frozen RTL
+(run B2), the partition's draw caught 28 of 30 over all modules and 18 of 20 in control logic,
+and the top's 28 of 30 and 20 of 20, after new bench checks for bridged SRAM cells, the GID
+after a core reset and a BIST start behind a stop. The survivors left are listed with their
+reasons in [runs/bench_mutants.rst](runs/bench_mutants.rst): three that no port can tell apart
+and four in the test clocks and clock-gate enables, which no port shows in RTL and which
+`make test` or the netlist scan simulation catch instead.
 Every miss that is known stands in `signoff/pending` with its figure.
 
 ## What is needed

@@ -141,7 +141,10 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(call stamp,flow/top/final.t
 TOP_PARTITION_GDS := $(wildcard $(PARTITION_VIEWS)/fxm_partition.gds)
 TOP_EMPTY_CELLS := $(if $(TOP_PARTITION_GDS),fakeram.*,(fakeram.*|fxm_partition))
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_GDS)
+$(TOP_BUILD)/partition_cells.gds: $(TOP_PARTITION_GDS) $(call stamp,flow/top/partition_cells.py)
+	klayout -zz -rd input=$< -rd output=$@ -r flow/top/partition_cells.py
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(if $(TOP_PARTITION_GDS),$(TOP_BUILD)/partition_cells.gds)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TOP_BUILD)/klayout.lyt \
@@ -150,7 +153,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_GDS)
 	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz \
 		-rd design_name=fxm_top \
 		-rd in_def=$(TOP_BUILD)/6_final.def \
-		-rd in_files="$(PARTITION_CELL_GDS) $(TOP_PARTITION_GDS)" \
+		-rd in_files="$(PARTITION_CELL_GDS) $(if $(TOP_PARTITION_GDS),$(TOP_BUILD)/partition_cells.gds)" \
 		-rd seal_file= \
 		-rd layer_map= \
 		-rd tech_file=$(TOP_BUILD)/klayout.lyt \

@@ -132,6 +132,16 @@ run used.
      - n/a
      - 9,742 (synthesis, with macros)
      - `partition_route`_
+   * - F2
+     - top (RTL)
+     - synthesis of the frozen RTL (1c3f748) in T11, the top's area in the specification
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,130 (synthesis, without the partitions)
+     - `top_flow`_
    * - P7
      - partition
      - second pass from an empty build: tree, routes, ECO, fill, GDS, views (8 threads)

@@ -175,3 +175,103 @@ The worst hold figures are the partition-edge paths that sign-off's run T9 also 
 max-delay group of the clock-domain crossings: the ring nodes and MBIST of the partitions
 (``u_part0/u_ring_node`` alone 107) and the ring master. They were not examined further.
 These are the check's figures on the T5 tree, which the trunks of T10 replace.
+
+Own checks on the top of T11 (C6)
+=================================
+
+Run C6 took the netlist checks to the routed top of T11 (commit 8144504, RTL 1c3f748) with the
+P11 partition, while sign-off run T11 shared the machine:
+
+- ``make check-scan-top`` traced and shifted all 24 chains (41,939 flops, 42,058 chain
+  elements, 26 test-clock flops off the chains, the longest chain 2,210 flops) through load,
+  capture and unload bursts: ``SCAN TRACE PASS`` and ``SCAN PASS`` in 777 s, 678 s of it to
+  build.
+- ``make check-slvt``: 6,579 SLVT of 35,921 standard cells in the top (18.32%) and 8,392 of
+  32,653 in the partition (25.70%), limit 32%.
+- ``make check-strobe``: 2 cycles from the strobe register to all eight marker registers.
+
+``make check-flat-timing`` annotated every loaded net (0 of 904 partition port nets left) and
+fails in all nine runs, by far less than in C5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+     - Crossing hold (ps)
+   * - func
+     - slow
+     - -127.0
+     - -2,199.6
+     - -37.8
+     - -547.8
+     - n/a
+   * - func
+     - typical
+     - +16.0
+     - 0
+     - -43.4
+     - -1,007.2
+     - n/a
+   * - func
+     - fast
+     - +97.5
+     - 0
+     - -45.7
+     - -6,273.3
+     - n/a
+   * - shift
+     - slow
+     - +209.7
+     - 0
+     - -40.8
+     - -1,049.5
+     - +41.3
+   * - shift
+     - typical
+     - +288.7
+     - 0
+     - -45.0
+     - -2,417.9
+     - +10.4
+   * - shift
+     - fast
+     - +334.2
+     - 0
+     - -49.8
+     - -4,841.7
+     - -9.0
+   * - capture
+     - slow
+     - +38.3
+     - 0
+     - -29.6
+     - -142.5
+     - n/a
+   * - capture
+     - typical
+     - +184.4
+     - 0
+     - -33.8
+     - -619.2
+     - n/a
+   * - capture
+     - fast
+     - +268.3
+     - 0
+     - -37.4
+     - -7,913.7
+     - n/a
+
+The hold misses are those of sign-off run T11 at the partition edges and scan inputs, a few ps
+worse, as flat timing reads hold inside a partition. The func setup misses are all on the
+scan inputs of chains inside ``u_part6`` and ``u_part4``, reached from the previous
+partition's last lockup latch in half a cycle. The functional constraints declare the
+partitions' ``scan_in`` pins false path endpoints, which they are in the top's sign-off, where
+a partition is one cell. In the linked netlist of flat timing those pins are hierarchical and
+end no path, so the exception does not hold there. Whether it should be written as a
+``-through`` exception, which both readings would take, was not tried.

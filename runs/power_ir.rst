@@ -297,3 +297,57 @@ BIST load (1.875% VDD, 0.910% VSS at the partition) the check reads::
   IR func VSS: partition 7.27 mV + top 7.11 mV ... 2.85% of 0.63 V at 1.25 times, limit 3.0%: pass
   IR shift VDD: partition 2.41 mV + top 2.75 mV ... 1.02% of 0.63 V at 1.25 times, limit 3.0%: pass
   IR shift VSS: partition 1.45 mV + top 3.87 mV ... 1.06% of 0.63 V at 1.25 times, limit 3.0%: pass
+
+Both levels on the top of T11 (I8)
+==================================
+
+The power and drop runs of ``tests/power.mk`` ran again with the P11 partition (its grid
+with straps at every rail end) under the routed top of T11, each partition copy taking the
+power of the partition's own run in the same mode. The top runs were started by hand with the
+make targets' own command lines, since those targets run the partition's runs again first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power
+     - VDD drop
+     - VSS drop
+     - Worst point
+   * - partition, func (ODU load)
+     - 34.75 mW
+     - 0.202% (1.27 mV)
+     - 0.338% (2.13 mV)
+     - ``clkbuf_5_29__f_clk_regs``, ``clkbuf_bank_3``
+   * - partition, func (BIST load)
+     - 30.48 mW
+     - 0.198% (1.25 mV)
+     - 0.317% (2.00 mV)
+     - ``u_ilv_bank1`` SRAM, ``clkbuf_bank_3``
+   * - partition, shift
+     - 8.49 mW
+     - 0.043% (0.27 mV)
+     - 0.063% (0.40 mV)
+     - as in func
+   * - top, func
+     - 47.43 mW
+     - 0.867% (5.46 mV)
+     - 1.057% (6.66 mV)
+     - top clock tap buffers at (193, 707) and (236, 317)
+   * - top, shift
+     - 13.95 mW
+     - 0.334% (2.11 mV)
+     - 0.506% (3.19 mV)
+     - ring-master gates at mid-height
+
+Every run passes its own share (0.4% for the partition, 2.0% for the top), and ``make
+check-ir`` passes in both modes::
+
+  IR func VDD: partition 1.27 mV + top 5.46 mV at the workload's power, 1.34% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR func VSS: partition 2.13 mV + top 6.66 mV at the workload's power, 1.75% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR shift VDD: partition 0.27 mV + top 2.11 mV at the workload's power, 0.47% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR shift VSS: partition 0.40 mV + top 3.19 mV at the workload's power, 0.71% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR PASS
+
+The func sum fell from 3.44% to 1.34% on VDD against I7, almost all of it the partition's new
+grid.

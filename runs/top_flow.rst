@@ -562,5 +562,62 @@ sign-off runs beside it:
      - 235 buffers on 214 nets of electrical repair
 
 The tree put the top's registers at 622 ps of insertion at SS and the partitions' clock pins
-at 430 to 439 ps, as in T10. The cells are 18.3% SLVT. The shift and capture figures are at
-placement parasitics, and no test mode was timed on global-route parasitics.
+at 430 to 439 ps, as in T10. The cells are 18.3% SLVT. The table's shift and capture rows are
+at placement parasitics. Timed again on the repaired global-route database (both corners in
+one session), shift meets setup by 157.0 ps and hold by 3.3 ps, and capture by 43.8 ps and
+3.3 ps, the worst hold in both on the scan input of ``u_lane_switch/switch_data[654]``.
+
+The detailed router took the repaired global-route database at six threads to no violation in
+2 h 10 min (peak 30.7 GB), beside a partition ECO at four threads and CI on five cores::
+
+  [INFO DRT-0199]   Number of violations = 11609.    (first pass)
+  [INFO DRT-0199]   Number of violations = 1625.
+  [INFO DRT-0199]   Number of violations = 944.
+  [INFO DRT-0199]   Number of violations = 14.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 884252 um.
+  Total number of vias = 341897.
+
+Its second pass took about an hour, against ten minutes in T8, with the same count of
+violations left after it; the cause was not looked for.
+
+``make top-final top-image`` then filled the rows, extracted, merged the P11 partition's GDS and
+wrote the hand-off views in 11 minutes at eight threads. The final stage, the three timing
+views and the three mode constraints now read the SPEF without a single STA-1648 warning:
+OpenROAD's SPEF reader took the divider in a flat name such as ``u_lane_switch/_31278_`` for a
+level of hierarchy and found none of the 22,114 cells and 20,378 nets so named, so every view
+and final report before T11 lacked their parasitics. The sessions now escape the divider in
+their copy of the database before ``read_spef``. Re-run on T8's routed database, the fix took
+the final report from -181.7 to -273.6 ps setup and from -167.1 to -285.1 ps hold, which is
+how far the unannotated wires had hidden the misses there.
+
+With every net annotated, the final stage's own report (func, both corners) reads -10.7 ps
+setup and -37.4 ps hold, both on client inputs into the partitions (``cli6_valid`` for setup,
+``cli2_valid`` for hold at FF): the routed clock wires put the partitions' clock pins 48 ps
+ahead of the top registers' mean arrival at FF, where T10 had set the trunks for about 125 ps
+at placement.
+
+Sign-off of T11
+===============
+
+The sign-off of T11 ran in parts, on the routed top of commit 8144504 with the P11
+partition's views and the report of its run P11::
+
+  signoff run signoff/fxm_top.toml -D partition_views=build/partition/views \
+    -D partition_abstract=build/top/tree_views -D partition_report=build/signoff_p11/report.json \
+    --only GROUPS --out build/signoff_t11... -j 6
+
+The first part (every group but DRC and mutants) was stopped by the kernel for want of memory
+after 13 groups, while DRC, two power runs and flat timing shared the machine, and the
+remaining groups ran again in a second part. Mutants ran in B2 on the same RTL and bench. DRC
+ran alone at eight jobs.
+
+The LVS group of the second part found two shorts between the supplies and ``cli0_data``
+nets, at grid via stacks on the west strap and in the channel at mid-height, where "the
+database has no metal on M4". The GDS merge had joined two cells of one name: the top's grid
+and the P11 partition's each have a via cell ``VIA_VIA45_1_2_58_58``, of different sizes
+since P11's rail-end straps, and the merge drew the partition's 0.12 x 0.096 um M4 pad into
+every copy of the top's own. T8 merged the P10 partition, whose via cells matched the top's.
+The partition's via cells now take its name as a prefix before the merge
+(``flow/top/partition_cells.py``), the GDS and hand-off views were written again, and LVS
+ran again on the new GDS. The DRC run had already cut its windows from the first GDS.

@@ -16,19 +16,20 @@ GMP banks (west) and interleaver banks (east) under their M5 grid, with strap pa
 buffer logic in the centre channel between them. A picture of the placed cells coloured by
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
-The design is **not signed off**. The RTL is frozen at commit 3ef5418 (see below). Both
+The design is **not signed off**. The RTL is frozen at commit 1c3f748 (see below). Both
 levels are routed with GDS. The partition's latest full sign-off run (P11) ends SIGNOFF FAIL
 on two small slew misses: 26 groups pass, among them slack in every mode, port-register skew
-(27.9 ps) and its own IR drop (0.20% and 0.34% against its 0.4% share), which its new grid and
-clock tree mended. The top was routed on the previous partition (P10). Its sign-off run of
-every group but DRC (T9) ends SIGNOFF FAIL: 24 groups pass, including routing, LVS,
-crossings, power and IR, and slack, clock slew and skew, and electrical slew fail. The top's
-DRC did not fit in the run. Clock trunks for the top that meet setup and hold at placement
-are prepared (T10), and the top's next build takes them with the P11 partition.
+(27.9 ps) and its own IR drop (0.20% and 0.34% against its 0.4% share). The top was built
+again on the frozen RTL and the P11 partition (T11), with clock trunks, a reset stage beside
+each partition, repaired test-mode nets and hold repair in every mode. Its sign-off misses
+setup by 10.7 ps on one endpoint and hold by 30 to 42 ps at the partition edges, down from
+-240 and -443 ps in T9, and the IR budget of both levels now passes in func and shift
+(`make check-ir`). The details of the top's sign-off, including DRC, are in
+[runs/top_flow.rst](runs/top_flow.rst).
 
 ![Routed top](doc/images/fxm_top_routed.png)
 
-The routed top (run T8), 243 x 1,028 um with the eight partitions merged from their GDS, drawn
+The routed top (run T11), 243 x 1,028 um with the eight partitions merged from their GDS, drawn
 by `make top-image`.
 
 ## RTL freeze
@@ -55,15 +56,15 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Partition port-register skew | 5% of the period (44.4 ps) | 27.9 ps, none of 807 over (P11); 64.4 ps with the old tree (P9) | P11 | ef125ac |
 | Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P11 | ef125ac |
 | Partition crossings | every crossing listed and of its scheme | pass | P11 | ef125ac |
-| SLVT share of cells | at most 32% | partition 24.5% routed (P10 layout), top 16.2% routed (`make check-slvt`) | C2, C4 | 05d983c, e7b1577 |
+| SLVT share of cells | at most 32% | partition 25.7% routed (P11), top 18.3% routed (T11) (`make check-slvt`) | C6 | 8144504 |
 | Partition size | about 26,000 cells | 27,560 placed with port buffers, 32,653 routed with its hold buffers | P11 | ef125ac |
-| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,346 placed with scan and port buffers (T3); 42,666 routed (T8) | T1, T3, T8 | f89587c, 8088dc1, 3a0a8f8 |
+| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed with its hold and repair buffers (T11) | T1, T11 | f89587c, 8144504 |
 | Static IR drop, partition share | 0.4% at the workload's power | 0.20% VDD, 0.34% VSS in func (P11); 1.84% VDD with the old grid (P10), 0.38% VDD in shift (I5) | P11, P10, I5 | ef125ac, f0760e2, 4afba5a |
-| Static IR drop, both levels and modes | 3% at 1.25 times power | func 3.44% VDD (pending), 2.85% VSS; shift 1.02% VDD, 1.06% VSS (`make check-ir`, P10 partition with the routed top) | I7 | ef125ac |
+| Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.47% VDD, 0.71% VSS (`make check-ir` PASS, P11 partition under the T11 top) | I8 | 8144504 |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2 | 05d983c |
-| Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed partition and the routed top (`make check-scan-top`) | C4 | 8a25ac5 |
-| Flat timing across the hierarchy | not negative | -266.4 ps setup (func, SS), -417.1 ps hold (shift, SS) on the routed levels (pending) | C5 | 3a0a8f8 |
-| Top timing | not negative | -240.0 ps setup (`rst_n`, func, SS), -443.2 ps hold (capture, SS) at sign-off (pending); +9.4 / +12.3 ps after repair at placement with the clock trunks | T9, T10 | e7b1577, 0551326 |
+| Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed P11 partition and the routed T11 top (`make check-scan-top`) | C6 | 8144504 |
+| Flat timing across the hierarchy | not negative | -127.0 ps setup (func, SS, scan paths into partitions that the flat run does not exclude), -49.8 ps hold (shift, FF) on T11 and P11 (pending) | C6 | 8144504 |
+| Top timing | not negative | -10.7 ps setup (one endpoint, func, SS), -41.6 ps hold (shift, FF) at sign-off (pending); +13.5 / +3.3 ps at global route | T11 | 8144504 |
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL, 26 groups pass, failed: clocks (one pin 61.0 ps slew against 60) and electrical (six pins up to 329.5 ps against 320) (P11); top SIGNOFF FAIL without DRC, 24 groups pass, failed: slack, clocks, electrical (T9, on the P10 partition) | P11, T9 | ef125ac, e7b1577 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
@@ -102,8 +103,9 @@ the second review's first case), and shows each of them failing on a deliberatel
 copy of the RTL. `make signoff` collects the verdict of every sign-off run and own check in
 `build/signoff/verdicts.txt`; its own checks are the floorplan checks of both levels, the
 scan shift simulations of both levels, flat timing in sta, the SLVT share, the strobe path,
-the IR budget per mode and the negative cases of each. It has not yet run to its end, since
-the top does not route yet.
+the IR budget per mode and the negative cases of each. It has not yet run to its end from a
+clean checkout: the flow of both levels alone takes about five hours (the top's detailed
+routing two to three of them), and the runs were taken stage by stage instead.
 
 ## Repository
 

@@ -283,6 +283,16 @@ run used.
      - n/a
      - n/a
      - `own_checks`_
+   * - T11, C6, I8
+     - top
+     - frozen RTL on the P11 partition: reset stages, trunks, test-mode repair, hold in every mode; routed, final views, sign-off (SIGNOFF FAIL), own checks and power of both levels
+     - -10.7
+     - -10.7
+     - -41.6
+     - 0
+     - see `top_flow`_
+     - 35,921 cells, 65%
+     - `top_flow`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -621,3 +621,64 @@ every copy of the top's own. T8 merged the P10 partition, whose via cells matche
 The partition's via cells now take its name as a prefix before the merge
 (``flow/top/partition_cells.py``), the GDS and hand-off views were written again, and LVS
 ran again on the new GDS. The DRC run had already cut its windows from the first GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - T11
+     - Worst item
+   * - lock, size, design, bench, coverage, structure, equiv, rtl, placement, crossings,
+       parasitics, corners, grid, macros, power, ir, gatesim, routing, exceptions,
+       constrained, sdc, goals
+     - pass
+     - power 47.5 mW, ir within the top's 2% share in func, 884,252 um of wire, 50,310 timed
+       endpoints
+   * - lvs
+     - pass on the GDS written again (fail on the first, two supply shorts)
+     - no open, short or port missing on the new GDS
+   * - slack
+     - fail, 44 of 55 items pass
+     - setup -10.7 ps (func, SS, one endpoint); hold -29.6 ps at SS, -34.4 ps at TT, -41.6 ps
+       at FF (shift), up to 962 endpoints at FF (capture)
+   * - clocks
+     - open, 20 of 24 items pass
+     - port skew 57.1 ps against 44.4 ps (func, SS, 72 of 1,618 port registers); clock slew
+       69.5 ps against 60 ps at TT on 13 test-clock register pins (shift, capture)
+   * - electrical
+     - open, 10 of 19 items pass
+     - 57 pins over 320 ps at SS, worst the reset stages' tied RESETN pins (806 ps)
+
+The exceptions group still asks for the project's proof of the two false paths to the
+partitions' ``scan_in`` pins (the X-check bench of ``make test`` asserts their condition). Every
+hold miss lies at a partition edge, at a scan input or on a crossing into the switch's
+committed setting, and each is a few tens of ps: the routed clock wires moved the
+partitions' clock pins closer to the top registers' mean than the placement estimate that the
+flow repaired against. The tied RESETN pins take their constant from tie cells at mid-height,
+which the flow never splits; a tie cell beside each stage answers it.
+
+DRC ran on all 515 windows of the draw in 6,845 s at eight jobs, but on the first GDS, since
+its windows had been cut before the merge fault was found. It failed four M4 rules that stock
+blocks never break::
+
+  OPEN  drc          3 of 7 items passed, 6845 s
+        fail rule/M4.AUX.3: 1813 of 'M4 may not bend' at (195.72, 209.57) in fxm_top ...
+        fail rule/M4.S.1: 4514 of 'Min. vertical spacing between M4 : 24nm' at (201.37, 212.02) ...
+        fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (233.52, 689.62) ...
+        fail rule/M4.W.3: 50233 of 'M4 vertical width may not be an even integer multiple ...
+
+Each of the four marker places named above lies on one of the 0.12 x 0.096 um pads that the
+merge drew into the top's grid vias, and on the GDS written again only the grid's own
+0.104 x 0.024 um pad is left there. No other marker was looked at, and DRC has not run on the
+new GDS, so the top's DRC stays open. The partition's own layout passed DRC in P11.
+
+Still open after T11, with the fix each needs in the next build or an ECO:
+
+- Hold at the partition edges (30 to 42 ps): a post-route hold stage on extracted
+  parasitics in every mode, since the placement estimate of the clock wires set the balance.
+- Port-register skew at the top (57.1 ps at SS) and the test-clock registers' slew (69.5 ps
+  at TT).
+- The reset stages' tied RESETN pins: a tie cell beside each stage.
+- The inputs of long-wire buffers at up to 550 ps: repair on global-route parasitics with a
+  slew margin.
+- DRC on the GDS written again.

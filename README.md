@@ -65,7 +65,7 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed P11 partition and the routed T11 top (`make check-scan-top`) | C6 | 8144504 |
 | Flat timing across the hierarchy | not negative | -127.0 ps setup (func, SS, scan paths into partitions that the flat run does not exclude), -49.8 ps hold (shift, FF) on T11 and P11 (pending) | C6 | 8144504 |
 | Top timing | not negative | -10.7 ps setup (one endpoint, func, SS), -41.6 ps hold (shift, FF) at sign-off (pending); +13.5 / +3.3 ps at global route | T11 | 8144504 |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL, 26 groups pass, failed: clocks (one pin 61.0 ps slew against 60) and electrical (six pins up to 329.5 ps against 320) (P11); top SIGNOFF FAIL without DRC, 24 groups pass, failed: slack, clocks, electrical (T9, on the P10 partition) | P11, T9 | ef125ac, e7b1577 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL, 26 groups pass, failed: clocks (one pin 61.0 ps slew against 60) and electrical (six pins up to 329.5 ps against 320) (P11); top, in parts: 23 groups pass (LVS on the GDS written again), mutants pass in B2, failed: slack (hold -41.6 ps), open: clocks (port skew 57.1 ps), electrical (57 pins) and DRC (run on the first GDS) (T11) | P11, T11 | ef125ac, 8144504 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
 cb29a2c with an empty home folder in 17.5 minutes on 15 cores, against an aim of 20, with

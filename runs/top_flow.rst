@@ -669,8 +669,11 @@ blocks never break::
 
 Each of the four marker places named above lies on one of the 0.12 x 0.096 um pads that the
 merge drew into the top's grid vias, and on the GDS written again only the grid's own
-0.104 x 0.024 um pad is left there. No other marker was looked at, and DRC has not run on the
-new GDS, so the top's DRC stays open. The partition's own layout passed DRC in P11.
+0.104 x 0.024 um pad is left there. The command's DRC has not run on the new GDS, so the top's
+DRC stays open. As a spot check of our own, eight windows were cut from the new GDS the way the
+command cuts them and run through the same deck: the five that held the most M4 markers on the
+first GDS (318, 310, 280, 262 and 254) and three drawn at random. None of them holds a marker
+outside the stock rules. The partition's own layout passed DRC in P11.
 
 Still open after T11, with the fix each needs in the next build or an ECO:
 

@@ -68,8 +68,9 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL, 26 groups pass, failed: clocks (one pin 61.0 ps slew against 60) and electrical (six pins up to 329.5 ps against 320) (P11); top, in parts: 23 groups pass (LVS on the GDS written again), mutants pass in B2, failed: slack (hold -41.6 ps), open: clocks (port skew 57.1 ps), electrical (57 pins) and DRC (run on the first GDS) (T11) | P11, T11 | ef125ac, 8144504 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
-cb29a2c with an empty home folder in 17.5 minutes on 15 cores, against an aim of 20, with
-coverage among its sign-off groups. On the frozen RTL
+1ea072d with an empty home folder in 24 minutes on five of the 15 cores, beside the top's
+routing (17.5 minutes on all 15 at cb29a2c, against an aim of 20), with coverage among its
+sign-off groups (99.71% of lines, 99.01% of branches). On the frozen RTL
 (run B2), the partition's draw caught 28 of 30 over all modules and 18 of 20 in control logic,
 and the top's 28 of 30 and 20 of 20, after new bench checks for bridged SRAM cells, the GID
 after a core reset and a BIST start behind a stop. The survivors left are listed with their

@@ -74,9 +74,9 @@ sign-off groups (99.71% of lines, 99.01% of branches). On the frozen RTL
 (run B2), the partition's draw caught 28 of 30 over all modules and 18 of 20 in control logic,
 and the top's 28 of 30 and 20 of 20, after new bench checks for bridged SRAM cells, the GID
 after a core reset and a BIST start behind a stop. The survivors left are listed with their
-reasons in [runs/bench_mutants.rst](runs/bench_mutants.rst): three that no port can tell apart
-and four in the test clocks and clock-gate enables, which no port shows in RTL and which
-`make test` or the netlist scan simulation catch instead.
+reasons in [runs/bench_mutants.rst](runs/bench_mutants.rst): four that make no difference at the
+ports that the specification defines, and three in the test clocks and a clock gate's test
+enable, which no port shows in RTL and which `make test` catches on scratch copies instead.
 Every miss that is known stands in `signoff/pending` with its figure.
 
 ## What is needed

@@ -76,7 +76,8 @@ and the top's 28 of 30 and 20 of 20, after new bench checks for bridged SRAM cel
 after a core reset and a BIST start behind a stop. The survivors left are listed with their
 reasons in [runs/bench_mutants.rst](runs/bench_mutants.rst): four that make no difference at the
 ports that the specification defines, and three in the test clocks and a clock gate's test
-enable, which no port shows in RTL and which `make test` catches on scratch copies instead.
+enable, which no port shows in RTL (`make test`
+catches the two in the test clocks on scratch copies).
 Every miss that is known stands in `signoff/pending` with its figure.
 
 ## What is needed

@@ -131,7 +131,35 @@ $(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_modes.odb $(call stamp,flow/top/
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(call stamp,flow/top/detail_route.tcl) $(call stamp,$(TOP_COMMON))
 	TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 6 -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP_LOGS)/detail_route.log
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
+# POST-ROUTE ECO
+# One session for each mode and corner that missed in sign-off, on the wires
+# extracted from the routed top, then the changed nets are routed again.
+TOP_ECO_SESSIONS := \
+	func:slow:5_route:5_eco_func_slow \
+	func:fast:5_eco_func_slow:5_eco_func_fast \
+	shift:fast:5_eco_func_fast:5_eco_shift_fast \
+	capture:fast:5_eco_shift_fast:5_eco_capture_fast \
+	func:slow:5_eco_capture_fast:5_eco_edits
+
+$(TOP_BUILD)/eco/route.spef: $(TOP_BUILD)/5_route.odb $(call stamp,flow/top/eco_extract.tcl)
+	$(TOP_STAGE) flow/top/eco_extract.tcl 2>&1 | tee $(TOP_LOGS)/eco_extract.log
+
+$(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,flow/top/eco.tcl flow/top/eco_fixes.tcl) $(call stamp,$(TOP_COMMON))
+	rm -f $(TOP_BUILD)/eco/changed_*.txt
+	set -e; fixes=1; for session in $(TOP_ECO_SESSIONS); do \
+		IFS=: read mode corner from to <<< "$$session"; \
+		ECO_MODE=$$mode ECO_CORNER=$$corner ECO_STEP=$$to ECO_FROM=$$from ECO_TO=$$to \
+			ECO_FIXES=$$fixes $(TOP_STAGE) flow/top/eco.tcl > $(TOP_LOGS)/$$to.log 2>&1 || \
+			{ tail -20 $(TOP_LOGS)/$$to.log; exit 1; }; \
+		grep "^ECO " $(TOP_LOGS)/$$to.log; \
+		fixes=0; \
+	done
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,flow/top/eco_route.tcl) $(call stamp,$(TOP_COMMON))
+	ECO_FROM=5_eco_edits TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 8 -exit flow/top/eco_route.tcl 2>&1 | \
+		tee $(TOP_LOGS)/eco_route.log
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/final.log
 
 # GDS
@@ -186,12 +214,13 @@ $(TOP_BUILD)/fxm_top.png: $(TOP_BUILD)/6_final.gds $(call stamp,flow/top/layout_
 	klayout -zz -rd input=$< -rd output=$@ -r flow/top/layout_image.py
 	cp $@ doc/images/fxm_top_routed.png
 
-.PHONY: top-tree top-cts top-modes top-global-route top-route top-final top-gds top-image
+.PHONY: top-tree top-cts top-modes top-global-route top-route top-eco top-final top-gds top-image
 top-tree: $(TOP_BUILD)/4_tree.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-modes: $(TOP_BUILD)/4_modes.odb
 top-global-route: $(TOP_BUILD)/5_global_route.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_eco.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_HANDOFF)/fxm_top.lef
 top-image: $(TOP_BUILD)/fxm_top.png

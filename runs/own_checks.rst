@@ -275,3 +275,236 @@ partitions' ``scan_in`` pins false path endpoints, which they are in the top's s
 a partition is one cell. In the linked netlist of flat timing those pins are hierarchical and
 end no path, so the exception does not hold there. Whether it should be written as a
 ``-through`` exception, which both readings would take, was not tried.
+
+Flat timing with the partition pin exceptions (C7)
+==================================================
+
+Run C7 is ``make check-flat-timing`` again on the inputs of C6 (the routed top T11 and the P11
+partition, netlists and SPEF of both, copied into the check's own build folder), on a working
+tree of commit 6b41e4d with the change below. The nine sessions ran in four batches, one or
+two at a time, because the machine was short of memory. Four sessions were stopped for want
+of memory and two by a change to the script's comments while they ran (OpenSTA reads the
+script as it goes), and each ran again.
+
+In sign-off a partition is one cell, and the top's func and capture SDCs end two false paths
+on that cell's pins. In the linked netlist of flat timing those pins are hierarchical, and
+both exceptions were lost in C6:
+
+- The false path to the ``scan_in`` pins of every partition except ``scan_in[8]`` (func and
+  capture, 120 pins). OpenSTA ends no path on a hierarchical pin and drops each pin with a
+  warning, so the paths from each partition's last lockup latch to the head of the next
+  partition's chain were timed (-127.0 ps in C6)::
+
+    Warning 1551: constraints/top_func.sdc line 60, 'u_part7/scan_in[9]' is not a valid endpoint.
+
+- The false path rising through ``u_part*/rst_n`` to ``cli*_ready`` (func). The SDC sets it
+  only where the partition has a timing arc from ``rst_n`` to ``cli_ready``, and
+  ``get_timing_edges`` finds no edge between hierarchical pins, so it was left out without a
+  warning. These paths met timing in C6 all the same.
+
+No other exception of the three top SDCs names a partition pin, and the shift SDC has none.
+Flat timing does not read the partition's SDCs. Their exceptions are the crossing bounds and
+the hold exceptions between ``clk_ring`` and the core or test clock, which the top's SDCs set
+on the same clocks, and a bound from ``scan_in`` to ``clk_ring``, which in the linked netlist
+is the top's crossing bound on the path into ``scan_in[8]``. Their case values on ``scan_en``
+and ``test_mode`` arrive from the top's. None of them loses its meaning.
+
+The check now sets both exceptions again after reading the SDC, through the same hierarchical
+pins (``-through`` and ``-rise_through``), which take exactly the paths that meet the cell's
+pins in sign-off. They rest on the SDC's own proof: ``scan_en_int`` is low outside test
+mode (X-check bench of ``make test``) and at every capture edge (``make test-clocks``), and
+every ready register is low as its partition's reset releases (X-check bench). Before the
+``scan_in`` exception is set, the check lists every endpoint behind the 120 pins and fails the
+run unless each one is a scan flop's SI pin with SE held at 0, because any other endpoint
+would be a functional path that the exception hides. In C7 each pin reaches exactly one SI
+pin, at the head of its chain, in func and capture (``scan_in_endpoints 120``,
+``scan_in_stray 0``). A run also fails where a pin named in a 1551 warning is not set again, or
+a pin set again is no longer named by the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS C6 (ps)
+     - Setup WNS C7 (ps)
+     - Hold WNS C6 (ps)
+     - Hold WNS C7 (ps)
+   * - func
+     - slow
+     - -127.0
+     - -48.6
+     - -37.8
+     - -37.8
+   * - func
+     - typical
+     - +16.0
+     - +105.0
+     - -43.4
+     - -43.4
+   * - func
+     - fast
+     - +97.5
+     - +181.3
+     - -45.7
+     - -45.7
+   * - shift
+     - slow
+     - +209.7
+     - +209.7
+     - -40.8
+     - -40.8
+   * - shift
+     - typical
+     - +288.7
+     - +288.7
+     - -45.0
+     - -45.0
+   * - shift
+     - fast
+     - +334.2
+     - +334.2
+     - -49.8
+     - -49.8
+   * - capture
+     - slow
+     - +38.3
+     - +133.7
+     - -29.6
+     - -29.6
+   * - capture
+     - typical
+     - +184.4
+     - +298.4
+     - -33.8
+     - -33.8
+   * - capture
+     - fast
+     - +268.3
+     - +359.5
+     - -37.4
+     - -37.4
+
+All nine runs still fail, each on hold, and shift at FF also on a chain crossing (-9.0 ps, as
+in C6). Each session took 6 to 9 minutes and up to 4.2 GB. The worst hold in func is the ring
+reset from ``u_test_clocks/u_ring_reset_sync`` into the ring node of ``u_part3``, in capture
+the top's own ``lane_start[1]`` to ``lane_data[402]`` in the lane switch, and in shift a path
+inside ``u_part2`` described below. Setting the scan paths false also took 18.9 ps off the
+hold TNS in func at FF and 92.1 ps in capture at FF. In func at SS the setup miss is now the
+client valid into the client clock gate of four partitions::
+
+  u_part6/u_client_rx/u_data_gate/u_icg/ENA (ICGx1_ASAP7_75t_R) 1252.6 1301.2  -48.6 (VIOLATED)
+  u_part7/u_client_rx/u_data_gate/u_icg/ENA (ICGx1_ASAP7_75t_R) 1265.3 1299.3  -34.0 (VIOLATED)
+  u_part0/u_client_rx/u_data_gate/u_icg/ENA (ICGx1_ASAP7_75t_R) 1281.4 1300.5  -19.0 (VIOLATED)
+  u_part1/u_client_rx/u_data_gate/u_icg/ENA (ICGx1_ASAP7_75t_R) 1282.4 1300.7  -18.3 (VIOLATED)
+  u_lane_switch/active_select[14]$_SDFFE_PN1P_/D (SDFHx3_ASAP7_75t_L) 1545.5 1556.3  -10.7 (VIOLATED)
+
+Comparison with sign-off
+------------------------
+
+Compared path group by path group with the sign-off of T11 (commit 8144504) in each mode and
+corner, paths
+between the top's own registers agree to 0.1 ps, for example -29.6, -33.8 and -37.4 ps hold from
+``lane_start[1]`` to ``lane_data[402]`` and -10.7 ps setup on ``active_select[14]``. Paths
+inside a partition are not in the top's sign-off. The groups below differ by more than the 4
+to 6 ps by which hold inside a block is expected to read worse in flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Mode
+     - Flat (ps)
+     - Sign-off (ps)
+     - Cause
+   * - ring inputs to the ring master, setup
+     - func, capture
+     - +2,219.7, +2,664.6, +2,956.2
+     - +2,355.9, +2,767.7, +3,039.7
+     - port reference
+   * - ring outputs, hold (``ring_rdata[21]``, SS)
+     - func
+     - +23.7
+     - +150.8
+     - port reference
+   * - client valid into ``u_part6``, setup (SS)
+     - func
+     - -48.6 at the clock gate
+     - +5.4 at ``u_part6/cli_valid``
+     - port reference (27.8 ps), view
+   * - client valid into ``u_part2``, hold (FF)
+     - capture
+     - -24.9
+     - -38.8
+     - port reference (23.7 ps), view
+   * - ``scan_out[15]``, hold (SS)
+     - shift
+     - -20.2
+     - +62.0
+     - port reference
+   * - ring reset into ``u_part3``, hold (``clk_ring``)
+     - func
+     - -37.8, -43.4, -45.7
+     - -20.8, -30.7, -34.8
+     - view
+   * - ``rst_core_n`` to ``cli7_ready`` (path delay)
+     - capture
+     - +133.7, +298.4, +399.8
+     - +144.0, +305.8, +405.3
+     - view
+   * - ring node to ring node between partitions, setup (``clk_shift1`` to ``clk_shift3``)
+     - shift
+     - +341.4 to +781.2
+     - +388.0 to +806.4
+     - view, 25 to 47 ps
+   * - inside a partition, core tree to ring tree, hold (``clk_shift1`` to ``clk_shift3``)
+     - shift
+     - -29.6 to -49.8
+     - not seen
+     - only flat timing sees them
+
+Three causes account for these:
+
+- The port delays refer to the register nearest each clock's mean arrival. In flat timing the
+  mean counts the 35,000 or so registers inside the partitions, which the partition's cell
+  hides from sign-off, and it lies later by 23 to 29 ps for ``clk_core`` and ``clk_test``, 73 to
+  119 ps for ``clk_ring`` and 84 ps for ``clk_shift3`` (SS). Every port path moves by that
+  much: inputs lose setup and gain hold, outputs the reverse. The summary of each run now
+  records the reference register and the mean (``reference_clk_core``,
+  ``mean_arrival_clk_core``). The hold miss of sign-off on ``cli2_valid`` (-38.8 ps in capture
+  at FF) reads 13.9 ps better here, the net of a reference 23.7 ps later and about 10 ps lost
+  inside the partition.
+- Where a path ends at a partition input, sign-off reads the view's single setup or hold value
+  and flat timing the path inside. The ring reset into ``u_part3`` loses 11 to 17 ps of hold
+  here, and the client valid about 26 ps of setup once the port reference is allowed for.
+- In shift a partition's ``clk`` and ``clk_ring`` carry one phase through separate muxes and
+  trunks at the top, and its own sign-off puts one clock on both ports. The hold from the ring
+  node's ``cm_ack`` to the first stage of its synchronizer (-49.8 ps in ``u_part2`` at FF) is
+  therefore timed only here. It ends at a D pin, which the scan enable deselects in shift (see
+  C3), but the check counts it.
+
+Fault cases
+-----------
+
+``make check-negative-top`` ran on the same inputs, with its netlists written from copies of the
+T11 and P11 databases, in 25 minutes, and ended ``check-negative-top: all five faults
+were reported``. The late clock inside ``u_part3`` still fails flat hold by 421.0 ps, on
+``u_part3/u_lane_tx/lane_data[91]``, so the exceptions set again hide nothing there. The
+first new case moves the D pin of the flop at the head of chain 1 in ``u_part6``
+(``u_gmp_mapper/sum_keep[4]``) onto the partition's ``scan_in[1]`` net. That makes a
+functional path through a pin whose scan paths are set false, and the run fails on it::
+
+  FLAT TIMING FAIL func fast: the scan_in exception set again would hide the path to u_part6/u_gmp_mapper/sum_keep[4]$_DFF_P_/D (not a scan input)
+
+The second new case takes ``u_part3/scan_in[2]`` out of the late-clock run's list of
+exceptions set again, and the judgement of that run fails::
+
+  FLAT TIMING FAIL func fast: the SDC's exception to u_part3/scan_in[2] ends no path and is not set again
+
+The constraints are unchanged. The ``scan_in`` exception written with ``-through``, and the
+``rst_n`` exception with a guard that also finds the arc through a linked partition, should hold
+in sign-off and in flat timing alike. In an sta session of the top with the partition's SS
+view, the ``-through`` form left no path to ``u_part6/scan_in[1]``, as the ``-to`` form does,
+and kept the path to ``scan_in[8]``. Neither form was tried in a sign-off run of the top.
+The port reference of flat timing was left as the SDC computes it, so the port paths stay
+apart from sign-off by the amounts above.

@@ -16,6 +16,9 @@ UNREAD = re.compile(r"^(Error|Warning).*(spef|SPEF|not found|unknown|black box|c
 # Cells without a Liberty view, which the netlists may keep
 PHYSICAL = re.compile(r"module (TAPCELL|FILLER|DECAP)\w* not found")
 
+# An exception of the SDC that ends on a hierarchical pin and so ends no path
+NOT_ENDPOINT = re.compile(r"^Warning 1551: .*'(\S+)' is not a valid endpoint", re.M)
+
 
 def read_summary(path):
     values = {}
@@ -35,6 +38,26 @@ def unannotated(path):
     if not counts:
         return None
     return sum(counts) + sum(partial)
+
+
+def restated_faults(run, lost):
+    path = os.path.join(run, "restated.rpt")
+    if not os.path.exists(path):
+        return ["report restated.rpt is missing"]
+    through = set()
+    faults = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:2] == ["set_false_path", "-through"]:
+                through.add(words[2])
+            elif words[:1] == ["STRAY"]:
+                faults.append(f"the scan_in exception set again would hide the path to {' '.join(words[1:])}")
+    for pin in sorted(lost - through)[:5]:
+        faults.append(f"the SDC's exception to {pin} ends no path and is not set again")
+    for pin in sorted(through - lost)[:5]:
+        faults.append(f"{pin} is set false again, but the SDC no longer names it")
+    return faults[:8]
 
 
 def judge(folder, mode, corner):
@@ -57,6 +80,7 @@ def judge(folder, mode, corner):
         errors = [line for line in lines if line.startswith("Error")]
         for line in (errors + [line for line in unread if line not in errors])[:5]:
             faults.append(f"log: {line.strip()}")
+        faults += restated_faults(run, set(NOT_ENDPOINT.findall(log)))
     else:
         faults.append("no session log")
 

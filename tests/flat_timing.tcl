@@ -97,6 +97,72 @@ if {[info exists ::env(FLAT_FAULT)] && $::env(FLAT_FAULT) ne ""} {
 }
 record clocks [llength [all_clocks]]
 
+# PARTITION PIN EXCEPTIONS
+# The top's SDC ends two false paths at partition pins, which are cell pins in
+# sign-off and hierarchical pins here. The false path to scan_in then ends no
+# path (STA-1551), and the one from rst_n is never set, because its guard finds
+# no timing edge between hierarchical pins. Both are set again through the
+# same pins, which covers the paths that end at the cell's pins in sign-off.
+set restated {}
+set stray {}
+if {$mode in {func capture}} {
+  set scan_in_pins {}
+  foreach pin [get_pins {u_part*/scan_in[*]}] {
+    if {![string match {*/scan_in\[8\]} [get_full_name $pin]]} {
+      lappend scan_in_pins $pin
+    }
+  }
+
+  # The exception rests on the scan enable, so every endpoint behind these
+  # pins must be a scan flop's SI with SE held low. Any other endpoint is a
+  # functional path that the exception would hide, and fails the run.
+  set ends [find_timing_paths -through $scan_in_pins -path_delay min_max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set scan_in_ends {}
+  foreach path $ends {
+    set end [$path pin]
+    set name [get_full_name $end]
+    if {[dict exists $scan_in_ends $name]} {
+      continue
+    }
+    dict set scan_in_ends $name 1
+    set cell [get_cells -of_objects $end]
+    set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+    if {![string match "SDFH*" [get_property $cell ref_name]] || [get_property $end lib_pin_name] ne "SI"} {
+      lappend stray "$name (not a scan input)"
+    } elseif {[sta::pin_sim_logic_value $enable] ne "0"} {
+      lappend stray "$name (SE at [sta::pin_sim_logic_value $enable])"
+    }
+  }
+  record scan_in_endpoints [dict size $scan_in_ends]
+
+  set_false_path -through $scan_in_pins
+  foreach pin $scan_in_pins {
+    lappend restated "set_false_path -through [get_full_name $pin]"
+  }
+}
+if {$mode eq "func"} {
+  set_false_path -rise_through [get_pins {u_part*/rst_n}] -to [get_ports {cli*_ready}]
+  foreach pin [get_pins {u_part*/rst_n}] {
+    lappend restated "set_false_path -rise_through [get_full_name $pin] -to cli*_ready"
+  }
+}
+set stream [open $reports/restated.rpt w]
+puts $stream [join $restated "\n"]
+puts $stream [join [lmap line $stray {string cat "STRAY " $line}] "\n"]
+close $stream
+record restated [llength $restated]
+record scan_in_stray [llength $stray]
+
+# The port delays refer to the register nearest the mean arrival of each
+# clock. Here the mean counts every register inside the partitions, which a
+# partition's cell hides in sign-off, so the reference differs.
+foreach chosen [array names ::clock_arrival::chosen] {
+  lassign [split $chosen ,] clock pin
+  record reference_$clock $pin
+  record mean_arrival_$clock [format %.1f [mean_clock_arrival $clock]]
+}
+
 # ANNOTATION
 # A driver without parasitics counts only where its net has a load. Tie cells
 # and unused SRAM outputs drive none.

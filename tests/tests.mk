@@ -247,6 +247,9 @@ check-negative-netlist: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 # u_part7 on the port's scan_en must fail the shift simulation, with the chains
 # intact. A clock 400 ps late inside u_part3 must fail flat hold timing by
 # more than 200 ps on a path into u_part3, on the inputs of check-flat-timing.
+# A functional D pin moved onto a scan_in net inside u_part6 must fail flat
+# timing, because the scan_in false path set again there would hide it, and so
+# must a scan_in pin that the SDC names but the run does not set false again.
 NEGATIVE_TOP := $(TESTS_BUILD)/negative_top
 
 check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
@@ -285,4 +288,26 @@ check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	  echo "check-negative-top: flat timing missed the late clock at u_part3" >&2; \
 	  exit 1; \
 	fi
-	@echo "check-negative-top: all three faults were reported"
+	mkdir -p $(NEGATIVE_TOP)/flat_scan_in
+	$(call flat-timing-runs,func,fast,$(NEGATIVE_TOP)/flat_scan_in,FLAT_FAULT=tests/cases/flat_scan_in_functional.tcl)
+	@status=0; \
+	python3 tests/flat_timing.py $(NEGATIVE_TOP)/flat_scan_in --modes func --corners fast \
+	  --table $(NEGATIVE_TOP)/flat_scan_in/summary.txt > $(NEGATIVE_TOP)/flat_scan_in.log || status=$$?; \
+	grep "FAIL" $(NEGATIVE_TOP)/flat_scan_in.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "would hide the path to u_part6/.*/D (not a scan input)" $(NEGATIVE_TOP)/flat_scan_in.log; then \
+	  echo "check-negative-top: flat timing missed a functional path through u_part6/scan_in[1]" >&2; \
+	  exit 1; \
+	fi
+	rm -rf $(NEGATIVE_TOP)/flat_unrestated && mkdir -p $(NEGATIVE_TOP)/flat_unrestated
+	cp -r $(NEGATIVE_TOP)/flat/func_fast $(NEGATIVE_TOP)/flat/func_fast.log $(NEGATIVE_TOP)/flat_unrestated/
+	sed -i '/ u_part3\/scan_in\[2\]$$/d' $(NEGATIVE_TOP)/flat_unrestated/func_fast/restated.rpt
+	@status=0; \
+	python3 tests/flat_timing.py $(NEGATIVE_TOP)/flat_unrestated --modes func --corners fast \
+	  --table $(NEGATIVE_TOP)/flat_unrestated/summary.txt > $(NEGATIVE_TOP)/flat_unrestated.log || status=$$?; \
+	grep "not set again" $(NEGATIVE_TOP)/flat_unrestated.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "exception to u_part3/scan_in\[2\] ends no path and is not set again" \
+	    $(NEGATIVE_TOP)/flat_unrestated.log; then \
+	  echo "check-negative-top: flat timing missed a scan_in exception that was not set again" >&2; \
+	  exit 1; \
+	fi
+	@echo "check-negative-top: all five faults were reported"

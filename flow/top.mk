@@ -156,7 +156,7 @@ $(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,flow/top/
 	done
 
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,flow/top/eco_route.tcl) $(call stamp,$(TOP_COMMON))
-	ECO_FROM=5_eco_edits TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 8 -exit flow/top/eco_route.tcl 2>&1 | \
+	ECO_FROM=5_eco_edits TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 12 -exit flow/top/eco_route.tcl 2>&1 | \
 		tee $(TOP_LOGS)/eco_route.log
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))

@@ -293,6 +293,16 @@ run used.
      - see `top_flow`_
      - 35,921 cells, 65%
      - `top_flow`_
+   * - C7
+     - both
+     - flat timing again on T11 and P11, with the top's partition-pin false paths set through the hierarchical pins
+     - -48.6
+     - n/a
+     - -49.8
+     - n/a
+     - n/a
+     - n/a
+     - `own_checks`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

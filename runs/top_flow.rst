@@ -675,6 +675,21 @@ command cuts them and run through the same deck: the five that held the most M4 
 first GDS (318, 310, 280, 262 and 254) and three drawn at random. None of them holds a marker
 outside the stock rules. The partition's own layout passed DRC in P11.
 
+The command's DRC then ran on all 515 windows of the GDS written again, at six jobs in
+8,177 s. Three of the four M4 rules now pass, and M4.W.3 is left with 9,518 markers::
+
+  OPEN  drc          3 of 4 items passed, 8177 s
+        fail rule/M4.W.3: 9518 of 'M4 vertical width may not be an even integer multiple of
+        its minimum width' at (27.76, 237.36) in fxm_top, (27.64, 237.36) in fxm_top ...
+
+The five marker places that we looked at in the GDS are the 0.12 x 0.096 um M4 pads of the
+partition's own via cell ``VIA_VIA45_1_2_58_58`` (renamed with the partition's prefix) under
+its M5 straps, where two 96 nm edges face each other. Read with KLayout, the P11 partition's
+GDS holds 5,856 of these pads, and no other M4 shape touches any of them. The partition's own
+DRC in P11 drew 41 of its 204 windows and reported no M4.W.3 marker, and the windows of that
+run that we opened hold no such pad after merging. Why the two levels judge the same pads
+apart was not found, so the top's DRC stays open with this figure.
+
 Still open after T11, with the fix each needs in the next build or an ECO:
 
 - Hold at the partition edges (30 to 42 ps): a post-route hold stage on extracted
@@ -684,4 +699,4 @@ Still open after T11, with the fix each needs in the next build or an ECO:
 - The reset stages' tied RESETN pins: a tie cell beside each stage.
 - The inputs of long-wire buffers at up to 550 ps: repair on global-route parasitics with a
   slew margin.
-- DRC on the GDS written again.
+- M4.W.3 on the partition's VIA45 pads in the top's DRC.

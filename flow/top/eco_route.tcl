@@ -4,40 +4,29 @@ read_db $top_build/$::env(ECO_FROM).odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# CHANGED NETS
-set changed {}
-foreach file [glob $top_build/eco/changed_*.txt] {
-  set channel [open $file]
-  foreach name [split [string trim [read $channel]] \n] {
-    dict set changed $name 1
-  }
-  close $channel
-}
-
-# GLOBAL ROUTE
-# The global router takes a net as changed when one of its pins is connected
-# again, so every listed net loses its wires and one pin is connected anew.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-set rerouted 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+# WIRES
+# The ECO's first route kept the old wires and routed only the changed nets
+# again, and the detailed router stopped after two hours on a pin that the ECO
+# had not touched (DRT-1231, u_lane_switch/switch_data[690] D). The top is
+# routed again whole instead, from a new global route, as in the flow.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr rerouted
 }
-puts "ECO route: $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $top_build/logs/congestion_eco.rpt
+puts "ECO route: wires of $removed nets removed"
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $top_build/logs/congestion_eco.rpt
 
 # DETAILED ROUTE
 set route_options [list \

@@ -63,7 +63,7 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.47% VDD, 0.71% VSS (`make check-ir` PASS, P11 partition under the T11 top) | I8 | 8144504 |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2 | 05d983c |
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed P11 partition and the routed T11 top (`make check-scan-top`) | C6 | 8144504 |
-| Flat timing across the hierarchy | not negative | -127.0 ps setup (func, SS, scan paths into partitions that the flat run does not exclude), -49.8 ps hold (shift, FF) on T11 and P11 (pending) | C6 | 8144504 |
+| Flat timing across the hierarchy | not negative | -48.6 ps setup (func, SS, `cli6_valid` into the client clock gate of `u_part6`), -49.8 ps hold (shift, FF, inside `u_part2`) on T11 and P11, with the top's false paths at the partitions' `scan_in` and `rst_n` pins set again through the linked netlist's hierarchical pins (pending); -127.0 ps setup before that (C6) | C7 | f1e52ec |
 | Top timing | not negative | -10.7 ps setup (one endpoint, func, SS), -41.6 ps hold (shift, FF) at sign-off (pending); +13.5 / +3.3 ps at global route | T11 | 8144504 |
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL, 26 groups pass, failed: clocks (one pin 61.0 ps slew against 60) and electrical (six pins up to 329.5 ps against 320) (P11); top, in parts: 23 groups pass (LVS on the GDS written again), mutants pass in B2, failed: slack (hold -41.6 ps), open: clocks (port skew 57.1 ps), electrical (57 pins) and DRC (run on the first GDS) (T11) | P11, T11 | ef125ac, 8144504 |
 

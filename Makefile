@@ -55,7 +55,7 @@ ORFS_PARTITION := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(PARTITION_DONT_USE)"
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan
-.PHONY: partition-global-place partition-place partition-check partition-check-fault partition-early
+.PHONY: partition-global-place partition-place partition-check partition-check-fault partition-eco-fault partition-early
 .PHONY: partition-cts partition-global-route partition-route partition-eco partition-final partition-views partition-image partition-picture
 .PHONY: ci-partition ci clean-partition
 
@@ -105,10 +105,13 @@ $(PARTITION_BUILD)/global_route.odb: $(PARTITION_BUILD)/cts.odb $(call stamp,flo
 $(PARTITION_BUILD)/route.odb: $(PARTITION_BUILD)/global_route.odb $(call stamp,flow/scripts/partition_detail_route.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_detail_route.tcl 2>&1 | tee $(PARTITION_LOGS)/detail_route.log
 
-# Hold and setup are repaired once more on the extracted routed database.
-$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_eco.tcl) $(call stamp,flow/scripts/partition_eco_apply.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+# Hold and slew are repaired once more on the extracted routed database. The
+# edits are chosen in one session, made and placed in a second, and routed in
+# a third.
+$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_eco.tcl) $(call stamp,flow/scripts/partition_eco_apply.tcl) $(call stamp,flow/scripts/partition_eco_route.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_eco.tcl 2>&1 | tee $(PARTITION_LOGS)/eco.log
 	$(OPENROAD) flow/scripts/partition_eco_apply.tcl 2>&1 | tee $(PARTITION_LOGS)/eco_apply.log
+	$(OPENROAD) flow/scripts/partition_eco_route.tcl 2>&1 | tee $(PARTITION_LOGS)/eco_route.log
 
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/eco.odb $(call stamp,flow/scripts/partition_final.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_final.tcl 2>&1 | tee $(PARTITION_LOGS)/final.log
@@ -164,6 +167,11 @@ partition-check-fault: $(PARTITION_BUILD)/placed.odb
 	    > $(PARTITION_LOGS)/check_floorplan_fault.log 2>&1; then \
 	  echo "The floorplan check passed a rotated bank"; exit 1; fi
 	grep "is R0, expected MY" $(PARTITION_LOGS)/check_floorplan_fault.log
+
+# The ECO route's guard must reject a hidden shape on a new wire.
+partition-eco-fault: $(PARTITION_BUILD)/eco.odb
+	$(OPENROAD) tests/cases/eco_hidden_wire.tcl 2>&1 | tee $(PARTITION_LOGS)/eco_hidden_wire.log
+	grep "guard stopped: ECO route: .* new wires come too close" $(PARTITION_LOGS)/eco_hidden_wire.log
 
 partition-early: $(PARTITION_BUILD)/placed.odb
 	$(SIGNOFF) run signoff/fxm_partition.toml --early $< --out build/signoff_early_partition

@@ -303,6 +303,16 @@ run used.
      - n/a
      - n/a
      - `own_checks`_
+   * - P12, P13
+     - partition
+     - slew ECO on the routed P11 database (a buffer halfway along one net, six drivers up a size, one clock pin moved to a nearer leaf), routed with the untouched nets held; P12 failed on one routing marker at a held patch, P13 with the patches held ends SIGNOFF PASS
+     - +21.4
+     - 0
+     - +7.5
+     - 0
+     - 0 (41 windows)
+     - 32,654 cells
+     - `partition_route`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -348,3 +348,145 @@ Two new misses are small: one clock pin at 61.0 ps of slew against 60 ps at TT, 
 pins in the interleaver at up to 329.5 ps against 320 ps, which the ECO's threshold swaps did
 not clear. Both need a driver one size up, which the ECO stage does not yet do on the routed
 database. The top was not rebuilt on P11's views in this pass.
+
+Slew ECO (P12, P13)
+===================
+
+P11's two misses came from three nets in the interleaver:
+
+- ``u_interleaver/net2734`` takes the read select from ``place2734`` (BUFx6f) on the east
+  side of the interleaver column to 20 OAI22 gates. Fifteen sit beside the driver and five
+  (``_8222_``, ``_8342_``, ``_5291_``, ``_6417_``, ``_6888_``) across the column at x = 112 um.
+  The router took that branch round the north end of the upper bank, 45 um of it on M2, so
+  the driver gave only 92 ps of the 331 ps at the far pins. The same net carried the worst
+  setup path (+8.3 ps into ``bist_rd[24]``).
+- ``u_interleaver/rotated[127]`` runs 65 um from an OR4x1 to ``bist_rd[127]`` (322 ps at SS).
+- ``bist_rd[99]`` sits at x = 109 um on a leaf net whose buffer and three other registers lie
+  at x = 150 to 158 um, across the column, so its clock pin saw 61.0 ps at TT.
+
+The ECO stage now repairs slew on the routed database after the threshold swaps. Every data
+pin within 10 ps of the 320 ps limit at any corner is taken at least 20 ps under it. The
+driver goes up one size where it gives at least half of the slew, and otherwise the far
+sinks get one buffer halfway along the routed wire. A register clock pin over 55 ps at TT
+moves to the nearest leaf of the same clock gate whose output arrives within 15 ps. Nets of a
+port, and the buffer tree behind an input port, are left alone, so ``wire2310`` on the scan
+enable tree (315.9 ps) was not touched. The edits on P11's routed database were:
+
+- one BUFx4f (SLVT, as its driver) at (146.1, 108.0) um for the five far sinks of ``net2734``
+- ``_6986_`` OR4x1 to OR4x2, and five gearbox and interleaver inverters INVx1 to INVx2 that
+  were within 10 ps of the limit (``word[22]``, ``word[5]``, ``word[51]``, ``word[145]``,
+  ``bist_rd[107]``)
+- ``bist_rd[99]`` to ``clknet_leaf_92_clk_regs``, 15.8 um away and 9.0 ps earlier
+
+Only the seven new and resized cells were free in legalization (0.6 um at most), and 19 nets
+were rerouted. A plain incremental ``detailed_route`` on the routed block copied every routed
+net it met and passed 9.7 GB a third of the way through its first pass, so it was stopped.
+The route session now makes every other net special for the router: 8,342 nets near the
+changed ones keep their shapes as special wiring, which the router routes around, and 25,538
+are hidden, with no new wire allowed within a layer's spacing of their shapes. The run went
+from 44 violations to 0 in six passes, in 12 minutes at four threads with a peak of 5.4 GB::
+
+  ECO: 19 changed nets to route
+  ECO: 8342 nets held as special wiring, 25538 hidden
+  [INFO DRT-0199]   Number of violations = 0.
+
+The route session in P12 gave held nets their path shapes only. The path iterator leaves
+out the router's patches, so the router did not see them, and sign-off's routing check found
+one marker where a new wire met a patch (below). From P13 on, the patches are decoded from
+the wire codes and held with the rest.
+
+The first clean route stopped with a segmentation fault while it wrote its access points back
+(``odb::dbITerm::setAccessPoint``), on the swapped and new cells. The apply session now clears
+every access point and works them out again, and the router takes them as they are.
+``make partition-eco-fault`` puts a hidden shape on the new buffer's output wire, and the
+guard stops the run.
+
+Our own timing, on P11's final database and on the extracted ECO database, with the flow
+SDC at all three corners (``partition_eco_route.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P11
+     - P12
+   * - ``_8222_/A2`` slew, worst corner
+     - 331.1 ps (FF)
+     - 68.7 ps
+   * - ``bist_rd[127]/D`` slew, SS
+     - 322.3 ps
+     - 168.8 ps
+   * - ``bist_rd[99]/CLK`` slew, worst corner
+     - 66.7 ps (SS)
+     - 21.3 ps (SS)
+   * - worst data slew, SS
+     - 329.5 ps
+     - 313.2 ps (``_8845_/A2``)
+   * - setup / hold
+     - +8.3 / +2.6 ps
+     - +13.5 / +2.7 ps
+   * - cells, fill aside
+     - 32,653
+     - 32,654
+
+The full sign-off of the first ECO database (P12, ``signoff run signoff/fxm_partition.toml
+--out build/signoff_p12 -j 4 --record``, 55 minutes) gave::
+
+  SIGNOFF FAIL fxm_partition (not signed off): 25 passed; failed: routing, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+  pass slew/func/SS: 0 pins over; worst u_interleaver/_8845_/A2 0.3132 ns (at most 0.32)
+  pass slew/func/TT: 42.526 ps (at most 60), u_ring_node/gid_ring[9]$_SDFFE_PN0P_/CLK
+  fail rules/Corner_Spacing/M2: u_interleaver/_3950_ and word[51] at 150.817 86.301 um
+
+Clocks and electrical failed only on their ``signoff/pending`` rows, under which nothing
+fails any more. The routing marker lies on a patch of ``u_interleaver/_3950_`` (M2, 150.826
+to 150.849 um by 86.310 to 86.328 um) beside the rerouted ``word[51]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - P11
+     - P12
+   * - data slew, SS (limit 320 ps)
+     - 329.5 ps, 6 pins over
+     - 313.2 ps, none over
+   * - clock slew, TT (limit 60 ps)
+     - 61.0 ps, 1 pin over
+     - 42.5 ps, none over
+   * - setup / hold
+     - +8.3 / +7.5 ps
+     - +21.4 / +7.5 ps
+   * - port skew, func, SS / FF (limit 44.4 ps)
+     - 27.9 / 40.3 ps
+     - 28.0 / 40.3 ps
+   * - drop in func, VDD / VSS (limit 0.4%)
+     - 0.20% / 0.34%
+     - 0.20% / 0.34%
+   * - DRC, 41 of 204 windows
+     - 0
+     - 0
+   * - routing rule markers
+     - 0
+     - 1
+   * - cells, wire
+     - 32,653, 315,375 um
+     - 32,654, 315,247 um
+
+The partition's hand-off views moved by 3.0 ps at most in any Liberty table value, and the
+LEF is unchanged.
+
+P13 repeated the route session with the patches held (44 violations to 0 in six passes
+again), then final, GDS and views, and the full sign-off (``--out build/signoff_p13 -j 4
+--record``, 53 minutes) with the two slew rows taken out of ``signoff/pending``::
+
+  SIGNOFF PASS fxm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+  setup_slack_ns=0.021377 hold_slack_ns=0.007523 power_mw=34.747 wire_length_um=3.1525e+05
+  port_skew/func/SS/clk_core 0.027979 ns (at most 0.044445); 0 of 807 port registers over
+
+Routing has no marker, and every other figure equals P12's (vias 414,447 against 414,445).
+The ECO session itself (choosing the edits) ran through make, and the apply and route
+sessions of P12 and P13 were started by hand with the make rule's command lines while the
+scripts were finished; final, GDS and views were made by make.
+

@@ -1,18 +1,19 @@
 source flow/scripts/partition_common.tcl
 
 set ::clock_tree_built 1
-load_partition route {slow fast}
+load_partition route {slow typical fast}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 # Extraction drops the router's patches, so this session only chooses the
-# swaps, and partition_eco_apply.tcl makes them on the routed database.
+# edits, and partition_eco_apply.tcl makes them on the routed database.
 proc annotate {} {
   global partition_build
-  read_spef -corner slow $partition_build/eco.spef
-  read_spef -corner fast $partition_build/eco.spef
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $partition_build/eco.spef
+  }
 }
 
 define_process_corner -ext_model_index 0 nominal
@@ -154,6 +155,406 @@ dict for {name master} $swaps {
 close $file
 puts "ECO: [dict size $swaps] threshold swaps"
 
+# DRIVERS AND FAR SINKS
+# Threshold swaps do not reach a slew that comes from a weak driver or a long
+# wire. Every data pin within 10 ps of its limit at any corner is taken at
+# least 20 ps under it. Where the driver's own output slew is at least half of
+# the worst on its net, the driver goes up one drive strength a round, judged
+# on the extracted wires. Otherwise the far sinks get one buffer halfway along
+# the routed wire.
+set slew_guard 10
+set slew_margin 20
+set far_buffer BUFx4f
+
+proc pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [list [sta::find_scene $corner]]
+  return [expr {max([$vertex slew_scenes_string rise $scene max 0 3], \
+    [$vertex slew_scenes_string fall $scene max 0 3])}]
+}
+
+# Data pins less than $guard ps under their slew limit, with their least
+# slack. The report lists pins by slack, so it is read up to the first pin
+# with enough.
+proc slew_misses {guard} {
+  set misses {}
+  set count 1000
+  foreach corner {slow typical fast} {
+    tee -variable report [list report_check_types -max_slew -scenes $corner \
+      -max_count $count -no_line_splits -digits 2]
+    set listed 0
+    set complete 0
+    foreach line [split $report "\n"] {
+      set line [string trim $line]
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> name slack]} {
+        incr listed
+        if {$slack >= $guard} {
+          set complete 1
+          break
+        }
+        if {[sta::is_clock [get_pins $name]]} continue
+        if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+          dict set misses $name $slack
+        }
+      } elseif {[regexp {VIOLATED|MET} $line]} {
+        error "unread slew line: $line"
+      }
+    }
+    if {!$complete && $listed >= $count} {
+      error "more than $count pins within $guard ps of their slew limit at $corner"
+    }
+  }
+  return $misses
+}
+
+proc net_driver_pin {net} {
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    return $pin
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Masters of the same function and flavour with a larger drive, smallest first
+proc larger_masters {name} {
+  global db
+  if {![regexp {^(.*?)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> base size fast flavour]} {
+    return {}
+  }
+  set found {}
+  foreach library [$db getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp "^${base}x(\\d+)(f?)_ASAP7_75t_${flavour}\$" [$master getName] -> other other_fast] \
+          && ($other > $size || ($other == $size && $other_fast ne "" && $fast eq ""))} {
+        lappend found [list $other $other_fast [$master getName]]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] {lindex $entry 2}]
+}
+
+# A port's net and the buffer tree behind an input port are left alone,
+# because the top was closed against the partition's port timing.
+proc near_port {net} {
+  while {1} {
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      return 1
+    }
+    set driver [net_driver_pin $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [get_property [$driver instance] ref_name]]} {
+      return 0
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
+  }
+}
+
+set chosen {}
+dict for {name slack} [slew_misses $slew_guard] {
+  set net [get_nets -of_objects [get_pins $name]]
+  if {[net_driver_pin $net] eq "" || [near_port $net]} {
+    puts "ECO slew: $name is on a port's net or buffer tree and is left"
+    continue
+  }
+  dict set chosen [get_full_name $net] 1
+}
+puts "ECO slew: [dict size $chosen] nets within $slew_guard ps of a slew limit"
+
+set resizes {}
+set buffered {}
+for {set round 1} {$round <= 4} {incr round} {
+  set open {}
+  dict for {name slack} [slew_misses $slew_margin] {
+    set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {[dict exists $chosen $net_name] && ![dict exists $buffered $net_name]} {
+      dict lappend open $net_name $name
+    }
+  }
+  puts [format "ECO sizing round %d: %d nets less than %d ps under a slew limit" $round [dict size $open] $slew_margin]
+  if {![dict size $open]} {
+    break
+  }
+  set changed 0
+  dict for {net_name names} $open {
+    set driver [net_driver_pin [get_nets $net_name]]
+    set worst 0
+    set driver_slew 0
+    foreach corner {slow typical fast} {
+      foreach name $names {
+        set worst [expr {max($worst, [pin_slew [get_pins $name] $corner])}]
+      }
+      set driver_slew [expr {max($driver_slew, [pin_slew $driver $corner])}]
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set larger [larger_masters [[$inst getMaster] getName]]
+    if {$driver_slew >= 0.5 * $worst && [llength $larger] && $round < 4} {
+      set master [lindex $larger 0]
+      replace_cell [get_cells [get_full_name [$driver instance]]] $master
+      dict set resizes [$inst getName] $master
+      incr changed
+      puts [format "ECO slew: %s drives %.1f ps of %.1f on %s, now %s" [$inst getName] $driver_slew $worst $net_name $master]
+    } else {
+      dict set buffered $net_name $names
+      puts [format "ECO slew: %s drives %.1f ps of %.1f on %s, far sinks buffered" [$inst getName] $driver_slew $worst $net_name]
+    }
+  }
+  if {$changed} {
+    annotate
+  }
+}
+
+# The far sinks are those closer to the centre of the pins over the target
+# than to the driver. Their buffer goes halfway along the routed wire to the
+# farthest of them, not halfway in a straight line, because a wire that meets
+# a bank goes round it. The wire's segments form a graph of their ends, and a
+# segment that another one ends on halfway is split there.
+proc wire_graph {wire} {
+  set segments {}
+  set nodes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    set from [list [$point getX] [$point getY]]
+    dict set nodes $from 1
+    while {[$paths getNextShape $path_shape]} {
+      set point [$path_shape cget -point]
+      set to [list [$point getX] [$point getY]]
+      dict set nodes $to 1
+      if {$to ne $from} {
+        lappend segments [list $from $to]
+      }
+      set from $to
+    }
+  }
+  set graph {}
+  foreach segment $segments {
+    lassign $segment from to
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set on {}
+    foreach node [dict keys $nodes] {
+      lassign $node x y
+      if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+        lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $node]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] start a
+      lassign [lindex $on $i] end b
+      dict lappend graph $a [list $b [expr {$end - $start}]]
+      dict lappend graph $b [list $a [expr {$end - $start}]]
+    }
+  }
+  return $graph
+}
+
+proc nearest_node {graph x y} {
+  set best ""
+  foreach node [dict keys $graph] {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Distances along the wire from one node, with the node before each
+proc wire_distances {graph start} {
+  set distance [dict create $start 0]
+  set previous [dict create $start ""]
+  set open [list $start]
+  while {[llength $open]} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : 1}}} $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      set total [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $total < [dict get $distance $next]} {
+        dict set distance $next $total
+        dict set previous $next $node
+        lappend open $next
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+
+proc halfway_along {graph from to} {
+  lassign [wire_distances $graph $from] distance previous
+  if {![dict exists $distance $to]} {
+    return ""
+  }
+  set half [expr {[dict get $distance $to] / 2.0}]
+  set node $to
+  while {[dict get $distance [dict get $previous $node]] > $half} {
+    set node [dict get $previous $node]
+  }
+  set before [dict get $previous $node]
+  set fraction [expr {($half - [dict get $distance $before]) / \
+    double([dict get $distance $node] - [dict get $distance $before])}]
+  return [list \
+    [expr {round([lindex $before 0] + $fraction * ([lindex $node 0] - [lindex $before 0]))}] \
+    [expr {round([lindex $before 1] + $fraction * ([lindex $node 1] - [lindex $before 1]))}]]
+}
+
+set edits {}
+set buffer_count 0
+dict for {net_name names} $buffered {
+  set net [get_nets $net_name]
+  set driver_inst [sta::sta_to_db_inst [[net_driver_pin $net] instance]]
+  lassign [centre $driver_inst] driver_x driver_y
+  set far_x 0
+  set far_y 0
+  foreach name $names {
+    lassign [centre [sta::sta_to_db_inst [[get_pins $name] instance]]] x y
+    set far_x [expr {$far_x + $x / double([llength $names])}]
+    set far_y [expr {$far_y + $y / double([llength $names])}]
+  }
+  set loads {}
+  set farthest ""
+  set farthest_distance 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {abs($x - $far_x) + abs($y - $far_y) < $distance} {
+      lappend loads "[$inst getName]:[[[sta::sta_to_db_pin $pin] getMTerm] getName]"
+      if {$distance > $farthest_distance} {
+        set farthest [list $x $y]
+        set farthest_distance $distance
+      }
+    }
+  }
+  set graph [wire_graph [[sta::sta_to_db_net $net] getWire]]
+  set location [halfway_along $graph [nearest_node $graph $driver_x $driver_y] \
+    [nearest_node $graph {*}$farthest]]
+  if {$location eq ""} {
+    error "ECO slew: the wire of $net_name does not join its driver to [join $farthest {, }]"
+  }
+  lassign $location x y
+  regexp {_ASAP7_75t_(L|R|SL)$} [[$driver_inst getMaster] getName] -> flavour
+  set buffer_name eco_slew_buffer_$buffer_count
+  lappend edits "buffer $buffer_name ${far_buffer}_ASAP7_75t_$flavour $x $y [[sta::sta_to_db_net $net] getName] [join $loads]"
+  puts [format "ECO slew: %s on %s drives %d sinks from (%.2f, %.2f)" $buffer_name $net_name [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr buffer_count
+}
+dict for {name master} $resizes {
+  lappend edits "resize $name $master"
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps of slew at TT. A register over
+# 55 ps takes its clock from the nearest leaf buffer below the same clock gate
+# or port whose output arrives within 15 ps of the register's own clock,
+# where its paths keep their hold and setup margins after the shift.
+set clock_slew_target 55
+set clock_window 15
+
+# The clock gate or port above a chain of buffers
+proc clock_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc register_slacks {instance} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [get_pins -of_objects $instance] {
+    if {[sta::is_clock $pin]} continue
+    foreach {side key} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $key]
+      if {[string is double -strict $slack]} {
+        set $side [expr {min([set $side], $slack)}]
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
+set retaps 0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set slew [pin_slew $pin typical]
+  if {$slew <= $clock_slew_target} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set source [clock_source $old_net]
+  set arrival [get_property $pin arrival_max_rise]
+  lassign [register_slacks [$pin instance]] setup_slack hold_slack
+  lassign [centre $inst] x y
+  set best ""
+  foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    if {$net eq $old_net || [clock_source $net] ne $source} continue
+    set shift [expr {[get_property [get_pins [$leaf getName]/Y] arrival_max_rise] - $arrival}]
+    if {abs($shift) > $clock_window || $hold_slack < $hold_target + abs($shift) \
+        || $setup_slack < $setup_reserve + abs($shift)} continue
+    lassign [centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+      set best_shift $shift
+    }
+  }
+  if {$best eq ""} {
+    error [format "ECO clock: %s at %.1f ps of slew has no leaf to move to" [get_full_name $pin] $slew]
+  }
+  set new_net [[$best findITerm Y] getNet]
+  lappend edits "retap [$inst getName] [[$iterm getMTerm] getName] [$new_net getName]"
+  incr retaps
+  puts [format "ECO clock: %s at %.1f ps of slew moves from %s to %s, %.1f um away, %+.1f ps" \
+    [get_full_name $pin] $slew [$old_net getName] [$new_net getName] [expr {$best_distance / 1000.0}] $best_shift]
+}
+
+# EDIT LIST
+set file [open $partition_build/eco_layout.txt w]
+foreach edit $edits {
+  puts $file $edit
+}
+close $file
+puts "ECO: [dict size $resizes] resized drivers, $buffer_count buffers, $retaps clock pins moved"
+
+# The buffers and moved clock pins are not in this report, which is taken on
+# the extracted wires with the swaps and resized drivers only.
 report_partition_timing eco_after
 report_check_types -max_slew -violators
 puts [format "ECO end: setup %.1f ps, hold %.1f ps" \

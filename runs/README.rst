@@ -313,6 +313,16 @@ run used.
      - 0 (41 windows)
      - 32,654 cells
      - `partition_route`_
+   * - T12, C8
+     - top
+     - post-route ECO on T11's extracted wires in one session a mode and corner (port-register clock buffers, test-clock buffer, tie cells, slew, 6,406 hold buffers), routed again whole; sign-off without DRC; scan shift, SLVT share and flat timing on its netlist
+     - -35.6
+     - -71.5
+     - -26.9
+     - 0
+     - see `top_flow`_
+     - 42,419 cells, 65%
+     - `top_flow`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -508,3 +508,87 @@ view, the ``-through`` form left no path to ``u_part6/scan_in[1]``, as the ``-to
 and kept the path to ``scan_in[8]``. Neither form was tried in a sign-off run of the top.
 The port reference of flat timing was left as the SDC computes it, so the port paths stay
 apart from sign-off by the amounts above.
+
+Own checks on the top after its ECO (C8)
+========================================
+
+Run C8 took the own checks again on the top after its post-route ECO (T12, commit 9e0e75b)
+and the P11 partition.
+
+- ``make check-slvt``: PASS, the top at 15.5% SLVT of 42,419 cells (18.3% in T11), the
+  partition at 25.7%.
+- ``make check-scan-top``: PASS, all 24 chains traced and shifted with load, capture and
+  unload bursts (41,939 flops, 788 s of which 674 s to build).
+- ``make check-flat-timing``: FAIL in eight of the nine runs. Only capture at SS passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS C7 (ps)
+     - Setup WNS C8 (ps)
+     - Hold WNS C7 (ps)
+     - Hold WNS C8 (ps)
+   * - func
+     - slow
+     - -48.6
+     - -99.2
+     - -37.8
+     - +25.1
+   * - func
+     - typical
+     - +105.0
+     - +79.8
+     - -43.4
+     - -13.1
+   * - func
+     - fast
+     - +181.3
+     - +173.1
+     - -45.7
+     - -39.5
+   * - shift
+     - slow
+     - +209.7
+     - +180.4
+     - -40.8
+     - -53.5
+   * - shift
+     - typical
+     - +288.7
+     - +261.0
+     - -45.0
+     - -56.6
+   * - shift
+     - fast
+     - +334.2
+     - +308.8
+     - -49.8
+     - -60.7
+   * - capture
+     - slow
+     - +133.7
+     - +112.1
+     - -29.6
+     - +24.2
+   * - capture
+     - typical
+     - +298.4
+     - +278.3
+     - -33.8
+     - -11.8
+   * - capture
+     - fast
+     - +359.5
+     - +352.4
+     - -37.4
+     - -34.6
+
+The setup misses at SS are the client valid inputs into the partitions' client clock gates
+(``u_part4/u_client_rx/u_data_gate/u_icg/ENA`` at -84.2 ps), where sign-off has -35.6 ps at the
+partition's pin; flat timing counts the port delays from a mean arrival that includes the
+partitions' registers (C7). The hold misses in func at FF lie behind the reset replicas of
+partitions 2 and 3, as in sign-off. In shift the worst stay inside the partitions' ring nodes,
+from ``cm_ack`` to its synchronizer on a D pin that shift does not select (C7), now up to
+-60.7 ps, and one crossing misses hold by 5.1 ps at FF.

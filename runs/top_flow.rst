@@ -700,3 +700,138 @@ Still open after T11, with the fix each needs in the next build or an ECO:
 - The inputs of long-wire buffers at up to 550 ps: repair on global-route parasitics with a
   slew margin.
 - M4.W.3 on the partition's VIA45 pads in the top's DRC.
+
+Post-route ECO (T12)
+====================
+
+T12 is T11's routed database (commit 8144504, P11 partition) taken through the new ECO stage
+(``make top-eco``, commit aaa9668 and the route of 9e0e75b). The stage extracts the routed top
+once, then repairs it in one OpenROAD session for each mode and corner that missed, timed with
+on-chip variation as sign-off does, and routes it again. The sessions load one corner each:
+with both corners loaded, the port delays that count from the mean clock arrival came out up
+to 26 ps off sign-off's at the fast corner (-65.2 ps against -38.8 ps on ``cli2_valid`` in
+capture), and with one corner the worst figures of every session before repair matched T11's
+sign-off.
+
+The first session (func, SS) also makes the fixes that sign-off asked for outside slack:
+
+- Port registers of the core clock more than 30 ps ahead of their mean arrival get a BUFx4 of
+  their own on their leaf, in two rounds (49 buffers for 1,618 port registers; the same count
+  as sign-off's).
+- The 13 test-clock registers get a BUFx12 of their own behind the test clock's port buffer.
+- Eight constant pins more than 20 um from their tie cell get a tie cell beside them, among
+  them the reset stages' RESETN pins.
+- Electrical repair on the extracted wires with 5% slew margin (34 buffers on 55 nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session (T12)
+     - Before
+     - Repair
+     - Cells after
+   * - func, SS, with the fixes above
+     - setup -10.7 ps (2), hold -29.6 ps (2)
+     - 2 threshold swaps, 11 hold buffers
+     - 36,024
+   * - func, FF
+     - hold -35.9 ps (861 endpoints)
+     - 3,062 hold buffers
+     - 39,086
+   * - shift, FF
+     - hold -41.6 ps (9)
+     - 56 hold buffers
+     - 39,142
+   * - capture, FF
+     - hold -19.7 ps (1,190)
+     - 3,277 hold buffers
+     - 42,419
+   * - func, SS again
+     - setup -51.5 ps (5), from capture's buffers
+     - 28 cells resized
+     - 42,419
+
+Every session ended with no endpoint under zero on its own estimate. The top's cell count is
+now 42,419, more than twice the specification's estimate of 19,000, and 6,406 of the cells are
+this ECO's hold buffers, nearly all on the client words into the partitions.
+
+The route first kept the old wires and routed the 10,267 changed nets again. The detailed
+router took them to 439 violations in two passes and then stopped, after 1 h 35 min at eight
+threads, on a pin that no session had touched::
+
+  [ERROR DRT-1231] Pin u_lane_switch/switch_data\[690\]$_DFF_P_/D does not have access point
+
+No cell around that register had moved or been added. The stage now removes every signal wire
+and routes the top again from a new global route, as the flow does: no overflow and 960,769 um
+at global route, and 0 violations after five passes of the detailed router in 1 h 17 min at
+twelve threads (peak 33.7 GB), 890,377 um and 380,436 vias.
+
+Sign-off of T12
+---------------
+
+The final stage (``make top-final top-image``) filled, extracted and merged the P11 partition's
+GDS as in T11. Sign-off ran in two parts on the same views and partition report as T11, every
+group but DRC and mutants at eight jobs (build/signoff_t12) and DRC on its own::
+
+  signoff run signoff/fxm_top.toml -D partition_views=build/partition/views \
+    -D partition_abstract=build/top/tree_views -D partition_report=build/signoff_p11/report.json \
+    --only GROUPS --out build/signoff_t12... -j 8
+
+  SIGNOFF FAIL fxm_top (not signed off): 23 passed; failed: clocks, record; open: slack,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults; not run: mutants, drc
+
+The clocks group failed only because its pending row no longer has a miss under it, and the row
+is removed. The record group fails because ``runs/signoff.csv`` holds no row of the top yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T11
+     - T12
+   * - setup, worst (func, SS)
+     - -10.7 ps, 1 endpoint
+     - -35.6 ps, 5 endpoints (``cli5_valid`` into ``u_part5/cli_valid``)
+   * - hold, worst
+     - -41.6 ps (shift, FF), up to 962 endpoints (capture, FF)
+     - -26.9 ps (func, FF, 4 endpoints), -26.0 ps (capture, FF, 3), -2.0 ps (capture, TT, 1);
+       shift and every SS run clean
+   * - port-register skew, clk_core (limit 44.4 ps)
+     - 57.1 ps at SS, 72 of 1,618 over
+     - 42.4 ps at SS, 39.2 ps at TT, 36.8 ps at FF, none over
+   * - clock slew at TT (limit 60 ps)
+     - 69.5 ps on 13 test-clock registers
+     - 32.8 ps
+   * - slew at SS (limit 320 ps)
+     - 57 pins, up to 806 ps
+     - 92 pins, up to 656 ps
+   * - IR drop, top's share (2%)
+     - pass
+     - 0.87% VDD, 1.06% VSS
+   * - power (func, SS, workload)
+     - 47.5 mW
+     - 49.5 mW
+   * - routing, LVS
+     - pass, 884,252 um
+     - pass, 890,380 um, 0 of 46,739 nets open
+
+The ECO met every mode on T11's wires, and what is left comes from routing the top again whole:
+
+- The hold misses are the reset and strobe replicas of partitions 2 and 3 (``u_part_rst_rep3``
+  to ``u_part3/rst_n`` at -26.9 ps, ``u_strobe_rep2`` to ``u_part2/mf_strobe`` at -26.0 ps in
+  capture), and ``cli3_valid`` by 0.1 ps in capture. The new trunk wires put ``u_part2``'s clock
+  pin 10.1 ps later at FF than in T11 (0.3582 against 0.3481 ns).
+- Four of the five setup misses are client valid inputs into the partitions' clock gates
+  (``cli5_valid`` -35.6 ps, ``cli4_valid`` -19.6 ps, ``cli0_valid``, ``cli1_valid``), and the
+  fifth is T11's ``active_select[14]`` at -13.8 ps, which the last session had repaired.
+- 57 of the 92 slew pins are the inputs of T11's long-wire buffers (``wire4824``, ``wire4828``
+  and others), which read 330 to 550 ps in T11 and up to 656 ps now, and 33 are ring-master
+  pins. The ECO's electrical repair had buffered 55 nets on T11's wires. The new routes of these
+  nets were not compared with T11's.
+
+The next round must keep the routed wires: the partition's ECO route (P13) holds every
+untouched net as special wiring and routes only the changed ones, which T12's first attempt did
+not. The session that repairs setup last at SS must also be followed by a hold check at FF.
+
+On T12's netlist the top's scan shift simulation passes on all 24 chains (run C8,
+``make check-scan-top``, 41,939 flops, 788 s) and its SLVT share is 15.5% of 42,419 cells.

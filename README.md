@@ -17,20 +17,21 @@ buffer logic in the centre channel between them. A picture of the placed cells c
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
 The design is **not signed off**. The RTL is frozen at commit 1c3f748 (see below). Both
-levels are routed with GDS. The partition's latest full sign-off run (P11) ends SIGNOFF FAIL
-on two small slew misses: 26 groups pass, among them slack in every mode, port-register skew
-(27.9 ps) and its own IR drop (0.20% and 0.34% against its 0.4% share). The top was built
-again on the frozen RTL and the P11 partition (T11), with clock trunks, a reset stage beside
-each partition, repaired test-mode nets and hold repair in every mode. Its sign-off misses
-setup by 10.7 ps on one endpoint and hold by 30 to 42 ps at the partition edges, down from
--240 and -443 ps in T9, and the IR budget of both levels now passes in func and shift
-(`make check-ir`). The details of the top's sign-off, including DRC, are in
+levels are routed with GDS. The partition is signed off: its slew ECO (runs P12 and P13)
+mended the last two misses of P11, and P13 ends SIGNOFF PASS with 28 groups passing, among them
+slack in every mode (+21.4 ps setup, +7.5 ps hold), port-register skew (28.0 ps) and its own
+IR drop (0.20% and 0.34% against its 0.4% share). The top was built again on the frozen RTL
+and the P11 partition (T11) and then taken through a post-route ECO on its extracted wires
+(T12). Its sign-off now misses on eight endpoints (-35.6 ps setup, -26.9 ps hold, down from
+up to 962 endpoints and -41.6 ps in T11) and on 92 slew pins up to 656 ps, while port-register
+skew and the test clock's slew pass. The IR budget of both levels passes in func and shift
+(`make check-ir`, on T11). The details of the top's runs and sign-off, including DRC, are in
 [runs/top_flow.rst](runs/top_flow.rst).
 
 ![Routed top](doc/images/fxm_top_routed.png)
 
-The routed top (run T11), 243 x 1,028 um with the eight partitions merged from their GDS, drawn
-by `make top-image`.
+The routed top after its ECO (run T12), 243 x 1,028 um with the eight P11 partitions merged
+from their GDS, drawn by `make top-image`.
 
 ## RTL freeze
 
@@ -51,21 +52,21 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles | bench `test=workload` (B1, P8) | 3ef5418, 05d983c |
 | Partition lane register to top output | at most 4 cycles | 4 cycles (by construction) | RTL | 3ef5418 |
 | Strobe register to marker register | exactly 2 cycles | 2 for all eight partitions (`make check-strobe`) | C1 | 2e5f374 |
-| Partition setup at sign-off, all modes | not negative | +8.3 ps (SS) | P11 | ef125ac |
-| Partition hold at sign-off, all modes | not negative | +7.5 ps (FF) | P11 | ef125ac |
-| Partition port-register skew | 5% of the period (44.4 ps) | 27.9 ps, none of 807 over (P11); 64.4 ps with the old tree (P9) | P11 | ef125ac |
-| Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P11 | ef125ac |
-| Partition crossings | every crossing listed and of its scheme | pass | P11 | ef125ac |
-| SLVT share of cells | at most 32% | partition 25.7% routed (P11), top 18.3% routed (T11) (`make check-slvt`) | C6 | 8144504 |
-| Partition size | about 26,000 cells | 27,560 placed with port buffers, 32,653 routed with its hold buffers | P11 | ef125ac |
-| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed with its hold and repair buffers (T11) | T1, T11 | f89587c, 8144504 |
-| Static IR drop, partition share | 0.4% at the workload's power | 0.20% VDD, 0.34% VSS in func (P11); 1.84% VDD with the old grid (P10), 0.38% VDD in shift (I5) | P11, P10, I5 | ef125ac, f0760e2, 4afba5a |
+| Partition setup at sign-off, all modes | not negative | +21.4 ps (SS); +8.3 ps before the slew ECO (P11) | P13 | 023d292 |
+| Partition hold at sign-off, all modes | not negative | +7.5 ps (FF) | P13 | 023d292 |
+| Partition port-register skew | 5% of the period (44.4 ps) | 28.0 ps at SS, 40.3 ps at FF (P13); 64.4 ps with the old tree (P9) | P13 | 023d292 |
+| Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P13 | 023d292 |
+| Partition crossings | every crossing listed and of its scheme | pass | P13 | 023d292 |
+| SLVT share of cells | at most 32% | partition 25.7% routed (P11), top 15.5% routed after its ECO (T12) (`make check-slvt`) | C8 | 9e0e75b |
+| Partition size | about 26,000 cells | 27,560 placed with port buffers, 32,654 routed with its hold buffers and slew ECO | P13 | 023d292 |
+| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed (T11), 42,419 after the post-route ECO, 6,406 of them its hold buffers (T12) | T1, T11, T12 | f89587c, 8144504, 9e0e75b |
+| Static IR drop, partition share | 0.4% at the workload's power | 0.20% VDD, 0.34% VSS in func (P13, as P11); 1.84% VDD with the old grid (P10), 0.38% VDD in shift (I5) | P13, P10, I5 | 023d292, f0760e2, 4afba5a |
 | Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.47% VDD, 0.71% VSS (`make check-ir` PASS, P11 partition under the T11 top) | I8 | 8144504 |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2 | 05d983c |
-| Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed P11 partition and the routed T11 top (`make check-scan-top`) | C6 | 8144504 |
-| Flat timing across the hierarchy | not negative | -48.6 ps setup (func, SS, `cli6_valid` into the client clock gate of `u_part6`), -49.8 ps hold (shift, FF, inside `u_part2`) on T11 and P11, with the top's false paths at the partitions' `scan_in` and `rst_n` pins set again through the linked netlist's hierarchical pins (pending); -127.0 ps setup before that (C6) | C7 | f1e52ec |
-| Top timing | not negative | -10.7 ps setup (one endpoint, func, SS), -41.6 ps hold (shift, FF) at sign-off (pending); +13.5 / +3.3 ps at global route | T11 | 8144504 |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL, 26 groups pass, failed: clocks (one pin 61.0 ps slew against 60) and electrical (six pins up to 329.5 ps against 320) (P11); top, in parts: 23 groups pass (LVS on the GDS written again), mutants pass in B2, failed: slack (hold -41.6 ps), open: clocks (port skew 57.1 ps), electrical (57 pins) and DRC (run on the first GDS) (T11) | P11, T11 | ef125ac, 8144504 |
+| Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed P11 partition and the top after its ECO (`make check-scan-top`) | C8 | 9e0e75b |
+| Flat timing across the hierarchy | not negative | -99.2 ps setup (func, SS, client valid inputs into the partitions' clock gates), -60.7 ps hold (shift, FF, inside the partitions' ring nodes) on the top after its ECO and P11, with the top's false paths at the partitions' `scan_in` and `rst_n` pins set again through the hierarchical pins (pending) | C8 | 9e0e75b |
+| Top timing | not negative | -35.6 ps setup (5 endpoints, func, SS), -26.9 ps hold (4 endpoints, func, FF) at sign-off, shift clean (pending); -10.7 ps and -41.6 ps on up to 962 endpoints before the ECO (T11) | T12 | 9e0e75b |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups pass (P13); top after its ECO SIGNOFF FAIL without DRC and mutants: 23 groups pass, among them LVS, routing, IR and power, all 24 clock items pass (the group failed only on its stale pending row, since removed), open: slack (8 endpoints) and electrical (92 pins up to 656 ps), failed: record (no recorded row yet) (T12); DRC of T11's GDS fails M4.W.3 on the partition's via pads; mutants pass (B2) | P13, T12, T11 | 023d292, 9e0e75b, 8144504 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
 1ea072d with an empty home folder in 24 minutes on five of the 15 cores, beside the top's

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # WIRES
 # The ECO's first route kept the old wires and routed only the changed nets
-# again, and the detailed router stopped after two hours on a pin that the ECO
+# again, and the detailed router stopped after 95 minutes on a pin that the ECO
 # had not touched (DRT-1231, u_lane_switch/switch_data[690] D). The top is
 # routed again whole instead, from a new global route, as in the flow.
 set removed 0

@@ -108,7 +108,7 @@ $(PARTITION_BUILD)/route.odb: $(PARTITION_BUILD)/global_route.odb $(call stamp,f
 # Hold and slew are repaired once more on the extracted routed database. The
 # edits are chosen in one session, made and placed in a second, and routed in
 # a third.
-$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_eco.tcl) $(call stamp,flow/scripts/partition_eco_apply.tcl) $(call stamp,flow/scripts/partition_eco_route.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
+$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/route.odb $(call stamp,flow/scripts/partition_eco.tcl) $(call stamp,flow/scripts/partition_eco_apply.tcl) $(call stamp,flow/scripts/partition_eco_route.tcl flow/scripts/held_wiring.tcl) $(call stamp,$(PARTITION_COMMON)) | $(PARTITION_LOGS)
 	$(OPENROAD) flow/scripts/partition_eco.tcl 2>&1 | tee $(PARTITION_LOGS)/eco.log
 	$(OPENROAD) flow/scripts/partition_eco_apply.tcl 2>&1 | tee $(PARTITION_LOGS)/eco_apply.log
 	$(OPENROAD) flow/scripts/partition_eco_route.tcl 2>&1 | tee $(PARTITION_LOGS)/eco_route.log

@@ -155,8 +155,11 @@ $(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,flow/top/
 		fixes=0; \
 	done
 
-$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,flow/top/eco_route.tcl) $(call stamp,$(TOP_COMMON))
-	ECO_FROM=5_eco_edits TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 12 -exit flow/top/eco_route.tcl 2>&1 | \
+# The changed nets get new guides and the cells new pin access in one session,
+# and the detailed router runs in a second, with the other nets held.
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,flow/top/eco_guides.tcl flow/top/eco_route.tcl flow/scripts/held_wiring.tcl) $(call stamp,$(TOP_COMMON))
+	ECO_FROM=5_eco_edits $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | tee $(TOP_LOGS)/eco_guides.log
+	ECO_FROM=5_eco_guides TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 8 -exit flow/top/eco_route.tcl 2>&1 | \
 		tee $(TOP_LOGS)/eco_route.log
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))

@@ -4,50 +4,54 @@ read_db $top_build/$::env(ECO_FROM).odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# WIRES
-# The ECO's first route kept the old wires and routed only the changed nets
-# again, and the detailed router stopped after 95 minutes on a pin that the ECO
-# had not touched (DRT-1231, u_lane_switch/switch_data[690] D). The top is
-# routed again whole instead, from a new global route, as in the flow.
-set removed 0
+# NETS TO ROUTE
+# The changed nets are the signal nets that have pins to join and no wires.
+set changed_nets {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend changed_nets $net
   }
 }
-puts "ECO route: wires of $removed nets removed"
+puts "ECO route: [llength $changed_nets] changed nets to route"
 
-# GLOBAL ROUTE
-set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $top_build/logs/congestion_eco.rpt
+# HELD WIRING
+source flow/scripts/held_wiring.tcl
+lassign [hold_wiring [window_of $changed_nets]] held hidden
 
 # DETAILED ROUTE
+# Jumpers for antennas are routed in the same held state.
 set route_options [list \
   -output_drc $top_build/logs/route_eco_drc.rpt \
   -output_maze $top_build/logs/route_eco_maze.log \
-  -drc_report_iter_step 10 \
+  -no_pin_access \
   -verbose 1]
 detailed_route {*}$route_options
-
-# ANTENNAS
 set repair_rounds 0
 while {[check_antennas -report_file $top_build/logs/antennas_eco.rpt] > 0 && $repair_rounds < 3} {
   repair_antennas -jumper_only
   detailed_route {*}$route_options
   incr repair_rounds
 }
+set file [open $top_build/logs/route_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $file]]
+close $file
+if {$violations} {
+  error "the ECO routes end with $violations violations"
+}
+
+# HIDDEN WIRES AND HELD WIRING RETURNED
+check_hidden_wires $changed_nets $hidden
+return_held_wiring $held $hidden
 
 # ROUTE CHECKS
-if {![design_is_routed]} {
-  error "some nets are not routed"
+if {[check_antennas -report_file $top_build/logs/antennas_eco.rpt] > 0} {
+  error "antenna violations after the ECO"
 }
+if {![design_is_routed -verbose]} {
+  error "some nets are not routed after the ECO"
+}
+global_connect
 report_design_area
 
 write_db $top_build/5_eco.odb

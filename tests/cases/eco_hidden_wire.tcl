@@ -6,22 +6,14 @@ set input [expr {[info exists ::env(FAULT_INPUT)] ? $::env(FAULT_INPUT) : "build
 read_db $input
 set block [ord::get_db_block]
 
-set file [open flow/scripts/partition_eco_route.tcl]
-set script [read $file]
-close $file
-set tile 1000
-regexp {proc tiles_of \{.*?\n\}\n} $script body
-eval $body
-regexp {(set tech \[\[ord::get_db\] getTech\].*?)\nproc meets} $script -> body
-eval $body
-regexp {# HIDDEN WIRES\n(.*?)\n# HELD WIRING RETURNED} $script -> guard
+source flow/scripts/held_wiring.tcl
 
 set changed_nets [list [$block findNet eco_slew_buffer_0_net]]
 set box [lindex [wire_boxes [[lindex $changed_nets 0] getWire]] 0]
 set other [$block findNet u_interleaver/net2734]
 
 set hidden [dict create $other [list NULL {} [list [lrange $box 0 4]]]]
-if {![catch {eval $guard} message]} {
+if {![catch {check_hidden_wires $changed_nets $hidden} message]} {
   error "the guard passed a hidden shape on a new wire"
 }
 puts "guard stopped: $message"
@@ -29,5 +21,5 @@ puts "guard stopped: $message"
 lassign [lrange $box 1 4] x1 y1 x2 y2
 set hidden [dict create $other [list NULL {} [list [list [lindex $box 0] \
   [expr {$x1 + 5000}] [expr {$y1 + 5000}] [expr {$x2 + 5000}] [expr {$y2 + 5000}]]]]]
-eval $guard
+check_hidden_wires $changed_nets $hidden
 puts "guard passed the shape 5 um off"

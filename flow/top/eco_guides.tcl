@@ -1,0 +1,68 @@
+source flow/top/top_common.tcl
+
+read_db $top_build/$::env(ECO_FROM).odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# CHANGED NETS
+set changed {}
+foreach file [glob $top_build/eco/changed_*.txt] {
+  set channel [open $file]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set changed $name 1
+  }
+  close $channel
+}
+
+# GLOBAL ROUTE
+# The global router takes a net as changed when one of its pins is connected
+# again, so every listed net loses its wires and one pin is connected anew.
+# The other nets keep their wires and guides.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+set rerouted 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr rerouted
+}
+puts "ECO route: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $top_build/logs/congestion_eco.rpt
+
+# PIN ACCESS
+# Swapped and new cells keep stale access points, on which the detailed router
+# stopped (DRT-1231) or crashed on the partition. All are cleared and worked
+# out again while every net is an ordinary one.
+set slots 0
+set masters {}
+foreach inst [$block getInsts] {
+  set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+}
+foreach master [dict values $masters] {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set slot 0} {$slot < $slots} {incr slot} {
+        $mpin clearPinAccess $slot
+      }
+    }
+  }
+}
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+pin_access
+
+write_db $top_build/5_eco_guides.odb

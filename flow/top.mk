@@ -127,9 +127,9 @@ $(TOP_BUILD)/4_modes.odb: $(TOP_BUILD)/4_cts.odb $(call stamp,flow/top/mode_hold
 $(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_modes.odb $(call stamp,flow/top/global_route.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/global_route.tcl 2>&1 | tee $(TOP_LOGS)/global_route.log
 
-# Detailed routing takes six threads.
+# Detailed routing takes twelve threads, with the machine to itself.
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(call stamp,flow/top/detail_route.tcl) $(call stamp,$(TOP_COMMON))
-	TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 6 -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP_LOGS)/detail_route.log
+	TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 12 -exit flow/top/detail_route.tcl 2>&1 | tee $(TOP_LOGS)/detail_route.log
 
 # POST-ROUTE ECO
 # One session for each mode and corner that missed in sign-off, on the wires

@@ -484,11 +484,13 @@ Partition registers (nodes 0 to 7)
      - CM
      - r
      - 0
-     - Cm of the latest frame, updated once a frame
+     - Cm of the latest frame, as last crossed from the core. Kept through a core reset.
 
-A core reset clears all STATUS and CM fields. The STATUS bits cross to ``clk_ring`` one by
-one. BIST_DONE is set 64 core cycles after the last compare, so a read that sees BIST_DONE at
-1 also sees the final BIST_FAIL and BIST_FAIL_BANKS.
+A core reset clears all STATUS fields. CM keeps the last Cm that crossed before a core reset
+until the first crossing after the release loads 0 (see *Reset of one domain and the first
+access after it*). The STATUS bits cross to ``clk_ring`` one by one, and CM as one word.
+BIST_DONE is set 64 core cycles after the last compare, so a read that sees BIST_DONE at 1
+also sees the final BIST_FAIL and BIST_FAIL_BANKS.
 
 Top registers (node 8)
 ----------------------
@@ -594,7 +596,8 @@ Requests on one resource
      - Not taken, because ``ring_ready`` is low.
    * - STATUS, CM
      - Read while the core changes the value
-     - Order free. Each bit returns its value before or after the change.
+     - Order free. Each STATUS bit returns its value before or after the change, and CM
+       returns the whole Cm from before or after it.
    * - GID, CLIENT_TYPE
      - Write while the client runs (not allowed)
      - The new value applies from a frame that is not specified, and the overhead
@@ -621,10 +624,13 @@ ports:
      - ``cliN_ready`` low, ``laneN_start`` low and ``lane_mode`` 0. ``laneN_data`` is zero
        after the fifth ``clk_core`` edge of the reset, because the partition's lane register
        clears and the top's four lane registers are not reset. The host port works normally.
+       STATUS reads 0 and CM the last Cm that crossed before the reset.
      - ``cliN_valid`` from the first cycle after ``rst_core_n`` rises is not taken.
        ``cliN_ready`` rises one edge after the first ``prefill_req`` at which the client can
        start, which comes after the lane runs. The first strobe comes at most 8 cycles after
-       the synchronized reset is released, and the lanes start with its period.
+       the synchronized reset is released, and the lanes start with its period. CM reads
+       the kept Cm or 0 until 4 ``clk_ring`` cycles after ``rst_core_n`` rises, and 0 from
+       then until the Cm of the first frame that finds the client running has crossed.
    * - ``rst_ring_n``
      - ``ring_ready`` low and ``ring_resp`` low. A request in flight gets no response. All
        clients stop, because CTRL is cleared. The lanes keep running.

@@ -230,7 +230,9 @@ The units meet at the interfaces below. All are on ``clk``.
        a synchronized toggle, ``bist_start`` as a pulse.
    * - ``status``, ``cm_last[11:0]``
      - data path, ring node
-     - The status bits of the STATUS register and the Cm of the latest frame.
+     - The status bits of the STATUS register and the Cm of the latest frame. Status bits
+       through ``fxm_sync`` one by one, ``cm_last`` as a held word qualified by a request
+       and acknowledge toggle pair.
 
 Rates
 -----
@@ -962,15 +964,17 @@ Reset of one clock domain
      - Kept
    * - core (``rst_core_n``)
      - The partitions' data path (buffer empty, interleaver, counters, running state), the
-       core-side status (so STATUS and CM read 0), a running BIST, the
+       core-side status (so STATUS reads 0) and Cm, a running BIST, the
        strobe counter, the active switch set (identity, 1.6T) and ``commit_ack``. The lanes
        send zero words until the first period after the first strobe.
-     - All ring registers and the shadow set. A commit whose request is still high across the
-       reset completes at the first ``lane_start`` after it. A commit that was already loaded,
-       with its request dropped and only the acknowledgement still high, is lost: the reset
-       restores identity and 1.6T and PENDING clears without a reload, so the host must
-       commit again after a core reset. A client with CLIENT_EN set starts again at the
-       first ``prefill_req`` after the lane runs.
+     - All ring registers and the shadow set. CM keeps the last Cm that crossed before the
+       reset, until the first crossing after it loads 0 (see below). A commit whose request
+       is still high across the reset completes at the first ``lane_start`` after it. A
+       commit that was already loaded, with its request dropped and only the
+       acknowledgement still high, is lost: the reset restores identity and 1.6T and
+       PENDING clears without a reload, so the host must commit again after a core reset. A
+       client with CLIENT_EN set starts again at the first ``prefill_req`` after the lane
+       runs.
    * - ring (``rst_ring_n``)
      - The ring master and nodes (a request in flight gets no response), CTRL (so every
        client stops), GID, ``commit_req`` and the ring-side copies of status. LINE_MODE and
@@ -984,6 +988,26 @@ Reset of one clock domain
        ``scan_en_int`` is low.
      - Everything else. In func a test reset has no effect on the function. In shift it ends
        the burst, and the chains' contents are lost.
+
+CM is the ring node's copy of the mapper's Cm, and it changes only when a crossing completes.
+The core side loads ``cm_last`` into ``cm_hold`` and toggles ``cm_request``. The ring side
+loads ``cm_hold`` into CM when the synchronized request differs from ``cm_ack``, and copies
+the request into ``cm_ack``. A crossing starts again as soon as the acknowledgement is back,
+so the copy is refreshed once every round trip (at most 3 ``clk_ring`` and 3 ``clk``
+cycles) and shows a frame's Cm within two round trips (under 70 ns) of the mapper's update.
+
+A core reset holds the request low and stops the core side from loading ``cm_last``, so CM
+keeps the last Cm that crossed before the reset:
+
+* During the reset CM reads that Cm. A crossing under way as the reset starts may complete or
+  be lost, so a Cm that the mapper took less than one round trip before the reset may or may
+  not show.
+* The first crossing after the release loads ``cm_last`` as the reset left it, which is 0.
+  The partition's reset is released 3 ``clk`` edges after ``rst_core_n`` rises, the request
+  toggles on the next edge and reaches CM within 3 ``clk_ring`` cycles, which gives the bound
+  of the interface description. A read in between returns the kept Cm or 0.
+* CM then reads 0, because every frame takes Cm 0 until a ``frame_req`` finds the client
+  running, and it follows the frames again from that frame on.
 
 Because ``scan_en_int`` is held low while ``test_mode`` is 0, the function does not depend on
 the state of the test domain, and ``clk_test`` need not run in func. Before the first shift,

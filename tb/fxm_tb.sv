@@ -39,6 +39,8 @@ module fxm_tb;
   localparam int BIST_PASS_CYCLES = 2 * 10 * 64;  // both backgrounds with bist_bank 0
   localparam int RESET_PHASES = 24;         // short core resets across one clk_ring period
   localparam int RESET_SPACING = 282;       // 25 clk_ring cycles and 0.4 ns
+  localparam int LONG_RESET = 500;          // core reset with three ring reads inside
+  localparam int CM_FIRST_CROSSING = 4;     // clk_ring cycles from core reset release to CM 0
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // CLOCKS AND RESETS
@@ -665,7 +667,7 @@ module fxm_tb;
   endtask
 
   // Cm register against the Cm values that the lane carried
-  task automatic check_cm_register(int p);
+  task automatic check_cm_register(int p, int recent = 2);
     logic [31:0] read_data;
     longint answered;
     bit found;
@@ -673,7 +675,7 @@ module fxm_tb;
     ring_read(p, REG_CM, read_data, answered);
     found = 0;
     for (int i = 0; i < models[p].cm_seen.size(); i++) begin
-      found |= read_data[11:0] == 12'(models[p].cm_seen[i]) && i >= models[p].cm_seen.size() - 2;
+      found |= read_data[11:0] == 12'(models[p].cm_seen[i]) && i >= models[p].cm_seen.size() - recent;
     end
     if (!found) begin
       miss($sformatf("part%0d CM register %0d is not the Cm of a recent frame", p, read_data[11:0]));
@@ -810,28 +812,79 @@ module fxm_tb;
     end
   endtask
 
+  // CM after a core reset: the kept Cm or 0 until the first crossing is bound to have
+  // completed, then 0 while no frame has found the client running
+  task automatic check_cm_released(int p, logic [11:0] kept, string what);
+    logic [31:0] read_data;
+    bit error;
+    longint taken;
+    longint answered;
+    longint crossed;
+
+    ring_access(0, p, REG_CM, '0, read_data, error, taken, answered);
+    crossed = core_release_cycle + longint'($ceil(CM_FIRST_CROSSING * ring_period / core_period));
+    if (models[p].ready_changes.size() > 0 && models[p].ready_changes[models[p].ready_changes.size() - 1] > core_release_cycle) begin
+      miss($sformatf("cycle %0d: %s: part%0d client started before the read", answered, what, p));
+    end else if (read_data != '0 && (taken >= crossed || read_data != 32'(kept))) begin
+      miss($sformatf("cycle %0d: %s: part%0d CM %0d, expected %s", answered, what, p, read_data,
+                     taken < crossed ? $sformatf("%0d or 0", kept) : "0"));
+    end
+  endtask
+
   task automatic run_reset_core();
     longint units_before_reset [PARTS];
     longint sweep_start;
+    logic [31:0] cm_kept;
+    longint answered;
+    longint next_frame_req;
 
     power_on();
     for (int p = 0; p < PARTS; p++) begin
       configure(p, 1);
     end
-    wait_until(7700);
+
+    // Cm of the current frame, kept through the reset if no frame_req comes before it
+    wait_until(7300);
+    ring_read(3, REG_CM, cm_kept, answered);
+    if (cm_kept[11:0] != 12'(models[3].cm_seen[models[3].cm_seen.size() - 1]) || cm_kept == '0) begin
+      miss($sformatf("cycle %0d: part3 CM %0d before core reset, not the nonzero Cm of the latest frame", answered, cm_kept));
+    end
+    next_frame_req = models[3].frame_req_edge(0);
+    for (int f = 1; next_frame_req <= answered; f++) begin
+      next_frame_req = models[3].frame_req_edge(f);
+    end
+
+    // Released at cycle 8001 as before, so that the short resets below meet the GID crossing
+    // in the same states. Some other release edges give a first frame with GID 0 (pending).
+    wait_until(8000 - LONG_RESET);
     for (int p = 0; p < PARTS; p++) begin
       units_before_reset[p] = models[p].units_checked;
     end
     fork
-      core_reset(300);
+      core_reset(LONG_RESET);
       begin
-        // ring side keeps its registers, status reads as reset
+        // ring side keeps its registers and CM, status reads as reset
         wait_cycles(40);
         ring_read_expect(3, REG_CTRL, 32'h3, 32'h1, "CTRL during core reset");
         ring_read_expect(3, REG_STATUS, 32'h0000_0FFF, 32'h0, "STATUS during core reset");
+        ring_read_expect(3, REG_CM, 32'hFFFF_FFFF, cm_kept, "CM during core reset");
+        if (cycle >= core_reset_cycle + LONG_RESET) begin
+          miss($sformatf("cycle %0d: reads during core reset not answered within it", cycle));
+        end
       end
     join
+    if (next_frame_req <= core_reset_cycle) begin
+      miss($sformatf("part3 frame_req at cycle %0d between the CM read and the core reset", next_frame_req));
+    end
+
+    // first access after the release, then one after the first crossing
+    check_cm_released(3, cm_kept[11:0], "CM right after core reset");
     ring_read_expect(5, REG_GID, 32'hFFFF_FFFF, gid_value[5], "GID after core reset");
+    check_cm_released(3, cm_kept[11:0], "CM after the first crossing");
+
+    // CM follows the frames again once the client runs, read before the status reads start
+    wait_until(15150);
+    check_cm_register(3, 1);
     wait_until(15300);
     for (int p = 0; p < PARTS; p++) begin
       check_status(p, 32'h0000_0FFF, (1 << LANE_RUN) | (1 << CLIENT_RUN), "status after core reset");

@@ -122,6 +122,16 @@ run used.
      - n/a
      - n/a
      - `bench_mutants`_
+   * - B3
+     - both (RTL)
+     - testbench on the frozen RTL (1c3f748) with CM read across a core reset (commit a93d15b), the top's mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_mutants`_
    * - F1
      - partition (RTL)
      - synthesis of the frozen RTL (3ef5418) at c9b40cc, the outlines in the specification

@@ -232,3 +232,119 @@ the same machine at four jobs, took 47 s for the bench and 472 s for the mutants
 and 19 of 20 caught (95 survived), against 42 s and 442 s with the new bench, since a caught
 mutant stops at its first failing run. Gate-level simulation and the sign-off coverage check
 were not run on the new bench.
+
+CM across a core reset (B3)
+===========================
+
+B2 left one question open. The specification's table of single-domain resets said that
+STATUS and CM read 0 after a core reset, and on the RTL CM kept the Cm of the last frame. The
+RTL is frozen, so we specified what it does. CM is ``cm_ring`` in ``fxm_ring_node``, loaded
+from ``cm_hold`` whenever the synchronized ``cm_request`` differs from ``cm_ack``. The core
+side holds ``cm_request`` at 0 in reset and loads ``cm_hold`` only while ``rst_n`` is high, and
+the ring side has no view of the core reset. So CM keeps the last Cm that crossed, and the
+first crossing after the release carries the mapper's ``frame_cm`` as the reset left it, which
+is 0. A scratch copy of B2's bench with probes on ``u_part3.u_ring_node`` showed, in
+``test=reset_core``:
+
+::
+
+  cycle 7011 frame_cm 2412       frame 1's Cm
+  cycle 7045 cm_hold 2412
+  cycle 7076 cm_ring 2412
+  cycle 7701 rst_core_n 0        cm_ring stays 2412
+  cycle 8001 rst_core_n 1
+  cycle 8004 part3 rst_n 1
+  cycle 8005 cm_hold 0
+  cycle 8033 cm_ring 0           32 cycles (28 ns) after rst_core_n rose
+
+The specification (*Reset of one clock domain*) and the interface description (the core
+reset row of *Reset of one domain and the first access after it*) now give this behaviour,
+with a bound of 4 ``clk_ring`` cycles from the rise of ``rst_core_n`` to the end of the first
+crossing. STATUS still reads 0. ``test=reset_core`` reads CM of part3 at five points, with
+these results in a scratch copy of the bench that prints every read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Taken, answered (cycle)
+     - Value
+     - Expected
+   * - before the reset
+     - 7414 (answered)
+     - 2412
+     - the nonzero Cm of the latest frame on the lane, with no ``frame_req`` before the reset
+   * - during the reset (7501 to 8001), after CTRL and STATUS
+     - 7909 (answered)
+     - 2412
+     - the read before the reset, answered inside the reset
+   * - first access after the release
+     - 8011, 8123
+     - 0
+     - 2412 or 0, since it is taken before the bound (cycle 8046)
+   * - after the first crossing
+     - 8258, 8371
+     - 0
+     - 0, with the client still stopped
+   * - after the client runs again
+     - 15274 (answered)
+     - 2416
+     - the Cm of the latest frame on the lane
+
+The core reset is now 500 cycles so that three reads fit inside it. It starts at cycle 7500
+instead of 7700 and is released at the same edge as before, because the short resets at the end
+of the run meet the GID crossing in states that depend on that edge (see below). The run still
+ends at cycle 23,056.
+
+``signoff run signoff/fxm_top.toml --only lock,design,bench -j 3`` and the same on
+``signoff/fxm_partition.toml`` at commit a93d15b::
+
+  PASS  bench        15 of 15 items passed, 54 s      (top)
+  PASS  bench        14 of 14 items passed, 52 s      (partition)
+
+The ten runs took 0.09 s (``shift``) to 1.84 s (``switch``) each in the top's group,
+``reset_core`` 0.98 s and ``reset_ring`` 0.69 s.
+
+The top's draw on the same commit (``--only lock,design,bench,mutants -j 3``)::
+
+  PASS  bench        15 of 15 items passed, 125 s
+  PASS  mutants      2 of 2 items passed, 623 s
+
+caught 28 of 30 over all modules and 20 of 20 in control logic, as in B2, with the same
+survivors 14 and 18, and 95 still caught by ``test=reset_core``. The partition's draw was not
+run again.
+
+Each new check was seen to fail on a bad input. Scratch copies were built with Verilator as the
+command builds the bench and run with ``+test=reset_core +seed=4 +period_ns=0.8889``:
+
+- RTL whose ring node clears ``cm_ring`` while a synchronized copy of the core reset is low
+  (what the old table said): ``mismatch: cycle 7909: CM during core reset: node 3 address 04
+  read 00000000, expected 0000096c under mask ffffffff``, BENCH FAIL 1 misses.
+- A bench that wants the kept Cm after the release: ``mismatch: cycle 8123: CM right after
+  core reset: part3 CM 0`` and the same at cycle 8371.
+- RTL whose mapper does not clear ``frame_cm`` in reset passes. The first crossing then
+  carries 2412, but frame 0's Cm of 0 is loaded at cycle 8015 and the second crossing brings
+  CM to 0 at cycle 8067. Only a read sampled between cycles 8046 and 8067 could see it, and
+  the bench's reads are taken at 8011 and 8258.
+
+A scratch variant of ``test=reset_core`` found a miss elsewhere. With the long reset released
+at cycle 8101, the first of the 24 short resets fails on every partition:
+
+::
+
+  mismatch: part0 cycle 16416: builder word 2 (frame 0, bit 200) differs at A6 exp 220 got 000 ...
+
+A draft of the bench, released at cycle 8201 with eight more reads before the short resets,
+failed the same way at cycle 17407, and its probes on part3 show the cause. The reset started
+while the core's GID acknowledgement was still crossing to the ring. The ring side then saw
+that acknowledgement and after it the cleared one, and toggled its request twice, so the core
+took GID 14 cycles after the partition's reset ended instead of 3 (cycles 17302 and 17316),
+after the first overhead had been loaded. In the run released at 8101, part5's reset ends at
+cycle 16311 and it takes GID at 16325. This is the failure that B2 gave for mutant 95, here on
+the RTL, and B2's note that GID reaches the core 3 cycles after every release holds only for
+the handshake states that its sweep met. The committed run keeps the release of B2 and
+passes, and the miss stands in ``signoff/pending`` as ``gid_core_reset`` until the RTL or the
+specification is changed.
+
+Not run on this bench: gate-level simulation and the sign-off coverage check. The short resets
+do not read CM, because a ring read takes longer than 20 cycles.

@@ -201,7 +201,8 @@ ci: ci-partition $(CI_TOP)
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml
 OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
-	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault
+	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault \
+	check-drc-sram-pins check-drc-sram-pins-fault
 
 .PHONY: signoff signoff-build signoff-run
 

@@ -311,3 +311,36 @@ check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	  exit 1; \
 	fi
 	@echo "check-negative-top: all five faults were reported"
+
+# SRAM PIN MARKERS
+# The command's DRC of the top counts M4.W.3 markers on the SRAMs' own M4 pins
+# inside the partition's GDS, which it leaves out where a block places the SRAM
+# itself. Every such marker must lie on one of those pins, placed through the
+# partition into the top.
+DRC_TOP_DB ?= build/top/6_final.odb
+DRC_PARTITION_DB ?= build/partition/final.odb
+DRC_VIOLATIONS ?= build/signoff/fxm_top/drc/violations.txt
+DRC_PINS = DRC_TOP_DB=$(DRC_TOP_DB) DRC_PARTITION_DB=$(DRC_PARTITION_DB) $(OPENROAD) tests/drc_sram_pins.tcl
+DRC_PINS_FAULT := $(TESTS_BUILD)/drc_sram_pins_fault
+
+.PHONY: check-drc-sram-pins check-drc-sram-pins-fault
+
+check-drc-sram-pins:
+	DRC_VIOLATIONS=$(DRC_VIOLATIONS) $(DRC_PINS)
+
+# The two marker places that T11's DRC printed must pass, and the same list
+# with one of them moved 5 um west, off the SRAM, must fail.
+check-drc-sram-pins-fault:
+	rm -rf $(DRC_PINS_FAULT)
+	mkdir -p $(DRC_PINS_FAULT)
+	DRC_VIOLATIONS=tests/cases/drc_recorded_markers.txt $(DRC_PINS) > $(DRC_PINS_FAULT)/recorded.log 2>&1 || \
+	  { cat $(DRC_PINS_FAULT)/recorded.log; exit 1; }
+	@status=0; \
+	DRC_VIOLATIONS=tests/cases/drc_marker_off_pin.txt $(DRC_PINS) > $(DRC_PINS_FAULT)/off_pin.log 2>&1 || status=$$?; \
+	grep "DRC SRAM PINS\|off pins" $(DRC_PINS_FAULT)/off_pin.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "^off pins: M4.W.3 22.76 237.312 22.76 237.408$$" $(DRC_PINS_FAULT)/off_pin.log || \
+	    ! grep -q "FAIL: 1 of 2 M4.W.3 markers lie on no SRAM M4 pin" $(DRC_PINS_FAULT)/off_pin.log; then \
+	  echo "check-drc-sram-pins-fault: the check passed a marker 5 um off the SRAM pins" >&2; \
+	  exit 1; \
+	fi
+	@echo "check-drc-sram-pins-fault: the marker off the pins was reported"

@@ -690,6 +690,30 @@ DRC in P11 drew 41 of its 204 windows and reported no M4.W.3 marker, and the win
 run that we opened hold no such pad after merging. Why the two levels judge the same pads
 apart was not found, so the top's DRC stays open with this figure.
 
+The cause was found afterwards in the SRAM's abstract. Its VDD and VSS pins are M4 rectangles
+0.096 um tall across the macro, four times the 24 nm minimum width, and the partition's SRAM
+grid (M5 straps 0.12 um wide every 2.7 um, joined to M4) puts one 0.12 x 0.096 um VIA45 pad on
+a pin at every crossing. Read from the partition's grid database built from commit 2f52fa4, all
+5,856 of these pads lie on SRAM pins, 2,928 on VDD and 2,928 on VSS. The SRAM has no layout in
+the kit, so its GDS cell is empty. In the partition's own DRC the command draws the SRAM as its
+LEF pins, the pads merge into them, and it leaves out the markers that lie inside a black box's
+pins on their layer as the abstract's own. At the top the SRAMs are nested in the partition's
+GDS, the command draws no pins for them, and each pad stands alone with two 96 nm vertical
+edges, which M4.W.3 marks. The two places printed above are the west and east edges of the pad
+that this grid puts at x = 27.642 to 27.762 um (the command prints centres to 10 nm).
+
+The top's DRC item therefore stays open as a ``tool:`` row, and ``make check-drc-sram-pins``
+stands in for it. The check reads the top's and the partition's databases, places every M4 pin
+rectangle of every SRAM through its partition instance into the top (20,576 rectangles), and
+fails unless each M4.W.3 marker in the command's ``drc/violations.txt`` lies inside one of
+them, within one database unit. It was run at commit 05d97e6 on the floorplan databases of both
+levels built from commit 2f52fa4, in which the partitions and SRAMs are placed where they stay,
+with the two printed places as vertical edges from 237.312 to 237.408 um. Both lie on the VSS
+pin of ``u_part1/u_gmp_buffer/u_gmp_bank1/u_macro`` (26.448 to 59.506 um by 237.312 to 237.408
+um), and ``make check-drc-sram-pins-fault`` passes: the same list with one marker moved 5 um
+west fails with "1 of 2 M4.W.3 markers lie on no SRAM M4 pin". T11's DRC output is no longer on
+the machine, so the check has not yet judged a whole marker list of the top.
+
 Still open after T11, with the fix each needs in the next build or an ECO:
 
 - Hold at the partition edges (30 to 42 ps): a post-route hold stage on extracted

@@ -106,7 +106,10 @@ the second review's first case), and shows each of them failing on a deliberatel
 copy of the RTL. `make signoff` collects the verdict of every sign-off run and own check in
 `build/signoff/verdicts.txt`; its own checks are the floorplan checks of both levels, the
 scan shift simulations of both levels, flat timing in sta, the SLVT share, the strobe path,
-the IR budget per mode and the negative cases of each. It has not yet run to its end from a
+the IR budget per mode, the top's M4.W.3 markers on the SRAM pins and the negative cases of
+each. The command's DRC item of the top stays open as a `tool:` row in `signoff/pending`,
+because at the top it counts markers on the SRAMs' own M4 pins nested in the partition's GDS,
+and `make check-drc-sram-pins` stands in for it. `make signoff` has not yet run to its end from a
 clean checkout: the flow of both levels alone takes about five hours (the top's detailed
 routing two to three of them), and the runs were taken stage by stage instead.
 

@@ -333,6 +333,16 @@ run used.
      - see `top_flow`_
      - 42,419 cells, 65%
      - `top_flow`_
+   * - P14
+     - partition
+     - P13 built again from an empty build folder (commit 2f52fa4, ECO route through the shared held-wiring file) and signed off with ``--record``: every figure equal to P13's, SIGNOFF PASS
+     - +21.4
+     - 0
+     - +7.5
+     - 0
+     - 0 (41 windows)
+     - 32,654 cells
+     - `partition_route`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

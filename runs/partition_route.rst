@@ -490,3 +490,34 @@ The ECO session itself (choosing the edits) ran through make, and the apply and 
 sessions of P12 and P13 were started by hand with the make rule's command lines while the
 scripts were finished; final, GDS and views were made by make.
 
+
+P14: the partition built again on a new machine
+===============================================
+
+The build folder of the machine that ran P1 to P13 was lost, so the partition was built again
+from an empty ``build/`` with ``make partition-views partition-image`` and then signed off
+(``signoff run signoff/fxm_partition.toml --out build/signoff/fxm_partition -j 4 --record``,
+61 minutes beside the top's routing). The stages up to global routing ran at four threads and
+detailed routing and the ECO at eight, as in P11. The scripts are those of commit 023d292,
+except that the held-wiring procedures of the ECO route moved into
+``flow/scripts/held_wiring.tcl`` (commit 2f52fa4), which the top's ECO route now shares.
+
+The build repeated P11 and P13 exactly:
+
+- detailed routing reached the same 17,054 violations after its first pass and ended with 0
+  after 1 h 19 min at eight threads, with 414,347 vias
+- the ECO chose the same 18 threshold swaps, six resized drivers, one slew buffer and one
+  moved clock pin, and ended at +8.3 ps setup and +2.6 ps hold on its own extraction
+- the route session through the shared file held 8,342 nets and hid 25,538, and went to 0
+  violations in 4 min 25 s
+- sign-off wrote the same figures to ``runs/signoff.csv`` as P13, which left the file unchanged
+
+::
+
+  SIGNOFF PASS fxm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+  setup_slack_ns=0.021377 hold_slack_ns=0.007523 power_mw=34.747 wire_length_um=3.1525e+05
+
+Mutants (28 of 30, 93.3%; control 90%) and coverage (99.63% of lines, 99.11% of branches) ran
+in the same sign-off. DRC drew the same 41 of 204 windows and found no marker outside the
+stock rules (47,268 stock markers).

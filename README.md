@@ -11,7 +11,7 @@ with staggered shift phases and a march BIST.
 
 ![Routed partition](doc/images/fxm_partition_routed.png)
 
-The routed partition (run P11), 169 x 114 um, M3 to M6 drawn by `make partition-image`: the
+The routed partition after its ECO (run P14, the layout of P13 built again), 169 x 114 um, M3 to M6 drawn by `make partition-image`: the
 GMP banks (west) and interleaver banks (east) under their M5 grid, with strap pairs at every row end, the frame builder and
 buffer logic in the centre channel between them. A picture of the placed cells coloured by
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).

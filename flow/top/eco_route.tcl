@@ -33,53 +33,11 @@ while {[check_antennas -report_file $top_build/logs/antennas_eco.rpt] > 0 && $re
   detailed_route {*}$route_options
   incr repair_rounds
 }
-
-# SHORTS WITH HELD NETS
-# A held net's fixed wire can lie where a new cell's pin must be reached, and
-# the router then leaves a short that it cannot mend (two on M2 in T13). Each
-# held net in a violation is routed again with the changed nets, from its own
-# guides, and the router runs once more.
-proc violations {} {
-  global top_build
-  set file [open $top_build/logs/route_eco_drc.rpt]
-  set text [read $file]
-  close $file
-  return [list [regexp -all {violation type} $text] [regexp -all -inline {net:[^ \n]+} $text]]
-}
-
-set release_rounds 0
-lassign [violations] count sources
-while {$count && $release_rounds < 2} {
-  set released 0
-  foreach source [lsort -unique $sources] {
-    set net [$block findNet [string range $source 4 end]]
-    if {$net eq "NULL" || ![dict exists $held $net]} continue
-    lassign [dict get $held $net] wire guides
-    dict unset held $net
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $wire attach $net
-    odb::dbWire_destroy $wire
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 to_term
-      set rect [odb::Rect]
-      $rect init $x1 $y1 $x2 $y2
-      set restored [odb::dbGuide_create $net $layer $via_layer $rect 0]
-      $restored setIsConnectedToTerm $to_term
-    }
-    lappend changed_nets $net
-    puts "ECO route: held net [$net getName] routed again"
-    incr released
-  }
-  if {!$released} break
-  detailed_route {*}$route_options
-  lassign [violations] count sources
-  incr release_rounds
-}
-if {$count} {
-  error "the ECO routes end with $count violations"
+set file [open $top_build/logs/route_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $file]]
+close $file
+if {$violations} {
+  error "the ECO routes end with $violations violations"
 }
 
 # HIDDEN WIRES AND HELD WIRING RETURNED

@@ -344,6 +344,17 @@ run used.
      - 32,654 cells
      - `partition_route`_
 
+   * - T13
+     - top
+     - T11's flow built again on P14 (equal to T11 up to global routing), detailed routing at twelve threads, the ECO sessions of T12, and a held route of the 10,331 changed nets that ends with two M2 shorts against held wires
+     - +13.5 (global route)
+     - 0
+     - +3.3 (global route)
+     - 0
+     - 2 router shorts
+     - see `top_flow`_
+     - `top_flow`_
+
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst
 .. _top_grid_ir: top_grid_ir.rst

@@ -859,3 +859,77 @@ not. The session that repairs setup last at SS must also be followed by a hold c
 
 On T12's netlist the top's scan shift simulation passes on all 24 chains (run C8,
 ``make check-scan-top``, 41,939 flops, 788 s) and its SLVT share is 15.5% of 42,419 cells.
+
+Built again with a held ECO route (T13)
+=======================================
+
+The machine's build folder was lost, so the top was built again from an empty ``build/`` on the
+rebuilt partition (P14, the layout of P13). Two changes to the flow came with it:
+
+- The ECO stage keeps the routed wires. A first session gives the changed nets new guides by
+  incremental global routing and works out every cell's pin access again
+  (``flow/top/eco_guides.tcl``), and a second routes only the changed nets, with every other
+  net held as special wiring or hidden, through the partition's held-wiring procedures, now
+  shared in ``flow/scripts/held_wiring.tcl`` (commit 2f52fa4).
+- Detailed routing takes twelve threads (commit 31a60db).
+
+The top's placement-stage views of the partition were written from the partition's clock-tree
+database, because ``make top-views`` ran before the partition's final database existed. The
+tree and every later stage used P14's hand-off views. The figures up to global routing equal
+T11's: -40.7 ps setup and -27.7 ps hold after the tree before repair, and -2.2 ps setup and
++3.3 ps hold at global route, +13.5 ps after repair. Detailed routing at twelve threads ended
+with no violation in 1 h 15 min (peak 32.4 GB), with 884,233 um of wire and 341,576 vias.
+
+The five ECO sessions took six minutes and found what T12's found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session (T13)
+     - Before
+     - Repair
+     - Nets to route
+   * - func, SS, with the fixes
+     - setup -13.1 ps (2), hold -29.2 ps (2)
+     - 49 port-register buffers, the test-clock buffer, 8 tie cells, 36 slew buffers, 2
+       threshold swaps, 11 hold buffers
+     - 200
+   * - func, FF
+     - hold -36.4 ps (865)
+     - 3,094 hold buffers
+     - 5,661
+   * - shift, FF
+     - hold -45.0 ps (9)
+     - 54 hold buffers
+     - 100
+   * - capture, FF
+     - hold -19.7 ps (1,209)
+     - 3,294 hold buffers
+     - 6,570
+   * - func, SS again
+     - setup -51.0 ps (5)
+     - 26 cells resized
+     - 13
+
+The guide session took one minute for 10,331 changed nets. The route session held 21,940 nets
+as special wiring and hid 14,502, and the router went from 564 violations after its first
+pass to two after its third, peaking at 11.8 GB, and then spent its remaining passes on them::
+
+  violation type: Short
+        srcs: net:net3871 net:net12247
+        bbox = (163.7950, 517.2300) - (163.8320, 517.2480) on Layer M2
+  violation type: Short
+        srcs: net:net6255 net:net12225
+        bbox = (161.6890, 886.5180) - (161.7710, 886.5360) on Layer M2
+
+Each short lies between a net of the ECO and a held wire that the router may not move, so the
+stage stopped there after 34 minutes. Releasing the held nets and calling the router again in
+the same session stopped it at once (``[ERROR DRT-0053] updateGCWorker cannot find frNet in
+DRWorker``), because the router keeps the nets it first read, so that change (commit b00c878)
+was taken back. The release needs sessions of its own: one that gives the shorted nets new
+guides, and another held route. Until then ``make top-final`` stops in the ECO route, which is
+listed in ``signoff/pending`` (``top_eco_route``).
+
+To measure the rest of T13, the route session was run once more by hand, from a copy of the
+script that writes the database with the two shorts instead of stopping, and the following
+stages were made with ``make -o build/top/5_eco.odb top-final top-image``.

@@ -25,7 +25,11 @@ and the P11 partition (T11) and then taken through a post-route ECO on its extra
 (T12). Its sign-off now misses on eight endpoints (-35.6 ps setup, -26.9 ps hold, down from
 up to 962 endpoints and -41.6 ps in T11) and on 92 slew pins up to 656 ps, while port-register
 skew and the test clock's slew pass. The IR budget of both levels passes in func and shift
-(`make check-ir`, on T11). The details of the top's runs and sign-off, including DRC, are in
+(`make check-ir`, on T11). Both levels were then built again from an empty build folder. The
+partition repeated P13 figure for figure and again ends SIGNOFF PASS (P14). The top (T13)
+repeated T11 up to global routing, and its ECO stage now routes only the changed nets with every
+other wire kept, but that route ends with two M2 shorts against kept wires, so `make top-final`
+stops there (pending). The details of the top's runs and sign-off, including DRC, are in
 [runs/top_flow.rst](runs/top_flow.rst).
 
 ![Routed top](doc/images/fxm_top_routed.png)

@@ -156,11 +156,22 @@ $(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,flow/top/
 	done
 
 # The changed nets get new guides and the cells new pin access in one session,
-# and the detailed router runs in a second, with the other nets held.
+# and the detailed router runs in a second, with the other nets held. Nets
+# that the route leaves shorted against held wires get a second pair of
+# sessions of their own.
+TOP_ECO_ROUTE := TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 8 -exit flow/top/eco_route.tcl
+
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,flow/top/eco_guides.tcl flow/top/eco_route.tcl flow/scripts/held_wiring.tcl) $(call stamp,$(TOP_COMMON))
-	ECO_FROM=5_eco_edits $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | tee $(TOP_LOGS)/eco_guides.log
-	ECO_FROM=5_eco_guides TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 8 -exit flow/top/eco_route.tcl 2>&1 | \
-		tee $(TOP_LOGS)/eco_route.log
+	ECO_FROM=5_eco_edits ECO_NETS='changed_*.txt' ECO_TO=5_eco_guides $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
+		tee $(TOP_LOGS)/eco_guides.log
+	ECO_FROM=5_eco_guides ECO_TO=5_eco_routed ECO_LAST=0 $(TOP_ECO_ROUTE) 2>&1 | tee $(TOP_LOGS)/eco_route.log
+	if [ -s $(TOP_BUILD)/eco/shorted.txt ]; then \
+		ECO_FROM=5_eco_routed ECO_NETS=shorted.txt ECO_TO=5_eco_guides_shorted $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
+			tee $(TOP_LOGS)/eco_guides_shorted.log; \
+		ECO_FROM=5_eco_guides_shorted ECO_TO=5_eco ECO_LAST=1 $(TOP_ECO_ROUTE) 2>&1 | tee $(TOP_LOGS)/eco_route_shorted.log; \
+	else \
+		cp $(TOP_BUILD)/5_eco_routed.odb $@; \
+	fi
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/final.log

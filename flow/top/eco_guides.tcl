@@ -5,8 +5,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # CHANGED NETS
+# The ECO sessions' lists, or the nets that a held route left shorted
 set changed {}
-foreach file [glob $top_build/eco/changed_*.txt] {
+foreach file [glob $top_build/eco/$::env(ECO_NETS)] {
   set channel [open $file]
   foreach name [split [string trim [read $channel]] \n] {
     dict set changed $name 1
@@ -65,4 +66,4 @@ foreach access_point [$block getAccessPoints] {
 }
 pin_access
 
-write_db $top_build/5_eco_guides.odb
+write_db $top_build/$::env(ECO_TO).odb

@@ -33,12 +33,27 @@ while {[check_antennas -report_file $top_build/logs/antennas_eco.rpt] > 0 && $re
   detailed_route {*}$route_options
   incr repair_rounds
 }
+
+# SHORTS WITH HELD WIRES
+# A held wire can lie where a new cell's pin must be reached, and the router
+# may not move it (two M2 shorts in T13). The nets of every violation are
+# listed, and unless this is the last round, they get new guides and a held
+# route of their own in the next sessions. Released in this session, the
+# router stopped (DRT-0053), since it keeps the nets it first read.
 set file [open $top_build/logs/route_eco_drc.rpt]
-set violations [regexp -all {violation type} [read $file]]
+set report [read $file]
 close $file
-if {$violations} {
+set violations [regexp -all {violation type} $report]
+set shorted [lsort -unique [lmap source [regexp -all -inline {net:[^ \n]+} $report] {string range $source 4 end}]]
+if {$violations && $::env(ECO_LAST)} {
   error "the ECO routes end with $violations violations"
 }
+set file [open $top_build/eco/shorted.txt w]
+foreach name $shorted {
+  puts $file $name
+}
+close $file
+puts "ECO route: $violations violations, [llength $shorted] nets to route again"
 
 # HIDDEN WIRES AND HELD WIRING RETURNED
 check_hidden_wires $changed_nets $hidden
@@ -54,4 +69,4 @@ if {![design_is_routed -verbose]} {
 global_connect
 report_design_area
 
-write_db $top_build/5_eco.odb
+write_db $top_build/$::env(ECO_TO).odb

@@ -21,6 +21,25 @@ foreach file [glob $top_build/eco/$::env(ECO_NETS)] {
 # The other nets keep their wires and guides.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
+# A net that an ECO session added has no guides, and the incremental router
+# passes over it even when a pin is connected again (6,547 nets in T13). Such
+# a net is made again inside the incremental window, under its own name.
+proc remake_net {net} {
+  global block
+  set name [$net getName]
+  set type [$net getSigType]
+  set pins [concat [$net getITerms] [$net getBTerms]]
+  set fresh [odb::dbNet_create $block ${name}_remade]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  $fresh setSigType $type
+}
+
 set rerouted 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -31,15 +50,32 @@ foreach name [dict keys $changed] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  if {[llength [$net getGuides]]} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } else {
+    remake_net $net
   }
   incr rerouted
 }
 puts "ECO route: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $top_build/logs/congestion_eco.rpt
+
+# Every changed net must have guides now
+set unguided 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && ![llength [$net getGuides]] &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "ECO route: $unguided changed nets have no guides"
+}
 
 # PIN ACCESS
 # Swapped and new cells keep stale access points, on which the detailed router

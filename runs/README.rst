@@ -346,7 +346,7 @@ run used.
 
    * - T13
      - top
-     - T11's flow built again on P14 (equal to T11 up to global routing), detailed routing at twelve threads, the ECO sessions of T12, and a held route of the 10,331 changed nets that ends with two M2 shorts against held wires
+     - T11's flow built again on P14 (equal to T11 up to global routing), detailed routing at twelve threads, the ECO sessions of T12, and a held route that left the 6,547 nets added by the ECO without guides and ended with two M2 shorts
      - +13.5 (global route)
      - 0
      - +3.3 (global route)

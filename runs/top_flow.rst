@@ -926,10 +926,24 @@ Each short lies between a net of the ECO and a held wire that the router may not
 stage stopped there after 34 minutes. Releasing the held nets and calling the router again in
 the same session stopped it at once (``[ERROR DRT-0053] updateGCWorker cannot find frNet in
 DRWorker``), because the router keeps the nets it first read, so that change (commit b00c878)
-was taken back. The release needs sessions of its own: one that gives the shorted nets new
-guides, and another held route. Until then ``make top-final`` stops in the ECO route, which is
-listed in ``signoff/pending`` (``top_eco_route``).
+was taken back.
 
-To measure the rest of T13, the route session was run once more by hand, from a copy of the
-script that writes the database with the two shorts instead of stopping, and the following
-stages were made with ``make -o build/top/5_eco.odb top-final top-image``.
+The route session was then run by hand from a copy of the script that writes the database
+despite the two shorts. Its route check failed instead: ``[WARNING ODB-0232] Net
+port_delay_1_2_net12422 is not routed``, and over a thousand more. A probe of the guide
+session's database found guides on only 3,784 of the 10,331 changed nets. The 6,547 without
+guides are the nets that the ECO sessions added (the port-register clock buffers' and the hold
+buffers' nets): the incremental global router passes over a net that it never routed, even
+when one of its pins is connected again. The detailed router therefore saw only the changed
+nets that had existed before, and the two shorts were found among those alone.
+
+Two changes follow (commits 41117db and 355cf26):
+
+- The guide session makes each changed net without guides again, under its own name, inside
+  the incremental window, and stops if any changed net is left without guides. Run on T13's
+  edits, it gave every one of the 10,331 nets guides in about two minutes.
+- The route session lists the nets of any violation it ends with and writes its database, and
+  those nets get a guide session and a held route of their own, which must end clean.
+
+Until a held route of the top ends clean and routed, ``make top-final`` stops in the ECO route,
+which is listed in ``signoff/pending`` (``top_eco_route``).

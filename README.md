@@ -28,8 +28,8 @@ skew and the test clock's slew pass. The IR budget of both levels passes in func
 (`make check-ir`, on T11). Both levels were then built again from an empty build folder. The
 partition repeated P13 figure for figure and again ends SIGNOFF PASS (P14). The top (T13)
 repeated T11 up to global routing, and its ECO stage now routes only the changed nets with every
-other wire kept, but that route ends with two M2 shorts against kept wires, so `make top-final`
-stops there (pending). The details of the top's runs and sign-off, including DRC, are in
+other wire kept. In T13 that route left the nets that the ECO added without guides and ended
+with two M2 shorts, so `make top-final` has not yet passed it (pending). The details of the top's runs and sign-off, including DRC, are in
 [runs/top_flow.rst](runs/top_flow.rst).
 
 ![Routed top](doc/images/fxm_top_routed.png)

@@ -945,5 +945,9 @@ Two changes follow (commits 41117db and 355cf26):
 - The route session lists the nets of any violation it ends with and writes its database, and
   those nets get a guide session and a held route of their own, which must end clean.
 
-Until a held route of the top ends clean and routed, ``make top-final`` stops in the ECO route,
-which is listed in ``signoff/pending`` (``top_eco_route``).
+The held route that followed, on the guides of all 10,331 nets (21,955 nets held, 14,487
+hidden), went from 1,268 violations after its first pass to 178 after its second and 80 after
+its fifth, and was still at 80 when this record was written, so the second pair of sessions for
+the nets in violation has not run yet. Until a held route of the top ends clean and routed,
+``make top-final`` stops in the ECO route, which is listed in ``signoff/pending``
+(``top_eco_route``).

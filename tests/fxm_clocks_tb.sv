@@ -202,8 +202,18 @@ module fxm_clocks_tb;
   // SCAN ENABLE OVER THE PHASE PULSES
   // Sampled mid-cycle, so a phase edge must find scan_en_int high in the
   // half cycle before it as well as through the pulse.
+  //
+  // The shift and capture constraints take no hold check from scan_en_int on
+  // the edges that these checks keep free: no phase rises on an edge at which
+  // scan_en_int rises or falls, and no output clock rises on an edge at which
+  // it falls.
   logic       enable_before = 0;
   logic [3:0] phase_before = 0;
+  realtime    test_rise = 0;
+
+  always @(posedge clk_test) begin
+    test_rise = $realtime;
+  end
 
   always @(negedge clk_test) begin
     if (test_mode) begin
@@ -213,6 +223,16 @@ module fxm_clocks_tb;
         end
         if (phase[k] && !phase_before[k] && !enable_before) begin
           fail($sformatf("phase %0d rose with scan_en_int low before the edge", k));
+        end
+        if (phase[k] && !phase_before[k] && scan_en_int !== enable_before) begin
+          fail($sformatf("phase %0d rose on the edge at which scan_en_int %s", k, scan_en_int ? "rose" : "fell"));
+        end
+      end
+      if (enable_before && !scan_en_int) begin
+        for (int i = 0; i < OUTPUTS; i++) begin
+          if (near(out_rise[i], test_rise)) begin
+            fail($sformatf("%s rose on the edge at which scan_en_int fell", output_name(i)));
+          end
         end
       end
     end

@@ -30,6 +30,8 @@ NEGATIVE_XCHECK := $(NEGATIVE_BUILD)/xcheck
 NEGATIVE_CLOCKS := $(NEGATIVE_BUILD)/clocks
 NEGATIVE_READY := $(NEGATIVE_BUILD)/ready
 NEGATIVE_RESET := $(NEGATIVE_BUILD)/reset
+NEGATIVE_ENABLE := $(NEGATIVE_BUILD)/enable
+NEGATIVE_SELECT := $(NEGATIVE_BUILD)/select
 
 test-negative:
 	rm -rf $(NEGATIVE_BUILD)
@@ -60,9 +62,31 @@ test-negative:
 	@status=0; \
 	$(SIMULATE) $(NEGATIVE_CLOCKS)/sim fxm_clocks_tb CLOCKS \
 	  $(patsubst rtl/%,$(NEGATIVE_CLOCKS)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
-	  tests/fxm_clocks_tb.sv || status=$$?; \
-	if [ $$status -ne 1 ]; then \
+	  tests/fxm_clocks_tb.sv > $(NEGATIVE_CLOCKS)/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "phase [0-3] rose on the edge at which scan_en_int fell" $(NEGATIVE_CLOCKS)/sim.log; then \
 	  echo "test-negative: the clock check missed scan_en_int taken from the retimed enable" >&2; \
+	  exit 1; \
+	fi
+	rm -rf $(NEGATIVE_ENABLE) && mkdir -p $(NEGATIVE_ENABLE)
+	cp -r rtl $(NEGATIVE_ENABLE)/
+	patch -s -p1 -d $(NEGATIVE_ENABLE) < tests/cases/clocks_enable_on_first_phase.patch
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_ENABLE)/sim fxm_clocks_tb CLOCKS \
+	  $(patsubst rtl/%,$(NEGATIVE_ENABLE)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
+	  tests/fxm_clocks_tb.sv > $(NEGATIVE_ENABLE)/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "rose on the edge at which scan_en_int rose" $(NEGATIVE_ENABLE)/sim.log; then \
+	  echo "test-negative: the clock check missed scan_en_int rising with the first phase 0 edge" >&2; \
+	  exit 1; \
+	fi
+	rm -rf $(NEGATIVE_SELECT) && mkdir -p $(NEGATIVE_SELECT)
+	cp -r rtl $(NEGATIVE_SELECT)/
+	patch -s -p1 -d $(NEGATIVE_SELECT) < tests/cases/clocks_select_without_retiming.patch
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_SELECT)/sim fxm_clocks_tb CLOCKS \
+	  $(patsubst rtl/%,$(NEGATIVE_SELECT)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
+	  tests/fxm_clocks_tb.sv > $(NEGATIVE_SELECT)/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "top_clk rose on the edge at which scan_en_int fell" $(NEGATIVE_SELECT)/sim.log; then \
+	  echo "test-negative: the clock check missed the clock selects returning on the edge at which scan_en_int falls" >&2; \
 	  exit 1; \
 	fi
 	rm -rf $(NEGATIVE_RESET) && mkdir -p $(NEGATIVE_RESET)

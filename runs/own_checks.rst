@@ -592,3 +592,65 @@ partitions' registers (C7). The hold misses in func at FF lie behind the reset r
 partitions 2 and 3, as in sign-off. In shift the worst stay inside the partitions' ring nodes,
 from ``cm_ack`` to its synchronizer on a D pin that shift does not select (C7), now up to
 -60.7 ps, and one crossing misses hold by 5.1 ps at FF.
+
+The scan enable timed in shift and capture (C9)
+===============================================
+
+The specification keeps the paths from the ``scan_en_int`` register timed in shift and capture,
+while the committed shift and capture SDCs hold its driver constant. We timed them on T13's
+routed database before its ECO (``build/top/5_route.odb`` with the ECO stage's extraction), one
+corner a session, with the case analysis removed and two hold exceptions that the clock bench
+now checks (commit 6d44854): no phase rises on a test edge at which ``scan_en_int`` rises or
+falls, and no output clock rises on an edge at which it falls. ``make test-clocks`` passes
+with the new checks, and ``make test-negative`` fails each of them on its fault case.
+
+.. list-table:: Paths from the ``scan_en_int`` register (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Hold endpoints failing
+   * - shift
+     - SS / TT / FF
+     - +179.7 / +286.4 / +352.4
+     - +930.7 / +838.2 / +784.6
+     - 0
+   * - capture
+     - SS
+     - +179.7
+     - -384.0
+     - 6,479 of 6,491
+   * - capture
+     - TT
+     - +286.4
+     - -332.2
+     - 6,485
+   * - capture
+     - FF
+     - +352.4
+     - -297.3
+     - 6,490
+
+Shift needs its exception: without it, the same-edge hold against the phases, which the
+parked generator never produces, fails on 6,593 endpoints by up to 540.8 ps at SS. Capture
+shows a real race. ``scan_en_int`` rises on a test edge that is still a capture edge, because
+the muxes move to the phases half a cycle later. Its register sits near the ``clk_test`` port
+(about 60 ps of latency) while the scan flops' clock comes through the mux and the top's tree
+(about 744 ps at SS), so the new enable reaches the scan-enable pins about 400 ps before the
+edge that must still capture with the old one. The last capture edge of each capture window is
+therefore undetermined at the top's own registers (``u_lane_switch/active_select[0]/SE`` worst).
+Flat timing of both netlists (one nominal SPEF for every corner, not sign-off) shows the same
+race inside the partitions, -280.0 ps at the scan-enable pins and -202.1 ps at the SRAM
+``ce_in`` pins at SS, on 11,150 endpoints at SS and 19,244 at FF, while flat shift passes.
+
+Every other path kept its figures and endpoints with the new SDCs. The partitions' views are
+written from the func SDC, which holds ``scan_en`` at 0, so the top times no check at the
+partitions' ``scan_en`` pins, and the partition's capture SDC holds it at 0 too.
+
+Buffering the enable does not close the race: it needs about 500 ps more at FF, and the
+partitions' scan-enable pins have +373 ps of setup in shift at SS. Registering ``scan_en_int``
+and the clock selects on the falling edge of ``clk_test`` would give half a test cycle of hold
+margin, but the RTL is frozen and that change has been neither made nor simulated. The SDCs
+stay as committed, and the miss stands in ``signoff/pending`` as ``scan_en_int_paths``.

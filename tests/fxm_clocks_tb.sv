@@ -203,10 +203,9 @@ module fxm_clocks_tb;
   // Sampled mid-cycle, so a phase edge must find scan_en_int high in the
   // half cycle before it as well as through the pulse.
   //
-  // The shift and capture constraints take no hold check from scan_en_int on
-  // the edges that these checks keep free: no phase rises on an edge at which
-  // scan_en_int rises or falls, and no output clock rises on an edge at which
-  // it falls.
+  // Hold from scan_en_int needs no check on the edges that these checks keep
+  // free: no phase rises on an edge at which scan_en_int rises or falls, and
+  // no output clock rises on an edge at which it falls.
   logic       enable_before = 0;
   logic [3:0] phase_before = 0;
   realtime    test_rise = 0;

@@ -159,7 +159,7 @@ $(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,flow/top/
 # and the detailed router runs in a second, with the other nets held. Nets
 # that the route leaves shorted against held wires get a second pair of
 # sessions of their own.
-TOP_ECO_ROUTE := TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 8 -exit flow/top/eco_route.tcl
+TOP_ECO_ROUTE := TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 12 -exit flow/top/eco_route.tcl
 
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,flow/top/eco_guides.tcl flow/top/eco_route.tcl flow/scripts/held_wiring.tcl) $(call stamp,$(TOP_COMMON))
 	ECO_FROM=5_eco_edits ECO_NETS='changed_*.txt' ECO_TO=5_eco_guides $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \

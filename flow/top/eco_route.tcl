@@ -20,11 +20,17 @@ source flow/scripts/held_wiring.tcl
 lassign [hold_wiring [window_of $changed_nets]] held hidden
 
 # DETAILED ROUTE
-# Jumpers for antennas are routed in the same held state.
+# Jumpers for antennas are routed in the same held state. The first round
+# stops after the router's seventh pass (the count starts at 0). In T13 it
+# went 1,268 -> 178 -> 124 -> 82 -> 80 -> 80 -> 74 violations, all M2 shorts
+# between an ECO net and a held wire at the end, and its pass of stubborn
+# tiles took 18 minutes and 41 GB. The nets of each violation, held ones
+# too, are routed again in the second round, which ended clean after six.
 set route_options [list \
   -output_drc $top_build/logs/route_eco_drc.rpt \
   -output_maze $top_build/logs/route_eco_maze.log \
   -no_pin_access \
+  -droute_end_iter [expr {$::env(ECO_LAST) ? 16 : 6}] \
   -verbose 1]
 detailed_route {*}$route_options
 set repair_rounds 0

@@ -199,6 +199,11 @@ ci: ci-partition $(CI_TOP)
 # A miss does not stop the rest: each verdict goes to verdicts.txt, and the
 # target fails if any configuration fails or any own check does.
 SIGNOFF_BUILD := build/signoff
+
+# The top is judged on the partition's hand-off views and on the abstract that
+# its layout was built on. The configuration's own paths are the placement
+# views, which are all that exist where only the early runs are made.
+TOP_SIGNOFF_VARS = -D partition_views=$(PARTITION_VIEWS) -D partition_abstract=$(TOP_TREE_VIEWS)
 SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml
 OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
 	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault \
@@ -219,7 +224,8 @@ signoff-run:
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j $(NUM_CORES) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
+	  vars=; [ $$name = fxm_top ] && vars="$(TOP_SIGNOFF_VARS) -D partition_report=$(SIGNOFF_BUILD)/fxm_partition/report.json"; \
+	  $(SIGNOFF) run $$config $$vars -j $(NUM_CORES) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
 	  echo "$$name: $$(grep '^SIGNOFF' $(SIGNOFF_BUILD)/$$name.log | tail -1)" >> $(SIGNOFF_BUILD)/verdicts.txt; \
 	done; \
 	if $(MAKE) --no-print-directory power-signoff > $(SIGNOFF_BUILD)/power-signoff.log 2>&1; then \

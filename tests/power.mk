@@ -73,11 +73,11 @@ power-partition-shift:
 	$(SIGNOFF) run signoff/fxm_partition.toml $(SHIFT_POWER) --only power,ir -j 3 --out build/signoff_power_partition_shift
 
 power-top-func: power-partition-func
-	$(SIGNOFF) run signoff/fxm_top.toml -D partition_report=$(call POWER_REPORT,partition_func) \
+	$(SIGNOFF) run signoff/fxm_top.toml $(TOP_SIGNOFF_VARS) -D partition_report=$(call POWER_REPORT,partition_func) \
 		--only power,ir -j 3 --out build/signoff_power_top_func
 
 power-top-shift: power-partition-shift
-	$(SIGNOFF) run signoff/fxm_top.toml $(SHIFT_POWER) -D partition_report=$(call POWER_REPORT,partition_shift) \
+	$(SIGNOFF) run signoff/fxm_top.toml $(TOP_SIGNOFF_VARS) $(SHIFT_POWER) -D partition_report=$(call POWER_REPORT,partition_shift) \
 		--only power,ir -j 3 --out build/signoff_power_top_shift
 
 # IR BUDGET

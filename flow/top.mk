@@ -133,47 +133,78 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(call stamp,flow/top/
 
 # POST-ROUTE ECO
 # One session for each mode and corner that missed in sign-off, on the wires
-# extracted from the routed top, then the changed nets are routed again.
+# extracted from the routed top, then the changed nets are routed again. The
+# last round, on the wires of the first, mends the slews and port registers
+# that the first left and repairs setup before its hold sessions.
 TOP_ECO_SESSIONS := \
-	func:slow:5_route:5_eco_func_slow \
-	func:fast:5_eco_func_slow:5_eco_func_fast \
-	shift:fast:5_eco_func_fast:5_eco_shift_fast \
-	capture:fast:5_eco_shift_fast:5_eco_capture_fast \
-	func:slow:5_eco_capture_fast:5_eco_edits
+	func:slow:5_route:5_eco_func_slow:first \
+	func:fast:5_eco_func_slow:5_eco_func_fast:none \
+	shift:fast:5_eco_func_fast:5_eco_shift_fast:none \
+	capture:fast:5_eco_shift_fast:5_eco_capture_fast:none \
+	func:slow:5_eco_capture_fast:5_eco_edits:none
+TOP_ECO_LAST_SESSIONS := \
+	func:slow:5_eco:5_eco_last_func_slow:last \
+	func:fast:5_eco_last_func_slow:5_eco_last_func_fast:none \
+	shift:fast:5_eco_last_func_fast:5_eco_last_shift_fast:none \
+	capture:fast:5_eco_last_shift_fast:5_eco_last_edits:none
 
-$(TOP_BUILD)/eco/route.spef: $(TOP_BUILD)/5_route.odb $(call stamp,flow/top/eco_extract.tcl)
-	$(TOP_STAGE) flow/top/eco_extract.tcl 2>&1 | tee $(TOP_LOGS)/eco_extract.log
-
-$(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,flow/top/eco.tcl flow/top/eco_fixes.tcl) $(call stamp,$(TOP_COMMON))
-	rm -f $(TOP_BUILD)/eco/changed_*.txt
-	set -e; fixes=1; for session in $(TOP_ECO_SESSIONS); do \
-		IFS=: read mode corner from to <<< "$$session"; \
-		ECO_MODE=$$mode ECO_CORNER=$$corner ECO_STEP=$$to ECO_FROM=$$from ECO_TO=$$to \
+# $(call eco-sessions,SESSIONS,SPEF)
+define eco-sessions
+	set -e; for session in $(1); do \
+		IFS=: read mode corner from to fixes <<< "$$session"; \
+		ECO_MODE=$$mode ECO_CORNER=$$corner ECO_STEP=$$to ECO_FROM=$$from ECO_TO=$$to ECO_SPEF=$(2) \
 			ECO_FIXES=$$fixes $(TOP_STAGE) flow/top/eco.tcl > $(TOP_LOGS)/$$to.log 2>&1 || \
 			{ tail -20 $(TOP_LOGS)/$$to.log; exit 1; }; \
 		grep "^ECO " $(TOP_LOGS)/$$to.log; \
-		fixes=0; \
 	done
+endef
 
 # The changed nets get new guides and the cells new pin access in one session,
 # and the detailed router runs in a second, with the other nets held. Nets
 # that the route leaves shorted against held wires get a second pair of
 # sessions of their own.
+# $(call eco-route,FROM,NET LISTS,TO)
 TOP_ECO_ROUTE := TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 12 -exit flow/top/eco_route.tcl
 
-$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,flow/top/eco_guides.tcl flow/top/eco_route.tcl flow/scripts/held_wiring.tcl) $(call stamp,$(TOP_COMMON))
-	ECO_FROM=5_eco_edits ECO_NETS='changed_*.txt' ECO_TO=5_eco_guides $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
-		tee $(TOP_LOGS)/eco_guides.log
-	ECO_FROM=5_eco_guides ECO_TO=5_eco_routed ECO_LAST=0 $(TOP_ECO_ROUTE) 2>&1 | tee $(TOP_LOGS)/eco_route.log
+define eco-route
+	ECO_FROM=$(1) ECO_NETS='$(2)' ECO_TO=$(3)_guides $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
+		tee $(TOP_LOGS)/$(3)_guides.log
+	ECO_FROM=$(3)_guides ECO_TO=$(3)_routed ECO_LAST=0 $(TOP_ECO_ROUTE) 2>&1 | tee $(TOP_LOGS)/$(3)_route.log
 	if [ -s $(TOP_BUILD)/eco/shorted.txt ]; then \
-		ECO_FROM=5_eco_routed ECO_NETS=shorted.txt ECO_TO=5_eco_guides_shorted $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
-			tee $(TOP_LOGS)/eco_guides_shorted.log; \
-		ECO_FROM=5_eco_guides_shorted ECO_TO=5_eco ECO_LAST=1 $(TOP_ECO_ROUTE) 2>&1 | tee $(TOP_LOGS)/eco_route_shorted.log; \
+		ECO_FROM=$(3)_routed ECO_NETS=shorted.txt ECO_TO=$(3)_guides_shorted $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
+			tee $(TOP_LOGS)/$(3)_guides_shorted.log; \
+		ECO_FROM=$(3)_guides_shorted ECO_TO=$(3) ECO_LAST=1 $(TOP_ECO_ROUTE) 2>&1 | tee $(TOP_LOGS)/$(3)_route_shorted.log; \
 	else \
-		cp $(TOP_BUILD)/5_eco_routed.odb $@; \
+		cp $(TOP_BUILD)/$(3)_routed.odb $(TOP_BUILD)/$(3).odb; \
 	fi
+endef
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
+TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/eco_fixes.tcl flow/top/eco_last_fixes.tcl flow/top/port_registers.tcl
+TOP_ECO_ROUTE_SCRIPTS := flow/top/eco_guides.tcl flow/top/eco_route.tcl flow/scripts/held_wiring.tcl
+
+$(TOP_BUILD)/eco/route.spef: $(TOP_BUILD)/5_route.odb $(call stamp,flow/top/eco_extract.tcl)
+	ECO_EXTRACT_FROM=5_route ECO_SPEF=route.spef $(TOP_STAGE) flow/top/eco_extract.tcl 2>&1 | \
+		tee $(TOP_LOGS)/eco_extract.log
+
+$(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,$(TOP_ECO_SCRIPTS)) $(call stamp,$(TOP_COMMON))
+	rm -f $(TOP_BUILD)/eco/changed_*.txt
+	$(call eco-sessions,$(TOP_ECO_SESSIONS),route.spef)
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,$(TOP_ECO_ROUTE_SCRIPTS)) $(call stamp,$(TOP_COMMON))
+	$(call eco-route,5_eco_edits,changed_5_eco_*.txt,5_eco)
+
+$(TOP_BUILD)/eco/eco.spef: $(TOP_BUILD)/5_eco.odb $(call stamp,flow/top/eco_extract.tcl)
+	ECO_EXTRACT_FROM=5_eco ECO_SPEF=eco.spef $(TOP_STAGE) flow/top/eco_extract.tcl 2>&1 | \
+		tee $(TOP_LOGS)/eco_last_extract.log
+
+$(TOP_BUILD)/5_eco_last_edits.odb: $(TOP_BUILD)/eco/eco.spef $(call stamp,$(TOP_ECO_SCRIPTS)) $(call stamp,$(TOP_COMMON))
+	rm -f $(TOP_BUILD)/eco/changed_5_eco_last_*.txt
+	$(call eco-sessions,$(TOP_ECO_LAST_SESSIONS),eco.spef)
+
+$(TOP_BUILD)/5_eco_last.odb: $(TOP_BUILD)/5_eco_last_edits.odb $(call stamp,$(TOP_ECO_ROUTE_SCRIPTS)) $(call stamp,$(TOP_COMMON))
+	$(call eco-route,5_eco_last_edits,changed_5_eco_last_*.txt,5_eco_last)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco_last.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/final.log
 
 # GDS

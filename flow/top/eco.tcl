@@ -8,11 +8,10 @@ source flow/top/top_common.tcl
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 set step $::env(ECO_STEP)
+set fixes [expr {[info exists ::env(ECO_FIXES)] ? $::env(ECO_FIXES) : 0}]
 set ::clock_tree_built 1
 read_db $top_build/$::env(ECO_FROM).odb
 read_top_libraries $corner
-read_top_sdc constraints/top_$mode.sdc
-set_top_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -32,9 +31,16 @@ proc escape_names {from to} {
   }
 }
 
+# The SDC is read after the parasitics, because the input and output delays
+# count from the register nearest the mean clock arrival, which the SDC
+# chooses when it is read. Read before them in T13's first round, it chose a
+# register 36 ps earlier than sign-off's, and the port paths read 38 ps better
+# than in sign-off (-4.2 against -42.5 ps on cli5_valid, final layout).
 sta::set_analysis_type_cmd on_chip_variation
 escape_names / \\/
-read_spef $top_build/eco/route.spef
+read_spef $top_build/eco/$::env(ECO_SPEF)
+read_top_sdc constraints/top_$mode.sdc
+set_top_layers
 
 proc report_eco {label} {
   global step
@@ -96,16 +102,21 @@ proc changed_nets {before} {
 set before [layout_state]
 report_eco before
 
-if {[info exists ::env(ECO_FIXES)] && $::env(ECO_FIXES) == 1} {
+if {$fixes eq "first"} {
   source flow/top/eco_fixes.tcl
+} elseif {$fixes eq "last"} {
+  source flow/top/eco_last_fixes.tcl
 }
 
 # TIMING REPAIR
 # Setup is repaired at the slow corner of the functional mode, first and again
-# last, after the hold buffers of the other sessions, which it must not take
-# out.
+# last in the first round, after the hold buffers of the other sessions, which
+# it must not take out there. The last round's setup session comes before its
+# hold sessions, so it may take out buffers, hold buffers on the client valid
+# inputs among them.
 if {$mode eq "func" && $corner eq "slow"} {
-  repair_timing -setup -setup_margin 5 -skip_crit_vt_swap -skip_buffer_removal -verbose
+  set keep [expr {$fixes eq "last" ? {} : {-skip_buffer_removal}}]
+  repair_timing -setup -setup_margin 5 -skip_crit_vt_swap {*}$keep -verbose
 }
 hold_repair 10
 

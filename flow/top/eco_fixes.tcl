@@ -3,24 +3,7 @@
 # their mean clock arrival at every corner. Those more than 30 ps early at the
 # slow corner get a clock buffer of their own, shared by the registers of one
 # leaf. The ring clock's allow 500 ps and pass.
-proc port_registers {} {
-  set inputs [get_ports {cli*_data[*] cli*_valid}]
-  set outputs [get_ports {cli*_ready lane*_data[*] lane*_start lane_mode[*]}]
-  set registers {}
-  foreach pin [concat [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled] \
-                 [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled]] {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects [$pin instance]] {
-      set arrival [get_property $clock_pin arrival_max_rise]
-      if {[get_property $clock_pin name] eq "CLK" && [string is double -strict $arrival] && abs($arrival) < 1e5} {
-        dict set registers [get_full_name $clock_pin] $clock_pin
-      }
-    }
-  }
-  return [dict values $registers]
-}
+source flow/top/port_registers.tcl
 
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]

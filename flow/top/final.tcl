@@ -1,6 +1,6 @@
 source flow/top/top_common.tcl
 
-read_db $top_build/5_eco.odb
+read_db $top_build/5_eco_last.odb
 set block [ord::get_db_block]
 
 # SUPPLY CONNECTIONS
@@ -45,12 +45,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_build/6_final.spef
 
 # FINAL TIMING
-# The SPEF is read after the constraints, whose port loads it would otherwise
-# miss, and once for each corner.
+# The SPEF is read once for each corner, and the constraints after it, as in
+# sign-off, since the port delays count from the register nearest the mean
+# clock arrival when they are read.
 set ::clock_tree_built 1
 read_top_libraries {slow fast}
-read_top_sdc constraints/top_func.sdc
-set_top_layers
 
 # The SPEF reader takes a divider in a name for a level of hierarchy, which
 # the flat database does not have, so it found none of the cells and nets
@@ -65,4 +64,6 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 read_spef -corner slow $top_build/6_final.spef
 read_spef -corner fast $top_build/6_final.spef
+read_top_sdc constraints/top_func.sdc
+set_top_layers
 report_top_timing final

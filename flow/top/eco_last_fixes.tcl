@@ -1,0 +1,133 @@
+# PORT REGISTERS
+# Sign-off measures each register's clock arrival midway between its early
+# and late arrival, against the mean over all the clock's registers. After
+# the first round of T13, 67 port registers lay more than 44.4 ps late at the
+# slow corner, up to 47.2 ps, all on the leaves of one tap of the core tree
+# (top_clk_tap4_east_south). A clock buffer whose port registers all lie
+# more than 30 ps late takes the SLVT flavour, which keeps its pins and wires.
+source flow/top/port_registers.tcl
+
+proc middle_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+proc clock_sinks {inst} {
+  set sinks {}
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_clock_buffer [$iterm getInst]]} {
+      lappend sinks {*}[clock_sinks [$iterm getInst]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set port_late 30
+set port_window 40
+set mean [mean_clock_arrival clk_core]
+set arrivals {}
+foreach pin [port_registers] {
+  dict set arrivals [sta::sta_to_db_pin $pin] [middle_arrival $pin]
+}
+set buffers {}
+dict for {iterm arrival} $arrivals {
+  if {$arrival <= $mean + $port_window} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+    dict set buffers [[$driver getInst] getName] [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+set swapped 0
+dict for {name buffer} $buffers {
+  set ports {}
+  foreach sink [clock_sinks $buffer] {
+    if {[dict exists $arrivals $sink]} {
+      lappend ports [dict get $arrivals $sink]
+    }
+  }
+  if {![llength $ports] || [tcl::mathfunc::min {*}$ports] <= $mean + $port_late} {
+    continue
+  }
+  set master [regsub {_ASAP7_75t_(L|R)$} [[$buffer getMaster] getName] {_ASAP7_75t_SL}]
+  if {$master ne [[$buffer getMaster] getName]} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    puts "ECO port registers: $name to $master for [llength $ports] port registers"
+    incr swapped
+  }
+}
+puts [format "ECO port registers: mean %.1f ps, %d clock buffers above late registers, %d swapped" \
+  $mean [dict size $buffers] $swapped]
+
+# SLEW
+# repair_design reads no wire parasitics in these sessions (EST-0027), so the
+# first round left 53 pins over the 320 ps limit on nets of up to 180 um, some
+# of them behind the BUFx2 that it had added. Each net with loads over 290 ps
+# on the extracted wires gets a buffer halfway between its driver and those
+# loads, which take it.
+set slew_limit 290
+set_max_transition $slew_limit [current_design]
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+set by_name {}
+foreach inst [$block getInsts] {
+  dict set by_name [string map {\\ {}} [$inst getName]] $inst
+}
+set far {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set divider [string last / $name]
+  set inst_name [string map {\\ {}} [string range $name 0 [expr {$divider - 1}]]]
+  if {![dict exists $by_name $inst_name]} {
+    error "ECO slew: no instance for $name"
+  }
+  set inst [dict get $by_name $inst_name]
+  set iterm [$inst findITerm [string range $name [expr {$divider + 1}] end]]
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  dict lappend far [[$iterm getNet] getName] $iterm
+}
+set far [dict map {net loads} $far {lsort -unique $loads}]
+set slew_buffers 0
+dict for {net_name loads} $far {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+  set name slew_eco_[incr slew_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+}
+puts "ECO slew: [dict size $far] nets over $slew_limit ps, $slew_buffers buffers added"

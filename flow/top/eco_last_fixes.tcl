@@ -71,11 +71,14 @@ puts [format "ECO port registers: mean %.1f ps, %d clock buffers above late regi
   $mean [dict size $buffers] $swapped]
 
 # SLEW
-# repair_design reads no wire parasitics in these sessions (EST-0027), so the
-# first round left 53 pins over the 320 ps limit on nets of up to 180 um, some
-# of them behind the BUFx2 that it had added. Each net with loads over 290 ps
-# on the extracted wires gets a buffer halfway between its driver and those
-# loads, which take it.
+# repair_design reads no wire parasitics in these sessions (EST-0027). After
+# T13's first round, 53 pins lay over the 320 ps limit on 39 nets of up to
+# 180 um, 22 of them driven by the BUFx2 and BUFx3 that the first round's
+# repair had added. The driver of each net with loads over 290 ps on the
+# extracted wires takes a BUFx12f of its own flavour when it is a buffer of
+# less drive; the legalizer moves it by a few sites. Other drivers are listed
+# and left. T14 put a BUFx6f halfway between driver and loads instead, and
+# the buffers' input nets then read up to 1,779 ps after the held route.
 set slew_limit 290
 set_max_transition $slew_limit [current_design]
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
@@ -98,36 +101,24 @@ foreach line [split $slew_report \n] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  dict lappend far [[$iterm getNet] getName] $iterm
+  dict set far [[$iterm getNet] getName] 1
 }
-set far [dict map {net loads} $far {lsort -unique $loads}]
-set slew_buffers 0
-dict for {net_name loads} $far {
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+set resized 0
+set left 0
+foreach net_name [dict keys $far] {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive flavour] || $drive >= 12} {
+    puts "ECO slew: $net_name left, driven by [expr {$master eq {} ? {a port} : $master}]"
+    incr left
     continue
   }
-  lassign [$driver getAvgXY] - driver_x driver_y
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lassign [$load getAvgXY] - x y
-    lappend xs $x
-    lappend ys $y
+  set stronger [$db findMaster BUFx12f_ASAP7_75t_$flavour]
+  if {$stronger eq "NULL"} {
+    error "ECO slew: no BUFx12f_ASAP7_75t_$flavour"
   }
-  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
-  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
-  set name slew_eco_[incr slew_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] $name]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  [$driver getInst] swapMaster $stronger
+  puts "ECO slew: [[$driver getInst] getName] $master to [$stronger getName] on $net_name"
+  incr resized
 }
-puts "ECO slew: [dict size $far] nets over $slew_limit ps, $slew_buffers buffers added"
+puts "ECO slew: [dict size $far] nets over $slew_limit ps, $resized drivers resized, $left left"

@@ -346,14 +346,58 @@ run used.
 
    * - T13
      - top
-     - T11's flow built again on P14 (equal to T11 up to global routing), detailed routing at twelve threads, the ECO sessions of T12, and a held route that left the 6,547 nets added by the ECO without guides and ended with two M2 shorts
-     - +13.5 (global route)
+     - T11's flow built again on P14, detailed routing at twelve threads, the ECO sessions of T12, a held ECO route that gave guides to every changed net and routed clean in two rounds, fill, GDS, and sign-off with ``--record`` (commit 68e3ffc): SIGNOFF FAIL on setup (7 endpoints), port-register skew (47.2 ps) and slew (53 pins); hold met in every mode
+     - -42.5
+     - n/a
+     - +9.0 (FF)
      - 0
-     - +3.3 (global route)
-     - 0
-     - 2 router shorts
-     - see `top_flow`_
+     - not run (DRC stopped)
+     - 42,468 cells
      - `top_flow`_
+
+   * - T14
+     - top
+     - a last ECO round on T13's routed ECO (commit 4269b60): SLVT clock buffers above the late port registers, 108 halfway slew buffers, setup repair, 68 hold buffers, held route clean; sign-off cut before its verdict, slack met, slew worse (88 pins, 1,779 ps)
+     - +7.5 (final report)
+     - n/a
+     - +10.1 (final report)
+     - 0
+     - not finished (122 of 515 windows)
+     - n/a
+     - `top_flow`_
+
+   * - C9
+     - top
+     - the scan_en_int register's paths timed in shift and capture on T13's routed database before its ECO (commit 70cbe47): capture misses hold on 6,479 of 6,491 endpoints, a change of the frozen RTL needed
+     - n/a
+     - n/a
+     - -384.0 (capture, SS)
+     - n/a
+     - n/a
+     - n/a
+     - `own_checks`_
+
+   * - I9
+     - both
+     - power and drop of P14 under T14, make check-ir: IR PASS, 1.34% VDD and 1.75% VSS in func, 0.46% and 0.51% in shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power_ir`_
+
+   * - M1
+     - both
+     - make signoff on a clean clone of commit 43e834a, both levels from an empty build folder; see its record for how far it went
+     - see record
+     - n/a
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst
@@ -362,3 +406,4 @@ run used.
 .. _power_ir: power_ir.rst
 .. _top_flow: top_flow.rst
 .. _own_checks: own_checks.rst
+.. _make_signoff: make_signoff.rst

@@ -351,3 +351,21 @@ check-ir`` passes in both modes::
 
 The func sum fell from 3.44% to 1.34% on VDD against I7, almost all of it the partition's new
 grid.
+
+Both levels on the top of T14 (I9)
+==================================
+
+``make check-ir`` ran again with the P14 partition under the top of T14 (its last ECO round),
+with the power and drop runs of ``tests/power.mk`` in both modes at both levels. The
+partition's runs gave I8's figures again (34.75 mW in func with the ODU load, 30.48 mW with
+the BIST load, 8.49 mW in shift), the top's 49.62 mW in func and 14.09 mW in shift. The
+check read::
+
+  IR func VDD: 1.34% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR func VSS: 1.75% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR shift VDD: 0.46% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR shift VSS: 0.51% of 0.63 V at 1.25 times, limit 3.0%: pass
+  IR PASS
+
+The check's per-level millivolts of this run were not copied out before the machine that ran
+it stopped; the percentages above are those it printed.

@@ -17,25 +17,25 @@ buffer logic in the centre channel between them. A picture of the placed cells c
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
 The design is **not signed off**. The RTL is frozen at commit 1c3f748 (see below). Both
-levels are routed with GDS. The partition is signed off: its slew ECO (runs P12 and P13)
-mended the last two misses of P11, and P13 ends SIGNOFF PASS with 28 groups passing, among them
-slack in every mode (+21.4 ps setup, +7.5 ps hold), port-register skew (28.0 ps) and its own
-IR drop (0.20% and 0.34% against its 0.4% share). The top was built again on the frozen RTL
-and the P11 partition (T11) and then taken through a post-route ECO on its extracted wires
-(T12). Its sign-off now misses on eight endpoints (-35.6 ps setup, -26.9 ps hold, down from
-up to 962 endpoints and -41.6 ps in T11) and on 92 slew pins up to 656 ps, while port-register
-skew and the test clock's slew pass. The IR budget of both levels passes in func and shift
-(`make check-ir`, on T11). Both levels were then built again from an empty build folder. The
-partition repeated P13 figure for figure and again ends SIGNOFF PASS (P14). The top (T13)
-repeated T11 up to global routing, and its ECO stage now routes only the changed nets with every
-other wire kept. In T13 that route left the nets that the ECO added without guides and ended
-with two M2 shorts, so `make top-final` has not yet passed it (pending). The details of the top's runs and sign-off, including DRC, are in
-[runs/top_flow.rst](runs/top_flow.rst).
+levels have been routed to GDS. The partition is signed off: P13 ends SIGNOFF PASS with 28
+groups passing, among them slack in every mode (+21.4 ps setup, +7.5 ps hold), port-register
+skew (28.0 ps) and its own IR drop (0.20% and 0.34% against its 0.4% share), and P14, built
+again from an empty build folder, repeated it figure for figure. The top was built again on
+P14 (T13), with an ECO stage that routes only the changed nets and keeps every other wire. T13's
+sign-off with `--record` met hold in every mode and corner (+9.0 ps) for the first time, and
+failed on setup (-42.5 ps on seven client valid inputs into the partitions), port-register skew
+(47.2 ps against 44.4 ps on one tap of the core tree) and slew (53 pins up to 649 ps). A last
+ECO round (T14) mended the first two, with no setup or hold miss left in its slack group, but
+its halfway slew buffers made slew worse (88 pins up to 1,779 ps), and its sign-off was cut
+before its verdict and before DRC finished; that slew fix has been replaced and not yet run. The
+IR budget of both levels passes in func and shift (`make check-ir`, P14 under T14, run I9).
+`make signoff` has not yet run to its end from a clean checkout (run M1). The details of the
+top's runs and sign-off are in [runs/top_flow.rst](runs/top_flow.rst).
 
 ![Routed top](doc/images/fxm_top_routed.png)
 
-The routed top after its ECO (run T12), 243 x 1,028 um with the eight P11 partitions merged
-from their GDS, drawn by `make top-image`.
+The routed top after its last ECO round (run T14), 243 x 1,028 um with the eight P14 partitions
+merged from their GDS, drawn by `make top-image`.
 
 ## RTL freeze
 
@@ -63,18 +63,18 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Partition crossings | every crossing listed and of its scheme | pass | P13 | 023d292 |
 | SLVT share of cells | at most 32% | partition 25.7% routed (P11), top 15.5% routed after its ECO (T12) (`make check-slvt`) | C8 | 9e0e75b |
 | Partition size | about 26,000 cells | 27,560 placed with port buffers, 32,654 routed with its hold buffers and slew ECO | P13 | 023d292 |
-| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed (T11), 42,419 after the post-route ECO, 6,406 of them its hold buffers (T12) | T1, T11, T12 | f89587c, 8144504, 9e0e75b |
+| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed (T11), 42,468 after the post-route ECO (T13) | T1, T11, T13 | f89587c, 8144504, 68e3ffc |
 | Static IR drop, partition share | 0.4% at the workload's power | 0.20% VDD, 0.34% VSS in func (P13, as P11); 1.84% VDD with the old grid (P10), 0.38% VDD in shift (I5) | P13, P10, I5 | 023d292, f0760e2, 4afba5a |
-| Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.47% VDD, 0.71% VSS (`make check-ir` PASS, P11 partition under the T11 top) | I8 | 8144504 |
+| Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.46% VDD, 0.51% VSS (`make check-ir` PASS, P14 partition under the T14 top) | I9 | 4269b60 |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2 | 05d983c |
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed P11 partition and the top after its ECO (`make check-scan-top`) | C8 | 9e0e75b |
 | Flat timing across the hierarchy | not negative | -99.2 ps setup (func, SS, client valid inputs into the partitions' clock gates), -60.7 ps hold (shift, FF, inside the partitions' ring nodes) on the top after its ECO and P11, with the top's false paths at the partitions' `scan_in` and `rst_n` pins set again through the hierarchical pins (pending) | C8 | 9e0e75b |
-| Top timing | not negative | -35.6 ps setup (5 endpoints, func, SS), -26.9 ps hold (4 endpoints, func, FF) at sign-off, shift clean (pending); -10.7 ps and -41.6 ps on up to 962 endpoints before the ECO (T11) | T12 | 9e0e75b |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups pass (P13); top after its ECO SIGNOFF FAIL without DRC and mutants: 23 groups pass, among them LVS, routing, IR and power, all 24 clock items pass (the group failed only on its stale pending row, since removed), open: slack (8 endpoints) and electrical (92 pins up to 656 ps), failed: record (no recorded row yet) (T12); DRC of T11's GDS fails M4.W.3 on the partition's via pads; mutants pass (B2) | P13, T12, T11 | 023d292, 9e0e75b, 8144504 |
+| Top timing | not negative | T13: -42.5 ps setup (7 endpoints, func, SS), +9.0 ps hold in every mode at sign-off; T14: no setup or hold miss in the slack group of its cut sign-off (final report +7.5 ps setup, +10.1 ps hold) | T13, T14 | 68e3ffc, 4269b60 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups pass (P13, again in P14); top SIGNOFF FAIL without DRC and mutants: 23 groups pass, among them LVS, routing, IR, power and hold; failed: setup (7 endpoints), port-register skew (47.2 ps); open: slew (53 pins up to 649 ps) (T13); T14 cut before its verdict, slew worse (88 pins); DRC of the top open on the M4.W.3 markers of the partition's SRAM via pads (tool row, T11); mutants pass (B2) | P13, P14, T13, T14, T11 | 023d292, 2f52fa4, 68e3ffc, 4269b60, 8144504 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
-1ea072d with an empty home folder in 24 minutes on five of the 15 cores, beside the top's
-routing (17.5 minutes on all 15 at cb29a2c, against an aim of 20), with coverage among its
+4269b60 with an empty home folder in 22.5 minutes on five of the 15 cores (17.5 minutes on all
+15 at cb29a2c, against an aim of 20), with coverage among its
 sign-off groups (99.71% of lines, 99.01% of branches). On the frozen RTL
 (run B2), the partition's draw caught 28 of 30 over all modules and 18 of 20 in control logic,
 and the top's 28 of 30 and 20 of 20, after new bench checks for bridged SRAM cells, the GID

@@ -652,5 +652,9 @@ partitions' ``scan_en`` pins, and the partition's capture SDC holds it at 0 too.
 Buffering the enable does not close the race: it needs about 500 ps more at FF, and the
 partitions' scan-enable pins have +373 ps of setup in shift at SS. Registering ``scan_en_int``
 and the clock selects on the falling edge of ``clk_test`` would give half a test cycle of hold
-margin, but the RTL is frozen and that change has been neither made nor simulated. The SDCs
+margin, but the RTL is frozen and that change has been neither made nor simulated. Nor would it
+serve alone: at 800 MHz, a falling-edge launch takes 625 ps from the setup paths, and the
+partitions' scan-enable pins, with +373 ps in shift at SS, would then miss setup by about
+250 ps (an estimate from these figures, not a timing run) unless the first phase edge came one
+test cycle later too, which changes the shift protocol that the clock bench checks. The SDCs
 stay as committed, and the miss stands in ``signoff/pending`` as ``scan_en_int_paths``.

@@ -18,7 +18,15 @@ set db [ord::get_db]
 # PARASITICS
 # Sign-off times the top with on-chip variation, where the common part of the
 # launch and capture clocks earns its derate back, so the ECO does the same.
-# Nets added by earlier sessions are not in the SPEF. They are a few um long.
+# The placement estimate comes first and the SPEF over it: read alone, the
+# SPEF left every net that the repairs added or changed without wires
+# (EST-0027), and T13's first round put BUFx2 and BUFx3 on nets of up to
+# 180 um. On the routed partition (M1's route and extraction, repair_design
+# at a 40 ps slew limit), the SPEF alone left 14,189 drivers without
+# parasitics after the repair, the estimate first none beyond the 114 that
+# had none before, while untouched nets kept their extracted capacitance.
+# Nets added by earlier sessions, which are not in the SPEF, get the
+# estimate too.
 # The dividers in flat names are escaped for the SPEF reader, as in final.tcl,
 # and restored before the database is written.
 proc escape_names {from to} {
@@ -37,10 +45,11 @@ proc escape_names {from to} {
 # register 36 ps earlier than sign-off's, and the port paths read 38 ps better
 # than in sign-off (-4.2 against -42.5 ps on cli5_valid, final layout).
 sta::set_analysis_type_cmd on_chip_variation
+set_top_layers
+estimate_parasitics -placement
 escape_names / \\/
 read_spef $top_build/eco/$::env(ECO_SPEF)
 read_top_sdc constraints/top_$mode.sdc
-set_top_layers
 
 proc report_eco {label} {
   global step

@@ -11,6 +11,10 @@ Makefile's four threads (twelve for the top's detailed and ECO routes)::
 
   git clone REPOSITORY fxm_signoff && cd fxm_signoff && make signoff
 
+The clone was brought to commit 53f5fb3 at 02:05, during the partition's ECO stage and before
+any top stage had started. That commit changed the top's ECO sessions (the placement estimate
+before the SPEF), a probe and records, and nothing that the partition's stages read.
+
 Stages reached
 ==============
 
@@ -26,3 +30,19 @@ run started) and its figures from the stage's own log.
    * - started
      - 00:46
      - commit 43e834a
+   * - partition synthesis to global route
+     - 00:47 to 00:57
+     - synthesis, floorplan, grid, scan, placement, tree and global route
+   * - partition detailed route
+     - 01:46
+     - 17,054 violations after the first pass, 0 after the eighth, as in P13 and P14
+   * - partition ECO
+     - 01:56
+     - 18 threshold swaps, one slew buffer, six resized cells, one clock pin moved to another
+       leaf; its route went 44 -> 6 -> 7 -> 6 -> 6 -> 0, as in P14
+   * - partition final, GDS, views, picture
+     - 01:57 to 01:59
+     - the three timing views in a session each
+   * - top synthesis to clock tree and mode hold
+     - 02:00 to 02:10
+     - on the partition's hand-off views

@@ -46,3 +46,20 @@ run started) and its figures from the stage's own log.
    * - top synthesis to clock tree and mode hold
      - 02:00 to 02:10
      - on the partition's hand-off views
+   * - top global route
+     - 02:25
+     - 35,921 cells, setup +13.5 ps, hold +3.3 ps, as in T13
+
+Sign-off steps taken beside the build
+=====================================
+
+So that the top's sign-off could start as soon as its layout was written, the sign-off
+steps of ``make signoff-run`` that need only the partition were run by hand, in the clone,
+with the recipe's own command lines, while the top was being built:
+
+- ``signoff run signoff/fxm_partition.toml -j 4 --out build/signoff/fxm_partition`` (02:09 to
+  02:36): SIGNOFF PASS, 28 passed, every figure equal to P13's and P14's: setup +21.4 ps
+  (func, SS), hold +7.5 ps (func and capture, FF), port-register skew 40.3 ps, 315,247 um of
+  wire and 414,447 vias, 32,654 cells, 34.75 mW, drop 0.34%, DRC clean, record matched.
+- the partition's power and drop runs of ``make power-signoff`` (``power-partition-func``,
+  ``-bist`` and ``-shift``), one after another at three jobs.

@@ -115,6 +115,12 @@ if {$fixes eq "first"} {
   source flow/top/eco_fixes.tcl
 } elseif {$fixes eq "last"} {
   source flow/top/eco_last_fixes.tcl
+  # Its swaps are made in the database, past the estimator, whose next repair
+  # then stopped with EST-0104 (inconsistent parasitics state, M1). The
+  # estimate is made again and the SPEF read over it: a swap keeps the pins,
+  # so every net still matches its extracted wires.
+  estimate_parasitics -placement
+  read_spef $top_build/eco/$::env(ECO_SPEF)
 }
 
 # TIMING REPAIR

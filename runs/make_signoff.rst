@@ -49,6 +49,28 @@ run started) and its figures from the stage's own log.
    * - top global route
      - 02:25
      - 35,921 cells, setup +13.5 ps, hold +3.3 ps, as in T13
+   * - top detailed route
+     - 02:44
+     - 11,622 -> 1,624 -> 889 -> 9 -> 2 -> 2 -> 0 violations, 341,576 vias, 28 minutes at twelve
+       threads (peak 32.1 GB)
+   * - top ECO, first round (placement estimate under the SPEF for the first time)
+     - 02:45 to 03:06
+     - func SS: setup -13.1 ps (1 endpoint) and hold -29.2 ps (2) before, ``repair_design`` found
+       56 slew misses and put 37 buffers on them, with no ``EST-0027``; func FF: hold -31.2 ps on
+       776 endpoints repaired; shift FF: hold -45.0 ps on 5 repaired; capture FF clean; the last
+       setup session mended -28.1 ps on 3 endpoints; 5,765 nets routed again with 21,423 held
+       (43 violations), then 85 nets with 15,724 held, clean
+   * - top ECO, last round
+     - 03:07, stopped
+     - setup and hold clean before it; 13 clock buffers of tap ``top_clk_tap4_east_south`` to
+       SLVT; 98 nets over 290 ps, of which 3 had weak buffer drivers and took BUFx12f and 95 are
+       driven by BUFx24, BUFx16f or the ring's INVx4; then the hold repair stopped with
+       ``EST-0104`` (inconsistent parasitics state), because the swaps had been made in the
+       database past the estimator, and ``make`` stopped
+   * - resumed on commit 15c2888
+     - 03:23
+     - the last round estimates again and reads the SPEF again after its swaps; since
+       ``flow/top/eco.tcl`` changed, ``make signoff`` redid the first round as well
 
 Sign-off steps taken beside the build
 =====================================

@@ -204,7 +204,27 @@ $(TOP_BUILD)/5_eco_last_edits.odb: $(TOP_BUILD)/eco/eco.spef $(call stamp,$(TOP_
 $(TOP_BUILD)/5_eco_last.odb: $(TOP_BUILD)/5_eco_last_edits.odb $(call stamp,$(TOP_ECO_ROUTE_SCRIPTS)) $(call stamp,$(TOP_COMMON))
 	$(call eco-route,5_eco_last_edits,changed_5_eco_last_*.txt,5_eco_last)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco_last.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
+# LAST SWAPS
+# Setup misses that the last route leaves are mended on its extracted wires by
+# moving buffers on their paths to the SLVT flavour, which keeps every wire,
+# and each mode's fast corner and the slow one are then checked.
+TOP_SWAP_CHECKS := func:fast capture:fast shift:fast func:slow capture:slow shift:slow
+
+$(TOP_BUILD)/5_swap.odb: $(TOP_BUILD)/5_eco_last.odb $(call stamp,flow/top/eco_swap.tcl) $(call stamp,flow/top/eco_extract.tcl) $(call stamp,$(TOP_COMMON))
+	ECO_EXTRACT_FROM=5_eco_last ECO_SPEF=last.spef $(TOP_STAGE) flow/top/eco_extract.tcl 2>&1 | \
+		tee $(TOP_LOGS)/swap_extract.log
+	SWAP_STEP=choose SWAP_MODE=func SWAP_CORNER=slow $(TOP_STAGE) flow/top/eco_swap.tcl > $(TOP_LOGS)/swap.log 2>&1 || \
+		{ tail -20 $(TOP_LOGS)/swap.log; rm -f $@; exit 1; }
+	grep "^SWAP" $(TOP_LOGS)/swap.log
+	set -e; for check in $(TOP_SWAP_CHECKS); do \
+		IFS=: read mode corner <<< "$$check"; \
+		SWAP_STEP=check SWAP_MODE=$$mode SWAP_CORNER=$$corner $(TOP_STAGE) flow/top/eco_swap.tcl \
+			> $(TOP_LOGS)/swap_check_$${mode}_$$corner.log 2>&1 || \
+			{ tail -5 $(TOP_LOGS)/swap_check_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
+		grep "^SWAP" $(TOP_LOGS)/swap_check_$${mode}_$$corner.log; \
+	done
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_swap.odb $(call stamp,flow/top/final.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/final.log
 
 # GDS

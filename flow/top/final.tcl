@@ -1,6 +1,6 @@
 source flow/top/top_common.tcl
 
-read_db $top_build/5_eco_last.odb
+read_db $top_build/5_swap.odb
 set block [ord::get_db_block]
 
 # SUPPLY CONNECTIONS

@@ -71,6 +71,17 @@ run started) and its figures from the stage's own log.
      - 03:23
      - the last round estimates again and reads the SPEF again after its swaps; since
        ``flow/top/eco.tcl`` changed, ``make signoff`` redid the first round as well
+   * - top ECO, first round again
+     - 03:24 to 03:41
+     - the same figures as its first run (the change lies in the last round only)
+   * - top ECO, last round
+     - 03:46 to 03:52
+     - func SS: clean before and after, 13 clock buffers to SLVT, 3 weak drivers to BUFx12f,
+       95 nets over 290 ps left; func FF: hold -1.4 ps on one endpoint repaired; shift and
+       capture clean; 194 nets routed again with 8,892 held (2 violations), then 4 nets clean
+   * - top final, GDS, views, picture
+     - 03:52 to 03:56
+     - the final report (both corners in one session) read -7.9 ps setup and +8.0 ps hold
 
 Sign-off steps taken beside the build
 =====================================
@@ -85,3 +96,51 @@ with the recipe's own command lines, while the top was being built:
   wire and 414,447 vias, 32,654 cells, 34.75 mW, drop 0.34%, DRC clean, record matched.
 - the partition's power and drop runs of ``make power-signoff`` (``power-partition-func``,
   ``-bist`` and ``-shift``), one after another at three jobs.
+
+The top's first sign-off, and a swap stage
+==========================================
+
+``make signoff`` was stopped when its build ended (03:56), and the top's sign-off was started
+with ``signoff-run``'s command line at twelve jobs and ``--record``. Its timing groups
+reported within three minutes: setup -8.2 ps in func at SS on one endpoint, ``cli2_valid``
+into ``u_part2/cli_valid`` behind seven hold buffers, where hold at FF had +16.1 ps (capture)
+and +20.3 ps (func) to spare; hold met everywhere (+8.0 ps at FF); 32 pins over the slew
+limit at SS (up to 528 ps at ``wire4866/A``), 31 at TT and 29 at FF. LVS, power, grid,
+macros, gatesim and mutants passed before it was stopped at 04:08, with DRC at 32 of its 515
+windows.
+
+The setup miss was mended by a new stage of the flow on the routed database,
+``5_swap.odb`` (``flow/top/eco_swap.tcl``, commit 250b11e): on a new extraction of the last
+round's result, each endpoint under 10 ps in func at SS has the buffers of its worst path
+moved to SLVT, from the endpoint back, until it reaches 10 ps; then every mode is checked at
+both corners, and the stage fails on any miss. It reproduced sign-off's -8.2 ps, moved
+``hold5117`` and ``hold8678`` to SLVT (+11.1 ps), and its checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - func
+     - +10.3
+     - +32.3
+     - +183.7
+     - +8.0
+   * - capture
+     - +146.8
+     - +32.1
+     - +362.9
+     - +8.0
+   * - shift
+     - +200.2
+     - +32.3
+     - +325.6
+     - +8.0
+
+Run on the unswapped database (``SWAP_FROM=5_eco_last``), the check failed as it should:
+``SWAP check func slow: 1 setup endpoints below 0, worst -8.2 ps``. ``make top-final
+top-image`` then wrote the final database, GDS, views and picture again (04:09 to 04:16), and
+the top's sign-off was started again on them.

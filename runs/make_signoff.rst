@@ -144,3 +144,105 @@ Run on the unswapped database (``SWAP_FROM=5_eco_last``), the check failed as it
 ``SWAP check func slow: 1 setup endpoints below 0, worst -8.2 ps``. ``make top-final
 top-image`` then wrote the final database, GDS, views and picture again (04:09 to 04:16), and
 the top's sign-off was started again on them.
+
+Sign-off of both levels
+=======================
+
+The top's sign-off ran again on the swapped layout with ``signoff-run``'s command line at
+twelve jobs and ``--record`` (04:16 to 04:53)::
+
+  signoff run signoff/fxm_top.toml -D partition_views=build/partition/views \
+    -D partition_abstract=build/top/tree_views -D partition_report=build/signoff/fxm_partition/report.json \
+    -j 12 --out build/signoff/fxm_top --record
+
+  SIGNOFF FAIL fxm_top (not signed off): 24 passed; failed: clocks; open: drc, electrical;
+  not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its clocks group failed on one item only, the pending row of T13's port-register skew: "nothing
+fails under the pending row fxm_top:clocks:*: remove the row". Port-register skew is 34.5 ps
+against 44.4 ps for clk_core at SS (0 of 1,618 over), 30.6 ps at TT and 32.9 ps at FF, so the
+SLVT clock buffers of the last round mended it. The row was taken out (commit 3792c0d).
+
+.. list-table:: The top in M1, from the sign-off report
+   :header-rows: 1
+
+   * - Item
+     - M1
+     - T13
+   * - setup, worst (func, SS)
+     - +10.3 ps
+     - -42.5 ps
+   * - hold, worst (FF, every mode)
+     - +8.0 ps
+     - +9.0 ps
+   * - port-register skew, clk_core (limit 44.4 ps)
+     - 34.5 ps at SS
+     - 47.2 ps at SS
+   * - slew (limit 320 ps)
+     - 32 pins at SS, 31 at TT, 29 at FF, up to 528 ps (pending)
+     - 53 pins, up to 649 ps
+   * - power (func, SS, workload)
+     - 48.60 mW
+     - 49.56 mW
+   * - IR drop, the top's share
+     - 1.06%
+     - 1.06%
+   * - cells, wire, vias
+     - 39,192 cells, 885,838 um, 358,247 vias
+     - 42,468 cells, 890,368 um, 375,776 vias
+   * - routing, LVS, grid, macros, power, gatesim, mutants
+     - pass
+     - pass
+   * - DRC (515 of 2,575 windows drawn)
+     - 9,222 M4.W.3 markers (tool row), every other rule passed; 474,907 markers in the 17
+       rules that stock blocks break too, not judged
+     - not finished
+
+The power and drop runs of ``make power-signoff`` ran with their own command lines (top func
+04:16 to 04:36, top shift to 04:56), and the own checks of ``signoff-run`` one after another,
+with these verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - fxm_partition
+     - SIGNOFF PASS
+     - 28 passed (above)
+   * - fxm_top
+     - SIGNOFF FAIL
+     - on the stale clocks row only; open: slew, DRC tool row
+   * - power-signoff
+     - ran
+     - partition 34.75 mW (ODU), 30.48 mW (BIST), 8.49 mW (shift); top 48.60 mW (func),
+       14.01 mW (shift)
+   * - test, partition-check, top-check
+     - pass
+     -
+   * - check-scan-partition
+     - pass
+     - 16 chains shifted, capture unloaded without an unknown bit
+   * - check-scan-top
+     - pass
+     - all 24 chains, ten bursts, 2,274 shifts, 54,576 unloaded bits compared (579 s)
+   * - check-flat-timing
+     - FAIL
+     - 5 of 9 runs: setup -36.8 ps (func, SS), hold -1.6 ps (func, FF), -40.7 to -49.8 ps
+       (shift), -0.7 ps crossing hold (shift, FF); capture passes (pending)
+   * - check-slvt
+     - pass
+     - partition 25.70%, top 16.84% (limit 32%)
+   * - check-strobe
+     - pass
+     - 2 cycles to all 8 marker registers
+   * - check-negative-netlist, check-negative-top
+     - pass
+     -
+   * - check-ir, check-ir-fault
+     - pass
+     - func 1.34% VDD, 1.75% VSS; shift 0.47% VDD, 0.71% VSS (limit 3%)
+   * - check-drc-sram-pins, -fault
+     - pass
+     - all 9,222 M4.W.3 markers of the whole DRC lie on SRAM M4 pins (20,576 rectangles)

@@ -390,13 +390,13 @@ run used.
 
    * - M1
      - both
-     - make signoff on a clean clone of commit 43e834a, both levels from an empty build folder; see its record for how far it went
-     - see record
-     - n/a
-     - see record
-     - n/a
-     - n/a
-     - n/a
+     - make signoff on a clean clone of commit 43e834a (brought to 250b11e as the flow was mended), both levels from an empty build folder to GDS, with a stop in the top's last ECO round (EST-0104) and a new swap stage; sign-off steps run by hand at twelve jobs: partition SIGNOFF PASS, top met setup, hold and port skew, slew and DRC open; flat timing fails
+     - +10.3 (top), +21.4 (partition)
+     - 0
+     - +8.0 (top), +7.5 (partition)
+     - 0
+     - top: 9,222 M4.W.3 on SRAM pins (tool row); partition 0
+     - 39,192 top cells
      - `make_signoff`_
 
 .. _partition_place: partition_place.rst

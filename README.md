@@ -11,31 +11,31 @@ with staggered shift phases and a march BIST.
 
 ![Routed partition](doc/images/fxm_partition_routed.png)
 
-The routed partition after its ECO (run P14, the layout of P13 built again), 169 x 114 um, M3 to M6 drawn by `make partition-image`: the
+The routed partition after its ECO (run P14, the layout of P13 built again, and again in M1), 169 x 114 um, M3 to M6 drawn by `make partition-image`: the
 GMP banks (west) and interleaver banks (east) under their M5 grid, with strap pairs at every row end, the frame builder and
 buffer logic in the centre channel between them. A picture of the placed cells coloured by
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
 The design is **not signed off**. The RTL is frozen at commit 1c3f748 (see below). Both
-levels have been routed to GDS. The partition is signed off: P13 ends SIGNOFF PASS with 28
-groups passing, among them slack in every mode (+21.4 ps setup, +7.5 ps hold), port-register
-skew (28.0 ps) and its own IR drop (0.20% and 0.34% against its 0.4% share), and P14, built
-again from an empty build folder, repeated it figure for figure. The top was built again on
-P14 (T13), with an ECO stage that routes only the changed nets and keeps every other wire. T13's
-sign-off with `--record` met hold in every mode and corner (+9.0 ps) for the first time, and
-failed on setup (-42.5 ps on seven client valid inputs into the partitions), port-register skew
-(47.2 ps against 44.4 ps on one tap of the core tree) and slew (53 pins up to 649 ps). A last
-ECO round (T14) mended the first two, with no setup or hold miss left in its slack group, but
-its halfway slew buffers made slew worse (88 pins up to 1,779 ps), and its sign-off was cut
-before its verdict and before DRC finished; that slew fix has been replaced and not yet run. The
-IR budget of both levels passes in func and shift (`make check-ir`, P14 under T14, run I9).
-`make signoff` has not yet run to its end from a clean checkout (run M1). The details of the
-top's runs and sign-off are in [runs/top_flow.rst](runs/top_flow.rst).
+levels were rebuilt to GDS from an empty build folder by `make signoff` on a clean clone (run
+M1, [runs/make_signoff.rst](runs/make_signoff.rst)). The partition ends SIGNOFF PASS with 28
+groups passing, figure for figure as in P13 and P14: slack in every mode (+21.4 ps setup, +7.5
+ps hold), port-register skew (40.3 ps), its own IR drop (0.20% and 0.34% against its 0.4%
+share). The top now meets setup (+10.3 ps) and hold (+8.0 ps) in every mode and corner and
+port-register skew (34.5 ps), with routing, LVS, power, IR drop and mutants passing. Two items
+stay open at the top: 32 pins over the slew limit, up to 528 ps, on nets that the first ECO
+round buffered and its route took round a partition on M2 and M3, and the DRC row on the
+SRAM pins' via pads (a 'tool:' row: the command counts 9,222 M4.W.3 markers there, and the
+project's `make check-drc-sram-pins` finds every one on an SRAM pin). Flat timing across the
+hierarchy still fails in five of nine runs (-36.8 ps setup, -49.8 ps hold). M1 stopped once in
+the top's last ECO round and was resumed, and its sign-off steps were run by hand at more
+jobs, so `make signoff` has not yet run to its end in one go. The details of the top's runs
+are in [runs/top_flow.rst](runs/top_flow.rst).
 
 ![Routed top](doc/images/fxm_top_routed.png)
 
-The routed top after its last ECO round (run T14), 243 x 1,028 um with the eight P14 partitions
-merged from their GDS, drawn by `make top-image`.
+The routed top of M1 after its ECO rounds and swap stage, 243 x 1,028 um with the eight
+partitions merged from their GDS, drawn by `make top-image`.
 
 ## RTL freeze
 
@@ -56,21 +56,21 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles | bench `test=workload` (B1, P8) | 3ef5418, 05d983c |
 | Partition lane register to top output | at most 4 cycles | 4 cycles (by construction) | RTL | 3ef5418 |
 | Strobe register to marker register | exactly 2 cycles | 2 for all eight partitions (`make check-strobe`) | C1 | 2e5f374 |
-| Partition setup at sign-off, all modes | not negative | +21.4 ps (SS); +8.3 ps before the slew ECO (P11) | P13 | 023d292 |
-| Partition hold at sign-off, all modes | not negative | +7.5 ps (FF) | P13 | 023d292 |
+| Partition setup at sign-off, all modes | not negative | +21.4 ps (SS); +8.3 ps before the slew ECO (P11) | P13, P14, M1 | 023d292, 2f52fa4, 250b11e |
+| Partition hold at sign-off, all modes | not negative | +7.5 ps (FF) | P13, P14, M1 | 023d292, 2f52fa4, 250b11e |
 | Partition port-register skew | 5% of the period (44.4 ps) | 28.0 ps at SS, 40.3 ps at FF (P13); 64.4 ps with the old tree (P9) | P13 | 023d292 |
 | Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P13 | 023d292 |
 | Partition crossings | every crossing listed and of its scheme | pass | P13 | 023d292 |
-| SLVT share of cells | at most 32% | partition 25.7% routed (P11), top 15.5% routed after its ECO (T12) (`make check-slvt`) | C8 | 9e0e75b |
+| SLVT share of cells | at most 32% | partition 25.70%, top 16.84%, final netlists (`make check-slvt`) | M1 | 250b11e |
 | Partition size | about 26,000 cells | 27,560 placed with port buffers, 32,654 routed with its hold buffers and slew ECO | P13 | 023d292 |
-| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed (T11), 42,468 after the post-route ECO (T13) | T1, T11, T13 | f89587c, 8144504, 68e3ffc |
+| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed (T11, again in M1), 39,192 after the ECO rounds (M1) | T1, T11, M1 | f89587c, 8144504, 250b11e |
 | Static IR drop, partition share | 0.4% at the workload's power | 0.20% VDD, 0.34% VSS in func (P13, as P11); 1.84% VDD with the old grid (P10), 0.38% VDD in shift (I5) | P13, P10, I5 | 023d292, f0760e2, 4afba5a |
-| Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.46% VDD, 0.51% VSS (`make check-ir` PASS, P14 partition under the T14 top) | I9 | 4269b60 |
-| Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2 | 05d983c |
-| Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the routed P11 partition and the top after its ECO (`make check-scan-top`) | C8 | 9e0e75b |
-| Flat timing across the hierarchy | not negative | -99.2 ps setup (func, SS, client valid inputs into the partitions' clock gates), -60.7 ps hold (shift, FF, inside the partitions' ring nodes) on the top after its ECO and P11, with the top's false paths at the partitions' `scan_in` and `rst_n` pins set again through the hierarchical pins (pending) | C8 | 9e0e75b |
-| Top timing | not negative | T13: -42.5 ps setup (7 endpoints, func, SS), +9.0 ps hold in every mode at sign-off; T14: no setup or hold miss in the slack group of its cut sign-off (final report +7.5 ps setup, +10.1 ps hold) | T13, T14 | 68e3ffc, 4269b60 |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups pass (P13, again in P14); top SIGNOFF FAIL without DRC and mutants: 23 groups pass, among them LVS, routing, IR, power and hold; failed: setup (7 endpoints), port-register skew (47.2 ps); open: slew (53 pins up to 649 ps) (T13); T14 cut before its verdict, slew worse (88 pins); DRC of the top open on the M4.W.3 markers of the partition's SRAM via pads (tool row, T11); mutants pass (B2) | P13, P14, T13, T14, T11 | 023d292, 2f52fa4, 68e3ffc, 4269b60, 8144504 |
+| Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.47% VDD, 0.71% VSS (`make check-ir` PASS) | M1 | 250b11e |
+| Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2, M1 | 05d983c, 250b11e |
+| Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the final netlists of both levels, 54,576 unloaded bits compared (`make check-scan-top`) | M1 | 250b11e |
+| Flat timing across the hierarchy | not negative | -36.8 ps setup (func, SS, partitions' lane registers into the lane switch), -49.8 ps hold (shift, FF, scan head registers into the partitions' first chain flops), -1.6 ps hold (func, FF); capture passes (pending) | M1 | 250b11e |
+| Top timing | not negative | +10.3 ps setup (func, SS, after two SLVT swaps of the swap stage; -8.2 ps before it), +8.0 ps hold (FF), every mode; port-register skew 34.5 ps against 44.4 ps | M1 | 250b11e |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups (P13, P14, M1); top SIGNOFF FAIL only on the stale port-skew row, since removed: 24 groups pass, among them slack, LVS, routing, IR, power and mutants; open: slew (32 pins up to 528 ps) and DRC (tool row, 9,222 M4.W.3 markers all on SRAM pins) | M1 | 250b11e |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
 4269b60 with an empty home folder in 22.5 minutes on five of the 15 cores (17.5 minutes on all

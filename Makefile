@@ -199,6 +199,9 @@ ci: ci-partition $(CI_TOP)
 # A miss does not stop the rest: each verdict goes to verdicts.txt, and the
 # target fails if any configuration fails or any own check does.
 SIGNOFF_BUILD := build/signoff
+# The sign-off command's jobs change no figure, only its time: the top's DRC
+# of 515 windows took 37 minutes at twelve jobs in M1.
+SIGNOFF_JOBS ?= 12
 
 # The top is judged on the partition's hand-off views and on the abstract that
 # its layout was built on. The configuration's own paths are the placement
@@ -225,7 +228,7 @@ signoff-run:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  vars=; [ $$name = fxm_top ] && vars="$(TOP_SIGNOFF_VARS) -D partition_report=$(SIGNOFF_BUILD)/fxm_partition/report.json"; \
-	  $(SIGNOFF) run $$config $$vars -j $(NUM_CORES) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
+	  $(SIGNOFF) run $$config $$vars -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
 	  echo "$$name: $$(grep '^SIGNOFF' $(SIGNOFF_BUILD)/$$name.log | tail -1)" >> $(SIGNOFF_BUILD)/verdicts.txt; \
 	done; \
 	if $(MAKE) --no-print-directory power-signoff > $(SIGNOFF_BUILD)/power-signoff.log 2>&1; then \

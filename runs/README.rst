@@ -390,7 +390,7 @@ run used.
 
    * - M1
      - both
-     - make signoff on a clean clone of commit 43e834a (brought to 250b11e as the flow was mended), both levels from an empty build folder to GDS, with a stop in the top's last ECO round (EST-0104) and a new swap stage; sign-off steps run by hand at twelve jobs: partition SIGNOFF PASS, top met setup, hold and port skew, slew and DRC open; flat timing fails
+     - make signoff on a clean clone of commit 43e834a (brought to 250b11e as the flow was mended), both levels from an empty build folder to GDS, with a stop in the top's last ECO round (EST-0104) and a new swap stage; sign-off steps run by hand at twelve jobs: partition SIGNOFF PASS, top SIGNOFF OPEN (setup, hold and port skew met; slew and DRC open); flat timing fails
      - +10.3 (top), +21.4 (partition)
      - 0
      - +8.0 (top), +7.5 (partition)

@@ -161,7 +161,13 @@ twelve jobs and ``--record`` (04:16 to 04:53)::
 Its clocks group failed on one item only, the pending row of T13's port-register skew: "nothing
 fails under the pending row fxm_top:clocks:*: remove the row". Port-register skew is 34.5 ps
 against 44.4 ps for clk_core at SS (0 of 1,618 over), 30.6 ps at TT and 32.9 ps at FF, so the
-SLVT clock buffers of the last round mended it. The row was taken out (commit 3792c0d).
+SLVT clock buffers of the last round mended it. The row was taken out (commit 3792c0d), and the
+top's sign-off ran once more with the same command line on the same layout (05:06 to 05:48)::
+
+  SIGNOFF OPEN fxm_top (not signed off): 25 passed; open: drc, electrical; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equalled the first run's, and both wrote the same rows to ``runs/signoff.csv``.
 
 .. list-table:: The top in M1, from the sign-off report
    :header-rows: 1
@@ -212,8 +218,9 @@ with these verdicts:
      - SIGNOFF PASS
      - 28 passed (above)
    * - fxm_top
-     - SIGNOFF FAIL
-     - on the stale clocks row only; open: slew, DRC tool row
+     - SIGNOFF OPEN
+     - 25 passed; open: slew, DRC tool row (second run; the first failed on the stale clocks
+       row only)
    * - power-signoff
      - ran
      - partition 34.75 mW (ODU), 30.48 mW (BIST), 8.49 mW (shift); top 48.60 mW (func),

@@ -21,9 +21,9 @@ levels were rebuilt to GDS from an empty build folder by `make signoff` on a cle
 M1, [runs/make_signoff.rst](runs/make_signoff.rst)). The partition ends SIGNOFF PASS with 28
 groups passing, figure for figure as in P13 and P14: slack in every mode (+21.4 ps setup, +7.5
 ps hold), port-register skew (40.3 ps), its own IR drop (0.20% and 0.34% against its 0.4%
-share). The top now meets setup (+10.3 ps) and hold (+8.0 ps) in every mode and corner and
-port-register skew (34.5 ps), with routing, LVS, power, IR drop and mutants passing. Two items
-stay open at the top: 32 pins over the slew limit, up to 528 ps, on nets that the first ECO
+share). The top ends SIGNOFF OPEN with 25 groups passing: it now meets setup (+10.3 ps) and hold
+(+8.0 ps) in every mode and corner and port-register skew (34.5 ps), with routing, LVS, power,
+IR drop and mutants passing. Two items stay open at the top: 32 pins over the slew limit, up to 528 ps, on nets that the first ECO
 round buffered and its route took round a partition on M2 and M3, and the DRC row on the
 SRAM pins' via pads (a 'tool:' row: the command counts 9,222 M4.W.3 markers there, and the
 project's `make check-drc-sram-pins` finds every one on an SRAM pin). Flat timing across the
@@ -70,7 +70,7 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the final netlists of both levels, 54,576 unloaded bits compared (`make check-scan-top`) | M1 | 250b11e |
 | Flat timing across the hierarchy | not negative | -36.8 ps setup (func, SS, partitions' lane registers into the lane switch), -49.8 ps hold (shift, FF, scan head registers into the partitions' first chain flops), -1.6 ps hold (func, FF); capture passes (pending) | M1 | 250b11e |
 | Top timing | not negative | +10.3 ps setup (func, SS, after two SLVT swaps of the swap stage; -8.2 ps before it), +8.0 ps hold (FF), every mode; port-register skew 34.5 ps against 44.4 ps | M1 | 250b11e |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups (P13, P14, M1); top SIGNOFF FAIL only on the stale port-skew row, since removed: 24 groups pass, among them slack, LVS, routing, IR, power and mutants; open: slew (32 pins up to 528 ps) and DRC (tool row, 9,222 M4.W.3 markers all on SRAM pins) | M1 | 250b11e |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups (P13, P14, M1); top SIGNOFF OPEN: 25 groups pass, among them slack, clocks, LVS, routing, IR, power and mutants; open: slew (32 pins up to 528 ps) and DRC (tool row, 9,222 M4.W.3 markers all on SRAM pins) | M1 | 250b11e |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
 4269b60 with an empty home folder in 22.5 minutes on five of the 15 cores (17.5 minutes on all

@@ -35,7 +35,7 @@ and the RTL, the reference model and the testbench work at 64 and at 32. The lat
 the lane-output map below follow D.
 
 The trial synthesis gave 29,177 cells for the partition before placement (26,917 placed, with
-scan flops and placement buffers) and 18,940 for the top's own logic. We keep D = 64. A bank is
+scan flops and placement buffers) and 18,940 for the top's own logic. D stays at 64. A bank is
 a 64-row macro at either depth, so D = 32 would save no area and would leave half of each
 interleaver bank unused, and the measured worst buffer-read-to-lane latency of 123 cycles is
 within the 137-cycle bound of D = 64. The partition is 3.5% over its estimate after placement.
@@ -298,7 +298,7 @@ Rows, units and symbols
 
 A frame is 128 rows of 5,440 bits (696,320 bits). Row bits 0 to 5,139 hold 20 units of 257
 bits, unit c of the row in row bits 257c to 257c + 256 with unit bit i at row bit 257c + i.
-Row bits 5,140 to 5,439 are 30 FEC parity symbols, which we send as zero gaps for the
+Row bits 5,140 to 5,439 are 30 FEC parity symbols, which are sent as zero gaps for the
 encoders to fill.
 
 A symbol is 10 bits. Symbol n of a row is row bits 10n to 10n + 9, with symbol bit b at row
@@ -586,7 +586,7 @@ are 88 and 33 cycles.
 Fill target and margins
 -----------------------
 
-We set the fill target at 64 units, half of the buffer. The client starts running 92 cycles before a
+The fill target is 64 units, half of the buffer. The client starts running 92 cycles before a
 frame starts, in which time it delivers about 64 units at the Ethernet rate (67 at the ODU
 rate).
 
@@ -1096,7 +1096,7 @@ block.
    * - Power
      - 3 mW when accessed every cycle (estimate), 13 fJ a pin toggle
    * - Model
-     - The kit ships none, so simulation uses our model in ``model/fakeram7_64x256.sv``. It
+     - The kit ships none, so simulation uses the project's model in ``model/fakeram7_64x256.sv``. It
        registers read data on the rising edge when ``ce_in`` is high and ``we_in`` low,
        writes when both are high, and holds ``rd_out`` otherwise.
 
@@ -1110,7 +1110,7 @@ Floorplan
 Partition
 ---------
 
-We estimate the partition at 170 x 115 um (1.5:1). Its core of 19,550 um\ :sup:`2` holds
+The partition is estimated at 170 x 115 um (1.5:1). Its core of 19,550 um\ :sup:`2` holds
 6,224 um\ :sup:`2` of macros (32%), so 53% utilization, counting cells and macros, leaves
 4,137 um\ :sup:`2` for 26,000 cells, or 0.16 um\ :sup:`2` a cell. The trial synthesis replaced
 this estimate: 3,672 um\ :sup:`2` of synthesized cells and 6,224 um\ :sup:`2` of macros at 53%
@@ -1208,7 +1208,7 @@ Budget split
 ------------
 
 The limit is a static drop of 3% per rail at 1.25 times each mode's power. The drops of the two
-levels add, so we give the partition 0.5% and the top 2.5%. Sign-off measures at the workload's own
+levels add, so the partition gets 0.5% and the top 2.5%. Sign-off measures at the workload's own
 power, and static drop scales with current, so its limits are the shares divided by 1.25.
 
 .. list-table::
@@ -1276,7 +1276,7 @@ VDD and VSS bumps alternate on a 50 um grid over the whole block, so each rail h
 5,000 um\ :sup:`2`, about 50 per rail over the top. At 1.8 W/mm\ :sup:`2` a VDD bump feeds
 9 mW. The ASAP7 notes in the sign-off documentation (closing) give 1.3% at 1.6 W/mm\ :sup:`2`
 for a mesh up to M9 with each rail's bumps 50 um apart and each bump modelled as points on the
-straps under its pad. Our bumps of one rail are 71 um apart, which doubles the area that each
+straps under its pad. The bumps of one rail are 71 um apart, which doubles the area that each
 one feeds, and the density is 1.8 W/mm\ :sup:`2`, so a sparse mesh gives about 3% for the top
 alone, above its 2.5% share. The M8 and M9 straps are therefore sized for the drop rather than
 taken from the stock grid. Each bump is modelled as source points on the M9 straps under its

@@ -238,7 +238,7 @@ CM across a core reset (B3)
 
 B2 left one question open. The specification's table of single-domain resets said that
 STATUS and CM read 0 after a core reset, and on the RTL CM kept the Cm of the last frame. The
-RTL is frozen, so we specified what it does. CM is ``cm_ring`` in ``fxm_ring_node``, loaded
+RTL is frozen, so the specification now states what it does. CM is ``cm_ring`` in ``fxm_ring_node``, loaded
 from ``cm_hold`` whenever the synchronized ``cm_request`` differs from ``cm_ack``. The core
 side holds ``cm_request`` at 0 in reset and loads ``cm_hold`` only while ``rst_n`` is high, and
 the ring side has no view of the core reset. So CM keeps the last Cm that crossed, and the

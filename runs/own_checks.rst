@@ -597,7 +597,7 @@ The scan enable timed in shift and capture (C9)
 ===============================================
 
 The specification keeps the paths from the ``scan_en_int`` register timed in shift and capture,
-while the committed shift and capture SDCs hold its driver constant. We timed them on T13's
+while the committed shift and capture SDCs hold its driver constant. They were timed on T13's
 routed database before its ECO (``build/top/5_route.odb`` with the ECO stage's extraction), one
 corner a session, with the case analysis removed and two hold exceptions that the clock bench
 now checks (commit 6d44854): no phase rises on a test edge at which ``scan_en_int`` rises or

@@ -2,7 +2,7 @@
 Partition: synthesis through placement
 ======================================
 
-Runs P1 to P3 took ``fxm_partition`` from the first full RTL through ORFS synthesis and our
+Runs P1 to P3 took ``fxm_partition`` from the first full RTL through ORFS synthesis and the project's
 own floorplan, power grid, scan swap, global and detailed placement stages, four threads
 each (``make partition-place``, then ``make ci-partition`` from a clean build in 12 min 58 s).
 
@@ -11,7 +11,7 @@ P1: scan enable chain
 
 The first placement stopped in chain stitching on a Tcl error, and its placement reports
 showed the worst slack at -1,480 ps. The path was ``scan_en``, which the resizer had built
-as a daisy chain of about 45 buffers (2,332 ps of arrival). We set a fanout limit of 24 in the
+as a daisy chain of about 45 buffers (2,332 ps of arrival). A fanout limit of 24 was set in the
 back end, and the flow SDC now times ``scan_en`` from the clock edge.
 
 P2: reset into the ready output
@@ -26,7 +26,7 @@ P2: reset into the ready output
   Design area 10108 um^2 54% utilization.
 
 The working copy of ``fxm_client_rx`` gated ``cli_ready`` with ``rst_n``, a combinational
-path from the reset pin to the ready pin. We cut the ``rst_n`` input budget from 400 to
+path from the reset pin to the ready pin. The ``rst_n`` input budget was cut from 400 to
 200 ps for P3. The gate was later taken out of the RTL again (see the README's open items),
 so this path is now register to port.
 

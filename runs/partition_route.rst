@@ -401,7 +401,7 @@ every access point and works them out again, and the router takes them as they a
 ``make partition-eco-fault`` puts a hidden shape on the new buffer's output wire, and the
 guard stops the run.
 
-Our own timing, on P11's final database and on the extracted ECO database, with the flow
+The project's own timing, on P11's final database and on the extracted ECO database, with the flow
 SDC at all three corners (``partition_eco_route.tcl``):
 
 .. list-table::

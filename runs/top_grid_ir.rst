@@ -13,13 +13,13 @@ Currents
   14 mW of logic over the rest. Each partition is replaced by 357 current tiles that carry
   its M6 supply pins, so its current enters the M7 straps where it is drawn. SRAM places come
   from the placed partition, scaled to the planned outline.
-- Top logic: OpenSTA at SS with an activity of 0.5 gives 22.5 mW, which we doubled for
+- Top logic: OpenSTA at SS with an activity of 0.5 gives 22.5 mW, doubled for
   wires and the clock tree and spread over the east strip.
 - Everything at 1.25 times: 346.2 mW in all.
 - Bumps: a 5 x 21 array on a 50 um grid, VDD and VSS alternating, each modelled as a pin on
   the M9 straps of its own net under its 16 um pad.
 
-The sign-off ``ir`` check works at the typical corner's 0.70 V, so we solved at 0.70 V and
+The sign-off ``ir`` check works at the typical corner's 0.70 V, so the grid was solved at 0.70 V and
 scaled the drop to 0.63 V by 0.70/0.63 for the same power.
 
 Result

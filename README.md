@@ -73,7 +73,7 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups (P13, P14, M1); top SIGNOFF OPEN: 25 groups pass, among them slack, clocks, LVS, routing, IR, power and mutants; open: slew (32 pins up to 528 ps) and DRC (tool row, 9,222 M4.W.3 markers all on SRAM pins) | M1 | 250b11e |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
-6dc6970 with an empty home folder in 9.8 minutes on twelve of the 15 cores (and on 849bd7e in
+47264a8 with an empty home folder in 10.9 minutes on twelve of the 15 cores (and on 849bd7e in
 9.0 minutes on five, beside the partition's flow), against an aim of 20, with coverage among its
 sign-off groups (99.71% of lines, 99.01% of branches). On the frozen RTL
 (run B2), the partition's draw caught 28 of 30 over all modules and 18 of 20 in control logic,

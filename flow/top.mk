@@ -124,7 +124,7 @@ $(TOP_BUILD)/4_modes.odb: $(TOP_BUILD)/4_cts.odb $(call stamp,flow/top/mode_hold
 	HOLD_MODE=capture HOLD_FROM=4_shift HOLD_TO=4_capture $(TOP_STAGE) flow/top/mode_hold.tcl 2>&1 | tee $(TOP_LOGS)/hold_capture.log
 	HOLD_MODE=func HOLD_FROM=4_capture HOLD_TO=4_modes $(TOP_STAGE) flow/top/mode_hold.tcl 2>&1 | tee $(TOP_LOGS)/hold_func.log
 
-$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_modes.odb $(call stamp,flow/top/global_route.tcl) $(call stamp,$(TOP_COMMON))
+$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_modes.odb $(call stamp,flow/top/global_route.tcl flow/top/global_route_layers.tcl) $(call stamp,$(TOP_COMMON))
 	$(TOP_STAGE) flow/top/global_route.tcl 2>&1 | tee $(TOP_LOGS)/global_route.log
 
 # Detailed routing takes twelve threads, with the machine to itself.
@@ -180,7 +180,7 @@ define eco-route
 endef
 
 TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/eco_fixes.tcl flow/top/eco_last_fixes.tcl flow/top/port_registers.tcl
-TOP_ECO_ROUTE_SCRIPTS := flow/top/eco_guides.tcl flow/top/eco_route.tcl flow/scripts/held_wiring.tcl
+TOP_ECO_ROUTE_SCRIPTS := flow/top/eco_guides.tcl flow/top/global_route_layers.tcl flow/top/eco_route.tcl flow/scripts/held_wiring.tcl
 
 $(TOP_BUILD)/eco/route.spef: $(TOP_BUILD)/5_route.odb $(call stamp,flow/top/eco_extract.tcl)
 	ECO_EXTRACT_FROM=5_route ECO_SPEF=route.spef $(TOP_STAGE) flow/top/eco_extract.tcl 2>&1 | \

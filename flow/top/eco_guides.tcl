@@ -1,7 +1,8 @@
 source flow/top/top_common.tcl
 
+source flow/top/global_route_layers.tcl
 read_db $top_build/$::env(ECO_FROM).odb
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_route_layers
 set block [ord::get_db_block]
 
 # CHANGED NETS
@@ -19,7 +20,6 @@ foreach file [glob $top_build/eco/$::env(ECO_NETS)] {
 # The global router takes a net as changed when one of its pins is connected
 # again, so every listed net loses its wires and one pin is connected anew.
 # The other nets keep their wires and guides.
-set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # A net that an ECO session added has no guides, and the incremental router

@@ -4,9 +4,9 @@ set ::clock_tree_built 1
 load_top 4_modes {slow fast}
 
 # GLOBAL ROUTE
-# Signals route on M2 to M7, clocks on M4 to M7. A quarter of every layer's
-# capacity is held back for the detailed router.
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals route on M2 to M7, clocks on M4 to M7 (see global_route_layers.tcl).
+source flow/top/global_route_layers.tcl
+set_global_route_layers
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $top_build/logs/congestion.rpt

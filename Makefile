@@ -211,6 +211,12 @@ SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml
 OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
 	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault \
 	check-drc-sram-pins check-drc-sram-pins-fault
+# The power and drop runs (three at a time, three jobs each: the partition's
+# modes side by side, then the top's) go beside the own checks; only the IR
+# checks, which read their reports, wait for them.
+POWER_SIGNOFF_JOBS ?= 3
+OWN_CHECKS_AFTER_POWER := $(filter check-ir check-ir-fault,$(OWN_CHECKS))
+OWN_CHECKS_BESIDE_POWER := $(filter-out $(OWN_CHECKS_AFTER_POWER),$(OWN_CHECKS))
 
 .PHONY: signoff signoff-build signoff-run
 
@@ -224,6 +230,7 @@ signoff-build:
 signoff-run:
 	mkdir -p $(SIGNOFF_BUILD)
 	: > $(SIGNOFF_BUILD)/verdicts.txt
+	rm -f $(SIGNOFF_BUILD)/power-signoff.status $(SIGNOFF_BUILD)/checks.txt
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
@@ -231,12 +238,25 @@ signoff-run:
 	  $(SIGNOFF) run $$config $$vars -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
 	  echo "$$name: $$(grep '^SIGNOFF' $(SIGNOFF_BUILD)/$$name.log | tail -1)" >> $(SIGNOFF_BUILD)/verdicts.txt; \
 	done; \
-	if $(MAKE) --no-print-directory power-signoff > $(SIGNOFF_BUILD)/power-signoff.log 2>&1; then \
+	{ if $(MAKE) --no-print-directory -j $(POWER_SIGNOFF_JOBS) power-signoff > $(SIGNOFF_BUILD)/power-signoff.log 2>&1; \
+	  then echo 0; else echo 1; fi > $(SIGNOFF_BUILD)/power-signoff.status; } & \
+	power_pid=$$!; \
+	: > $(SIGNOFF_BUILD)/checks.txt; \
+	for check in $(OWN_CHECKS_BESIDE_POWER); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD)/$$check.log 2>&1; then \
+	    echo "$$check: pass" >> $(SIGNOFF_BUILD)/checks.txt; \
+	  else \
+	    echo "$$check: FAIL" >> $(SIGNOFF_BUILD)/checks.txt; status=1; \
+	  fi; \
+	done; \
+	wait $$power_pid || true; \
+	if [ "$$(cat $(SIGNOFF_BUILD)/power-signoff.status 2>/dev/null)" = 0 ]; then \
 	  echo "power-signoff: ran" >> $(SIGNOFF_BUILD)/verdicts.txt; \
 	else \
 	  echo "power-signoff: FAIL" >> $(SIGNOFF_BUILD)/verdicts.txt; status=1; \
 	fi; \
-	for check in $(OWN_CHECKS); do \
+	cat $(SIGNOFF_BUILD)/checks.txt >> $(SIGNOFF_BUILD)/verdicts.txt; \
+	for check in $(OWN_CHECKS_AFTER_POWER); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_BUILD)/$$check.log 2>&1; then \
 	    echo "$$check: pass" >> $(SIGNOFF_BUILD)/verdicts.txt; \
 	  else \

@@ -399,6 +399,17 @@ run used.
      - 39,192 top cells
      - `make_signoff`_
 
+   * - T15
+     - top
+     - M1's clock-tree database routed again with M8 as the global router's empty top layer, so that M7 is routed over the partitions (commit b80cfa7): global route with no overflow and 5 slew misses for its repair (M1 214); detailed route reached 3 violations and was cut off by a stop of the machine
+     - +14.8 (global route)
+     - n/a
+     - +6.4 (global route)
+     - 0
+     - not reached
+     - 35,696 cells (global route)
+     - `top_flow`_
+
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst
 .. _top_grid_ir: top_grid_ir.rst

@@ -410,6 +410,17 @@ run used.
      - 35,696 cells (global route)
      - `top_flow`_
 
+   * - M3
+     - both
+     - make signoff on a clean clone of commit b80cfa7 (6e543f2 from before the top's stages) on an empty build folder, 07:53 to 12:03 with no stop: partition SIGNOFF PASS; top SIGNOFF FAIL on the stale slew row and M1's recorded wire length only, then SIGNOFF OPEN (27 passed, DRC tool row open) run again with the row out and --record; slew 0 pins over (worst 302.7 ps); flat timing fails in four of nine runs
+     - +8.8 (top), +21.4 (partition)
+     - 0
+     - +9.6 (top), +7.5 (partition)
+     - 0
+     - top: 9,518 M4.W.3 on SRAM pins (tool row); partition 0
+     - 843,040 um top wire
+     - `make_signoff`_
+
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst
 .. _top_grid_ir: top_grid_ir.rst

@@ -253,3 +253,176 @@ with these verdicts:
    * - check-drc-sram-pins, -fault
      - pass
      - all 9,222 M4.W.3 markers of the whole DRC lie on SRAM M4 pins (20,576 rectangles)
+
+make signoff in one go (M3)
+===========================
+
+M3 ran ``make signoff`` on a fresh clone of commit b80cfa7, the first commit with the top's
+global routes over the partitions (T15 in ``runs/top_flow.rst``), with ``build/`` a link to an
+empty folder on a machine with nothing built, at the Makefile's four threads (twelve for the
+top's detailed and ECO routes). The clone was brought to commit 6e543f2 during the
+partition's detailed route; that commit changed only the recipe of ``signoff-run``, which
+runs the five power and drop runs three at a time beside the own checks, and no stage of
+either level. The run started at 07:53 and ended at 12:03 (UTC), with no stop and no step run
+by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Written
+     - Figures
+   * - partition synthesis to global route
+     - 07:55 to 08:07
+     - as in M1
+   * - partition detailed route
+     - 09:03
+     - 17,054 -> 4,012 -> 3,466 -> 233 -> 50 -> 12 -> 12 -> 0 violations, as in M1
+   * - partition ECO
+     - 09:12
+     - 18 threshold swaps; its route went 44 -> 6 -> 7 -> 6 -> 6 -> 0, as in M1
+   * - partition final, GDS, views, picture
+     - 09:13 to 09:16
+     - the three timing views in a session each
+   * - top synthesis to clock tree and mode hold
+     - 09:17 to 09:28
+     - on the partition's hand-off views
+   * - top global route
+     - 09:30
+     - 35,672 cells, M7 demand 114,048, no overflow, setup +14.8 ps, hold +6.4 ps, as in T15
+   * - top detailed route
+     - 10:07
+     - 10,622 -> 1,502 -> 885 -> 25 -> 6 -> 3 -> 2 -> 2 -> 0 violations, 339,687 vias, 36.5
+       minutes at twelve threads (peak 32.3 GB)
+   * - top ECO, first round
+     - 10:08 to 10:24
+     - func SS: setup clean and hold -4.4 ps (2 endpoints) before, ``repair_design`` found 4
+       slew misses (M1: 56); func FF: hold -36.4 ps on 1,291 endpoints repaired; shift FF: hold
+       -23.3 ps on 17 repaired; capture FF clean; the setup session mended -41.4 ps on 6
+       endpoints; 7,341 nets routed again (514 -> 73 violations), then 144 nets, clean
+   * - top ECO, last round
+     - 10:25 to 10:31
+     - setup and hold clean before it; 49 nets over 290 ps, one driver resized and 48 left
+       (driven by BUFx24 or the ring's INVx4 and INVx5); 264 nets routed again (39 -> 1
+       violations), then 2 nets, clean
+   * - top swap stage
+     - 10:33 to 10:35
+     - func SS setup -14.9 ps on 3 endpoints before; 10 buffers to SLVT on the paths to
+       ``cli_valid`` of ``u_part2`` to ``u_part5`` and to ``scan_tail[15]``; then every mode at
+       both corners met: setup +8.8 ps (func, SS), hold +9.6 ps (capture, FF)
+   * - top final, GDS, views, picture
+     - 10:35 to 10:39
+     -
+   * - sign-off of the partition
+     - 10:39 to 10:48
+     - SIGNOFF PASS, 28 passed
+   * - sign-off of the top
+     - 10:49 to 11:32
+     - SIGNOFF FAIL, see below
+   * - power and drop runs, own checks
+     - 11:33 to 12:03
+     - the five power runs took 11:33 to 11:48 beside the own checks
+
+Verdicts
+--------
+
+``build/signoff/verdicts.txt`` of M3::
+
+  fxm_partition: SIGNOFF PASS fxm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  fxm_top: SIGNOFF FAIL fxm_top (not signed off): 25 passed; failed: electrical, record; open: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  power-signoff: ran
+  test: pass
+  partition-check: pass
+  top-check: pass
+  check-scan-partition: pass
+  check-scan-top: pass
+  check-flat-timing: FAIL
+  check-slvt: pass
+  check-strobe: pass
+  check-negative-netlist: pass
+  check-negative-top: pass
+  check-drc-sram-pins: pass
+  check-drc-sram-pins-fault: pass
+  check-ir: pass
+  check-ir-fault: pass
+
+The top failed on two stale entries only. Its electrical group found no pin over the slew
+limit in any mode or corner (worst 302.7 ps at ``load_slew129/A`` at SS, 272.2 ps at FF) and
+failed on the pending row of M1's slew misses: "nothing fails under the pending row
+fxm_top:electrical:slew/*: remove the row". Its record group failed on the wire length,
+843,040 um against M1's recorded 885,840 um, since the layout had changed. The row was taken
+out (commit 9a2f432), and the top's sign-off ran again on M3's build with ``signoff-run``'s
+command line at eight jobs and ``--record`` (11:36 to 12:28)::
+
+  SIGNOFF OPEN fxm_top (not signed off): 27 passed; open: drc; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record
+
+.. list-table:: The top in M3, from the sign-off report
+   :header-rows: 1
+
+   * - Item
+     - M3
+     - M1
+   * - setup, worst (func, SS)
+     - +8.8 ps (``cli7_valid`` to ``u_part7/cli_valid``)
+     - +10.3 ps
+   * - hold, worst (FF, every mode)
+     - +9.6 ps (capture), +10.1 ps (func and shift)
+     - +8.0 ps
+   * - port-register skew, clk_core (limit 44.4 ps)
+     - 36.9 ps at SS, 33.2 ps at TT, 31.2 ps at FF
+     - 34.5 ps at SS
+   * - slew (limit 320 ps)
+     - 0 pins over; worst 302.7 ps at SS
+     - 32 pins at SS, up to 528 ps
+   * - power (func, SS, workload)
+     - 48.72 mW
+     - 48.60 mW
+   * - IR drop, the top's share (limit 2%)
+     - 0.87% VDD, 1.06% VSS
+     - 1.06%
+   * - wire
+     - 843,040 um
+     - 885,838 um
+   * - DRC
+     - 9,518 M4.W.3 markers, all on SRAM pins (``make check-drc-sram-pins``); the other
+       rules passed
+     - 9,222 markers of the same kind
+
+The partition's figures equalled M1's: setup +21.4 ps (func, SS), hold +7.5 ps (FF),
+34.75 mW. ``make check-ir`` read 1.34% VDD and 1.74% VSS in func and 0.37% and 0.50% in shift
+against 3% at 1.25 times power.
+
+Flat timing on M3's netlists and SPEFs failed in four of nine runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst
+   * - func
+     - slow
+     - -55.2 (TNS -357.0)
+     - +22.3
+     - the eight partitions' ``u_client_rx/u_data_gate/u_icg/ENA`` (-37.2 to -55.2)
+   * - shift
+     - slow
+     - +241.4
+     - -66.0
+     - ``u_part5/u_ring_node/u_cm_ack_sync/stage1`` D pin
+   * - shift
+     - typical
+     - +317.4
+     - -67.6
+     - the same
+   * - shift
+     - fast
+     - +362.2
+     - -70.3, crossing hold -0.7
+     - the same; 278 of the 285 misses are inside the ring nodes, the rest at ``scan_out[14]``
+       and ``scan_out[15]`` (-42.8) and the crossing from ``scan_head[5]`` into ``u_part0``
+
+Func at TT and FF and capture at every corner passed.

@@ -24,16 +24,16 @@ fxm_top,bench_power_to_ns,19003.3
 fxm_top,bench_read_to_lane_cycles,123
 fxm_top,bench_shift_end_ns,3209.8
 fxm_top,bench_shift_start_ns,209.8
-fxm_top,cell_area_um2,6331.82
+fxm_top,cell_area_um2,6317.88
 fxm_top,core_area_um2,247470
 fxm_top,die_area_um2,250211
 fxm_top,excepted_endpoints,1440
 fxm_top,exceptions,39
-fxm_top,hold_slack_ns,0.007993
+fxm_top,hold_slack_ns,0.009645
 fxm_top,max_delays_ns,17.1389
 fxm_top,period_ns,0.8889
-fxm_top,power_mw,48.6016
-fxm_top,setup_slack_ns,0.010303
+fxm_top,power_mw,48.7152
+fxm_top,setup_slack_ns,0.008795
 fxm_top,synth_cells,22207
 fxm_top,timed_endpoints,50310
-fxm_top,wire_length_um,885838
+fxm_top,wire_length_um,843035

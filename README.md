@@ -16,25 +16,27 @@ GMP banks (west) and interleaver banks (east) under their M5 grid, with strap pa
 buffer logic in the centre channel between them. A picture of the placed cells coloured by
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
-The design is **not signed off**. The RTL is frozen at commit 1c3f748 (see below). Both
-levels were rebuilt to GDS from an empty build folder by `make signoff` on a clean clone (run
-M1, [runs/make_signoff.rst](runs/make_signoff.rst)). The partition ends SIGNOFF PASS with 28
-groups passing, figure for figure as in P13 and P14: slack in every mode (+21.4 ps setup, +7.5
-ps hold), port-register skew (40.3 ps), its own IR drop (0.20% and 0.34% against its 0.4%
-share). The top ends SIGNOFF OPEN with 25 groups passing: it now meets setup (+10.3 ps) and hold
-(+8.0 ps) in every mode and corner and port-register skew (34.5 ps), with routing, LVS, power,
-IR drop and mutants passing. Two items stay open at the top: 32 pins over the slew limit, up to 528 ps, on nets that the first ECO
-round buffered and its route took round a partition on M2 and M3, and the DRC row on the
-SRAM pins' via pads (a 'tool:' row: the command counts 9,222 M4.W.3 markers there, and the
-project's `make check-drc-sram-pins` finds every one on an SRAM pin). Flat timing across the
-hierarchy still fails in five of nine runs (-36.8 ps setup, -49.8 ps hold). M1 stopped once in
-the top's last ECO round and was resumed, and its sign-off steps were run by hand at more
-jobs, so `make signoff` has not yet run to its end in one go. The details of the top's runs
-are in [runs/top_flow.rst](runs/top_flow.rst).
+The design is **not signed off**. The RTL is frozen at commit 1c3f748 (see below). `make
+signoff` rebuilt both levels to GDS from an empty build folder on a clean clone and ran every
+sign-off step in one go, in 4 hours 10 minutes (run M3, commit b80cfa7,
+[runs/make_signoff.rst](runs/make_signoff.rst)). The partition ends SIGNOFF PASS with 28
+groups passing, figure for figure as in P13, P14 and M1: slack in every mode (+21.4 ps setup,
++7.5 ps hold), port-register skew (40.3 ps), its own IR drop (0.20% and 0.34% against its
+0.4% share). The top ends SIGNOFF OPEN with 27 groups passing: setup (+8.8 ps) and hold
+(+9.6 ps) in every mode and corner, port-register skew (36.9 ps), slew (no pin over 320 ps,
+worst 302.7 ps, since its global routes now cross the partitions on M7, run T15), routing,
+LVS, power, IR drop and mutants. In `make signoff` itself the top read SIGNOFF FAIL on two
+stale entries, the pending slew row of M1 and M1's recorded wire length; the figures above are
+from its sign-off run again on M3's build with the row taken out and `--record`. One item
+stays open at the top: the DRC row on the SRAM pins' via pads (a 'tool:' row: the command
+counts 9,518 M4.W.3 markers there, and the project's `make check-drc-sram-pins` finds every one
+on an SRAM pin). Flat timing across the hierarchy still fails in four of nine runs (-55.2 ps
+setup, -70.3 ps hold), so `make signoff` exits non-zero. The details of the top's runs are in
+[runs/top_flow.rst](runs/top_flow.rst).
 
 ![Routed top](doc/images/fxm_top_routed.png)
 
-The routed top of M1 after its ECO rounds and swap stage, 243 x 1,028 um with the eight
+The routed top of M3 after its ECO rounds and swap stage, 243 x 1,028 um with the eight
 partitions merged from their GDS, drawn by `make top-image`.
 
 ## RTL freeze
@@ -61,16 +63,16 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Partition port-register skew | 5% of the period (44.4 ps) | 28.0 ps at SS, 40.3 ps at FF (P13); 64.4 ps with the old tree (P9) | P13 | 023d292 |
 | Partition routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC (41 of 204 windows) and LVS pass | P13 | 023d292 |
 | Partition crossings | every crossing listed and of its scheme | pass | P13 | 023d292 |
-| SLVT share of cells | at most 32% | partition 25.70%, top 16.84%, final netlists (`make check-slvt`) | M1 | 250b11e |
+| SLVT share of cells | at most 32% | partition 25.70%, top 16.54% of 39,896 cells, final netlists (`make check-slvt`) | M3 | b80cfa7 |
 | Partition size | about 26,000 cells | 27,560 placed with port buffers, 32,654 routed with its hold buffers and slew ECO | P13 | 023d292 |
-| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed (T11, again in M1), 39,192 after the ECO rounds (M1) | T1, T11, M1 | f89587c, 8144504, 250b11e |
+| Top's own size | about 19,000 cells | 18,940 synthesized (T1); 26,375 placed with scan and port buffers, 35,921 routed (T11, again in M1), 39,192 after the ECO rounds (M1); 35,672 at global route and 39,896 final (M3) | T1, T11, M1, M3 | f89587c, 8144504, 250b11e, b80cfa7 |
 | Static IR drop, partition share | 0.4% at the workload's power | 0.20% VDD, 0.34% VSS in func (P13, as P11); 1.84% VDD with the old grid (P10), 0.38% VDD in shift (I5) | P13, P10, I5 | 023d292, f0760e2, 4afba5a |
-| Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.75% VSS; shift 0.47% VDD, 0.71% VSS (`make check-ir` PASS) | M1 | 250b11e |
+| Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.74% VSS; shift 0.37% VDD, 0.50% VSS (`make check-ir` PASS) | M3 | b80cfa7 |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2, M1 | 05d983c, 250b11e |
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the final netlists of both levels, 54,576 unloaded bits compared (`make check-scan-top`) | M1 | 250b11e |
-| Flat timing across the hierarchy | not negative | -36.8 ps setup (func, SS, partitions' lane registers into the lane switch), -49.8 ps hold (shift, FF, scan head registers into the partitions' first chain flops), -1.6 ps hold (func, FF); capture passes (pending) | M1 | 250b11e |
-| Top timing | not negative | +10.3 ps setup (func, SS, after two SLVT swaps of the swap stage; -8.2 ps before it), +8.0 ps hold (FF), every mode; port-register skew 34.5 ps against 44.4 ps | M1 | 250b11e |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups (P13, P14, M1); top SIGNOFF OPEN: 25 groups pass, among them slack, clocks, LVS, routing, IR, power and mutants; open: slew (32 pins up to 528 ps) and DRC (tool row, 9,222 M4.W.3 markers all on SRAM pins) | M1 | 250b11e |
+| Flat timing across the hierarchy | not negative | -55.2 ps setup (func, SS, the partitions' client clock-gate enables), -70.3 ps hold (shift, FF, inside the ring nodes between the core and ring trees), -42.8 ps hold at scan_out[15] (shift, FF); func at TT and FF and capture pass (pending) | M3 | b80cfa7 |
+| Top timing | not negative | +8.8 ps setup (func, SS, after ten SLVT swaps of the swap stage; -14.9 ps before it), +9.6 ps hold (FF), every mode; port-register skew 36.9 ps against 44.4 ps; no pin over the 320 ps slew limit (worst 302.7 ps) | M3 | b80cfa7 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups (P13, P14, M1, M3); top SIGNOFF OPEN: 27 groups pass, among them slack, clocks, electrical, LVS, routing, IR, power and mutants; open: DRC (tool row, 9,518 M4.W.3 markers all on SRAM pins) | M3 | b80cfa7, 9a2f432 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout of
 47264a8 with an empty home folder in 10.9 minutes on twelve of the 15 cores (and on 849bd7e in

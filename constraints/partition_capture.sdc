@@ -6,8 +6,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Capture holds the scan enable low with the test mode high.
-set_case_analysis 0 [get_ports scan_en]
+# Capture holds the test mode high. The scan enable is left free, so that its
+# rise and fall are timed against the capture edges.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORTS
@@ -21,6 +21,18 @@ set ring_budget 5000
 set scan_in_budget 400
 set scan_out_budget 200
 source constraints/partition_ports.tcl
+
+# SCAN ENABLE
+# The top's scan_en_int changes on a falling edge of clk_test, and no output
+# clock rises on the next rising edge (the clock bench's check scan_en_settle
+# in make test-clocks). The change is timed from that falling edge to the
+# capture edge one and a half test cycles later, and for hold against the
+# capture edge half a cycle before it. The top's share is 700 ps from the
+# falling edge.
+set_input_delay -clock_fall {*}$port_arrival -max 700 [get_ports scan_en]
+set_input_delay -clock_fall {*}$port_arrival -min 0 [get_ports scan_en]
+set_multicycle_path -setup -start 2 -from [get_ports scan_en]
+set_multicycle_path -hold -start 1 -from [get_ports scan_en]
 
 # TEST AND RING CROSSINGS
 # Ring settings and status cross through two-flop synchronizers or a held bus

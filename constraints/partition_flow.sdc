@@ -42,3 +42,9 @@ set_max_delay 888.9 -from [get_ports {scan_en scan_in[*]}] -to [get_clocks clk_r
 # Hold between the two clocks is kept in the flow, although they are
 # asynchronous in func. In shift both clock ports carry one phase, so paths
 # from the ring flops into the synchronizers are timed against the clk tree.
+# In shift the two ports carry one phase through separate muxes and trunks at
+# the top, so their arrivals differ by up to 100 ps, which the top's own
+# script measures (make check-shift-skew). The flow keeps that skew as hold
+# uncertainty between the two clocks, as the shift constraints do.
+set_clock_uncertainty -hold 108 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 108 -from [get_clocks clk_core] -to [get_clocks clk_ring]

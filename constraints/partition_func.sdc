@@ -6,8 +6,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Functional mode holds the scan enable and the test mode low.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the scan enable and the test mode low. The timing
+# views leave the scan enable free, so that they carry its setup and hold and
+# the top times scan_en_int into the partition in shift and capture.
+if {![info exists ::partition_timing_view]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # PORTS

@@ -24,8 +24,15 @@ set port_arrival [at_mean_arrival $port_clock]
 set ring_arrival [at_mean_arrival $ring_clock]
 
 # CLIENT INTERFACE
-set_input_delay {*}$port_arrival -max 400 [get_ports {cli_data[*] cli_valid}]
-set_input_delay {*}$port_arrival -min 0 [get_ports {cli_data[*] cli_valid}]
+# cli_valid enables the client clock gate, whose clock pin lies at the root of
+# the gated branch, ahead of the registers' mean arrival that the budget counts
+# from. It is held to 460 ps rather than the 400 of the data, so that the
+# partition's own timing keeps the gate's early clock out of the top's share
+# of the period (flat timing of M3 missed setup by 55.2 ps at the gates).
+set_input_delay {*}$port_arrival -max 400 [get_ports {cli_data[*]}]
+set_input_delay {*}$port_arrival -min 0 [get_ports {cli_data[*]}]
+set_input_delay {*}$port_arrival -max 460 [get_ports cli_valid]
+set_input_delay {*}$port_arrival -min 0 [get_ports cli_valid]
 set_output_delay {*}$port_arrival -max 400 [get_ports cli_ready]
 set_output_delay {*}$port_arrival -min 0 [get_ports cli_ready]
 

@@ -15,11 +15,15 @@ set_case_analysis 0 [get_pins u_test_clocks/u_shift_select/Q]
 # clk_core is held low in test mode.
 set_case_analysis 0 [get_ports clk_core]
 
-# The internal scan enable is low through the capture pulses. It is set at the
-# driver of the scan_en_int net, because synthesis names the gate, and the
-# value reaches every buffer that repair adds behind it.
-set scan_enable [get_pins -of_objects [get_nets scan_en_int] -filter "direction == output"]
-set_case_analysis 0 $scan_enable
+# INTERNAL SCAN ENABLE
+# scan_en_int is timed from its register, which changes on a falling edge of
+# clk_test. No output clock of the test clocks rises on the next rising edge
+# (the clock bench's check scan_en_settle in make test-clocks), so a change
+# has one and a half test cycles to reach the scan enables, the clock gates'
+# test enables and the SRAM hold-off before the next clock edge, and is held
+# for hold against the rising edge half a test cycle before it.
+set_multicycle_path -setup -start 2 -from [get_cells u_test_clocks/u_scan_en_flop]
+set_multicycle_path -hold -start 1 -from [get_cells u_test_clocks/u_scan_en_flop]
 
 # The tester holds the scan inputs through capture.
 set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -844,23 +844,27 @@ Because phase k rises k test cycles after phase 0 and is high for two test cycle
 are high at any time during a burst. The generator on ``clk_test`` therefore has a parked
 state with all four phases low, which is also its reset state.
 
-* ``scan_en`` is retimed on ``clk_test`` by two flops.
-* When the retimed enable rises, the generator leaves the parked state, and phase 0 rises one
-  test cycle later.
+* ``scan_en`` is retimed on ``clk_test`` by two flops, and a third delays the generator's
+  start by one more test cycle.
+* When the retimed enable rises, ``scan_en_int`` and the clock selects rise on the next
+  falling edge, the generator leaves the parked state on the next rising edge, and phase 0
+  rises one test cycle after that.
 * When it falls, the generator finishes the pulses already started and parks again.
 * In a burst of N shifts, phase k rises at test edges 4m + k and falls at 4m + k + 2
   (m = 0 to N - 1), counted from the first rise of phase 0. The burst takes 4N + 2 test
   cycles and always starts on phase 0.
 
 The internal scan enable ``scan_en_int`` is the retimed enable OR the generator not parked,
-registered on ``clk_test`` and held low while ``test_mode`` is 0. It stays high until the last
-phase of a burst has fallen, so the last pair still shifts with its scan enable high. It
-drives the scan enables of the flops, the test enables of the clock gates and the hold-off of
-the SRAM chip enables, at the top and in every partition (the partition's ``scan_en`` port).
-The clock-mux selects follow it on the next falling edge of ``clk_test``. The changes follow
-this order, which keeps each select change to a time when both mux inputs are low and gives
-``scan_en_int`` one test cycle (1.25 ns) to settle across the block before the next shift or
-capture edge:
+registered on the rising edge of ``clk_test``, then again on its falling edge, and held low
+while ``test_mode`` is 0. It stays high until the last phase of a burst has fallen, so the
+last pair still shifts with its scan enable high. It drives the scan enables of the flops, the
+test enables of the clock gates and the hold-off of the SRAM chip enables, at the top and in
+every partition (the partition's ``scan_en`` port). ``scan_en_int`` and the clock-mux
+selects change only on falling edges of ``clk_test``, while ``clk_test`` and every phase are
+low, and no output clock of ``fxm_test_clocks`` rises on the rising edge that follows a
+change. Every flop, clock gate and SRAM that they reach therefore has half a test cycle
+(625 ps) from its last clock edge to a change, and one and a half test cycles (1,875 ps) from
+a change to its next edge, whatever its clock latency:
 
 .. list-table::
    :header-rows: 1
@@ -869,24 +873,54 @@ capture edge:
    * - Change
      - Order
    * - capture to shift
-     - ``scan_en_int`` rises on the edge at which the generator leaves the parked state. The
-       muxes move to the phases half a test cycle later, while ``clk_test`` and all phases are
-       low, and phase 0 first rises one test cycle after ``scan_en_int``.
+     - ``scan_en_int`` and the selects rise together on a falling edge. The muxes then pass
+       the parked phases, so the next rising edge of ``clk_test`` is no capture edge, and
+       phase 0 first rises one and a half test cycles after the change.
    * - shift to capture
-     - ``scan_en_int`` falls on the edge at which the last phase falls and the generator
-       parks. The muxes move back to ``clk_test`` half a test cycle later, and the first
-       capture edge comes one test cycle after ``scan_en_int`` falls.
+     - The last phase falls and the generator parks on a rising edge. ``scan_en_int`` falls
+       on the next falling edge, the selects one test cycle later, and the first capture
+       edge is the rising edge half a test cycle after the selects, one and a half test
+       cycles after ``scan_en_int`` fell.
 
-The path from the ``scan_en_int`` register to the pins that it drives is a single-cycle path of
-``clk_test`` and must not be excluded from timing in the shift and capture modes.
+Counted in rising edges of ``clk_test``, with edge S the first at which the first retiming
+flop samples a new level of ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - ``scan_en`` rises at S
+     - ``scan_en`` falls at S
+   * - last capture edge
+     - S + 2
+     - (none)
+   * - ``scan_en_int`` changes
+     - half a cycle after S + 2
+     - half a cycle after P, the edge at which the last phase falls and the generator parks
+   * - clock selects change
+     - half a cycle after S + 2
+     - half a cycle after P + 1
+   * - first phase 0 rise or first capture edge
+     - S + 4
+     - P + 2
+
+Phase 0 rises again at S + 4 + 4m only if ``scan_en`` is still sampled high at S + 4m + 2. A
+burst of exactly N shifts from a rise of ``scan_en`` sampled at S therefore needs ``scan_en``
+sampled high up to S + 4N - 2 and low at S + 4N + 2; its last phase falls at P = S + 4N + 5,
+``scan_en_int`` falls half a cycle later, and the first capture edge is S + 4N + 7.
+
+The paths from the ``scan_en_int`` register to the pins that it drives are timed in the shift
+and capture modes, from the falling edge, with a multicycle of two ``clk_test`` cycles for
+setup counted at the launch (one and a half test cycles) and hold against the rising edge
+half a cycle before the launch. The clock bench checks that no output clock rises on the
+edge that the multicycle skips.
 
 In capture, every rising edge of ``clk_test`` while the muxes select it is a capture edge at
 the partitions and at the top's core registers, and the ring-domain flops capture on
 ``clk_ring``. The capture edges include those during the retiming delay after ``scan_en``
-rises, so the tester sets their number by the time at which it raises ``scan_en``. The delays
-from a ``scan_en`` change to the ``scan_en_int`` change, to the mux change and to the first
-rise of phase 0, in ``clk_test`` cycles, follow from the two retiming flops and the order
-above, and the scan description gives them.
+rises, up to S + 2 in the table above, so the tester sets their number by the time at which
+it raises ``scan_en``.
 
 Mode changes
 ------------
@@ -943,14 +977,26 @@ A lockup latch is a ``fxm_lockup`` (DLLx1), transparent while its clock is low.
   2.5 ns, after the capturing edge at 1.25 ns.
 * At every crossing between a partition's ``clk_ring`` and ``clk`` trees, on the launching
   clock. In shift both ports carry the same phase, but through separate muxes, routes and
-  trees, and the partition's timing cannot see the skew between them. The scan flow
-  groups the ring flops of each chain so that a chain crosses between the trees as few times
-  as possible.
+  trees. The scan flow groups the ring flops of each chain so that a chain crosses between
+  the trees as few times as possible; the one crossing into the ring flops, at the head of
+  a chain, comes from the previous chain's end latch.
+
+Shift skew between a partition's clock ports
+--------------------------------------------
+
+In shift a partition's ``clk`` and ``clk_ring`` carry one phase, through separate muxes and
+trunks at the top. The partition's shift constraints therefore name the clock on ``clk_ring``
+``clk_shift_ring``, with the waveform of ``clk_shift`` on ``clk``, and take a skew of up to
+100 ps between the two ports, either way, as uncertainty between the two clocks (108 ps for
+hold, 127 ps for setup). Its flow repairs hold between the two trees against the same skew.
+The top measures the skew at every partition in shift at each corner, from each port's
+early and late arrival after the common phase register, and holds it to 100 ps
+(``make check-shift-skew``).
 * At each crossing between the top's core and ring trees in chains 16 to 23, for the same
   reason.
 
-These crossings are checked in flat shift timing of the top with the partitions' netlists and
-parasitics.
+These crossings are checked in the partition's own shift timing against that skew, and in
+flat shift timing of the top with the partitions' netlists and parasitics.
 
 Reset of one clock domain
 =========================
@@ -967,7 +1013,9 @@ Reset of one clock domain
        core-side status (so STATUS reads 0) and Cm, a running BIST, the
        strobe counter, the active switch set (identity, 1.6T) and ``commit_ack``. The lanes
        send zero words until the first period after the first strobe.
-     - All ring registers and the shadow set. CM keeps the last Cm that crossed before the
+     - All ring registers and the shadow set, and the core's copy of GID: the core side of
+       the GID handshake is cleared by the ring reset through a synchronizer on ``clk``, not
+       by the core reset, so the copy keeps its value at every point of the handshake. CM keeps the last Cm that crossed before the
        reset, until the first crossing after it loads 0 (see below). A commit whose request
        is still high across the reset completes at the first ``lane_start`` after it. A
        commit that was already loaded, with its request dropped and only the
@@ -1158,6 +1206,25 @@ straps.
 
 The top routes on M1 to M7. M7 straps join the partitions' M6 pins to an M8 and M9 mesh, fed
 from the bump array.
+
+Changes after the freeze
+------------------------
+
+One change to ``rtl/`` after the freeze at commit 1c3f748 was made, for two faults that runs
+on the frozen RTL showed, and both levels were built again from it. It leaves every port, the
+memories and the outlines as they were:
+
+* ``fxm_test_clocks``: ``scan_en_int`` rose on a test edge that was still a capture edge and
+  reached the scan enables about 400 ps before that edge reached their flops, so the last
+  capture edge of every window was undetermined (-384.0 ps of hold at SS on 6,479 of 6,491
+  top endpoints in run C9). ``scan_en_int`` and the clock selects now change on the falling
+  edge of ``clk_test``, the selects one test cycle after ``scan_en_int`` on the way back to
+  capture, and the generator starts one test cycle later, as `Test protocol`_ gives.
+* ``fxm_ring_node``: a core reset that started while the GID acknowledgement was crossing to
+  the ring made the ring side toggle its request twice, and the first frame after the reset
+  carried GID 0 (run B3). The core side of the handshake and the core's copy of GID are now
+  cleared by the ring reset through a two-flop synchronizer on ``clk``, and a core reset
+  leaves them alone, as `Reset of one clock domain`_ gives.
 
 Outlines at RTL freeze
 ----------------------

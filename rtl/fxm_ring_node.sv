@@ -151,7 +151,13 @@ module fxm_ring_node (
 
   // GID TO CORE
   // The copy is refreshed continuously by a request and acknowledge toggle
-  // pair, so either side recovers by itself after a reset of the other.
+  // pair. The core side of the pair and the core's copy are cleared by the
+  // ring reset, taken to clk through a synchronizer, and not by the core
+  // reset, so that GID is kept across a core reset at every point of the
+  // handshake: a core reset that cleared the acknowledgement while it was
+  // crossing made the ring side toggle twice and left the copy at 0 until a
+  // later crossing.
+  logic        gid_rst_n;
   logic        gid_request;
   logic        gid_request_core;
   logic        gid_ack;
@@ -173,15 +179,22 @@ module fxm_ring_node (
     end
   end
 
+  fxm_sync u_gid_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (gid_rst_n)
+  );
+
   fxm_sync u_gid_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (gid_rst_n),
     .d     (gid_request),
     .q     (gid_request_core)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!gid_rst_n) begin
       gid_ack <= 1'b0;
       gid <= 32'd0;
     end else if (gid_request_core != gid_ack) begin

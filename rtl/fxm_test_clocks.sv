@@ -37,12 +37,26 @@ module fxm_test_clocks (
     .q     (shift_request)
   );
 
+  // A third retiming flop delays the generator's start by one test cycle, so
+  // that the internal scan enable, which changes on a falling edge, has one
+  // and a half test cycles before the first phase edge.
+  logic start_request;
+
+  always_ff @(posedge clk_test) begin
+    if (!test_rst_n) begin
+      start_request <= 1'b0;
+    end else begin
+      start_request <= shift_request;
+    end
+  end
+
   // PHASE GENERATOR
   // Phase k rises when the step reaches k and falls two steps later. Phase 0
   // rises only while a shift is requested, and phase k only after phase k-1,
   // so a burst ends with whole pulses and then parks with all phases low.
-  // Leaving park sets the step to 3, which gives scan_en_int one test cycle
-  // ahead of the first phase 0 edge.
+  // The generator leaves park one test cycle after the request is seen, and
+  // leaving park sets the step to 3, so the first phase 0 edge comes two test
+  // cycles after the edge at which the request is seen.
   logic       parked;
   logic       parked_next;
   logic [1:0] step;
@@ -68,7 +82,7 @@ module fxm_test_clocks (
     end
   end
 
-  assign parked_next = parked ? ~shift_request : (phase_next == 4'd0);
+  assign parked_next = parked ? ~start_request : (phase_next == 4'd0);
 
   always_ff @(posedge clk_test) begin
     if (!test_rst_n) begin
@@ -91,19 +105,31 @@ module fxm_test_clocks (
   DFFHQx4_ASAP7_75t_R u_shift_flop2 (.CLK(clk_test), .D(phase_d[2]), .Q(phase[2]));
   DFFHQx4_ASAP7_75t_R u_shift_flop3 (.CLK(clk_test), .D(phase_d[3]), .Q(phase[3]));
 
-  // INTERNAL SCAN ENABLE
-  // Registered, so that it cannot glitch when the request and the park state
-  // change on one edge. Forced low outside test mode, because clk_test may be
-  // idle in the application and leave the generator unreset.
-  assign scan_en_int = test_mode & shifting;
-
-  // The clock selects follow scan_en_int half a test cycle later, on the
-  // falling edge, so that the muxes switch while clk_test and all phases are low.
+  // INTERNAL SCAN ENABLE AND CLOCK SELECTS
+  // Both change only on a falling edge of clk_test, while clk_test and all
+  // phases are low, and no output clock rises on the next rising edge, so
+  // that every flop that they reach has one and a half test cycles from a
+  // change to its next clock edge, and half a test cycle from its last one:
+  // - capture to shift: scan_en_int and the selects rise on one falling
+  //   edge; the muxes then pass the parked phases, and the first phase 0
+  //   edge comes one and a half test cycles later;
+  // - shift to capture: scan_en_int falls on the falling edge after the
+  //   generator parks, the selects one test cycle later, and the first
+  //   capture edge comes half a test cycle after the selects.
+  // Both are kit flops on the falling edge, so that the constraints can name
+  // them. scan_en_int is forced low outside test mode, because clk_test may
+  // be idle in the application and leave the generator unreset.
+  logic scan_en_q;
   logic shift_select;
+  logic shift_select_d;
   logic ring_shift_select;
 
-  DFFLQx4_ASAP7_75t_R u_shift_select (.CLK(clk_test), .D(scan_en_int), .Q(shift_select));
+  assign shift_select_d = shifting | scan_en_q;
 
+  DFFLQx4_ASAP7_75t_R u_scan_en_flop (.CLK(clk_test), .D(shifting), .Q(scan_en_q));
+  DFFLQx4_ASAP7_75t_R u_shift_select (.CLK(clk_test), .D(shift_select_d), .Q(shift_select));
+
+  assign scan_en_int = test_mode & scan_en_q;
   assign ring_shift_select = test_mode & shift_select;
 
   // PAIR CLOCKS

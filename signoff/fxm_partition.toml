@@ -96,6 +96,11 @@ from = ["u_gmp_buffer.overflow", "u_gmp_mapper.client_run", "u_gmp_mapper.underf
 reason = "status bits and the ring settings are levels from one register each, and the GID and Cm request and acknowledge toggles cross in both directions, each through a two-flop synchronizer in the ring node"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+reason = "the ring reset reaches the core side of the GID handshake and the core's GID copy as a level through a two-flop synchronizer on clk, so that a core reset leaves GID as it is"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.gid_hold"]
 to = ["u_ring_node.gid"]

@@ -11,6 +11,7 @@ read_partition_libraries $corner
 # would count into every arc of the view.
 set ::clock_tree_built 1
 set ::partition_ideal_drivers 1
+set ::partition_timing_view 1
 read_partition_sdc constraints/partition_func.sdc
 read_spef $partition_build/final.spef
 

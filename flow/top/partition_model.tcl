@@ -25,6 +25,7 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_db $::env(PARTITION_DB)
 set ::clock_tree_built 1
 set ::partition_ideal_drivers 1
+set ::partition_timing_view 1
 read_sdc constraints/partition_func.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement

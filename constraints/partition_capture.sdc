@@ -34,11 +34,22 @@ set_input_delay -clock_fall {*}$port_arrival -min 0 [get_ports scan_en]
 set_multicycle_path -setup -start 2 -from [get_ports scan_en]
 set_multicycle_path -hold -start 1 -from [get_ports scan_en]
 
+# The ring flops capture on clk_ring, which the tester holds low from one test
+# cycle before to two test cycles after a change of scan_en (specification,
+# Mode changes). The change must settle at them within one test cycle of its
+# arrival, and its port delay from the falling edge counts into the bound.
+set_max_delay [expr {625 + 700 + 1250}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+
 # TEST AND RING CROSSINGS
 # Ring settings and status cross through two-flop synchronizers or a held bus
 # qualified by a synchronized toggle. One test period bounds the wire and logic
 # up to the first stage and keeps a held bus settled before its toggle is seen.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_test]
+
+# The ring reset reaches the core side of the GID handshake as a level through
+# a synchronizer. Its port delay counts into the bound, which therefore adds
+# the ring budget to the period.
+set_max_delay [expr {$ring_budget + 1250}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk_test]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_ring]
 
 # The scan inputs reach the ring flops from a port that already counts the

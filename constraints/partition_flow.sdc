@@ -28,11 +28,21 @@ set_input_delay {*}$ring_arrival -min -15 [get_ports {ring_in_* ring_rst_n}]
 # is the nearest the core clock comes to the 3 ns that shift leaves the enable.
 set_input_delay {*}$port_arrival 0 [get_ports {scan_en test_mode}]
 
+# scan_en changes half a test cycle after a test edge, and the top's share of
+# that leaves at least 200 ps after the registers' mean arrival, as in the
+# shift constraints. Hold repair then leaves the scan enable's tree alone.
+set_input_delay {*}$port_arrival -min 200 [get_ports scan_en]
+
 # CORE AND RING CROSSINGS
 # Ring settings and status cross through two-flop synchronizers or a held bus
 # qualified by a synchronized toggle. One core period bounds the wire and logic
 # up to the first stage and keeps a held bus settled before its toggle is seen.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# The ring reset reaches the core side of the GID handshake as a level through
+# a synchronizer. Its port delay counts into the bound, which therefore adds
+# the ring budget to the period.
+set_max_delay [expr {$ring_budget + 888.9}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk_core]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # The scan ports reach the ring flops from a port that already counts the core

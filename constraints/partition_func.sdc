@@ -31,6 +31,11 @@ source constraints/partition_ports.tcl
 # qualified by a synchronized toggle. One core period bounds the wire and logic
 # up to the first stage and keeps a held bus settled before its toggle is seen.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# The ring reset reaches the core side of the GID handshake as a level through
+# a synchronizer. Its port delay counts into the bound, which therefore adds
+# the ring budget to the period.
+set_max_delay [expr {$ring_budget + 888.9}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk_core]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # The scan inputs reach the ring flops from a port that already counts the

@@ -24,3 +24,28 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # REFERENCE ARRIVALS
 source /opt/signoff/sdc.tcl
+
+# A flat run with the partitions' netlists names in top_port_references the
+# register that the top's own timing chose for each clock, or none, so that
+# the ports keep the top's reference. Its mean would count every register
+# inside the partitions. A clock left out keeps the mean.
+if {[info exists ::top_port_references]} {
+  if {[info commands ::top_mean_arrival] ne ""} {
+    rename ::top_mean_arrival {}
+  }
+  rename ::at_mean_arrival ::top_mean_arrival
+  proc ::at_mean_arrival {clock} {
+    if {![dict exists $::top_port_references $clock]} {
+      return [top_mean_arrival $clock]
+    }
+    set name [dict get $::top_port_references $clock]
+    if {$name eq ""} {
+      return [list -clock $clock]
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "top_port_references: $clock names $name, which is not one pin"
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+}

@@ -926,9 +926,11 @@ Mode changes
 ------------
 
 #. Power up with all three resets asserted, ``test_mode`` 0 and ``scan_en`` 0.
-#. To enter test mode, stop ``clk_core`` and ``clk_ring`` low (``clk_ring`` must also be low
-   whenever ``scan_en_int`` changes, because the ring-clock muxes switch then), hold ``clk_test`` low with the
-   generator parked, and raise ``test_mode``. The muxes then select ``clk_test`` for the
+#. To enter test mode, stop ``clk_core`` and ``clk_ring`` low, hold ``clk_test`` low with the
+   generator parked, and raise ``test_mode``. In test mode ``clk_ring`` must be low from one
+   test cycle before to two test cycles after every change of ``scan_en_int`` and of the
+   clock selects, because the ring-clock muxes switch then and the ring flops' scan enables
+   settle. The muxes then select ``clk_test`` for the
    partitions' ``clk`` and the top's core registers (capture).
 #. To shift, raise ``scan_en`` and run ``clk_test``. After the retiming delay the muxes select
    the phases, and the burst follows the rules above.

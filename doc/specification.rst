@@ -846,13 +846,14 @@ state with all four phases low, which is also its reset state.
 
 * ``scan_en`` is retimed on ``clk_test`` by two flops, and a third delays the generator's
   start by one more test cycle.
-* When the retimed enable rises, ``scan_en_int`` and the clock selects rise on the next
-  falling edge, the generator leaves the parked state on the next rising edge, and phase 0
-  rises one test cycle after that.
+* When the retimed enable rises, it is registered on the next rising edge, and
+  ``scan_en_int`` and the clock selects rise on the falling edge that follows. The generator
+  leaves the parked state on the next rising edge, and phase 0 rises one test cycle after
+  that.
 * When it falls, the generator finishes the pulses already started and parks again.
 * In a burst of N shifts, phase k rises at test edges 4m + k and falls at 4m + k + 2
-  (m = 0 to N - 1), counted from the first rise of phase 0. The burst takes 4N + 2 test
-  cycles and always starts on phase 0.
+  (m = 0 to N - 1), counted from the first rise of phase 0. The last phase falls 4N + 1 test
+  cycles after the first rise of phase 0, and a burst always starts on phase 0.
 
 The internal scan enable ``scan_en_int`` is the retimed enable OR the generator not parked,
 registered on the rising edge of ``clk_test``, then again on its falling edge, and held low
@@ -862,7 +863,7 @@ test enables of the clock gates and the hold-off of the SRAM chip enables, at th
 every partition (the partition's ``scan_en`` port). ``scan_en_int`` and the clock-mux
 selects change only on falling edges of ``clk_test``, while ``clk_test`` and every phase are
 low, and no output clock of ``fxm_test_clocks`` rises on the rising edge that follows a
-change. Every flop, clock gate and SRAM that they reach therefore has half a test cycle
+change of ``scan_en_int``. Every flop, clock gate and SRAM that they reach therefore has half a test cycle
 (625 ps) from its last clock edge to a change, and one and a half test cycles (1,875 ps) from
 a change to its next edge, whatever its clock latency:
 

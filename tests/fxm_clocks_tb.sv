@@ -5,7 +5,9 @@ module fxm_clocks_tb;
   localparam real CORE_PERIOD = 0.8889;
   localparam real TEST_PERIOD = 1.25;
   localparam real RING_PERIOD = 10.0;
+  localparam real SETTLE_TIME = 1.5 * TEST_PERIOD;
   localparam real TOLERANCE = 0.002;
+  localparam real SETTLE_STEP = 1.0e-6;
   localparam int REPORT_LIMIT = 30;
   localparam int MAX_BURSTS = 32;
 
@@ -50,6 +52,8 @@ module fxm_clocks_tb;
   );
 
   wire [3:0]         phase = dut.phase;
+  wire               shift_select = dut.shift_select;
+  wire               ring_select = dut.ring_shift_select;
   wire [OUTPUTS-1:0] out_clk = {top_clk_ring, top_clk, pair_clk_ring, pair_clk};
 
   function automatic string output_name(int i);
@@ -61,6 +65,10 @@ module fxm_clocks_tb;
       return "top_clk";
     end
     return "top_clk_ring";
+  endfunction
+
+  function automatic bit near(real value, real target);
+    return (value > target - TOLERANCE) && (value < target + TOLERANCE);
   endfunction
 
   // REPORTING
@@ -84,18 +92,36 @@ module fxm_clocks_tb;
   endtask
 
   // EXPECTED SCHEDULE
-  // A burst whose scan_en is first sampled high on test edge s makes
-  // scan_en_int rise on edge s + 2, phase k rise on s + 3 + 4m + k and fall
-  // two edges later (m = 0 to N - 1), and scan_en_int fall on s + 4N + 4.
-  // Test edges s + 3 to s + 4N + 4 reach no clock as capture edges.
+  // Test edges count the rising edges of clk_test in test mode from 1. A burst
+  // of N shifts whose scan_en is first sampled high on edge s raises phase k
+  // on s + 4 + 4m + k for two edges (m = 0 to N - 1) and parks on
+  // p = s + 4N + 5. scan_en_int is high from the falling edge after s + 2 to
+  // the one after p, the selects to the one after p + 1, and every rising
+  // edge that finds the selects low is a capture edge.
   int burst_start [MAX_BURSTS];
   int burst_shifts [MAX_BURSTS];
   int bursts = 0;
   int test_edge = 0;
 
-  function automatic bit expect_shifting(int e);
+  function automatic int park_edge(int b);
+    return burst_start[b] + 4 * burst_shifts[b] + 5;
+  endfunction
+
+  // after_fall selects the half cycle that follows the falling edge after e.
+  function automatic bit expect_enable(int e, bit after_fall);
     for (int b = 0; b < bursts; b++) begin
-      if (e >= burst_start[b] + 2 && e < burst_start[b] + 4 * burst_shifts[b] + 4) begin
+      if (after_fall ? (e >= burst_start[b] + 2 && e <= park_edge(b) - 1) :
+                       (e >= burst_start[b] + 3 && e <= park_edge(b))) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit expect_select(int e, bit after_fall);
+    for (int b = 0; b < bursts; b++) begin
+      if (after_fall ? (e >= burst_start[b] + 2 && e <= park_edge(b)) :
+                       (e >= burst_start[b] + 3 && e <= park_edge(b) + 1)) begin
         return 1;
       end
     end
@@ -106,7 +132,7 @@ module fxm_clocks_tb;
     int offset;
 
     for (int b = 0; b < bursts; b++) begin
-      offset = e - burst_start[b] - 3 - k;
+      offset = e - burst_start[b] - 4 - k;
       if (offset >= 0 && offset < 4 * burst_shifts[b] && offset % 4 < 2) begin
         return 1;
       end
@@ -115,12 +141,7 @@ module fxm_clocks_tb;
   endfunction
 
   function automatic bit expect_capture(int e);
-    for (int b = 0; b < bursts; b++) begin
-      if (e >= burst_start[b] + 3 && e <= burst_start[b] + 4 * burst_shifts[b] + 4) begin
-        return 0;
-      end
-    end
-    return 1;
+    return !expect_select(e, 0);
   endfunction
 
   // EDGE COUNTS
@@ -153,10 +174,6 @@ module fxm_clocks_tb;
   // PULSE WIDTHS
   // Every output pulse is a whole pulse of its source, and no low time is
   // shorter than half a test cycle, so a runt from a mux switch shows here.
-  function automatic bit near(real value, real target);
-    return (value > target - TOLERANCE) && (value < target + TOLERANCE);
-  endfunction
-
   realtime out_rise [OUTPUTS];
   realtime out_fall [OUTPUTS];
 
@@ -199,111 +216,190 @@ module fxm_clocks_tb;
     end
   end
 
-  // SCAN ENABLE OVER THE PHASE PULSES
-  // Sampled mid-cycle, so a phase edge must find scan_en_int high in the
-  // half cycle before it as well as through the pulse.
-  //
-  // Hold from scan_en_int needs no check on the edges that these checks keep
-  // free: no phase rises on an edge at which scan_en_int rises or falls, and
-  // no output clock rises on an edge at which it falls.
-  logic       enable_before = 0;
-  logic [3:0] phase_before = 0;
-  realtime    test_rise = 0;
-
-  always @(posedge clk_test) begin
-    test_rise = $realtime;
-  end
+  // SCAN ENABLE SETTLING
+  // scan_en_settle: scan_en_int and the selects change on a falling edge of
+  // clk_test with clk_test and every phase low, the selects rise with
+  // scan_en_int and fall one test cycle after it, and no output clock rises
+  // within one and a half test cycles of a change of scan_en_int or a rise of
+  // the selects. A select fall is not timed against the output clocks, since
+  // the first capture edge follows it by half a test cycle.
+  realtime test_fall = -1.0;
+  realtime enable_rise_time = -100.0;
+  realtime enable_fall_time = -100.0;
+  realtime settle_from = -100.0;
+  string   settle_cause = "";
+  bit      settle_rising = 0;
+  bit      settle_pending = 0;
+  bit      settle_short = 0;
+  bit      settle_back_to_back = 0;
+  int      settle_checks [2] = '{0, 0};
+  int      short_burst_checks = 0;
+  int      back_to_back_checks = 0;
+  int      enable_shifts = 0;
 
   always @(negedge clk_test) begin
-    if (test_mode) begin
-      for (int k = 0; k < 4; k++) begin
-        if (phase[k] && !scan_en_int) begin
-          fail($sformatf("phase %0d high with scan_en_int low", k));
-        end
-        if (phase[k] && !phase_before[k] && !enable_before) begin
-          fail($sformatf("phase %0d rose with scan_en_int low before the edge", k));
-        end
-        if (phase[k] && !phase_before[k] && scan_en_int !== enable_before) begin
-          fail($sformatf("phase %0d rose on the edge at which scan_en_int %s", k, scan_en_int ? "rose" : "fell"));
-        end
+    test_fall = $realtime;
+  end
+
+  // Levels are taken at the change and judged one femtosecond later, once the
+  // other updates of the same edge have landed.
+  task automatic settle_change(string name, logic value, bit ring);
+    realtime changed;
+    logic    test_level;
+    logic    ring_level;
+    logic [3:0] phase_level;
+
+    changed = $realtime;
+    test_level = clk_test;
+    ring_level = clk_ring;
+    phase_level = phase;
+    #(SETTLE_STEP);
+    if (test_level !== 1'b0 || phase_level !== 4'd0 || (ring && ring_level !== 1'b0)) begin
+      fail($sformatf("scan_en_settle: %s changed to %b with clk_test %b, clk_ring %b and phases %b", name, value,
+                     test_level, ring_level, phase_level));
+    end
+    if (!near(changed, test_fall)) begin
+      fail($sformatf("scan_en_settle: %s changed to %b %0.3f ns after a falling edge of clk_test", name, value,
+                     changed - test_fall));
+    end
+  endtask
+
+  task automatic select_order(string name, logic value);
+    realtime changed;
+
+    changed = $realtime;
+    #(SETTLE_STEP);
+    if (value === 1'b1 && !near(changed, enable_rise_time)) begin
+      fail($sformatf("scan_en_settle: %s rose %0.3f ns after the last rise of scan_en_int, expected together", name,
+                     changed - enable_rise_time));
+    end
+    if (value === 1'b0 && !near(changed - enable_fall_time, TEST_PERIOD)) begin
+      fail($sformatf("scan_en_settle: %s fell %0.3f ns after scan_en_int, expected one test cycle", name,
+                     changed - enable_fall_time));
+    end
+  endtask
+
+  always @(scan_en_int) begin
+    if (test_mode === 1'b1) begin
+      if (scan_en_int === 1'b1) begin
+        settle_back_to_back = ($realtime - enable_fall_time < 2.5 * TEST_PERIOD);
+        enable_rise_time = $realtime;
+        enable_shifts = 0;
+      end else begin
+        settle_short = (enable_shifts == 1);
+        enable_fall_time = $realtime;
       end
-      if (enable_before && !scan_en_int) begin
-        for (int i = 0; i < OUTPUTS; i++) begin
-          if (near(out_rise[i], test_rise)) begin
-            fail($sformatf("%s rose on the edge at which scan_en_int fell", output_name(i)));
-          end
-        end
-      end
+      settle_from = $realtime;
+      settle_cause = scan_en_int ? "scan_en_int rose" : "scan_en_int fell";
+      settle_rising = scan_en_int;
+      settle_pending = 1;
+      settle_change("scan_en_int", scan_en_int, 0);
     end
-    enable_before = scan_en_int;
-    phase_before = phase;
-  end
-
-  // MUX SELECTS
-  always @(dut.shift_select) begin
-    if (clk_test !== 1'b0 || phase !== 4'd0) begin
-      fail($sformatf("shift select changed with clk_test %b and phases %b", clk_test, phase));
-    end
-  end
-
-  always @(dut.ring_shift_select) begin
-    if (clk_test !== 1'b0 || phase !== 4'd0 || clk_ring !== 1'b0) begin
-      fail($sformatf("ring select changed with clk_test %b, clk_ring %b and phases %b", clk_test, clk_ring, phase));
-    end
-  end
-
-  always @(test_mode) begin
-    if (clk_core !== 1'b0 || clk_test !== 1'b0 || clk_ring !== 1'b0 || phase !== 4'd0) begin
-      fail("test_mode changed with a clock high");
-    end
-  end
-
-  // BURST LENGTH
-  realtime enable_rise = 0;
-  int phase0_rises = 0;
-  int bursts_done = 0;
-
-  always @(posedge scan_en_int) begin
-    enable_rise = $realtime;
-    phase0_rises = 0;
   end
 
   always @(posedge phase[0]) begin
-    phase0_rises++;
+    enable_shifts++;
   end
 
-  always @(negedge scan_en_int) begin
-    if (test_mode) begin
-      if (bursts_done >= bursts) begin
-        fail("scan_en_int fell outside a burst");
-      end else begin
-        if (phase0_rises != burst_shifts[bursts_done]) begin
-          fail($sformatf("burst %0d gave %0d shifts, expected %0d", bursts_done, phase0_rises,
-                         burst_shifts[bursts_done]));
+  always @(shift_select) begin
+    settle_change("shift_select", shift_select, 0);
+  end
+
+  always @(ring_select) begin
+    settle_change("ring select", ring_select, 1);
+  end
+
+  always @(shift_select) begin
+    if (test_mode === 1'b1) begin
+      if (shift_select === 1'b1) begin
+        settle_from = $realtime;
+        settle_cause = "shift_select rose";
+      end
+      select_order("shift_select", shift_select);
+    end
+  end
+
+  always @(ring_select) begin
+    if (test_mode === 1'b1) begin
+      if (ring_select === 1'b1) begin
+        settle_from = $realtime;
+        settle_cause = "ring select rose";
+      end
+      select_order("ring select", ring_select);
+    end
+  end
+
+  for (genvar i = 0; i < OUTPUTS; i++) begin : g_settle
+    always @(posedge out_clk[i]) begin
+      if (test_mode === 1'b1) begin
+        if ($realtime - settle_from < SETTLE_TIME - TOLERANCE) begin
+          fail($sformatf("scan_en_settle: %s rose %0.3f ns after %s, within %0.3f ns", output_name(i),
+                         $realtime - settle_from, settle_cause, SETTLE_TIME));
         end
-        if (!near($realtime - enable_rise, (4 * phase0_rises + 2) * TEST_PERIOD)) begin
-          fail($sformatf("burst of %0d shifts took %0.2f test cycles", phase0_rises,
-                         ($realtime - enable_rise) / TEST_PERIOD));
+        if (settle_pending) begin
+          settle_checks[settle_rising]++;
+          short_burst_checks += (!settle_rising && settle_short);
+          back_to_back_checks += (settle_rising && settle_back_to_back);
+          settle_pending = 0;
         end
-        bursts_done++;
       end
     end
   end
 
-  // TEST MODE CHECKS BY EDGE
+  // SCAN ENABLE OVER THE PHASE PULSES
+  // Sampled a quarter cycle after each clock edge, so that every phase rise
+  // finds scan_en_int high in the half cycle before it and through the pulse.
+  logic enable_before = 0;
+
+  task automatic check_phases_enabled(bit at_rise);
+    for (int k = 0; k < 4; k++) begin
+      if (phase[k] && !scan_en_int) begin
+        fail($sformatf("phase %0d high with scan_en_int low", k));
+      end
+      if (at_rise && phase[k] && near(phase_rise[k], $realtime - TEST_PERIOD / 4) && !enable_before) begin
+        fail($sformatf("phase %0d rose with scan_en_int low before the edge", k));
+      end
+    end
+    enable_before = scan_en_int;
+  endtask
+
+  // TEST MODE CHECKS BY HALF CYCLE
+  task automatic check_levels(bit after_fall);
+    string where;
+
+    where = $sformatf("test edge %0d", test_edge);
+    if (after_fall) begin
+      where = {where, " + 1/2"};
+    end
+    if (scan_en_int !== expect_enable(test_edge, after_fall)) begin
+      fail($sformatf("%s: scan_en_int %b, expected %b", where, scan_en_int, expect_enable(test_edge, after_fall)));
+    end
+    if (shift_select !== expect_select(test_edge, after_fall)) begin
+      fail($sformatf("%s: shift_select %b, expected %b", where, shift_select, expect_select(test_edge, after_fall)));
+    end
+    if (ring_select !== expect_select(test_edge, after_fall)) begin
+      fail($sformatf("%s: ring select %b, expected %b", where, ring_select, expect_select(test_edge, after_fall)));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (phase[k] !== expect_phase(k, test_edge)) begin
+        fail($sformatf("%s: phase %0d is %b, expected %b", where, k, phase[k], expect_phase(k, test_edge)));
+      end
+    end
+  endtask
+
+  // A rising edge of clk_test that the selects pass is a capture edge, and so
+  // is a rising edge of clk_ring that the ring select passes.
   always @(posedge clk_test) begin
+    logic capture_edge;
+
     if (test_mode) begin
+      capture_edge = (shift_select === 1'b0);
       #(TEST_PERIOD / 4);
-      if (scan_en_int !== expect_shifting(test_edge)) begin
-        fail($sformatf("test edge %0d: scan_en_int %b, expected %b", test_edge, scan_en_int,
-                       expect_shifting(test_edge)));
+      if (capture_edge && (enable_before !== 1'b0 || scan_en_int !== 1'b0)) begin
+        fail($sformatf("capture edge %0d with scan_en_int high", test_edge));
       end
-      for (int k = 0; k < 4; k++) begin
-        if (phase[k] !== expect_phase(k, test_edge)) begin
-          fail($sformatf("test edge %0d: phase %0d is %b, expected %b", test_edge, k, phase[k],
-                         expect_phase(k, test_edge)));
-        end
-      end
+      check_phases_enabled(1);
+      check_levels(0);
       for (int k = 0; k < 4; k++) begin
         if (expect_capture(test_edge)) begin
           expected_rises[k]++;
@@ -319,6 +415,82 @@ module fxm_clocks_tb;
     end
   end
 
+  always @(negedge clk_test) begin
+    if (test_mode) begin
+      #(TEST_PERIOD / 4);
+      check_phases_enabled(0);
+      check_levels(1);
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (test_mode && ring_select === 1'b0 && scan_en_int !== 1'b0) begin
+      fail("clk_ring capture edge with scan_en_int high");
+    end
+  end
+
+  // MUX SELECTS AND TEST MODE
+  always @(test_mode) begin
+    if (clk_core !== 1'b0 || clk_test !== 1'b0 || clk_ring !== 1'b0 || phase !== 4'd0) begin
+      fail("test_mode changed with a clock high");
+    end
+  end
+
+  // BURST LENGTH
+  // The generator leaves park one test cycle before the first phase 0 rise
+  // and parks on the last phase fall.
+  realtime enable_rise = 0;
+  realtime first_shift = -1.0;
+  realtime last_phase_fall = -1.0;
+  int phase0_rises = 0;
+  int bursts_done = 0;
+
+  always @(posedge scan_en_int) begin
+    enable_rise = $realtime;
+    first_shift = -1.0;
+    phase0_rises = 0;
+  end
+
+  always @(posedge phase[0]) begin
+    if (phase0_rises == 0) begin
+      first_shift = $realtime;
+    end
+    phase0_rises++;
+  end
+
+  always @(negedge phase[0] or negedge phase[1] or negedge phase[2] or negedge phase[3]) begin
+    last_phase_fall = $realtime;
+  end
+
+  always @(negedge scan_en_int) begin
+    if (test_mode) begin
+      if (bursts_done >= bursts) begin
+        fail("scan_en_int fell outside a burst");
+      end else if (phase0_rises == 0) begin
+        fail($sformatf("burst %0d gave no shift", bursts_done));
+        bursts_done++;
+      end else begin
+        if (phase0_rises != burst_shifts[bursts_done]) begin
+          fail($sformatf("burst %0d gave %0d shifts, expected %0d", bursts_done, phase0_rises,
+                         burst_shifts[bursts_done]));
+        end
+        if (!near(last_phase_fall - first_shift + TEST_PERIOD, (4 * phase0_rises + 2) * TEST_PERIOD)) begin
+          fail($sformatf("burst of %0d shifts took %0.2f test cycles", phase0_rises,
+                         (last_phase_fall - first_shift + TEST_PERIOD) / TEST_PERIOD));
+        end
+        if (!near(first_shift - enable_rise, 1.5 * TEST_PERIOD)) begin
+          fail($sformatf("burst %0d: phase 0 first rose %0.3f ns after scan_en_int", bursts_done,
+                         first_shift - enable_rise));
+        end
+        if (!near($realtime - last_phase_fall, TEST_PERIOD / 2)) begin
+          fail($sformatf("burst %0d: scan_en_int fell %0.3f ns after the last phase", bursts_done,
+                         $realtime - last_phase_fall));
+        end
+        bursts_done++;
+      end
+    end
+  end
+
   // TESTER
   // Inputs change a quarter cycle after the falling edge of clk_test.
   task automatic tick(bit enable);
@@ -331,42 +503,58 @@ module fxm_clocks_tb;
     clk_test = 0;
   endtask
 
-  // scan_en is held for 4N - 2 + extra test edges, so extra = 0 drops it at the
-  // earliest edge that still gives N shifts and extra = 3 at the latest.
-  task automatic shift_burst(int shifts, int extra);
-    burst_start[bursts] = test_edge + 1;
-    burst_shifts[bursts] = shifts;
-    bursts++;
-    for (int i = 0; i < 4 * shifts - 2 + extra; i++) begin
-      tick(1);
-    end
-  endtask
-
-  // The generator parks when scan_en has been low for 5 - extra edges, so the
-  // capture window holds edges - 4 + extra capture edges.
-  task automatic capture(int edges);
+  task automatic idle(int edges);
     for (int i = 0; i < edges; i++) begin
       tick(0);
     end
   endtask
 
-  // The ring pulse falls between the select changes at the ends of the window.
-  event ring_pulse;
-
-  always @(ring_pulse) begin
-    #(7.25 * TEST_PERIOD);
-    clk_ring = 1;
-    for (int k = 4; k < OUTPUTS; k++) begin
-      if (k != 8) begin
-        expected_rises[k]++;
-      end
+  // scan_en is sampled high on 4N - 1 + extra test edges, so extra = 0 drops it
+  // at the earliest edge that still gives N shifts and extra = 3 at the latest.
+  task automatic shift_burst(int shifts, int extra);
+    burst_start[bursts] = test_edge + 1;
+    burst_shifts[bursts] = shifts;
+    bursts++;
+    for (int i = 0; i < 4 * shifts - 1 + extra; i++) begin
+      tick(1);
     end
-    #(RING_PERIOD / 2);
-    clk_ring = 0;
-  end
+  endtask
 
+  // Edges p + 2 to s + 2 capture, so scan_en is sampled high again on
+  // p + edges - 1. One edge raises it before the generator has parked.
+  task automatic capture(int edges);
+    int low_edges;
+
+    low_edges = park_edge(bursts - 1) + edges - 2 - test_edge;
+    if (low_edges < 1) begin
+      fail($sformatf("a window of %0d capture edges cannot follow burst %0d", edges, bursts - 1));
+    end
+    idle(low_edges);
+  endtask
+
+  // The ring pulse rises on the fourth capture edge after the selects change
+  // and stays clear of the changes at both ends of the window.
   task automatic capture_with_ring(int edges);
-    -> ring_pulse;
+    int ring_edge;
+
+    ring_edge = park_edge(bursts - 1) + 3;
+    if (edges < 8) begin
+      fail($sformatf("a window of %0d capture edges is too short for a ring pulse", edges));
+    end
+    fork
+      begin
+        wait (test_edge == ring_edge);
+        #(3 * TEST_PERIOD / 8);
+        clk_ring = 1;
+        for (int k = 4; k < OUTPUTS; k++) begin
+          if (k != 8) begin
+            expected_rises[k]++;
+          end
+        end
+        #(RING_PERIOD / 2);
+        clk_ring = 0;
+      end
+    join_none
     capture(edges);
   endtask
 
@@ -440,7 +628,7 @@ module fxm_clocks_tb;
       scan_en = ~scan_en;
     end
     scan_en = 0;
-    #(12 * TEST_PERIOD);
+    #(16 * TEST_PERIOD);
     func_clocks = 0;
     #(2 * RING_PERIOD);
     for (int i = 0; i < OUTPUTS; i++) begin
@@ -468,24 +656,29 @@ module fxm_clocks_tb;
       expected_rises[i] = 0;
     end
 
-    // Load, capture, unload at the earliest scan_en changes
-    capture(3);
+    // Load, capture once, unload at the earliest scan_en changes
+    idle(3);
     shift_burst(3, 0);
-    capture(5);
+    capture(1);
     shift_burst(3, 0);
 
-    // Capture with a ring clock pulse, then bursts of every length of scan_en
-    capture_with_ring(12);
+    // Capture with a ring clock pulse, then one-shift bursts at every length
+    // of scan_en, each raised again before the generator parks
+    capture_with_ring(9);
     for (int extra = 0; extra < 4; extra++) begin
       shift_burst(1, extra);
-      capture(6 - extra);
+      capture(1);
     end
+
+    // Longer bursts and windows
     shift_burst(2, 1);
-    capture(5);
+    capture(2);
     shift_burst(5, 3);
     capture(3);
     shift_burst(4, 2);
-    capture(12);
+    capture_with_ring(12);
+    shift_burst(1, 0);
+    idle(14);
 
     if (bursts_done != bursts) begin
       fail($sformatf("%0d of %0d bursts ended", bursts_done, bursts));
@@ -494,8 +687,21 @@ module fxm_clocks_tb;
       fail($sformatf("phases %b left high", phase));
     end
 
+    // Every direction of scan_en_settle must have met an output clock edge.
+    if (settle_checks[1] == 0 || settle_checks[0] == 0) begin
+      fail($sformatf("scan_en_settle checked %0d changes to shift and %0d to capture", settle_checks[1],
+                     settle_checks[0]));
+    end
+    if (short_burst_checks == 0 || back_to_back_checks == 0) begin
+      fail($sformatf("scan_en_settle checked %0d one-shift bursts and %0d raises before the generator parked",
+                     short_burst_checks, back_to_back_checks));
+    end
+
     $display("CLOCKS: %0d bursts in %0d test edges, pair_clk[3] rose %0d times, pair_clk_ring[3] %0d times",
              bursts_done, test_edge, rises[3], rises[7]);
+    $display("CLOCKS: scan_en_settle checked %0d changes to shift and %0d to capture, %0d %s, %0d %s",
+             settle_checks[1], settle_checks[0], short_burst_checks, "after one-shift bursts", back_to_back_checks,
+             "raised again before the generator parked");
 
     // Leave test mode and run the functional clocks again, with a core reset
     // in their midst for the partition reset check

@@ -5,6 +5,7 @@ module fxm_scan_top_tb;
   `include "fxm_scan_top_sizes.svh"
 
   localparam real TEST_PERIOD = 1.25;
+  localparam real RING_PERIOD = 10.0;
   localparam int EXTRA_SHIFTS = 64;
   localparam int MAX_SHIFTS = LONGEST + EXTRA_SHIFTS;
   localparam int REPORT_LIMIT = 4;
@@ -181,21 +182,22 @@ module fxm_scan_top_tb;
 
   // BURST SCHEDULE
   // A burst whose scan_en is first sampled high on test edge s shifts on the
-  // rises of phase k at edges s + 3 + 4m + k (m = 0 to N - 1). Edge s + 2 is
-  // the last capture edge before it, and the generator parks on edge
-  // s + 4N + 4.
+  // rises of phase k at edges s + 4 + 4m + k (m = 0 to N - 1). Edge s + 2 is
+  // the last capture edge before it, the generator parks on edge
+  // p = s + 4N + 5, and edge p + 2 is the first capture edge after it.
   int test_edge = 0;
   int bursts = 0;
   int burst_start = -100;
   int burst_shifts = 0;
   int park_edge = -1;
+  int park_shifts = 0;
   int last_park_edge = -1;
   int checked_bursts = 0;
 
   task automatic drive_scan_in(int edge_number);
     int offset;
 
-    offset = edge_number - burst_start - 3;
+    offset = edge_number - burst_start - 4;
     if (offset >= 0 && offset % 4 == 0 && offset / 4 < burst_shifts) begin
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = pattern[c][offset / 4];
@@ -208,7 +210,7 @@ module fxm_scan_top_tb;
     int offset;
 
     for (int c = 0; c < CHAINS; c++) begin
-      offset = edge_number - burst_start - 3 - chain_phase[c];
+      offset = edge_number - burst_start - 4 - chain_phase[c];
       if (chain_traced[c] && offset >= 0 && offset % 4 == 0 && offset / 4 < burst_shifts) begin
         sampled[c][offset / 4] = scan_out[c];
       end
@@ -247,7 +249,8 @@ module fxm_scan_top_tb;
         failures++;
       end
     end
-    park_edge = burst_start + 4 * burst_shifts + 4;
+    park_edge = burst_start + 4 * burst_shifts + 5;
+    park_shifts = burst_shifts;
   endtask
 
   // AFTER A BURST
@@ -280,7 +283,7 @@ module fxm_scan_top_tb;
           load_errors++;
         end
       end
-      for (int m = 0; m < burst_shifts; m++) begin
+      for (int m = 0; m < park_shifts; m++) begin
         unload_bits++;
         if (sampled[c][m] !== expected_stream[c][m]) begin
           if (reported < REPORT_LIMIT) begin
@@ -293,12 +296,12 @@ module fxm_scan_top_tb;
       end
       if (load_errors > 0 || unload_errors > 0) begin
         $display("SCAN FAIL chain %0d: %0d of %0d flops loaded wrong, %0d of %0d unloaded bits wrong in burst %0d",
-                 c, load_errors, chain_length[c], unload_errors, burst_shifts, checked_bursts);
+                 c, load_errors, chain_length[c], unload_errors, park_shifts, checked_bursts);
         failures++;
       end
     end
     $display("SCAN burst %0d: %0d shifts, %0d flop contents and %0d unloaded bits compared", checked_bursts,
-             burst_shifts, load_bits, unload_bits);
+             park_shifts, load_bits, unload_bits);
     last_park_edge = edge_number;
     checked_bursts++;
   endtask
@@ -329,8 +332,8 @@ module fxm_scan_top_tb;
     clk_test = 0;
   endtask
 
-  // scan_en is held for 4N - 2 + extra test edges, which gives N shifts for
-  // extra = 0 to 3.
+  // scan_en is sampled high on 4N - 1 + extra test edges, which gives N shifts
+  // for extra = 0 to 3. extra = 0 lowers it at the earliest edge.
   task automatic shift_burst(int shifts, int extra);
     burst_start = test_edge + 1;
     burst_shifts = shifts;
@@ -340,26 +343,46 @@ module fxm_scan_top_tb;
         pattern[c][m] = $random(seed);
       end
     end
-    for (int i = 0; i < 4 * shifts - 2 + extra; i++) begin
+    for (int i = 0; i < 4 * shifts - 1 + extra; i++) begin
       tick(1'b1);
     end
   endtask
 
-  // After a burst held with extra, the window of this many edges holds
-  // edges - 4 + extra capture edges of clk_test. With ring set, one clk_ring
-  // pulse falls inside it, clear of the mux select changes at both ends.
-  task automatic capture(int edges, bit ring);
+  task automatic idle(int edges);
     for (int i = 0; i < edges; i++) begin
-      if (ring && i == 7) begin
-        #(TEST_PERIOD / 8);
-        clk_ring = 1;
-      end
-      if (ring && i == 11) begin
-        #(TEST_PERIOD / 8);
-        clk_ring = 0;
-      end
       tick(1'b0);
     end
+  endtask
+
+  // The window after a burst captures on edges p + 2 to s + 2 of the next
+  // burst, so scan_en is sampled high again on p + edges - 1, the earliest
+  // edge that gives that many capture edges. A single capture edge raises it
+  // before the generator has parked. With ring set, one clk_ring pulse rises
+  // on the window's second capture edge and falls before the selects change
+  // again, which needs six capture edges or more.
+  int ring_edge = -1;
+
+  always @(posedge clk_test) begin
+    if (test_edge == ring_edge) begin
+      #(3 * TEST_PERIOD / 8);
+      clk_ring = 1;
+      #(RING_PERIOD / 2);
+      clk_ring = 0;
+    end
+  end
+
+  task automatic capture(int edges, bit ring);
+    int low_edges;
+
+    low_edges = park_edge + edges - 2 - test_edge;
+    if (low_edges < 1 || (ring && edges < 6)) begin
+      $display("SCAN FAIL a window of %0d capture edges cannot follow burst %0d", edges, bursts - 1);
+      failures++;
+    end
+    if (ring) begin
+      ring_edge = park_edge + 3;
+    end
+    idle(low_edges);
   endtask
 
   // SEQUENCE
@@ -413,33 +436,33 @@ module fxm_scan_top_tb;
     #(TEST_PERIOD);
     test_mode = 1;
     #(TEST_PERIOD);
-    capture(3, 1'b0);
+    idle(3);
 
     // Load, capture on clk_test, unload and load
     shift_burst(shifts, 0);
-    capture(5, 1'b0);
+    capture(1, 1'b0);
     shift_burst(shifts, 0);
 
     // Capture on clk_test and clk_ring, unload and load
-    capture(14, 1'b1);
+    capture(10, 1'b1);
     shift_burst(shifts, 0);
 
     // Short bursts at every length of scan_en, one capture edge after each
-    capture(5, 1'b0);
+    capture(1, 1'b0);
     for (int extra = 0; extra < 4; extra++) begin
       shift_burst(1, extra);
-      capture(5 - extra, 1'b0);
+      capture(1, 1'b0);
     end
     shift_burst(5, 3);
-    capture(2, 1'b0);
+    capture(1, 1'b0);
     shift_burst(2, 1);
-    capture(4, 1'b0);
+    capture(1, 1'b0);
     shift_burst(3, 2);
-    capture(3, 1'b0);
+    capture(1, 1'b0);
 
     // Final unload
     shift_burst(shifts, 3);
-    capture(8, 1'b0);
+    capture(6, 1'b0);
 
     if (checked_bursts != bursts) begin
       $display("SCAN FAIL %0d of %0d bursts were checked", checked_bursts, bursts);

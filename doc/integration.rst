@@ -3,69 +3,268 @@ Chachalaca-FXM chip integration notes
 =====================================
 
 ``fxm_top`` sits between the eight client PCS blocks on its west edge and the eight FEC
-encoders on its east edge. It is a hard block of about 250 x 1,030 um with eight hardened
-``fxm_partition`` instances, fed with power from the chip's bump array. Its ports and
-registers are given in the interface description, and the sections named below are those of
-the specification.
+encoders on its east edge. It is a hard block of 244.404 x 1,028.700 um with eight hardened
+``fxm_partition`` instances in one column, ``u_part0`` at the south, fed with power from the
+chip's bump array. Its ports and registers are given in the interface description, and the
+sections named below are those of the specification unless another document is named.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 16 54 16
 
    * - Port
      - Frequency
      - Source and use
+     - Modes
    * - ``clk_core``
      - 1.125 GHz
-     - The 144 GS/s sample clock divided by 128. It clocks the client ports, the lanes and
-       the strobe.
+     - The 144 GS/s sample clock divided by 128. It clocks the client ports, the lanes, the
+       strobe and the partitions' data path.
+     - func
    * - ``clk_ring``
      - 100 MHz
-     - The host's register clock, for the ring host port
+     - The host's register clock, for the ring host port, the ring and its registers
+     - func, capture
    * - ``clk_test``
      - 800 MHz
-     - From the tester. The block derives the four 200 MHz shift phases from it. It need not
-       run in functional operation.
+     - From the tester, 50% duty. It captures in test mode, and the block divides it into the
+       four 200 MHz shift phases. It is held low in functional operation.
+     - shift, capture
 
-The three clocks are asynchronous to each other, and all clock and reset ports are on the east
-edge at mid-height. The clients and the encoders must be synchronous to ``clk_core`` at the
-ports, within the port budgets of the interface description.
+The three clocks are asynchronous to each other, and every crossing between them inside the
+block is synchronized (*Ring and registers*, *Lane switch*). The shift phases
+``clk_shift0`` to ``clk_shift3`` are derived inside the block, phase k rising k test cycles
+after phase 0. Sign-off allows 27 ps of setup and 8 ps of hold uncertainty on every clock,
+with 5% on-chip variation (*Timing budgets*). The clients and the encoders must be synchronous
+to ``clk_core`` at the ports, within the port budgets below. The top's timing views carry the
+insertion delay of each clock, from which the chip balances its own trees.
 
 Resets
 ======
 
-``rst_core_n``, ``rst_ring_n`` and ``rst_test_n`` are asynchronous and active low, and each is
-synchronized inside. Assert all three at power-up. The internal scan enable is held low while
-``test_mode`` is 0, so functional operation does not depend on the test domain, but the tester
-must assert ``rst_test_n`` with ``clk_test`` running before the first shift. Each domain may be
-reset alone. A core reset stops the lanes until the first period after the reset and keeps
-the register settings. A ring reset stops every client, because it clears CTRL, but leaves the
-lanes and the lane switch as they are (*Reset of one clock domain*).
+``rst_core_n``, ``rst_ring_n`` and ``rst_test_n`` are asynchronous and active low. Each is
+taken into a synchronizer on its clock, which asserts at once and releases on the second edge.
+The registers behind them reset synchronously, so each clock must run while its reset is
+asserted. The shortest core reset that the bench exercises is 20 cycles (run B2).
 
-Test
+At power-up:
+
+#. Assert all three resets, with ``test_mode``, ``scan_en`` and ``scan_in`` at 0.
+#. Run ``clk_core`` and ``clk_ring``. ``clk_test`` may stay low.
+#. Release ``rst_ring_n`` and ``rst_core_n`` in either order. The core reset passes one more
+   stage beside each partition, which releases the partitions 3 ``clk_core`` edges after
+   ``rst_core_n`` rises. The first strobe follows within 8 cycles, and the lanes start with its
+   period.
+#. Configure the block over the ring host port (see below).
+
+Each domain may be reset alone (*Reset of one clock domain*, and the interface description,
+*Reset of one domain and the first access after it*):
+
+- A core reset stops the lanes until the first period after the reset and keeps the ring
+  registers, GID included. It restores the active switch set to the identity in 1.6T, so a
+  host that uses another setting commits it again. A client whose CLIENT_EN is set starts
+  again at the first ``prefill_req`` after its lane runs.
+- A ring reset clears CTRL, GID, the shadow switch set and the ring's state, so every client
+  stops, and the host writes CTRL and GID again. The lanes and the active switch set are left
+  as they are.
+- A test reset has no effect in functional operation.
+
+Before the first shift, ``rst_test_n`` is asserted with ``clk_test`` running, and after test
+mode ``rst_core_n`` and ``rst_ring_n`` are asserted before functional use. The sequences are in
+*Chachalaca-FXM scan test* (*Modes and mode changes*).
+
+Port budgets
+============
+
+A budget is the external delay at the top's port, counted for setup from the mean arrival of
+its clock at the top's registers. The hold budget of every input and output is 0. The budgets
+assume a BUFx2_ASAP7_75t_R driver on every input and a 10 fF load on every output. The table
+gives them by mode, from the top's constraints of each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 20 20 24
+
+   * - Ports
+     - Dir
+     - func
+     - capture
+     - shift
+   * - ``cli0_data`` to ``cli7_data``, ``cli0_valid`` to ``cli7_valid``
+     - in
+     - 360 ps, ``clk_core``
+     - 360 ps, ``clk_test``
+     - held at 0
+   * - ``cli0_ready`` to ``cli7_ready``
+     - out
+     - 360 ps, ``clk_core``
+     - 360 ps, ``clk_test``
+     - 2 ns, ``clk_shift`` k of the partition's pair
+   * - ``lane0_data`` to ``lane7_data``, ``lane0_start`` to ``lane7_start``, ``lane_mode``
+     - out
+     - 400 ps, ``clk_core``
+     - 400 ps, ``clk_test``
+     - 2 ns, ``clk_shift0``
+   * - ``ring_req``, ``ring_write``, ``ring_addr``, ``ring_wdata``
+     - in
+     - 5 ns, ``clk_ring``
+     - 5 ns, ``clk_ring``
+     - held at 0
+   * - ``ring_ready``, ``ring_resp``, ``ring_rdata``, ``ring_err``
+     - out
+     - 5 ns, ``clk_ring``
+     - 5 ns, ``clk_ring``
+     - 2 ns, ``clk_shift0``
+   * - ``scan_in[23:0]``
+     - in
+     - tied to 0
+     - held at 0
+     - 2 ns, ``clk_shift0``
+   * - ``scan_out[15:0]``
+     - out
+     - not timed
+     - not timed
+     - 2 ns, ``clk_shift3``
+   * - ``scan_out[23:16]``
+     - out
+     - not timed
+     - not timed
+     - 2 ns, ``clk_shift0``
+   * - ``scan_en``
+     - in
+     - 0
+     - 0, raised to start a burst
+     - 1
+   * - ``test_mode``
+     - in
+     - 0
+     - 1
+     - 1
+   * - ``clk_core``, ``clk_ring``, ``clk_test``
+     - in
+     - ``clk_test`` low
+     - ``clk_core`` low
+     - ``clk_core`` and ``clk_ring`` low
+
+``scan_en`` reaches only retiming flops on ``clk_test``, and its change points are counted in
+``clk_test`` cycles (*Chachalaca-FXM scan test*, *Scan enable*). The resets are asynchronous and
+have no budget. The partitions' own budgets are the first split of these and are given in the
+interface description.
+
+Pins
 ====
 
-The tester follows the test protocol (*Test protocol*). Modes change only with the clocks
-stopped low and the phase generator parked, because the block's clock muxes are not
-glitch-free. Shifting uses 24 chains at the top, each of the first 16 running through all
-eight partitions, at 200 MHz on four phases a quarter period apart. After test mode, the core
-and ring resets must be applied before functional use.
+Every top pin is on the die edge, level with the partition pin or the logic that it meets. Pins
+on the east and west edges are on M4 (0.192 x 0.024 um), and pins on the north and south edges
+on M5 (0.024 x 0.192 um).
 
-BIST is run from the ring, one partition at a time or all together, while the clients are
-disabled. The host writes 0 to CTRL, writes 1 to BIST and polls STATUS until BIST_DONE is 1,
-and BIST_FAIL and BIST_FAIL_BANKS are then final. The lane of a partition under BIST carries
-zero words and rejoins at the next period start.
+.. list-table::
+   :header-rows: 1
+   :widths: 42 10 8 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``cliN_data``, ``cliN_valid``, ``cliN_ready``
+     - west
+     - M4
+     - level with the client pins of ``u_partN``
+   * - ``laneN_data``, ``laneN_start``
+     - east
+     - M4
+     - level with the lane pins of ``u_partN``, which feeds encoder N under the identity select
+   * - ``clk_core``, ``clk_test``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
+       ``rst_test_n``, ``lane_mode``
+     - east
+     - M4
+     - in the channel at mid-height, between ``u_part3`` and ``u_part4``
+   * - ``ring_req``, ``ring_write``, ``ring_addr``, ``ring_wdata``, ``ring_ready``,
+       ``ring_resp``, ``ring_rdata``, ``ring_err``
+     - north
+     - M5
+     - above ``u_part7``, west of ``scan_out[15:0]``
+   * - ``scan_in[15:0]``
+     - south
+     - M5
+     - below the scan inputs of ``u_part0``
+   * - ``scan_out[15:0]``
+     - north
+     - M5
+     - above the scan outputs of ``u_part7``
+   * - ``scan_in[23:16]``, ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - over the east strip
+   * - ``scan_out[23:16]``
+     - north
+     - M5
+     - over the east strip
+
+The top routes signals on M1 to M7, with M7 crossing the partitions, and uses M8 and M9 for its
+supply mesh. The partitions route on M1 to M6, with signal pins on M4 (east and west) and M5
+(north and south) and supply pins on M6.
+
+Power, bumps and grid
+=====================
+
+The block assumes a bump array over its whole area on a 50 um grid, with VDD and VSS bumps
+alternating, so that each rail has one bump per 5,000 um\ :sup:`2`. Over the die this is an
+array of 5 x 21 bumps with 16 um pads (run T1). The grid from the bumps down is:
+
+- M8 and M9 straps of 2.0 um at a 10 um pitch, each bump landing as pins on the M9 straps of its
+  own net under its pad. The width was chosen by the grid-only drop run T1, in which 0.5 um
+  straps missed the top's share on VSS.
+- M7 straps of 0.544 um at a 10.8 um pitch over the whole die, which land on the partitions' M6
+  supply pins.
+- In the partitions, M1 and M2 rails, M5 straps joined to the SRAMs' M4 supply pins, M6 straps
+  with the pins, and straps at every rail end beside the banks (run P11).
+
+The limit is a static drop of 3% per rail at 1.25 times each mode's power, measured from the
+bumps down. The drop in the package and in the chip's supply above the bumps is not included.
+The two levels' drops add, and each has its share (*Power and IR drop*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 24 22
+
+   * - Level
+     - Share at 1.25 times power
+     - Limit at the workload's power
+     - Measured
+     - Release run
+   * - partition (M6 pins to cells)
+     - 0.5%
+     - 0.4%
+     - 0.20% VDD, 0.34% VSS in func (run P13, equal in M3)
+     - (figure from the release run)
+   * - top (bumps to partition pins and top cells)
+     - 2.5%
+     - 2.0%
+     - 0.87% VDD, 1.06% VSS in func (run M3)
+     - (figure from the release run)
+   * - block, both levels at 1.25 times power
+     - 3.0%
+     -
+     - func 1.34% VDD, 1.74% VSS, shift 0.37% VDD, 0.50% VSS (run M3)
+     - (figure from the release run)
+
+Each partition draws 34.75 mW in func with ODU clients, 30.48 mW in BIST and 8.49 mW in
+shift, and the top's own logic 48.72 mW in func (runs M1 and M3, at SS). The block thus draws
+about 327 mW in func, computed from these figures. The SRAMs have a typical-only power view, so
+every figure rests on an estimate of their power.
 
 Ring host port
 ==============
 
 The host port is a request and response handshake on ``clk_ring`` with one request outstanding
 (interface description, *Ring host port*). The address carries the node in bits 11:8 (0 to 7
-for ``u_part0`` to ``u_part7``, 8 for the top) and the register in bits 7:0. A typical bring-up
-is:
+for ``u_part0`` to ``u_part7``, 8 for the top) and the register in bits 7:0. The register map
+with its bits, reset values and access rules is in the interface description (*Registers*). A
+typical bring-up is:
 
 #. Write LINE_MODE and SELECT of node 8 if the identity in 1.6T is not wanted, write 1 to
    COMMIT, and poll COMMIT until PENDING reads 0.
@@ -74,7 +273,7 @@ is:
 #. Poll STATUS until CLIENT_RUN is 1. ``cliN_ready`` is then high.
 
 A commit takes effect on the first word of an interleaver period, so PENDING can stay high for
-up to one period. Writes to node 8 are refused with ``ring_err`` while PENDING is 1.
+up to one period (31 us). Writes to node 8 are refused with ``ring_err`` while PENDING is 1.
 
 Clients
 =======
@@ -82,8 +281,8 @@ Clients
 Each client sends while ``cliN_ready`` is high, at its nominal rate and within the burst bound
 (*GMP buffer and client bursts*). ``cliN_ready`` is not a per-cycle back pressure. It rises
 when the client starts running and falls only when the client is disabled (a ring reset
-disables it too) or in a core reset. Ethernet clients deliver four 66-bit blocks per transfer
-and ODU clients a 256-bit word (*Client transcoding*).
+disables it too) or in a core reset. Ethernet clients deliver four 66-bit blocks
+per transfer and ODU clients a 256-bit word (*Client transcoding*).
 
 Encoders
 ========
@@ -101,16 +300,127 @@ parity gap is given by the lane-output map (*Lane word and interleaver*). An enc
 the rows in FlexO order from the map, which needs a buffer of one block at D = 64 and two at
 D = 32, and fills the 30 parity symbols of each row, which the block sends as zero.
 
-Power and bumps
-===============
+Scan and BIST
+=============
 
-The block assumes a bump array over its whole area on a 50 um grid, with VDD and VSS bumps
-alternating, so that each rail has one bump per 5,000 um\ :sup:`2`. The top's M8 and M9 mesh
-lands on the bumps, and the partitions' grids join it through M7. The block's IR limit is 3%
-per rail at 1.25 times the power of each mode, measured from the bumps down, of which the top takes
-2.5% and the partitions 0.5% (*Power and IR drop*). The drop in the package and the chip's
-supply above the bumps is not included. The power estimate is given in the specification, and
-the measured figures of each mode are kept in the run records.
+In functional operation ``test_mode``, ``scan_en`` and ``scan_in[23:0]`` are held at 0 and
+``clk_test`` is held low, as the functional constraints assume. ``rst_test_n`` reaches only the
+stopped test domain then and may stay asserted. ``scan_out[23:0]`` carry no data.
+
+For test, the chip brings ``clk_test``, ``test_mode``, ``scan_en``, ``rst_test_n``, the 24 scan
+inputs and outputs, and the functional clocks and resets under the tester's control. The block
+shifts 24 chains at the top, of which chains 0 to 15 run through all eight partitions in order
+and chains 16 to 23 hold the top's own registers. The shift runs at 200 MHz on four phases a
+quarter period apart, and modes change only with the clocks stopped low and the phase
+generator parked, because the block's clock muxes are not glitch-free. The protocol, the chains
+and a cycle-by-cycle example are in *Chachalaca-FXM scan test*.
+
+The SRAMs are tested by a march BIST in each partition, run from the ring host port in
+functional operation while the clients are stopped. There is no broadcast, so the host starts
+each partition with a ring write of its own and polls its STATUS. All eight take about 5 us,
+computed from the RTL, and each lane rejoins at the next interleaver period start. The march,
+the registers and the run time are in *Chachalaca-FXM memory BIST*.
+
+Cells added at the top
+======================
+
+Synthesis gives the top's own logic 18,940 cells (run T1). The flow adds the cells below, each
+for its cause. The last column gives the latest record of each count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 20 34
+
+   * - Cause
+     - Stage
+     - Release run
+     - Last recorded
+   * - Port buffers, one on every signal port except ``clk_core`` and ``clk_ring``
+     - placement
+     - (figure from the release run)
+     - 2,168 input and 1,669 output buffers before the scan ports had their own (run T2)
+   * - Scan-enable tree
+     - placement
+     - (figure from the release run)
+     - 276 BUFx4 under 12 BUFx12 (run T3)
+   * - Electrical repair
+     - clock tree, global route
+     - (figure from the release run)
+     - 4,966 at the tree, 235 at global route (run T11)
+   * - Hold buffers, func
+     - clock tree, ECO
+     - (figure from the release run)
+     - 1,888 at the tree (run T11), 3,105 in the ECO (run T13)
+   * - Hold buffers, shift
+     - mode hold, ECO
+     - (figure from the release run)
+     - 280 (run T11), 54 in the ECO (run T13)
+   * - Hold buffers, capture
+     - mode hold, ECO
+     - (figure from the release run)
+     - 1,214 (run T11), 3,294 in the ECO (run T13)
+   * - ECO fixes: port-register clock buffers, the test-clock buffer, tie cells beside far
+       constant pins, slew buffers
+     - ECO
+     - (figure from the release run)
+     - 49, 1, 8 and 36 (run T13)
+   * - All cells of the top's own logic
+     - final
+     - (figure from the release run)
+     - 39,896 (run M3)
+
+The ECO's threshold swaps, resizing and the swap stage's SLVT buffers change cells without
+adding any.
+
+Open items
+==========
+
+Every known miss stands as a row of the sign-off's list of open items, with its figure. The
+release run is the first on the RTL and constraints changed after the freeze (*Changes after
+the freeze*) and updates every row. The RTL change answers ``scan_en_int_paths`` and
+``gid_core_reset``, and the partition's constraints now take the early clock of the client
+clock gate and the shift skew between its clock ports, two of the causes in ``flat_timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 22 6 18
+
+   * - Row
+     - Open item
+     - Figure
+     - Run
+     - Release run
+   * - ``flat_timing``
+     - Flat timing of both levels fails in four of nine mode and corner runs.
+     - -55.2 ps setup (func, SS) at the partitions' client clock-gate enables, -70.3 ps hold
+       (shift, FF) inside the ring nodes, -42.8 ps hold at ``scan_out[15]`` and -0.7 ps of
+       crossing hold into ``u_part0`` (shift, FF)
+     - M3
+     - (figure from the release run)
+   * - ``scan_en_int_paths``
+     - ``scan_en_int`` rose on a test edge that was still a capture edge, so the last capture
+       edge of each window was undetermined.
+     - -384.0 ps hold (capture, SS) on 6,479 of 6,491 endpoints
+     - C9
+     - (figure from the release run)
+   * - ``fxm_top:drc``
+     - The sign-off DRC of the top counts M4.W.3 markers on the SRAMs' own M4 pins nested in
+       the partition, and ``make check-drc-sram-pins`` stands in for it.
+     - 9,518 markers, every one on an SRAM M4 pin
+     - M3
+     - (figure from the release run)
+   * - ``make_signoff``
+     - ``make signoff`` ran to its end from a clean checkout and exits non-zero.
+     - flat timing fails, and the top reads SIGNOFF OPEN (27 groups passed) once two stale
+       entries are taken out
+     - M3
+     - (figure from the release run)
+   * - ``gid_core_reset``
+     - A short core reset that starts while the GID acknowledgement crosses to the ring left
+       GID 0 in the first frame after it.
+     - GID taken 14 cycles after the partition's reset ends instead of 3
+     - B3
+     - (figure from the release run)
 
 Hand-off views
 ==============
@@ -121,7 +431,8 @@ For each of ``fxm_partition`` and ``fxm_top`` the Makefile builds, from one clea
 * Liberty timing model
 * gate-level netlist and SPEF
 * SDC for each mode (func, shift, capture)
+* for the top, the chain map of its own chains
 
-With them come the scan description (chains, lockup latches, the retiming delays and the test
-protocol), the BIST description, and the IR figures of each mode at both levels. The SRAM
-macros have a typical-only timing view, so timing figures that rest on it are estimates.
+With them come the scan description (``runs/scan_description.json``), the two test documents
+named above, and the IR figures of each mode at both levels. The SRAM macros have a
+typical-only timing view, so timing figures that rest on it are estimates.

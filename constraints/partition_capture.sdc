@@ -52,10 +52,6 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_cl
 set_max_delay [expr {$ring_budget + 1250}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk_test]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_ring]
 
-# The scan inputs reach the ring flops from a port that already counts the
-# clk_test tree, so their bound counts the ring tree as well.
-set_max_delay 1250 -from [get_ports {scan_in[*]}] -to [get_clocks clk_ring]
-
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
 set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]

@@ -45,9 +45,9 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_c
 set_max_delay [expr {$ring_budget + 888.9}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk_core]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# The scan ports reach the ring flops from a port that already counts the core
-# tree, so their bound counts the ring tree as well.
-set_max_delay 888.9 -from [get_ports {scan_en scan_in[*]}] -to [get_clocks clk_ring]
+# The scan enable reaches the ring flops from a port that already counts the
+# core tree, so its bound counts the ring tree as well.
+set_max_delay 888.9 -from [get_ports scan_en] -to [get_clocks clk_ring]
 
 # Hold between the two clocks is kept in the flow, although they are
 # asynchronous in func. In shift both clock ports carry one phase, so paths

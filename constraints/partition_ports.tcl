@@ -53,7 +53,13 @@ set_output_delay {*}$ring_arrival -max $ring_budget [get_ports ring_out_*]
 set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 
 # SCAN INTERFACE
-set_input_delay {*}$port_arrival -max $scan_in_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$port_arrival -min 0 [get_ports {scan_in[*]}]
+# scan_in[8] heads the chain that holds the ring flops, so it counts from the
+# ring clock, like the ring ports, and carries no skew between the two clock
+# ports.
+set core_scan_in [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] [get_ports {scan_in[8]}]]
+set_input_delay {*}$port_arrival -max $scan_in_budget $core_scan_in
+set_input_delay {*}$port_arrival -min 0 $core_scan_in
+set_input_delay {*}$ring_arrival -max $scan_in_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$port_arrival -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$port_arrival -min 0 [get_ports {scan_out[*]}]

@@ -50,6 +50,7 @@
       "+test=odu +seed=2",
       "+test=burst +seed=3",
       "+test=reset_core +seed=4",
+      "+test=reset_core_gid +seed=11",
       "+test=reset_ring +seed=5",
       "+test=reset_test +seed=6",
       "+test=switch +seed=7",

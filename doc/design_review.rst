@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began. The rev
 concrete cases through the plan, recomputed its budgets and kept only faults that it could
 show with a failing case (rows DR-1 to DR-13). A second review of the plan added six cases,
 all of which held for the plan (rows SR-1 to SR-6). Every fault was fixed in the plan, and the
-specification carries the fix. Testbench runs are named by their plusargs.
+specification carries the fix. Runs on the frozen RTL later showed two faults, which a change
+of the RTL after the freeze fixed (rows FR-1 and FR-2). Testbench runs are named by their
+plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,26 @@ specification carries the fix. Testbench runs are named by their plusargs.
        and is corrected by the fill.
      - ``test=enable``, with the client enabled at many points of a frame while the others
        run, for both client types
+   * - FR-1
+     - A core reset of 20 cycles that started while the core's GID acknowledgement was still
+       crossing to the ring cleared it, so the ring side saw the acknowledgement and then its
+       clear and toggled its request twice. The core found the request back at 0 when its
+       reset ended and took GID 14 cycles later instead of 3, and the first frame's overhead
+       carried GID 0 on all eight partitions (run B3).
+     - serious
+     - The core side of the GID handshake and the core's copy of GID are cleared by the ring
+       reset through a two-flop synchronizer on ``clk``, and not by the core reset, so GID is
+       kept at every point of the handshake.
+     - ``test=reset_core_gid``: six short core resets that start while an acknowledgement is
+       crossing and end as the ring side toggles its request, and a long one that ends there,
+       each placed by the seed, with the first frame after every release checked on all eight
+       partitions. It fails on the frozen RTL.
+   * - FR-2
+     - ``scan_en_int`` rose on a test edge that was still a capture edge and reached the scan
+       enables about 400 ps before that edge reached their flops (-384.0 ps of hold at SS on
+       6,479 of 6,491 top endpoints, run C9).
+     - fatal
+     - ``scan_en_int`` and the clock selects change on the falling edge of ``clk_test``, with
+       a dead test cycle after each change, as *Test protocol* in the specification gives.
+     - ``make test-clocks`` (check ``scan_en_settle``), ``make test-negative``, and the
+       ``scan_en_int`` paths timed in shift and capture at both levels and in flat timing

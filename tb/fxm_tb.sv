@@ -41,6 +41,11 @@ module fxm_tb;
   localparam int RESET_SPACING = 282;       // 25 clk_ring cycles and 0.4 ns
   localparam int LONG_RESET = 500;          // core reset with three ring reads inside
   localparam int CM_FIRST_CROSSING = 4;     // clk_ring cycles from core reset release to CM 0
+  localparam int GID_FIRST_TOGGLE = 3;      // clk_ring edges from the rise of rst_ring_n to the first GID request
+  localparam int GID_TOGGLE_EDGES = 3;      // clk_ring edges from one GID request toggle to the next
+  localparam int GID_RESETS = 6;            // short core resets started inside a GID crossing
+  localparam int GID_RELEASE_LEAD = 2;      // clk_core edges from the rise of rst_core_n to a GID request toggle, at least
+  localparam int FRAME_CHECKED = 300;       // core reset release to the first frame's overhead checked
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // CLOCKS AND RESETS
@@ -220,6 +225,10 @@ module fxm_tb;
   longint switch_cycle = -1;
   longint mode_grace_until = 0;
 
+  longint ring_edges = 0;
+  real ring_edge_ns = 0.0;
+  longint ring_release_edge = 0;
+  real core_edge_ns = 0.0;
   longint core_reset_cycle = 0;
   longint core_release_cycle = -1;
   longint first_start_after_release = -1;
@@ -348,6 +357,7 @@ module fxm_tb;
     int denominator;
 
     cycle++;
+    core_edge_ns = $realtime;
 
     if (judging) begin
       // lane switch at the period start after a commit
@@ -425,6 +435,11 @@ module fxm_tb;
       cli_valid[p] <= valid;
       cli_data[p] <= client_word(client_kind[p]);
     end
+  end
+
+  always @(posedge clk_ring) begin
+    ring_edges++;
+    ring_edge_ns = $realtime;
   end
 
   always @(posedge clk_ring) begin
@@ -565,6 +580,14 @@ module fxm_tb;
     end
   endtask
 
+  // The counter and a waiter may wake on the same edge, so the count is read just after it.
+  task automatic wait_ring_edge(longint target);
+    while (ring_edges < target) begin
+      @(posedge clk_ring);
+      #0.1;
+    end
+  endtask
+
   // RESETS
   task automatic core_reset(int length);
     @(negedge clk_core);
@@ -595,9 +618,7 @@ module fxm_tb;
       start_pending[p] = client_enabled[p];
       enable_taken[p] = cycle;
       enable_answered[p] = cycle;
-      // The ring keeps GID, so every frame built after the release carries it.
-      models[p].gid_change(32'd0, core_reset_cycle, core_reset_cycle);
-      models[p].gid_change(gid_value[p], core_reset_cycle, cycle);
+      // GID is kept through the reset, so the models' GID does not change.
       if (type_register[p]) begin
         models[p].type_change(0, core_reset_cycle, core_reset_cycle);
         models[p].type_change(1, core_reset_cycle, cycle + SETTING_SETTLE);
@@ -638,6 +659,7 @@ module fxm_tb;
     repeat (3) @(posedge clk_ring);
     #1.3;
     rst_ring_n = 1;
+    ring_release_edge = ring_edges;
     rst_test_n = 1;
     wait_cycles(5);
     for (int p = 0; p < PARTS; p++) begin
@@ -855,7 +877,8 @@ module fxm_tb;
     end
 
     // Released at cycle 8001 as before, so that the short resets below meet the GID crossing
-    // in the same states. Some other release edges give a first frame with GID 0 (pending).
+    // in the same states. The states in which a core reset once lost GID are met in
+    // test=reset_core_gid.
     wait_until(8000 - LONG_RESET);
     for (int p = 0; p < PARTS; p++) begin
       units_before_reset[p] = models[p].units_checked;
@@ -904,6 +927,112 @@ module fxm_tb;
       core_reset(20);
     end
     wait_until(sweep_start + RESET_SPACING * RESET_PHASES);
+  endtask
+
+  // GID ACROSS A CORE RESET
+  // No port shows the GID handshake, so its window is counted in clk_ring edges from the rise
+  // of rst_ring_n. The ring side's request first toggles on the third edge after that rise (two
+  // for the ring reset synchronizer, one for the request), and then on every third edge while
+  // the core answers. After a toggle to 1 at edge k the core answers within 3 clk cycles, edge
+  // k + 1 takes the acknowledgement into the ring side's first synchronizer flop, and edge k + 3
+  // toggles the request back to 0. On an RTL whose core reset clears the acknowledgement, a
+  // core reset that starts between edges k + 1 and k + 2 makes the ring side see it and then its
+  // clear, so the request falls at k + 3 and rises again at k + 4. With rst_core_n rising two or
+  // three clk edges before edge k + 3, the partition's reset ends just after the fall, and such
+  // a core takes GID only after edge k + 4, once its first overhead already holds GID 0. On that
+  // RTL every core reset moves the edges, so none comes before the first one here.
+  function automatic longint gid_rising_toggle(longint after);
+    longint toggle;
+
+    toggle = ring_release_edge + GID_FIRST_TOGGLE;
+    while (toggle <= after) begin
+      toggle += 2 * GID_TOGGLE_EDGES;
+    end
+    return toggle;
+  endfunction
+
+  // Last clk_core edge before a coming clk_ring edge. Read between edges: a caller woken by an
+  // edge may run before the counters take it.
+  function automatic longint cycle_before_ring_edge(longint ring_edge);
+    real edge_ns;
+
+    edge_ns = ring_edge_ns + (ring_edge - ring_edges) * ring_period;
+    return cycle + longint'($floor((edge_ns - core_edge_ns) / core_period));
+  endfunction
+
+  // Every partition must have checked a new frame since the release, or its GID went unseen.
+  task automatic check_frames_after_reset(longint frames_before [PARTS], string what);
+    wait_until(core_release_cycle + FRAME_CHECKED);
+    for (int p = 0; p < PARTS; p++) begin
+      if (models[p].frames_checked == frames_before[p]) begin
+        miss($sformatf("cycle %0d: part%0d checked no frame after the %s", cycle, p, what));
+      end
+    end
+  endtask
+
+  task automatic gid_window_reset(longint release_cycle);
+    if (release_cycle < cycle + 2) begin
+      miss($sformatf("cycle %0d: core reset release at cycle %0d is already past", cycle, release_cycle));
+    end
+    core_reset(int'(release_cycle - cycle));
+    if (core_release_cycle != release_cycle) begin
+      miss($sformatf("core reset released at cycle %0d instead of %0d", core_release_cycle, release_cycle));
+    end
+  endtask
+
+  task automatic run_reset_core_gid();
+    longint frames_before [PARTS];
+    longint toggle_edge;
+    longint release_cycle;
+    int window_cycles;
+    int start;
+    int early;
+
+    // a zero GID byte in frame 0 would hide a GID of 0
+    for (int p = 0; p < PARTS; p++) begin
+      while (gid_value[p][7:0] == 8'h00) begin
+        gid_value[p] = draw();
+      end
+    end
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+    wait_until(7300);
+
+    // The acknowledgement must be cleared before edge k + 2, a clk cycle after the reset starts.
+    window_cycles = int'(ring_period / core_period) - 2;
+
+    // short resets
+    for (int i = 0; i < GID_RESETS; i++) begin
+      for (int p = 0; p < PARTS; p++) begin
+        frames_before[p] = models[p].frames_checked;
+      end
+      toggle_edge = gid_rising_toggle(ring_edges);
+      wait_ring_edge(toggle_edge + 1);
+      start = 1 + draw_below(window_cycles);
+      wait_cycles(start);
+      #0.1;
+      early = GID_RELEASE_LEAD + draw_below(2);
+      release_cycle = cycle_before_ring_edge(toggle_edge + GID_TOGGLE_EDGES) - early;
+      $display("GID crossing: core reset %0d from %0d cycles after clk_ring edge %0d to %0d cycles before edge %0d",
+               i, start, toggle_edge + 1, early, toggle_edge + GID_TOGGLE_EDGES);
+      gid_window_reset(release_cycle);
+      check_frames_after_reset(frames_before, $sformatf("short core reset %0d", i));
+    end
+
+    // a long reset that ends in the same window
+    for (int p = 0; p < PARTS; p++) begin
+      frames_before[p] = models[p].frames_checked;
+    end
+    #0.1;
+    toggle_edge = gid_rising_toggle(ring_edges + LONG_RESET / int'(ring_period / core_period) + 2);
+    early = GID_RELEASE_LEAD + draw_below(2);
+    release_cycle = cycle_before_ring_edge(toggle_edge + GID_TOGGLE_EDGES) - early;
+    $display("GID crossing: long core reset to %0d cycles before clk_ring edge %0d", early, toggle_edge + GID_TOGGLE_EDGES);
+    gid_window_reset(release_cycle);
+    check_frames_after_reset(frames_before, "long core reset");
+    ring_read_expect(6, REG_GID, 32'hFFFF_FFFF, gid_value[6], "GID after core resets");
   endtask
 
   task automatic run_reset_ring();
@@ -1297,6 +1426,7 @@ module fxm_tb;
       "odu": return 16000.0;
       "burst": return 16000.0;
       "reset_core": return 25000.0;
+      "reset_core_gid": return 11500.0;
       "reset_ring": return 16000.0;
       "reset_test": return 11000.0;
       "switch": return 41000.0;
@@ -1356,6 +1486,7 @@ module fxm_tb;
       "odu": run_odu();
       "burst": run_burst();
       "reset_core": run_reset_core();
+      "reset_core_gid": run_reset_core_gid();
       "reset_ring": run_reset_ring();
       "reset_test": run_reset_test();
       "switch": run_switch();

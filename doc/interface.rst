@@ -221,7 +221,7 @@ Partition ports
      - 1
      - west
      - ``clk``
-     - input 400 ps
+     - input 460 ps
      - Client data valid
    * - ``cli_ready``
      - out
@@ -279,13 +279,14 @@ Partition ports
      - south
      - ``clk_shift``
      - input 2 ns
-     - Scan chain inputs
+     - Scan chain inputs; ``scan_in[8]``, which heads the chain of the ring flops, counts
+       from ``clk_shift_ring``
    * - ``scan_en``
      - in
      - 1
      - south
      - ``clk_shift``
-     - input 2 ns
+     - input 3.3 ns, at least 200 ps (shift); 700 ps after the falling edge (capture)
      - The top's ``scan_en_int``
    * - ``test_mode``
      - in
@@ -358,10 +359,16 @@ its ``ring_out`` ports, acting on it when its node field is 0. ``ring_out_valid`
 Scan ports
 ----------
 
-``scan_in`` and ``scan_en`` are timed against ``clk_shift0`` at the top. ``scan_out[15:0]``
-leave the top registers on ``clk_shift3`` and ``scan_out[23:16]`` the top's own chains on
-``clk_shift0``. ``test_mode`` changes only as the test protocol of the specification allows
-(*Test protocol*, *Mode changes*).
+``scan_in`` is timed against ``clk_shift0`` at the top. ``scan_en`` is sampled by two
+retiming flops on ``clk_test``, so the tester places its changes in ``clk_test`` cycles: with
+S the first rising edge of ``clk_test`` that samples a new level, the last capture edge is
+S + 2 and the first phase 0 edge S + 4 after a rise, and a burst of exactly N shifts needs
+``scan_en`` sampled high up to S + 4N - 2 and low at S + 4N + 2, after which the first
+capture edge is S + 4N + 7 (specification, *Test protocol*). ``scan_out[15:0]`` leave the top
+registers on ``clk_shift3`` and ``scan_out[23:16]`` the top's own chains on ``clk_shift0``.
+``test_mode`` changes only as the test protocol of the specification allows (*Test protocol*,
+*Mode changes*), and ``clk_ring`` is held low from one test cycle before to two test cycles
+after every change of the internal scan enable and of the clock selects.
 
 Registers
 =========

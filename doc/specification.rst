@@ -817,7 +817,8 @@ The rotation is forced to 0 in both runs. The interleaver banks store 200 bits (
 are written as 0 and not read), and BIST covers the 200 used columns. Each background takes
 10 x 64 = 640 accesses, so the two runs take 2,560 cycles (2.3 us) plus the pipeline. A
 mismatch sets BIST_FAIL and the bank's bit of BIST_FAIL_BANKS. BIST_DONE is set 64 cycles
-after the last compare, so that the fail bits have crossed to ``clk_ring`` before it.
+after the march's last step (60 cycles after the last compare result is registered), so that
+the fail bits have crossed to ``clk_ring`` before it.
 
 BIST and traffic
 ----------------

@@ -124,6 +124,10 @@ to the partitions. In test mode the synchronized resets follow the ports directl
 the tester controls them. What a reset of one domain alone does is given under
 `Reset of one clock domain`_.
 
+The core side of the GID handshake is cleared by the ring reset through a synchronizer on
+``clk``, so ``clk_core`` must run for at least three cycles while ``rst_ring_n`` is asserted,
+at power-up and after test mode.
+
 Partition data path
 ===================
 
@@ -856,8 +860,8 @@ state with all four phases low, which is also its reset state.
   (m = 0 to N - 1), counted from the first rise of phase 0. The last phase falls 4N + 1 test
   cycles after the first rise of phase 0, and a burst always starts on phase 0.
 
-The internal scan enable ``scan_en_int`` is the retimed enable OR the generator not parked,
-registered on the rising edge of ``clk_test``, then again on its falling edge, and held low
+The internal scan enable ``scan_en_int`` is the retimed enable OR the generator's next state
+not parked, registered on the rising edge of ``clk_test``, then again on its falling edge, and held low
 while ``test_mode`` is 0. It stays high until the last phase of a burst has fallen, so the
 last pair still shifts with its scan enable high. It drives the scan enables of the flops, the
 test enables of the clock gates and the hold-off of the SRAM chip enables, at the top and in
@@ -908,9 +912,17 @@ flop samples a new level of ``scan_en``:
      - P + 2
 
 Phase 0 rises again at S + 4 + 4m only if ``scan_en`` is still sampled high at S + 4m + 2. A
-burst of exactly N shifts from a rise of ``scan_en`` sampled at S therefore needs ``scan_en``
-sampled high up to S + 4N - 2 and low at S + 4N + 2; its last phase falls at P = S + 4N + 5,
-``scan_en_int`` falls half a cycle later, and the first capture edge is S + 4N + 7.
+burst of exactly N shifts from a rise of ``scan_en`` sampled at S, followed by capture,
+therefore needs ``scan_en`` sampled high up to S + 4N - 2 and low from S + 4N + 2 to
+S + 4N + 4; its last phase falls at P = S + 4N + 5, ``scan_en_int`` falls half a cycle later,
+and the first capture edge is S + 4N + 7. If ``scan_en`` is next sampled high at S_r, with
+S_r at least P, the window has S_r - P + 1 capture edges, from P + 2 to S_r + 2. If it is
+sampled high again before P, no capture edge comes and the next burst follows.
+
+``scan_en`` reaches the first retiming flop through a synchronizer, so S is fixed only when
+the tester changes ``scan_en`` within 300 ps after a falling edge of ``clk_test``. The path
+from the port to that flop is timed in capture against this window. ``rst_test_n`` is
+released with ``scan_en`` low, so that its release edge does not matter.
 
 The paths from the ``scan_en_int`` register to the pins that it drives are timed in the shift
 and capture modes, from the falling edge, with a multicycle of two ``clk_test`` cycles for
@@ -959,8 +971,8 @@ Scan chains
        one flop. Each ends in a lockup latch before ``scan_out``.
    * - 0 to 15
      - top
-     - ``scan_in[j]``, a top register on ``clk_shift0``, ``u_part0`` to ``u_part7`` in order,
-       a top register on ``clk_shift3``, ``scan_out[j]``
+     - ``scan_in[j]``, a top register on ``clk_shift0`` and its lockup latch, ``u_part0`` to
+       ``u_part7`` in order, a top register on ``clk_shift3``, ``scan_out[j]``
    * - 16 to 23
      - top
      - The top's own registers, on ``clk_shift0``
@@ -984,6 +996,11 @@ A lockup latch is a ``fxm_lockup`` (DLLx1), transparent while its clock is low.
   trees. The scan flow groups the ring flops of each chain so that a chain crosses between
   the trees as few times as possible; the one crossing into the ring flops, at the head of
   a chain, comes from the previous chain's end latch.
+* After each head register of chains 0 to 15 at the top, on ``clk_shift0``, so that
+  ``u_part0`` sees its scan inputs change half a shift cycle after the edge, as every other
+  partition does from the previous partition's end latch.
+* At each crossing between the top's core and ring trees in chains 16 to 23, for the same
+  reason as inside a partition.
 
 Shift skew between a partition's clock ports
 --------------------------------------------
@@ -995,12 +1012,10 @@ trunks at the top. The partition's shift constraints therefore name the clock on
 hold, 127 ps for setup). Its flow repairs hold between the two trees against the same skew.
 The top measures the skew at every partition in shift at each corner, from each port's
 early and late arrival after the common phase register, and holds it to 100 ps
-(``make check-shift-skew``).
-* At each crossing between the top's core and ring trees in chains 16 to 23, for the same
-  reason.
+(``make check-shift-skew``). The crossings between the two trees are checked in the
+partition's own shift timing against that skew, and in flat shift timing of the top with the
+partitions' netlists and parasitics.
 
-These crossings are checked in the partition's own shift timing against that skew, and in
-flat shift timing of the top with the partitions' netlists and parasitics.
 
 Reset of one clock domain
 =========================
@@ -1061,8 +1076,10 @@ keeps the last Cm that crossed before the reset:
 * CM then reads 0, because every frame takes Cm 0 until a ``frame_req`` finds the client
   running, and it follows the frames again from that frame on.
 
-Because ``scan_en_int`` is held low while ``test_mode`` is 0, the function does not depend on
-the state of the test domain, and ``clk_test`` need not run in func. Before the first shift,
+Because ``scan_en_int`` and the ring-clock muxes' select are held low while ``test_mode`` is
+0, and the core-clock muxes then pass ``clk_core`` whatever the other select holds, the
+function does not depend on the state of the test domain, and ``clk_test`` need not run in
+func. Before the first shift,
 ``rst_test_n`` must be asserted with ``clk_test`` running, so that the generator is parked.
 
 Latency and throughput
@@ -1214,9 +1231,10 @@ from the bump array.
 Changes after the freeze
 ------------------------
 
-One change to ``rtl/`` after the freeze at commit 1c3f748 was made, for two faults that runs
-on the frozen RTL showed, and both levels were built again from it. It leaves every port, the
-memories and the outlines as they were:
+One change to ``rtl/`` after the freeze at commit 1c3f748 was made, for three faults that runs
+and reviews of the frozen RTL showed, and both levels were built again from it. It leaves
+every port, the memories and the outlines as they were, and the RTL is frozen again at the
+commit that made it:
 
 * ``fxm_test_clocks``: ``scan_en_int`` rose on a test edge that was still a capture edge and
   reached the scan enables about 400 ps before that edge reached their flops, so the last
@@ -1229,6 +1247,9 @@ memories and the outlines as they were:
   carried GID 0 (run B3). The core side of the handshake and the core's copy of GID are now
   cleared by the ring reset through a two-flop synchronizer on ``clk``, and a core reset
   leaves them alone, as `Reset of one clock domain`_ gives.
+* ``fxm_top``: the head registers of the through-chains fed ``u_part0`` straight from a
+  rising edge on the top's tree, which missed flat shift hold by 0.7 ps at FF in run M3. Each
+  now leaves through a lockup latch, as `Lockup latches`_ gives.
 
 Outlines at RTL freeze
 ----------------------
@@ -1238,7 +1259,9 @@ reset stage of its own beside its ``rst_n`` pin. The partition's RTL did not cha
 first freeze (commit 3ef5418), whose synthesis (run F1 at commit c9b40cc) repeats the trial
 synthesis exactly. The top's synthesis of the frozen RTL (run F2, the synthesis stage of T11)
 gives 3,130 um\ :sup:`2`, 4 um\ :sup:`2` more than F1 for the nine stages and selects, so the
-outlines below are the ones that the floorplan already uses.
+outlines below are the ones that the floorplan already uses. The change after the freeze
+adds two flops to each partition, and two flops and sixteen latches to the top, so the
+outlines stand; the partition built from it placed at 54% utilization (run P15).
 
 .. list-table::
    :header-rows: 1

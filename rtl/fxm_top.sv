@@ -193,7 +193,16 @@ module fxm_top
     scan_head <= scan_in[15:0];
   end
 
-  assign chain[0] = scan_head;
+  // The head register leaves through a lockup latch, so that u_part0 sees
+  // its scan input change half a shift cycle after the edge, as every other
+  // partition does from the previous partition's end latch.
+  for (genvar j = 0; j < 16; j++) begin : scan_lockup_head
+    fxm_lockup u_latch (
+      .clk (top_clk),
+      .d   (scan_head[j]),
+      .q   (chain[0][j])
+    );
+  end
 
   always_ff @(posedge pair_clk[3]) begin
     scan_tail <= chain[PARTITIONS];

@@ -7,6 +7,7 @@ module fxm_tb;
   localparam int PARTS = 8;
   localparam int DEPTH = fxm_pkg::ILV_DEPTH;
   localparam int LATENCY_BOUND = 2 * DEPTH + 9;
+  localparam int LANE_OUTPUT_BOUND = 4;     // partition lane register to lane port
 
   // ring registers
   localparam int TOP_NODE = 8;
@@ -344,6 +345,50 @@ module fxm_tb;
     end
   endfunction
 
+  // LANE REGISTER TO LANE PORT
+  // No port shows the partition's lane register, and the bench stays outside the design. A core
+  // reset clears that register on the edge at which cli_ready first shows the reset, while the
+  // top's lane data registers carry no reset. The last nonzero word at a lane port after that
+  // edge therefore left the partition's register on the edge before it, and its distance from the
+  // clearing edge is the latency. Only resets that find the client running are timed, since only
+  // then does cli_ready show the edge. laneN_start is reset at the top and shows nothing here.
+  // A word that happens to be zero reads one cycle short, hence the worst over lanes and resets.
+  longint clear_edge [PARTS];        // per encoder: edge that cleared its partition's lane register, -1 if none
+  int lane_output_cycles [PARTS];    // per encoder: worst latency seen, -1 until timed
+  int lane_output_resets [PARTS];    // per encoder: core resets timed
+  int feeding [PARTS];               // per encoder: partition routed to it before the reset
+  bit ready_before [PARTS];
+  bit reset_before = 0;
+
+  function void time_lane_outputs();
+    int p;
+
+    for (int e = 0; e < PARTS; e++) begin
+      p = feeding[e];
+      if (rst_core_n === 1'b1) begin
+        clear_edge[e] = -1;
+      end else if (judging && reset_before && ready_before[p] && cli_ready[p] === 1'b0) begin
+        clear_edge[e] = cycle;
+        lane_output_resets[e]++;
+      end
+      if (clear_edge[e] >= 0 && lane_data[e] !== '0 && cycle - clear_edge[e] > lane_output_cycles[e]) begin
+        lane_output_cycles[e] = int'(cycle - clear_edge[e]);
+      end
+    end
+
+    for (int q = 0; q < PARTS; q++) begin
+      ready_before[q] = cli_ready[q] === 1'b1;
+    end
+    if (rst_core_n === 1'b1) begin
+      feeding = route;
+    end
+    reset_before = rst_core_n === 1'b1;
+  endfunction
+
+  function automatic bit lane_outputs_timed(string name);
+    return name == "reset_core" || name == "reset_core_gid";
+  endfunction
+
   // CORE SIDE MONITOR AND DRIVERS
   int run_length [PARTS];
   int gap_length [PARTS];
@@ -358,6 +403,7 @@ module fxm_tb;
 
     cycle++;
     core_edge_ns = $realtime;
+    time_lane_outputs();
 
     if (judging) begin
       // lane switch at the period start after a commit
@@ -1382,6 +1428,7 @@ module fxm_tb;
     real slowest;
     real rate;
     int worst;
+    int worst_output;
     int model_misses;
 
     slowest = 1.0e9;
@@ -1409,6 +1456,30 @@ module fxm_tb;
         end
       end
     end
+
+    // The reference model places the partition's registers by its own lane delay, from which
+    // read_to_lane_cycles is counted, so that delay must be the measured one. This also fails a
+    // top lane stage that gains a reset, which would read one cycle short above.
+    if (lane_outputs_timed(test_name)) begin
+      worst_output = -1;
+      for (int e = 0; e < PARTS; e++) begin
+        $display("lane%0d: partition lane register to lane port %0d cycles, worst of %0d core resets",
+                 e, lane_output_cycles[e], lane_output_resets[e]);
+        if (lane_output_resets[e] == 0) begin
+          miss($sformatf("lane%0d: no core reset found its partition running, so its latency was not measured", e));
+        end
+        worst_output = lane_output_cycles[e] > worst_output ? lane_output_cycles[e] : worst_output;
+      end
+      $display("FIGURE lane_to_output_cycles %0d", worst_output);
+      if (worst_output > LANE_OUTPUT_BOUND) begin
+        miss($sformatf("partition lane register to lane port %0d cycles, bound %0d", worst_output, LANE_OUTPUT_BOUND));
+      end
+      if (worst_output != TOP_LANE_DELAY) begin
+        miss($sformatf("partition lane register to lane port %0d cycles, but the reference model takes %0d",
+                       worst_output, TOP_LANE_DELAY));
+      end
+    end
+
     $display("%s: %0d cycles, %0d misses", test_name, cycle, misses + model_misses);
     if (misses + model_misses == 0) begin
       $display("BENCH PASS");
@@ -1473,6 +1544,11 @@ module fxm_tb;
       start_pending[p] = 0;
       ready_seen[p] = 0;
       route[p] = p;
+      feeding[p] = p;
+      ready_before[p] = 0;
+      clear_edge[p] = -1;
+      lane_output_cycles[p] = -1;
+      lane_output_resets[p] = 0;
       next_route[p] = p;
       run_length[p] = 0;
       gap_length[p] = 0;

@@ -147,6 +147,37 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# SETUP
+# Cells on each path short of the setup target move to a faster flavour, all
+# that keep hold 5 ps over its target, since a routed path rarely closes on
+# one cell's swap.
+set setup_target 3
+
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_target]
+  puts [format "ECO setup round %d: %d endpoints under %d ps" $round [llength $ends] $setup_target]
+  if {![llength $ends]} {
+    break
+  }
+  set found {}
+  foreach path_end $ends {
+    lappend found [data_cells $path_end]
+  }
+  set changed 0
+  foreach cells $found {
+    foreach cell $cells {
+      lassign $cell inst pin
+      if {[get_property $pin slack_min] >= $hold_target + 5} {
+        incr changed [swap $inst $faster]
+      }
+    }
+  }
+  annotate
+  if {!$changed} {
+    break
+  }
+}
+
 # SWAP LIST
 set file [open $partition_build/eco_swaps.txt w]
 dict for {name master} $swaps {
@@ -459,7 +490,9 @@ dict for {name master} $resizes {
 # or port whose output arrives within 15 ps of the register's own clock,
 # where its paths keep their hold and setup margins after the shift.
 set clock_slew_target 55
+set clock_slew_limit 60
 set clock_window 15
+set clock_window_wide 45
 
 # The clock gate or port above a chain of buffers
 proc clock_source {net} {
@@ -480,19 +513,32 @@ proc clock_source {net} {
   }
 }
 
+# Setup into the register and out of it, and hold into it and out of it.
 proc register_slacks {instance} {
-  set setup 1e30
+  set capture 1e30
+  set launch 1e30
   set hold 1e30
+  set launch_hold 1e30
   foreach pin [get_pins -of_objects $instance] {
     if {[sta::is_clock $pin]} continue
-    foreach {side key} {setup slack_max hold slack_min} {
-      set slack [get_property $pin $key]
-      if {[string is double -strict $slack]} {
-        set $side [expr {min([set $side], $slack)}]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup]} {
+      if {[sta::pin_direction $pin] eq "output"} {
+        set launch [expr {min($launch, $setup)}]
+      } else {
+        set capture [expr {min($capture, $setup)}]
+      }
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      if {[sta::pin_direction $pin] eq "output"} {
+        set launch_hold [expr {min($launch_hold, $slack)}]
+      } else {
+        set hold [expr {min($hold, $slack)}]
       }
     }
   }
-  return [list $setup $hold]
+  return [list $capture $launch $hold $launch_hold]
 }
 
 set leaves {}
@@ -518,24 +564,45 @@ foreach pin [all_registers -clock_pins] {
   set old_net [$iterm getNet]
   set source [clock_source $old_net]
   set arrival [get_property $pin arrival_max_rise]
-  lassign [register_slacks [$pin instance]] setup_slack hold_slack
+  lassign [register_slacks [$pin instance]] capture_slack launch_slack hold_slack launch_hold_slack
   lassign [centre $inst] x y
+  # A leaf within the window is taken first. A register on an overloaded
+  # leaf, whose arrival lies late, may take one further off where its own
+  # slacks allow the shift.
   set best ""
-  foreach leaf $leaves {
-    set net [[$leaf findITerm Y] getNet]
-    if {$net eq $old_net || [clock_source $net] ne $source} continue
-    set shift [expr {[get_property [get_pins [$leaf getName]/Y] arrival_max_rise] - $arrival}]
-    if {abs($shift) > $clock_window || $hold_slack < $hold_target + abs($shift) \
-        || $setup_slack < $setup_reserve + abs($shift)} continue
-    lassign [centre $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-      set best_shift $shift
+  foreach window [list $clock_window $clock_window_wide] {
+    foreach leaf $leaves {
+      set net [[$leaf findITerm Y] getNet]
+      if {$net eq $old_net || [clock_source $net] ne $source} continue
+      set shift [expr {[get_property [get_pins [$leaf getName]/Y] arrival_max_rise] - $arrival}]
+      # A later clock gives the paths into the register the shift of setup and
+      # takes it from those out of it, and the other way round for hold.
+      # Setup may not fall below the reserve, or below where it stands, and
+      # hold not below its target.
+      if {abs($shift) > $window || $hold_slack - $shift < $hold_target \
+          || $launch_hold_slack + $shift < $hold_target \
+          || $capture_slack + $shift < min($capture_slack, $setup_reserve) \
+          || $launch_slack - $shift < min($launch_slack, $setup_reserve)} continue
+      lassign [centre $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+        set best_shift $shift
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
+  if {$best eq "" && $slew <= $clock_slew_limit} {
+    puts [format "ECO clock: %s at %.1f ps of slew stays, under the limit, with no leaf to move to" \
+      [get_full_name $pin] $slew]
+    continue
+  }
   if {$best eq ""} {
+    puts [format "ECO clock: %s setup in %.1f ps, out %.1f ps, hold in %.1f ps, out %.1f ps" \
+      [get_full_name $pin] $capture_slack $launch_slack $hold_slack $launch_hold_slack]
     error [format "ECO clock: %s at %.1f ps of slew has no leaf to move to" [get_full_name $pin] $slew]
   }
   set new_net [[$best findITerm Y] getNet]

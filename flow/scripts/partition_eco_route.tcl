@@ -1,6 +1,11 @@
 source flow/scripts/partition_common.tcl
 
-read_db $partition_build/eco_placed.odb
+# A marker between a new wire and a held one can stay to the end of the
+# router's passes, since the held wire may not move. Both nets then lose their
+# wires and are routed again, with the rest held, in a session of its own,
+# since a second route in one session stops (DRT-0053). Three sessions at most.
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+read_db $partition_build/[expr {$round == 1 ? "eco_placed.odb" : "eco_reroute.odb"}]
 set_routing_layers -signal $partition_signal_layers -clock $partition_clock_layers
 set block [ord::get_db_block]
 
@@ -13,21 +18,42 @@ foreach net [$block getNets] {
     lappend changed_nets $net
   }
 }
-puts "ECO: [llength $changed_nets] changed nets to route"
+puts "ECO round $round: [llength $changed_nets] changed nets to route"
 
 # HELD WIRING
 source flow/scripts/held_wiring.tcl
 lassign [hold_wiring [window_of $changed_nets]] held hidden
 
 # DETAILED ROUTE
+set report $partition_build/logs/eco_route_drc_$round.rpt
 detailed_route \
-  -output_drc $partition_build/logs/eco_route_drc.rpt \
+  -output_drc $report \
   -output_maze $partition_build/logs/eco_route_maze.log \
   -no_pin_access \
   -verbose 1
-set file [open $partition_build/logs/eco_route_drc.rpt]
-set violations [regexp -all {violation type} [read $file]]
+set file [open $report]
+set text [read $file]
 close $file
+set violations [regexp -all {violation type} $text]
+if {$violations && $round < 3} {
+  set culprits [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  check_hidden_wires $changed_nets $hidden
+  return_held_wiring $held $hidden
+  foreach culprit $culprits {
+    set net [$block findNet [string range $culprit 4 end]]
+    if {$net eq "NULL"} {
+      error "ECO round $round: no net [string range $culprit 4 end] in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $partition_build/eco_reroute.odb
+  puts "ECO round $round: $violations violations, [llength $culprits] nets routed again"
+  set ::env(ECO_ROUTE_ROUND) [expr {$round + 1}]
+  exec openroad -no_init -threads [ord::thread_count] -exit [info script] >@ stdout 2>@ stderr
+  exit
+}
 if {$violations} {
   error "the ECO routes end with $violations violations"
 }

@@ -155,8 +155,10 @@ Scan enable
 start by one more test cycle. The internal scan enable ``scan_en_int`` and the clock selects
 change only on falling edges of ``clk_test``. Edge S is the first rising edge of ``clk_test`` at
 which the first retiming flop samples a new level of ``scan_en``. Since ``scan_en`` reaches
-nothing but these flops, the tester places its changes in ``clk_test`` cycles. A change made on a
-falling edge of ``clk_test`` is sampled at the next rising edge, which fixes S exactly.
+nothing but these flops, the tester places its changes in ``clk_test`` cycles. A change made
+within 600 ps after a rising edge of ``clk_test`` is sampled at the next rising edge, which fixes
+S exactly; the capture constraints time the path from the pin to the first flop against that
+window.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +187,8 @@ falling edge of ``clk_test`` is sampled at the next rising edge, which fixes S e
    * - first capture edge
      - P + 2 = S + 4N + 7
 
-We raise ``scan_en`` on the falling edge half a cycle before S, and lower it on the falling edge
-half a cycle before S + 4N, the rise of phase 0 in the last shift. That edge lies in the middle
+We raise ``scan_en`` just after the rising edge one cycle before S, and lower it just after the
+rising edge one cycle before S + 4N, the rise of phase 0 in the last shift. That edge lies in the middle
 of the window that gives exactly N shifts.
 
 Capture

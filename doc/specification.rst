@@ -920,7 +920,8 @@ S_r at least P, the window has S_r - P + 1 capture edges, from P + 2 to S_r + 2.
 sampled high again before P, no capture edge comes and the next burst follows.
 
 ``scan_en`` reaches the first retiming flop through a synchronizer, so S is fixed only when
-the tester changes ``scan_en`` within 300 ps after a falling edge of ``clk_test``. The path
+the tester changes ``scan_en`` within 600 ps after a rising edge of ``clk_test``; S is then
+the next rising edge. The path
 from the port to that flop is timed in capture against this window. ``rst_test_n`` is
 released with ``scan_en`` low, so that its release edge does not matter.
 

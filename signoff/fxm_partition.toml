@@ -98,7 +98,13 @@ reason = "status bits and the ring settings are levels from one register each, a
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_rst_n"]
+to = ["u_ring_node.u_gid_reset_sync.stage1"]
 reason = "the ring reset reaches the core side of the GID handshake and the core's GID copy as a level through a two-flop synchronizer on clk, so that a core reset leaves GID as it is"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+reason = "ring_rst_n leaves the top's ring reset synchronizer on clk_ring and clears the ring-domain flops in their own domain; its bound into the GID synchronizer makes it an asynchronous input, and only that synchronizer takes it across"
 
 [[crossing]]
 scheme = "qualified"

@@ -44,14 +44,21 @@ set cell_area [tcl::mathop::+ {*}[dict values $unit_area]]
 puts [format "Cell area %.1f um2, macro area %.1f um2, by region %s" $cell_area $macro_area $unit_area]
 
 # OUTLINE
+# The core is the one frozen with the RTL, derived at 53% from the frozen
+# synthesis (specification, Outlines at RTL freeze). A later synthesis that
+# would need a larger core at 53% stops here.
 set utilization 0.53
-set aspect 1.5
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "Core %.3f x %.3f um" $core_width $core_height]
+set core_width 167.022
+set core_height 111.780
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+if {$needed > $core_width * $core_height * 1.01} {
+  error [format "the cells need %.0f um2 of core at 53%%, more than the frozen %.0f um2" \
+    $needed [expr {$core_width * $core_height}]]
+}
+puts [format "Core %.3f x %.3f um, %.1f%% of it needed at 53%%" $core_width $core_height \
+  [expr {100.0 * $needed / ($core_width * $core_height)}]]
 
 # A margin of four rows keeps the outer rails inside the die, where the straps
 # can reach them with vias.

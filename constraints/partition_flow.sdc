@@ -28,11 +28,6 @@ set_input_delay {*}$ring_arrival -min -15 [get_ports {ring_in_* ring_rst_n}]
 # is the nearest the core clock comes to the 3 ns that shift leaves the enable.
 set_input_delay {*}$port_arrival 0 [get_ports {scan_en test_mode}]
 
-# scan_en changes half a test cycle after a test edge, and the top's share of
-# that leaves at least 200 ps after the registers' mean arrival, as in the
-# shift constraints. Hold repair then leaves the scan enable's tree alone.
-set_input_delay {*}$port_arrival -min 200 [get_ports scan_en]
-
 # CORE AND RING CROSSINGS
 # Ring settings and status cross through two-flop synchronizers or a held bus
 # qualified by a synchronized toggle. One core period bounds the wire and logic

@@ -38,7 +38,5 @@ set_clock_uncertainty -hold 108 -from [get_clocks clk_shift_ring] -to [get_clock
 # (the clock bench's check scan_en_settle in make test-clocks). Against the
 # phase edge that follows a change, scan_en thus arrives at most 1,875 ps
 # less the top's share of 575 ps before it: 3,300 ps after the edge before.
-# No phase edge comes within half a test cycle before a change, and the top's
-# share of that leaves at least 200 ps after the registers' mean arrival.
 set_input_delay {*}$port_arrival -max 3300 [get_ports scan_en]
-set_input_delay {*}$port_arrival -min 200 [get_ports scan_en]
+set_input_delay {*}$port_arrival -min 0 [get_ports scan_en]

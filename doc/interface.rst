@@ -286,7 +286,7 @@ Partition ports
      - 1
      - south
      - ``clk_shift``
-     - input 3.3 ns, at least 200 ps (shift); 700 ps after the falling edge (capture)
+     - input 3.3 ns (shift); 700 ps after the falling edge (capture)
      - The top's ``scan_en_int``
    * - ``test_mode``
      - in

@@ -192,6 +192,102 @@ ci: ci-partition $(CI_TOP)
 -include tests/tests.mk
 -include tests/power.mk
 
+# VIEWS
+# Each level's views go into a folder of their own, with a manifest of every
+# file in runs/. The flows' outputs are not prerequisites, so that this never
+# starts a flow: make partition-views and top-final first. The partition's
+# flow writes no constraints, so each mode's SDC is written here from its
+# final database. A missing or stale view stops the target before the
+# manifest; sources changed since the build, or partition views other than
+# those the top was built and signed off on, fail it after the manifest.
+HANDOFF ?= build/handoff
+HANDOFF_LEVELS ?= fxm_partition fxm_top
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_MODES := func shift capture
+VIEWS_MANIFEST ?= runs/views_manifest.rst
+RUN_NAME ?=
+
+.PHONY: views check-top-views check-partition-views check-view-timing-fault
+
+views:
+	@[ -n "$(RUN_NAME)" ] || { echo "views: name the run the views come from, as in make views RUN_NAME=M4" >&2; exit 1; }
+	@[ -n "$(strip $(HANDOFF))" ] || { echo "views: HANDOFF names no folder" >&2; exit 1; }
+	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS)
+ifneq ($(filter fxm_partition,$(HANDOFF_LEVELS)),)
+	python3 flow/scripts/views_manifest.py collect fxm_partition --source $(PARTITION_VIEWS) \
+		--database $(PARTITION_BUILD)/final.odb --to $(HANDOFF)/fxm_partition \
+		--written $(foreach mode,$(HANDOFF_MODES),fxm_partition_$(mode).sdc)
+	for mode in $(HANDOFF_MODES); do \
+		VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF)/fxm_partition $(OPENROAD) flow/scripts/partition_mode_sdc.tcl \
+			> $(HANDOFF_LOGS)/partition_sdc_$$mode.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/partition_sdc_$$mode.log; exit 1; }; \
+	done
+endif
+ifneq ($(filter fxm_top,$(HANDOFF_LEVELS)),)
+	python3 flow/scripts/views_manifest.py collect fxm_top --source $(TOP_HANDOFF) \
+		--database $(TOP_BUILD)/6_final.odb --to $(HANDOFF)/fxm_top
+endif
+	python3 flow/scripts/views_manifest.py manifest $(HANDOFF_LEVELS) --handoff $(HANDOFF) \
+		--run "$(RUN_NAME)" --output $(VIEWS_MANIFEST) --stamps build/stamps --rules $(ASAP7)/rcx_patterns.rules \
+		--tree-views $(TOP_TREE_VIEWS) --tree-database $(TOP_BUILD)/4_tree.odb \
+		--early-abstract $(TOP_VIEWS)/fxm_partition.lef \
+		--signoff-config signoff/fxm_top.toml --signoff-vars "$(TOP_SIGNOFF_VARS)" \
+		--source fxm_partition=$(PARTITION_VIEWS) fxm_top=$(TOP_HANDOFF)
+
+# VIEW TIMING
+# Each level's abstract and Liberty views on one instance in a wrapper, under
+# the level's hand-off constraints of each mode, at each corner. The results
+# go into the manifest that make views wrote.
+VIEW_TIMING_BUILD ?= build/tests/view_timing
+
+# $(call view-timing,LEVEL)
+define view-timing
+	rm -rf $(VIEW_TIMING_BUILD)/$(1)
+	mkdir -p $(VIEW_TIMING_BUILD)/$(1)
+	status=0; \
+	for mode in $(HANDOFF_MODES); do \
+		for corner in SS TT FF; do \
+			VIEW_TIMING_CELL=$(1) VIEW_TIMING_DIR=$(HANDOFF)/$(1) VIEW_TIMING_BUILD=$(VIEW_TIMING_BUILD)/$(1) \
+				VIEW_TIMING_MODE=$$mode VIEW_TIMING_CORNER=$$corner $(OPENROAD) tests/view_timing.tcl \
+				> $(VIEW_TIMING_BUILD)/$(1)/$${mode}_$$corner.log 2>&1 || status=1; \
+			grep "VIEW $(1)" $(VIEW_TIMING_BUILD)/$(1)/$${mode}_$$corner.log || \
+				tail -3 $(VIEW_TIMING_BUILD)/$(1)/$${mode}_$$corner.log; \
+		done; \
+	done; \
+	python3 flow/scripts/views_manifest.py timing $(1) --logs $(VIEW_TIMING_BUILD)/$(1) \
+		--output $(VIEWS_MANIFEST) || status=1; \
+	exit $$status
+endef
+
+check-top-views:
+	$(call view-timing,fxm_top)
+
+check-partition-views:
+	$(call view-timing,fxm_partition)
+
+# The view timing must stop on a Liberty view cut short and on an abstract
+# with one pin renamed.
+VIEW_FAULT_LEVEL ?= fxm_top
+VIEW_FAULT_BUILD := $(VIEW_TIMING_BUILD)/fault
+VIEW_FAULT_FILES := $(addprefix $(HANDOFF)/$(VIEW_FAULT_LEVEL)/$(VIEW_FAULT_LEVEL),.lef _SS.lib _func.sdc)
+
+check-view-timing-fault:
+	rm -rf $(VIEW_FAULT_BUILD)
+	mkdir -p $(VIEW_FAULT_BUILD)/cut $(VIEW_FAULT_BUILD)/renamed
+	cp $(VIEW_FAULT_FILES) $(VIEW_FAULT_BUILD)/cut/
+	cp $(VIEW_FAULT_FILES) $(VIEW_FAULT_BUILD)/renamed/
+	head -c 20000 $(HANDOFF)/$(VIEW_FAULT_LEVEL)/$(VIEW_FAULT_LEVEL)_SS.lib > $(VIEW_FAULT_BUILD)/cut/$(VIEW_FAULT_LEVEL)_SS.lib
+	sed -i 's/^\( *\)\(PIN\|END\) scan_out\[3\]$$/\1\2 scan_spare[3]/' $(VIEW_FAULT_BUILD)/renamed/$(VIEW_FAULT_LEVEL).lef
+	@for fault in cut renamed; do \
+		if VIEW_TIMING_CELL=$(VIEW_FAULT_LEVEL) VIEW_TIMING_DIR=$(VIEW_FAULT_BUILD)/$$fault VIEW_TIMING_BUILD=$(VIEW_FAULT_BUILD)/$$fault \
+			VIEW_TIMING_MODE=func VIEW_TIMING_CORNER=SS $(OPENROAD) tests/view_timing.tcl > $(VIEW_FAULT_BUILD)/$$fault.log 2>&1; then \
+			echo "check-view-timing-fault: the view timing passed the $$fault view"; exit 1; \
+		fi; \
+	done
+	grep "ERROR STA-[0-9]*\] .*_SS.lib" $(VIEW_FAULT_BUILD)/cut.log
+	grep "scan_out\[3\] has no pin in the abstract" $(VIEW_FAULT_BUILD)/renamed.log
+	@echo "check-view-timing-fault: both faulty views were refused"
+
 # SIGN-OFF
 # Both levels are rebuilt to GDS and views, then the sign-off command runs on
 # every configuration, power and drop run in func and in shift at both levels,

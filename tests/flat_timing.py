@@ -8,6 +8,7 @@ CORNERS = ("slow", "typical", "fast")
 REPORTS = ("setup.rpt", "hold.rpt", "setup_endpoints.rpt", "hold_endpoints.rpt", "annotation.rpt", "check_setup.rpt",
            "unconstrained.rpt")
 SHIFT_REPORTS = ("crossings.rpt", "crossing_paths.rpt")
+TEST_REPORTS = ("scan_en_int.rpt",)
 
 # Lines of the session log that mean an input was not read as it should be
 UNREAD = re.compile(r"^(Error|Warning).*(spef|SPEF|not found|unknown|black box|cannot open|No such file|"
@@ -71,6 +72,21 @@ def judge(folder, mode, corner):
     if values.get("complete") != "1":
         faults.append("the session stopped before its last report")
 
+    reference_log = os.path.join(folder, f"{mode}_{corner}_reference.log")
+    if os.path.exists(reference_log):
+        with open(reference_log, errors="replace") as stream:
+            lines = re.findall(r"^(?:Error|\[ERROR|\[WARNING).*$", stream.read(), re.M)
+        unread = [line for line in lines if "ERROR" in line or line.startswith("Error") or
+                  re.search(r"spef|SPEF|not found|unknown|unannotated|missing|undefined", line)]
+        for line in unread[:3]:
+            faults.append(f"reference log: {line.strip()}")
+    else:
+        faults.append("no log of the top's reference session")
+    if values.get("reference_source") != "top":
+        faults.append("the ports are not timed against the top's own reference register")
+    row["reference"] = ", ".join(f"{key[len('reference_'):]} {value.split()[0]}" for key, value in values.items()
+                                 if key.startswith("reference_") and key != "reference_source") or "-"
+
     log_path = os.path.join(folder, f"{mode}_{corner}.log")
     if os.path.exists(log_path):
         with open(log_path, errors="replace") as stream:
@@ -84,10 +100,17 @@ def judge(folder, mode, corner):
     else:
         faults.append("no session log")
 
-    for name in REPORTS + (SHIFT_REPORTS if mode == "shift" else ()):
+    if values.get("via_ohms", "").startswith("("):
+        faults.append("no via resistance from the reference session")
+    extra = (SHIFT_REPORTS if mode == "shift" else ()) + (TEST_REPORTS if mode in ("shift", "capture") else ())
+    for name in REPORTS + extra:
         path = os.path.join(run, name)
         if not os.path.exists(path) or os.path.getsize(path) == 0:
             faults.append(f"report {name} is missing or empty")
+
+    held = values.get("clock_gates_held")
+    if held != "0":
+        faults.append(f"{held or 'no count of'} clock gate enables held by a constant, which OpenSTA passes no edge through")
 
     linked = values.get("partitions_linked")
     if linked != "8":
@@ -121,6 +144,18 @@ def judge(folder, mode, corner):
         elif key.endswith("wns") and float(value) < 0:
             faults.append(f"{key.split('_')[0]} slack {value} ps")
 
+    if mode in ("shift", "capture"):
+        for check in ("setup", "hold"):
+            value = values.get(f"scan_en_int_{check}")
+            if value is None or value == "none":
+                faults.append(f"no scan_en_int {check} path is timed")
+                continue
+            slack, endpoint = value.split(None, 1)
+            row[f"scan_en_int_{check}"] = slack
+            row[f"scan_en_int_{check}_end"] = endpoint
+            if float(slack) < 0:
+                faults.append(f"scan_en_int {check} slack {slack} ps at {endpoint}")
+
     if mode == "shift":
         row["crossing_setup"] = values.get("crossing_setup_wns", "-")
         row["crossing_hold"] = values.get("crossing_hold_wns", "-")
@@ -144,7 +179,8 @@ def main():
     arguments = parser.parse_args()
 
     columns = [("mode", "Mode"), ("corner", "Corner"), ("setup_wns", "Setup WNS"), ("setup_tns", "Setup TNS"),
-               ("hold_wns", "Hold WNS"), ("hold_tns", "Hold TNS"), ("crossing_setup", "Crossing setup"),
+               ("hold_wns", "Hold WNS"), ("hold_tns", "Hold TNS"), ("scan_en_int_setup", "scan_en_int setup"),
+               ("scan_en_int_hold", "scan_en_int hold"), ("crossing_setup", "Crossing setup"),
                ("crossing_hold", "Crossing hold"), ("unannotated", "Unannotated (loaded/all)"),
                ("unconstrained", "Unconstrained (all/partitions)"), ("result", "Result")]
     rows = []
@@ -165,7 +201,8 @@ def main():
             path = os.path.join(arguments.folder, f"{mode}_{corner}", "summary.txt")
             if os.path.exists(path):
                 values = read_summary(path)
-                for key in ("top_netlist", "partition_netlist", "top_spef_file", "partition_spef_file"):
+                for key in ("top_netlist", "partition_netlist", "top_spef_file", "partition_spef_file", "parasitics",
+                            "via_ohms", "via_difference_ohms"):
                     line = f"{key.replace('_', ' ')}: {values.get(key, 'not read')}"
                     if line not in inputs:
                         inputs.append(line)
@@ -173,6 +210,12 @@ def main():
              "  ".join(title.ljust(width) for (_, title), width in zip(columns, widths))]
     for row in rows:
         lines.append("  ".join(row.get(key, "-").ljust(width) for (key, _), width in zip(columns, widths)))
+    lines += ["", "Port reference registers, from the top's own timing with the partitions as cells:"]
+    lines += [f"  {row['mode']} {row['corner']}: {row.get('reference', '-')}" for row in rows]
+    ends = [f"  {row['mode']} {row['corner']} {check}: {row[f'scan_en_int_{check}']} ps at {row[f'scan_en_int_{check}_end']}"
+            for row in rows for check in ("setup", "hold") if f"scan_en_int_{check}_end" in row]
+    if ends:
+        lines += ["", "Worst scan_en_int paths:", *ends]
     with open(arguments.table, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))

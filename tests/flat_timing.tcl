@@ -72,30 +72,79 @@ if {[file exists $partition_spef]} {
   record partition_spef "missing ($partition_spef)"
 }
 
+# PARASITICS AGAINST SIGN-OFF
+# Sign-off extracts ASAP7 with the kit's one set of rules and reads the same
+# parasitics at its slow, typical and fast corners, as this run does. It sets
+# each cut layer to the kit's resistance first, while the flow's extraction
+# takes the resistance that its database holds, so any difference is listed.
+set stream [open $::env(FLAT_REFERENCE)]
+set references [split [read $stream] "\n"]
+close $stream
+set via_difference 0.0
+set via_layers {}
+foreach line $references {
+  if {[lindex $line 0] eq "via"} {
+    lassign $line - layer kit top partition
+    lappend via_layers "$layer $kit/$top/$partition"
+    set via_difference [expr {max($via_difference, abs($top - $kit), abs($partition - $kit))}]
+  }
+}
+record parasitics "one extraction with the kit's rules at every corner, as in sign-off"
+record via_ohms "[join $via_layers {, }] (kit/top/partition)"
+record via_difference_ohms [format %.3f $via_difference]
+
+# PORT REFERENCES
+# The top's ports keep the register that the top's own timing, with the
+# partitions as cells, chose as its reference (tests/flat_reference.tcl), or
+# no register where that timing had none for the clock.
+set ::top_port_references {}
+foreach line $references {
+  if {[lindex $line 0] eq "reference"} {
+    lassign $line - clock pin mean
+    dict set ::top_port_references $clock [expr {$pin eq "-" ? "" : $pin}]
+    record reference_$clock "$pin (top mean $mean)"
+  }
+}
+if {![dict size $::top_port_references]} {
+  error "$::env(FLAT_REFERENCE) names no port reference"
+}
+record reference_source top
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/top_$mode.sdc
 
-# OpenSTA passes no rising edge through an ICG whose SE or ENA is constant,
-# which leaves every register behind a clock gate untimed in shift. In shift
-# the scan enable is therefore held at the scan flops instead of on its net,
-# and the functional inputs that the tester holds are left free, so that no
-# constant reaches a gate. Paths through the scan enable stay excluded, as
-# the case value excluded them, and the inputs have no delay in this mode.
+# CLOCK GATES
+# The kit's clock gate passes no rising edge in OpenSTA once a constant holds
+# its ENA, or holds its SE high, which would leave every register behind it
+# untimed; sign-off reads a mended copy of its view, and this run the kit's
+# own. In shift the functional inputs that the tester holds, which reach the
+# client clock gates' ENA, are therefore left free. They have no delay in
+# this mode and start no timed path. No gate may be held otherwise.
 if {$mode eq "shift"} {
-  set enable_driver [get_pins -of_objects [get_nets scan_en_int] -filter "direction == output"]
-  unset_case_analysis $enable_driver
-  set_false_path -through $enable_driver
-  set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDFH*"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
   unset_case_analysis [get_ports {cli*_data[*] cli*_valid ring_req ring_write ring_addr[*] ring_wdata[*]}]
-  record scan_enable_pins [llength $scan_flops]
 }
 
 if {[info exists ::env(FLAT_FAULT)] && $::env(FLAT_FAULT) ne ""} {
   source $::env(FLAT_FAULT)
 }
 record clocks [llength [all_clocks]]
+
+set held_open {}
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    set value [sta::pin_sim_logic_value $pin]
+    set name [get_property $pin lib_pin_name]
+    if {($name eq "ENA" && $value in {0 1}) || ($name eq "SE" && $value eq "1")} {
+      lappend held_open "[get_full_name $pin] at $value"
+    }
+  }
+}
+record clock_gates [llength [get_cells -hierarchical * -filter "ref_name =~ ICG*"]]
+record clock_gates_held [llength $held_open]
+foreach pin $held_open {
+  record held $pin
+}
 
 # PARTITION PIN EXCEPTIONS
 # The top's SDC ends two false paths at partition pins, which are cell pins in
@@ -114,24 +163,29 @@ if {$mode in {func capture}} {
   }
 
   # The exception rests on the scan enable, so every endpoint behind these
-  # pins must be a scan flop's SI with SE held low. Any other endpoint is a
-  # functional path that the exception would hide, and fails the run.
+  # pins must be a scan flop's SI whose SE is held low (func) or is driven
+  # from the scan_en_int register (capture, where the test protocol keeps it
+  # low at every capture edge). Any other endpoint is a functional path that
+  # the exception would hide, and fails the run.
+  set enable_flop [get_cells u_test_clocks/u_scan_en_flop]
   set ends [find_timing_paths -through $scan_in_pins -path_delay min_max -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
+
+  # The paths found are gone at the next search, so their ends are taken first.
   set scan_in_ends {}
   foreach path $ends {
-    set end [$path pin]
-    set name [get_full_name $end]
-    if {[dict exists $scan_in_ends $name]} {
-      continue
-    }
-    dict set scan_in_ends $name 1
+    dict set scan_in_ends [get_full_name [$path pin]] [$path pin]
+  }
+  dict for {name end} $scan_in_ends {
     set cell [get_cells -of_objects $end]
     set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+    set held [sta::pin_sim_logic_value $enable]
     if {![string match "SDFH*" [get_property $cell ref_name]] || [get_property $end lib_pin_name] ne "SI"} {
       lappend stray "$name (not a scan input)"
-    } elseif {[sta::pin_sim_logic_value $enable] ne "0"} {
-      lappend stray "$name (SE at [sta::pin_sim_logic_value $enable])"
+    } elseif {$mode eq "func" && $held ne "0"} {
+      lappend stray "$name (SE at $held)"
+    } elseif {$mode eq "capture" && ![llength [find_timing_paths -from $enable_flop -to $enable -path_delay max]]} {
+      lappend stray "$name (SE not driven from scan_en_int)"
     }
   }
   record scan_in_endpoints [dict size $scan_in_ends]
@@ -154,13 +208,10 @@ close $stream
 record restated [llength $restated]
 record scan_in_stray [llength $stray]
 
-# The port delays refer to the register nearest the mean arrival of each
-# clock. Here the mean counts every register inside the partitions, which a
-# partition's cell hides in sign-off, so the reference differs.
-foreach chosen [array names ::clock_arrival::chosen] {
-  lassign [split $chosen ,] clock pin
-  record reference_$clock $pin
-  record mean_arrival_$clock [format %.1f [mean_clock_arrival $clock]]
+# The flat mean, which counts every register inside the partitions, is
+# listed beside the top's reference for comparison only.
+foreach clock [dict keys $::top_port_references] {
+  record flat_mean_arrival_$clock [format %.1f [mean_clock_arrival $clock]]
 }
 
 # ANNOTATION
@@ -199,10 +250,23 @@ close $stream
 record unannotated_loaded [llength $loaded]
 
 # UNCONSTRAINED ENDPOINTS
-# Every register inside a partition is clocked in every mode. The input that
-# a scan flop does not select in the mode (D in shift, SI otherwise) may stay
-# unconstrained, and so may a clock gate's SE in shift, whose paths start at
-# the scan enable.
+# Every register inside a partition is clocked in every mode. A scan flop's
+# input may stay unconstrained only where its SE is held so that it is not
+# selected (SI at SE 0, D at SE 1), or where it lies behind the scan_in
+# exception set again above. In shift, an input reached from the functional
+# inputs left free above is held in the constraints and is counted apart.
+# check_setup also lists an endpoint that only a set_max_delay bounds, which
+# is counted apart as well.
+set freed_ends {}
+if {$mode eq "shift"} {
+  set freed [get_ports {cli*_data[*] cli*_valid ring_req ring_write ring_addr[*] ring_wdata[*]}]
+  foreach path [find_timing_paths -from $freed -unconstrained -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set freed_ends [get_full_name [$path pin]] 1
+  }
+}
+set behind_free_inputs 0
+set bounded_only 0
 check_setup -verbose > $reports/check_setup.rpt
 set stream [open $reports/check_setup.rpt]
 set listed [split [read $stream] "\n"]
@@ -210,7 +274,9 @@ close $stream
 set section 0
 set endpoints 0
 set untimed {}
-set unselected [expr {$mode eq "shift" ? "D" : "SI"}]
+if {![info exists scan_in_ends]} {
+  set scan_in_ends {}
+}
 foreach line $listed {
   if {[string match "Warning*" $line]} {
     set section [string match "*unconstrained endpoints*" $line]
@@ -224,13 +290,26 @@ foreach line $listed {
   if {![string match "u_part*" $name]} {
     continue
   }
+  if {[dict exists $scan_in_ends $name]} {
+    continue
+  }
+  if {[dict exists $freed_ends $name]} {
+    incr behind_free_inputs
+    continue
+  }
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
+  if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]]} {
+    incr bounded_only
+    continue
+  }
   if {[llength $pin] == 1} {
-    set pin_name [get_property $pin lib_pin_name]
-    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
-    if {($pin_name eq $unselected && [string match "SDFH*" $cell_name]) ||
-        ($mode eq "shift" && $pin_name eq "SE" && [string match "ICG*" $cell_name])} {
-      continue
+    set cell [get_cells -of_objects $pin]
+    set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[string match "SDFH*" [get_property $cell ref_name]] && [llength $enable] == 1} {
+      set held [sta::pin_sim_logic_value $enable]
+      if {[dict exists {0 SI 1 D} $held] && [get_property $pin lib_pin_name] eq [dict get {0 SI 1 D} $held]} {
+        continue
+      }
     }
   }
   lappend untimed $name
@@ -240,6 +319,8 @@ puts $stream "[llength $untimed] unconstrained endpoints inside partitions"
 puts $stream [join $untimed "\n"]
 close $stream
 record unconstrained $endpoints
+record unconstrained_behind_free_inputs $behind_free_inputs
+record unconstrained_max_delay_only $bounded_only
 record unconstrained_partition [llength $untimed]
 
 # SLACK
@@ -251,6 +332,29 @@ foreach {side name} {max setup min hold} {
 }
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 200 -format end -digits 1 > $reports/hold_endpoints.rpt
+
+# INTERNAL SCAN ENABLE
+# scan_en_int is timed from its register in shift and capture, with the
+# multicycle of the constraints, and held low by test_mode in func.
+if {$mode in {shift capture}} {
+  set enable_flop [get_cells u_test_clocks/u_scan_en_flop]
+  foreach {side name} {max setup min hold} {
+    set worst ""
+    foreach path [find_timing_paths -from $enable_flop -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [$path pin]]]
+      }
+    }
+    if {$worst eq ""} {
+      record scan_en_int_$name none
+    } else {
+      record scan_en_int_$name [format "%.1f %s" {*}$worst]
+    }
+    report_checks -from $enable_flop -path_delay $side -group_path_count 5 -format full_clock_expanded \
+      -fields {slew capacitance fanout input_pin net} -digits 1 >> $reports/scan_en_int.rpt
+  }
+}
 
 # SCAN CROSSINGS BETWEEN TREES
 # Only shift puts one phase on both trees of a partition. Each crossing is

@@ -5,6 +5,7 @@ module fxm_scan_tb;
   localparam int CHAINS = 16;
   localparam real PERIOD = 5.0;
   localparam int MAX_SHIFTS = 8192;
+  localparam int MAX_ELEMENTS = 1024;
   localparam int REPORT_LIMIT = 8;
 
   // DESIGN
@@ -65,12 +66,19 @@ module fxm_scan_tb;
   );
 
   // CHAIN TABLE
-  int                    chain_length [CHAINS];
-  logic                  chain_inverted [CHAINS];
-  logic [MAX_SHIFTS-1:0] pattern [CHAINS];
-  logic [MAX_SHIFTS-1:0] sampled [CHAINS];
-  int                    seed = 1;
-  int                    failures = 0;
+  // Lengths, polarities and the order of the elements come from the scan
+  // description, through the table generated from it.
+  int                      chain_length [CHAINS];
+  logic                    chain_inverted [CHAINS];
+  int                      element_count [CHAINS];
+  logic [MAX_ELEMENTS-1:0] element_latch [CHAINS];
+  logic [MAX_ELEMENTS-1:0] element_polarity [CHAINS];
+  logic [MAX_ELEMENTS-1:0] element_value [CHAINS];
+  string                   element_name [CHAINS][MAX_ELEMENTS];
+  logic [MAX_SHIFTS-1:0]   pattern [CHAINS];
+  logic [MAX_SHIFTS-1:0]   sampled [CHAINS];
+  int                      seed = 1;
+  int                      failures = 0;
 
   function automatic logic [255:0] random_word();
     logic [255:0] word;
@@ -81,6 +89,41 @@ module fxm_scan_tb;
   endfunction
 
   `include "fxm_scan_chains.svh"
+  `include "fxm_scan_memories.svh"
+
+  // ELEMENTS
+  // While the clocks are low, flop i of a chain (1 next to scan_in) holds the
+  // bit shifted in i shifts ago, and a lockup latch is transparent and shows
+  // the bit of the element before it.
+  bit check_elements = 0;
+  int element_checks = 0;
+  int element_errors [CHAINS];
+
+  task automatic compare_elements(input int index);
+    int flops;
+    logic expected;
+
+    read_elements();
+    for (int k = 0; k < CHAINS; k++) begin
+      flops = 0;
+      for (int e = 0; e < element_count[k]; e++) begin
+        flops += !element_latch[k][e];
+        if (index - flops < 0) begin
+          continue;
+        end
+        expected = pattern[k][index - flops] ^ element_polarity[k][e];
+        element_checks++;
+        if (element_value[k][e] !== expected) begin
+          if (element_errors[k] < REPORT_LIMIT) begin
+            $display("SCAN FAIL chain %0d: %s %s at element %0d is %b after %0d shifts, expected %b", k,
+                     element_latch[k][e] ? "lockup latch" : "flop", element_name[k][e], e, element_value[k][e],
+                     index, expected);
+          end
+          element_errors[k]++;
+        end
+      end
+    end
+  endtask
 
   // One shift clock on both ports, which carry the same phase in shift.
   // scan_out is sampled late in the low phase, after the lockup latch has
@@ -92,6 +135,9 @@ module fxm_scan_tb;
     #(PERIOD / 4);
     for (int k = 0; k < CHAINS; k++) begin
       sampled[k][index] = scan_out[k];
+    end
+    if (check_elements) begin
+      compare_elements(index);
     end
     #(PERIOD / 4);
     clk = 1;
@@ -128,6 +174,12 @@ module fxm_scan_tb;
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
       longest = (chain_length[k] > longest) ? chain_length[k] : longest;
+      element_errors[k] = 0;
+      if (element_count[k] < 1 || element_count[k] > MAX_ELEMENTS) begin
+        $display("SCAN FAIL chain %0d has %0d described elements, the bench takes 1 to %0d", k, element_count[k],
+                 MAX_ELEMENTS);
+        $finish;
+      end
     end
     shifts = 2 * longest;
     if (shifts + longest > MAX_SHIFTS) begin
@@ -156,8 +208,24 @@ module fxm_scan_tb;
     preset_memories();
 
     // SHIFT
+    check_elements = 1;
     for (int t = 0; t < shifts; t++) begin
       clock_cycle(t);
+    end
+    check_elements = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (element_errors[k] > 0) begin
+        $display("SCAN FAIL chain %0d: %0d element contents differ from the description's order", k,
+                 element_errors[k]);
+        failures++;
+      end
+    end
+    if (element_checks == 0) begin
+      $display("SCAN FAIL no element content was compared");
+      failures++;
+    end else if (failures == 0) begin
+      $display("SCAN elements: %0d contents compared over %0d shifts, all in the described order and polarity",
+               element_checks, shifts);
     end
 
     // Length and polarity of each chain
@@ -182,7 +250,7 @@ module fxm_scan_tb;
       if (errors > 0) begin
         delay = delay_found(k, shifts, chain_inverted[k]);
         inverted_delay = delay_found(k, shifts, ~chain_inverted[k]);
-        $display("SCAN FAIL chain %0d: %0d of %0d bits wrong for a traced length of %0d flops", k, errors, compared,
+        $display("SCAN FAIL chain %0d: %0d of %0d bits wrong for a described length of %0d flops", k, errors, compared,
                  chain_length[k]);
         if (delay >= 0) begin
           $display("SCAN FAIL chain %0d: the pattern leaves scan_out after %0d shifts", k, delay);

@@ -77,6 +77,8 @@ module fxm_scan_top_tb;
   fxm_top dut (.*);
 
   // CHAIN TABLE
+  // Lengths, polarities, phases and the order of the elements come from the
+  // scan description, through the table generated from it.
   logic                  chain_traced [CHAINS];
   int                    chain_length [CHAINS];
   logic                  chain_inverted [CHAINS];
@@ -87,11 +89,19 @@ module fxm_scan_top_tb;
   int                    flop_probe [CHAINS][LONGEST];
   int                    flop_bit [CHAINS][LONGEST];
   logic                  flop_parity [CHAINS][LONGEST];
+  int                    flop_phase [CHAINS][LONGEST];
+  int                    latch_count [CHAINS];
+  int                    latch_after [CHAINS][LATCHES];
+  int                    latch_probe [CHAINS][LATCHES];
+  int                    latch_bit [CHAINS][LATCHES];
+  logic                  latch_parity [CHAINS][LATCHES];
+  string                 latch_name [CHAINS][LATCHES];
 
   // Flop contents, each referred to the polarity of its chain's scan_in
   logic [LONGEST-1:0]    state [CHAINS];
   logic [LONGEST-1:0]    parked_state [CHAINS];
   logic [LONGEST-1:0]    expected_state [CHAINS];
+  logic [LONGEST-1:0]    entry_state [CHAINS];
   logic [MAX_SHIFTS-1:0] pattern [CHAINS];
   logic [MAX_SHIFTS-1:0] sampled [CHAINS];
   logic [MAX_SHIFTS-1:0] expected_stream [CHAINS];
@@ -107,7 +117,8 @@ module fxm_scan_top_tb;
     return word;
   endfunction
 
-  // Each flop is a bit of the probe bound into its partition or the top.
+  // Each element is a bit of the probe bound into its partition or the top.
+  // +chain_table= reads another table for the same probes.
   task automatic load_chain_table();
     int probe_of [string];
     int file;
@@ -119,6 +130,8 @@ module fxm_scan_top_tb;
     string line;
     string kind;
     string name;
+    string latch;
+    string path;
 
     for (int i = 0; i < fxm_scan_probe::count; i++) begin
       probe_of[fxm_scan_probe::name[i]] = i;
@@ -128,10 +141,14 @@ module fxm_scan_top_tb;
       chain_length[k] = 0;
       chain_phase[k] = 0;
       segment_count[k] = 0;
+      latch_count[k] = 0;
     end
-    file = $fopen(TABLE, "r");
+    if (!$value$plusargs("chain_table=%s", path)) begin
+      path = TABLE;
+    end
+    file = $fopen(path, "r");
     if (file == 0) begin
-      $display("SCAN ERROR cannot open %s", TABLE);
+      $display("SCAN ERROR cannot open %s", path);
       $finish;
     end
     while ($fgets(line, file) > 0) begin
@@ -148,7 +165,7 @@ module fxm_scan_top_tb;
         segment_name[c][segment_count[c]] = name;
         segment_count[c]++;
       end else if (kind == "flop") begin
-        void'($sscanf(line, "%s %d %d %d %s %d", kind, c, p, value, name, bit_index));
+        void'($sscanf(line, "%s %d %d %d %s %d %d", kind, c, p, value, name, bit_index, phase));
         if (!probe_of.exists(name)) begin
           $display("SCAN ERROR no probe %s", name);
           $finish;
@@ -156,6 +173,19 @@ module fxm_scan_top_tb;
         flop_probe[c][p] = probe_of[name];
         flop_bit[c][p] = bit_index;
         flop_parity[c][p] = value[0];
+        flop_phase[c][p] = phase;
+      end else if (kind == "latch") begin
+        void'($sscanf(line, "%s %d %d %d %s %d %s", kind, c, p, value, name, bit_index, latch));
+        if (!probe_of.exists(name)) begin
+          $display("SCAN ERROR no probe %s", name);
+          $finish;
+        end
+        latch_after[c][latch_count[c]] = p;
+        latch_probe[c][latch_count[c]] = probe_of[name];
+        latch_bit[c][latch_count[c]] = bit_index;
+        latch_parity[c][latch_count[c]] = value[0];
+        latch_name[c][latch_count[c]] = latch;
+        latch_count[c]++;
       end
     end
     $fclose(file);
@@ -231,6 +261,7 @@ module fxm_scan_top_tb;
       if (!chain_traced[c]) begin
         continue;
       end
+      entry_state[c] = state[c];
       for (int p = 0; p < chain_length[c]; p++) begin
         flops++;
         changed += (last_park_edge >= 0 && state[c][p] !== parked_state[c][p]);
@@ -253,17 +284,66 @@ module fxm_scan_top_tb;
     park_shifts = burst_shifts;
   endtask
 
+  // PHASES
+  // In the first shift of a burst, phase k rises on edge s + 4 + k. The flops
+  // on phases 0 to k have then taken the bit of the element before them, and
+  // the others still hold what the capture left.
+  int phase_bits = 0;
+
+  task automatic check_phases(int k);
+    int errors;
+    int reported;
+    logic expected;
+
+    read_state();
+    for (int c = 0; c < CHAINS; c++) begin
+      if (!chain_traced[c]) begin
+        continue;
+      end
+      errors = 0;
+      reported = 0;
+      for (int p = 0; p < chain_length[c]; p++) begin
+        phase_bits++;
+        if (flop_phase[c][p] <= k) begin
+          expected = (p == 0) ? pattern[c][0] : entry_state[c][p - 1];
+        end else begin
+          expected = entry_state[c][p];
+        end
+        if (state[c][p] !== expected) begin
+          if (reported < REPORT_LIMIT) begin
+            $display("SCAN FAIL chain %0d: flop %0d (%s) on phase %0d holds %b after phase %0d rose in burst %0d, expected %b",
+                     c, p, segment_of(c, p), flop_phase[c][p], state[c][p], k, checked_bursts, expected);
+            reported++;
+          end
+          errors++;
+        end
+      end
+      if (errors > 0) begin
+        $display("SCAN FAIL chain %0d: %0d of %0d flops off their described phase as phase %0d rose in burst %0d", c,
+                 errors, chain_length[c], k, checked_bursts);
+        failures++;
+      end
+    end
+  endtask
+
   // AFTER A BURST
+  // With every phase low, each lockup latch is transparent and shows the
+  // flop before it.
   task automatic after_burst(int edge_number);
     int load_errors;
     int unload_errors;
+    int latch_errors;
     int load_bits;
     int unload_bits;
+    int latch_bits;
     int reported;
+    logic shown;
+    logic expected;
 
     read_state();
     load_bits = 0;
     unload_bits = 0;
+    latch_bits = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if (!chain_traced[c]) begin
         continue;
@@ -271,6 +351,7 @@ module fxm_scan_top_tb;
       parked_state[c] = state[c];
       load_errors = 0;
       unload_errors = 0;
+      latch_errors = 0;
       reported = 0;
       for (int p = 0; p < chain_length[c]; p++) begin
         load_bits++;
@@ -294,14 +375,30 @@ module fxm_scan_top_tb;
           unload_errors++;
         end
       end
-      if (load_errors > 0 || unload_errors > 0) begin
-        $display("SCAN FAIL chain %0d: %0d of %0d flops loaded wrong, %0d of %0d unloaded bits wrong in burst %0d",
-                 c, load_errors, chain_length[c], unload_errors, park_shifts, checked_bursts);
+      for (int l = 0; l < latch_count[c]; l++) begin
+        latch_bits++;
+        shown = fxm_scan_probe::bits[latch_probe[c][l]][latch_bit[c][l]] ^ latch_parity[c][l];
+        expected = (latch_after[c][l] >= 0) ? state[c][latch_after[c][l]] : scan_in[c];
+        if (shown !== expected) begin
+          if (reported < REPORT_LIMIT) begin
+            $display("SCAN FAIL chain %0d: lockup latch %s after flop %0d (%s) shows %b after burst %0d, expected %b",
+                     c, latch_name[c][l], latch_after[c][l], segment_of(c, latch_after[c][l]), shown, checked_bursts,
+                     expected);
+            reported++;
+          end
+          latch_errors++;
+        end
+      end
+      if (load_errors > 0 || unload_errors > 0 || latch_errors > 0) begin
+        $display("SCAN FAIL chain %0d: %0d of %0d flops loaded wrong, %0d of %0d unloaded bits wrong, %0d of %0d lockup latches wrong in burst %0d",
+                 c, load_errors, chain_length[c], unload_errors, park_shifts, latch_errors, latch_count[c],
+                 checked_bursts);
         failures++;
       end
     end
-    $display("SCAN burst %0d: %0d shifts, %0d flop contents and %0d unloaded bits compared", checked_bursts,
-             park_shifts, load_bits, unload_bits);
+    $display("SCAN burst %0d: %0d shifts, %0d flop contents, %0d unloaded bits and %0d lockup latches compared, and %0d flop contents as the phases rose",
+             checked_bursts, park_shifts, load_bits, unload_bits, latch_bits, phase_bits);
+    phase_bits = 0;
     last_park_edge = edge_number;
     checked_bursts++;
   endtask
@@ -324,6 +421,9 @@ module fxm_scan_top_tb;
     #(TEST_PERIOD / 4);
     if (edge_number == burst_start + 2) begin
       before_burst(edge_number);
+    end
+    if (edge_number >= burst_start + 4 && edge_number <= burst_start + 7) begin
+      check_phases(edge_number - burst_start - 4);
     end
     if (edge_number == park_edge) begin
       after_burst(edge_number);

@@ -123,3 +123,29 @@ check-ir-fault:
 	  exit 1; \
 	fi
 	@echo "check-ir-fault: both faults were reported"
+
+# DROP MAPS
+# A map of each rail of each sign-off power run, over the outline of the layout
+# that the run solved, with its peak printed. The maps are committed with their
+# generator. Every map is tried, and a missing or unread file fails the target.
+IR_MAP_FOLDER ?= doc/images
+IR_MAP_RUNS ?= build/signoff_power_
+IR_MAP_PARTITION_DEF ?= build/partition/final.def
+IR_MAP_TOP_DEF ?= build/top/6_final.def
+IR_MAP = python3 tests/ir_map.py $(IR_MAP_RUNS)$(1)_$(2) --def $(3) --level $(1) --mode $(2) \
+	--limit-pct $(4) --out $(IR_MAP_FOLDER)
+
+.PHONY: ir-maps
+
+ir-maps:
+	mkdir -p $(POWER_BUILD)
+	@status=0; \
+	{ \
+	$(call IR_MAP,partition,func,$(IR_MAP_PARTITION_DEF),0.4) || status=1; \
+	$(call IR_MAP,partition,bist,$(IR_MAP_PARTITION_DEF),0.4) || status=1; \
+	$(call IR_MAP,partition,shift,$(IR_MAP_PARTITION_DEF),0.4) || status=1; \
+	$(call IR_MAP,top,func,$(IR_MAP_TOP_DEF),2.0) || status=1; \
+	$(call IR_MAP,top,shift,$(IR_MAP_TOP_DEF),2.0) || status=1; \
+	} > $(POWER_BUILD)/ir_maps.log; \
+	cat $(POWER_BUILD)/ir_maps.log; \
+	if [ $$status -ne 0 ]; then echo "ir-maps: a map could not be drawn" >&2; exit 1; fi

@@ -32,6 +32,7 @@ NEGATIVE_READY := $(NEGATIVE_BUILD)/ready
 NEGATIVE_RESET := $(NEGATIVE_BUILD)/reset
 NEGATIVE_ENABLE := $(NEGATIVE_BUILD)/enable
 NEGATIVE_SELECT := $(NEGATIVE_BUILD)/select
+NEGATIVE_SETTLE := $(NEGATIVE_BUILD)/settle
 
 test-negative:
 	rm -rf $(NEGATIVE_BUILD)
@@ -63,7 +64,7 @@ test-negative:
 	$(SIMULATE) $(NEGATIVE_CLOCKS)/sim fxm_clocks_tb CLOCKS \
 	  $(patsubst rtl/%,$(NEGATIVE_CLOCKS)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
 	  tests/fxm_clocks_tb.sv > $(NEGATIVE_CLOCKS)/sim.log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q "phase [0-3] rose on the edge at which scan_en_int fell" $(NEGATIVE_CLOCKS)/sim.log; then \
+	if [ $$status -ne 1 ] || ! grep -q "phase [0-3] high with scan_en_int low" $(NEGATIVE_CLOCKS)/sim.log; then \
 	  echo "test-negative: the clock check missed scan_en_int taken from the retimed enable" >&2; \
 	  exit 1; \
 	fi
@@ -74,8 +75,8 @@ test-negative:
 	$(SIMULATE) $(NEGATIVE_ENABLE)/sim fxm_clocks_tb CLOCKS \
 	  $(patsubst rtl/%,$(NEGATIVE_ENABLE)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
 	  tests/fxm_clocks_tb.sv > $(NEGATIVE_ENABLE)/sim.log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q "rose on the edge at which scan_en_int rose" $(NEGATIVE_ENABLE)/sim.log; then \
-	  echo "test-negative: the clock check missed scan_en_int rising with the first phase 0 edge" >&2; \
+	if [ $$status -ne 1 ] || ! grep -q "phase 0 rose with scan_en_int low before the edge" $(NEGATIVE_ENABLE)/sim.log; then \
+	  echo "test-negative: the clock check missed scan_en_int rising after the first phase 0 edge" >&2; \
 	  exit 1; \
 	fi
 	rm -rf $(NEGATIVE_SELECT) && mkdir -p $(NEGATIVE_SELECT)
@@ -85,8 +86,20 @@ test-negative:
 	$(SIMULATE) $(NEGATIVE_SELECT)/sim fxm_clocks_tb CLOCKS \
 	  $(patsubst rtl/%,$(NEGATIVE_SELECT)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
 	  tests/fxm_clocks_tb.sv > $(NEGATIVE_SELECT)/sim.log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q "top_clk rose on the edge at which scan_en_int fell" $(NEGATIVE_SELECT)/sim.log; then \
+	if [ $$status -ne 1 ] || ! grep -q "scan_en_settle: top_clk rose [0-9.]* ns after scan_en_int fell" $(NEGATIVE_SELECT)/sim.log; then \
 	  echo "test-negative: the clock check missed the clock selects returning on the edge at which scan_en_int falls" >&2; \
+	  exit 1; \
+	fi
+	rm -rf $(NEGATIVE_SETTLE) && mkdir -p $(NEGATIVE_SETTLE)
+	cp -r rtl $(NEGATIVE_SETTLE)/
+	patch -s -p1 -d $(NEGATIVE_SETTLE) < tests/cases/clocks_enable_on_rising_edge.patch
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_SETTLE)/sim fxm_clocks_tb CLOCKS \
+	  $(patsubst rtl/%,$(NEGATIVE_SETTLE)/rtl/%,$(CLOCKS_RTL)) $(TEST_CELLS) \
+	  tests/fxm_clocks_tb.sv > $(NEGATIVE_SETTLE)/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "scan_en_settle: scan_en_int changed to . with clk_test 1" $(NEGATIVE_SETTLE)/sim.log || \
+	    ! grep -q "scan_en_settle: .* rose 1.250 ns after scan_en_int" $(NEGATIVE_SETTLE)/sim.log; then \
+	  echo "test-negative: scan_en_settle missed the scan_en_int register on the rising edge of clk_test" >&2; \
 	  exit 1; \
 	fi
 	rm -rf $(NEGATIVE_RESET) && mkdir -p $(NEGATIVE_RESET)
@@ -142,57 +155,101 @@ $(CELL_MODELS): tests/cell_models.py $(TEST_CELLS)
 	mkdir -p $(@D)
 	python3 tests/cell_models.py --cells $(TEST_CELLS) --liberty $(COMBINATIONAL_LIBERTY) --lef $(PARTITION_LEFS) --output $@
 
+# SCAN DESCRIPTION
+# Every chain of both levels, written from the netlists that the checks read.
+# The shift simulations take their chains from it, and each records the
+# description that it passed on. make scan-description copies into runs/ only
+# a description that both passed on, written from the final databases.
+SCAN_DESCRIPTION_BUILD := $(TESTS_BUILD)/scan_description
+SCAN_DESCRIPTION := $(SCAN_DESCRIPTION_BUILD)/scan_description.json
+SCAN_DESCRIPTION_PASSED := $(SCAN_DESCRIPTION_BUILD)/partition.passed $(SCAN_DESCRIPTION_BUILD)/top.passed
+RELEASE_PARTITION_DB ?= build/partition/final.odb
+RELEASE_TOP_DB ?= build/top/6_final.odb
+DESCRIBE_SCAN := python3 tests/scan_description.py
+
+.PHONY: scan-description
+
+# A top that cannot be described yet (status 1) leaves its faults in the file
+# for check-scan-top, so that the partition's check still runs.
+$(SCAN_DESCRIPTION): $(WRITTEN_NETLISTS) netlist-force
+	mkdir -p $(@D)
+	@status=0; \
+	$(DESCRIBE_SCAN) write --partition $(PARTITION_TEST_NETLIST) \
+	  --partition-source $(or $(PARTITION_TEST_DB),$(PARTITION_TEST_NETLIST)) --top $(TOP_TEST_NETLIST) \
+	  --top-source $(or $(TOP_TEST_DB),$(TOP_TEST_NETLIST)) $(TEST_LIBRARY) --output $@ \
+	  > $(SCAN_DESCRIPTION_BUILD)/write.log 2>&1 || status=$$?; \
+	tail -1 $(SCAN_DESCRIPTION_BUILD)/write.log; \
+	[ $$status -le 1 ]
+
+scan-description:
+	$(DESCRIBE_SCAN) release $(SCAN_DESCRIPTION) --partition-source $(RELEASE_PARTITION_DB) \
+	  --top-source $(RELEASE_TOP_DB) --passed $(SCAN_DESCRIPTION_PASSED) --output runs/scan_description.json
+
 # SCAN SHIFT
 SCAN_BUILD := $(TESTS_BUILD)/scan_partition
 
-check-scan-partition: $(WRITTEN_NETLISTS) $(CELL_MODELS)
+check-scan-partition: $(SCAN_DESCRIPTION) $(CELL_MODELS)
+	rm -f $(SCAN_DESCRIPTION_BUILD)/partition.passed
 	mkdir -p $(SCAN_BUILD)
 	python3 tests/scan_chains.py $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
-	  --table $(SCAN_BUILD)/fxm_scan_chains.svh --elements $(SCAN_BUILD)/chains.txt
+	  --memories $(SCAN_BUILD)/fxm_scan_memories.svh --elements $(SCAN_BUILD)/chains.txt
+	$(DESCRIBE_SCAN) tables $(SCAN_DESCRIPTION) --level partition --folder $(SCAN_BUILD)
 	$(SIMULATE) $(SCAN_BUILD) fxm_scan_tb SCAN $(NETLIST_MODELS) $(PARTITION_TEST_NETLIST) tests/fxm_scan_tb.sv -I$(SCAN_BUILD)
+	$(DESCRIBE_SCAN) digest $(SCAN_DESCRIPTION) > $(SCAN_DESCRIPTION_BUILD)/partition.passed
 
 # TOP SCAN SHIFT
 # Both levels' netlists, the partition linked into all eight instances, with
-# the phases made by the top's own generator from clk_test. The trace fails
+# the phases made by the top's own generator from clk_test. The check fails
 # while chains 16 to 23 are missing, and the shift simulation still runs on
-# the chains that it found.
+# the chains that the description holds.
 SCAN_TOP_BUILD := $(TESTS_BUILD)/scan_top
 VERILATE := tests/verilate.sh
 
-check-scan-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
+check-scan-top: $(SCAN_DESCRIPTION) $(CELL_MODELS)
+	rm -f $(SCAN_DESCRIPTION_BUILD)/top.passed
 	mkdir -p $(SCAN_TOP_BUILD)
-	@trace=0; \
-	python3 tests/top_scan_chains.py $(TOP_TEST_NETLIST) $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
-	  --table $(SCAN_TOP_BUILD) --elements $(SCAN_TOP_BUILD)/chains.txt > $(SCAN_TOP_BUILD)/trace.log || trace=$$?; \
+	@sed -n '/^Top:/,/^Scan description/p' $(SCAN_DESCRIPTION_BUILD)/write.log | grep -v "^Chain\|^SCAN\|^Scan" || true; \
+	trace=0; \
+	$(DESCRIBE_SCAN) tables $(SCAN_DESCRIPTION) --level top --folder $(SCAN_TOP_BUILD) \
+	  > $(SCAN_TOP_BUILD)/trace.log || trace=$$?; \
 	grep -v "^Chain" $(SCAN_TOP_BUILD)/trace.log; \
 	if [ $$trace -gt 1 ]; then exit 2; fi; \
 	simulation=0; \
 	$(VERILATE) $(SCAN_TOP_BUILD)/sim fxm_scan_top_tb SCAN $(NETLIST_MODELS) $(TOP_TEST_NETLIST) \
 	  $(PARTITION_TEST_NETLIST) $(SCAN_TOP_BUILD)/fxm_scan_top_probes.sv tests/fxm_scan_top_tb.sv \
 	  -I$(SCAN_TOP_BUILD) || simulation=$$?; \
-	echo "check-scan-top: trace status $$trace, simulation status $$simulation ($(TOP_TEST_NETLIST), $(PARTITION_TEST_NETLIST))"; \
-	[ $$trace -eq 0 ] && [ $$simulation -eq 0 ]
+	echo "check-scan-top: description status $$trace, simulation status $$simulation ($(TOP_TEST_NETLIST), $(PARTITION_TEST_NETLIST))"; \
+	[ $$trace -eq 0 ] && [ $$simulation -eq 0 ] && $(DESCRIBE_SCAN) digest $(SCAN_DESCRIPTION) > $(SCAN_DESCRIPTION_BUILD)/top.passed
 
 # FLAT TIMING
-# One sta session for each mode and corner, three at a time, on the final
-# netlists and SPEF of both levels. The chain crossings between clock trees
-# come from the scan trace.
+# Two sessions for each mode and corner, three at a time, on the final
+# netlists and SPEF of both levels: an openroad session of the top's own
+# timing, with the partitions as cells, picks the port reference registers as
+# sign-off does, and an sta session times the flat netlist against them. The
+# chain crossings between clock trees come from the scan trace.
 FLAT_BUILD := $(TESTS_BUILD)/flat_timing
 FLAT_MODES ?= func shift capture
 FLAT_CORNERS ?= slow typical fast
 FLAT_JOBS ?= 3
 FLAT_PARTITION_NETLIST ?= build/partition/final.v
 FLAT_PARTITION_SPEF ?= build/partition/final.spef
+FLAT_PARTITION_DB ?= build/partition/final.odb
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/top/6_final.v) $(TOP_TEST_NETLIST))
 FLAT_TOP_SPEF ?= build/top/6_final.spef
+FLAT_TOP_DB ?= build/top/6_final.odb
+FLAT_VIEWS ?= $(PARTITION_VIEWS)
 FLAT_INPUTS := FLAT_LIB_DIR=$(ASAP7)/lib/NLDM FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
+	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_TOP_DB=$(FLAT_TOP_DB) \
+	FLAT_PARTITION_DB=$(FLAT_PARTITION_DB) FLAT_VIEWS=$(FLAT_VIEWS)
 
 flat-timing-runs = printf '%s\n' $(foreach mode,$(1),$(foreach corner,$(2),$(mode)_$(corner))) | \
 	xargs -P $(FLAT_JOBS) -I RUN sh -c 'mode=$${1%_*}; corner=$${1\#*_}; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(3)/$$1 FLAT_CROSSINGS=$(3)/crossings.txt $(4) \
-	  $(FLAT_INPUTS) sta -no_init -no_splash -exit tests/flat_timing.tcl > $(3)/$$1.log 2>&1; \
+	  export FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(3)/$$1 FLAT_CROSSINGS=$(3)/crossings.txt \
+	    FLAT_REFERENCE=$(3)/$${1}_reference.txt $(4) $(FLAT_INPUTS); \
+	  openroad -no_init -threads 1 -exit tests/flat_reference.tcl > $(3)/$${1}_reference.log 2>&1; \
+	  echo "$$1: reference status $$?"; \
+	  sta -no_init -no_splash -exit tests/flat_timing.tcl > $(3)/$$1.log 2>&1; \
 	  echo "$$1: sta status $$?"' run RUN
 
 check-flat-timing: $(WRITTEN_NETLISTS)
@@ -203,6 +260,69 @@ check-flat-timing: $(WRITTEN_NETLISTS)
 	$(call flat-timing-runs,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_BUILD))
 	python3 tests/flat_timing.py $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --table $(FLAT_BUILD)/summary.txt
+
+# SHIFT SKEW
+# The rising edge at each partition's clk and clk_ring pins in shift, early
+# and late after the common phase register, on the final top with the
+# partition's views, one openroad session a corner. SKEW_DB=build/top/4_cts.odb
+# SKEW_SPEF= measures the tree database on wires estimated from placement.
+SKEW_BUILD := $(TESTS_BUILD)/shift_skew
+SKEW_CORNERS ?= slow typical fast
+SKEW_LIMIT ?= 100
+SKEW_DB ?= build/top/6_final.odb
+SKEW_SPEF ?= build/top/6_final.spef
+SKEW_VIEWS ?= $(PARTITION_VIEWS)
+SKEW_INPUTS = SKEW_LIB_DIR=$(ASAP7)/lib/NLDM SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF) SKEW_VIEWS=$(SKEW_VIEWS) \
+	SKEW_LIMIT=$(SKEW_LIMIT)
+
+# $(call shift-skew-runs,CORNERS,FOLDER,EXTRA)
+shift-skew-runs = printf '%s\n' $(1) | xargs -P 3 -I @ sh -c 'export SKEW_CORNER=$$1 \
+	  SKEW_OUTPUT=$(2)/$$1.txt $(3) $(SKEW_INPUTS); \
+	  openroad -no_init -threads 1 -exit tests/shift_skew.tcl > $(2)/$$1.log 2>&1; \
+	  echo "$$1: openroad status $$?"' run @
+
+.PHONY: check-shift-skew
+
+check-shift-skew:
+	rm -rf $(SKEW_BUILD)
+	mkdir -p $(SKEW_BUILD)
+	$(call shift-skew-runs,$(SKEW_CORNERS),$(SKEW_BUILD))
+	python3 tests/shift_skew.py $(SKEW_BUILD) --corners $(SKEW_CORNERS) --limit $(SKEW_LIMIT) \
+	  --table $(SKEW_BUILD)/summary.txt
+
+# BOUNDARY BUDGETS
+# Each partition port's delay in its own constraints beside what the top
+# delivers at the worst of the eight partitions' pins, in every mode at SS and
+# FF: an openroad session of the partition and one of the top for each mode
+# and corner, three at a time. The table is written for the runs record.
+BUDGET_BUILD := $(TESTS_BUILD)/boundary_budgets
+BUDGET_MODES ?= func shift capture
+BUDGET_CORNERS ?= slow fast
+BUDGET_TABLE ?= $(BUDGET_BUILD)/boundary_budgets.rst
+BUDGET_TOP_DB ?= build/top/6_final.odb
+BUDGET_TOP_SPEF ?= build/top/6_final.spef
+BUDGET_PARTITION_DB ?= build/partition/final.odb
+BUDGET_PARTITION_SPEF ?= build/partition/final.spef
+BUDGET_VIEWS ?= $(PARTITION_VIEWS)
+BUDGET_INPUTS = commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- constraints tests || echo ' with changes'), \
+	the top's $(BUDGET_TOP_DB) with $(if $(BUDGET_TOP_SPEF),$(BUDGET_TOP_SPEF),wires estimated from its placement) \
+	and the partition's views in $(BUDGET_VIEWS), and the partition's $(BUDGET_PARTITION_DB) with $(BUDGET_PARTITION_SPEF)
+BUDGET_RUNS := $(foreach level,partition top,$(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(level)_$(mode)_$(corner))))
+
+.PHONY: boundary-budgets
+
+boundary-budgets:
+	rm -rf $(BUDGET_BUILD)
+	mkdir -p $(BUDGET_BUILD)
+	printf '%s\n' $(BUDGET_RUNS) | xargs -P 3 -I RUN sh -c 'level=$${1%%_*}; rest=$${1#*_}; \
+	  export BUDGET_LEVEL=$$level BUDGET_MODE=$${rest%_*} BUDGET_CORNER=$${rest#*_} \
+	    BUDGET_OUTPUT=$(BUDGET_BUILD)/$$1.txt BUDGET_LIB_DIR=$(ASAP7)/lib/NLDM BUDGET_VIEWS=$(BUDGET_VIEWS) \
+	    BUDGET_TOP_DB=$(BUDGET_TOP_DB) BUDGET_TOP_SPEF=$(BUDGET_TOP_SPEF) \
+	    BUDGET_PARTITION_DB=$(BUDGET_PARTITION_DB) BUDGET_PARTITION_SPEF=$(BUDGET_PARTITION_SPEF); \
+	  openroad -no_init -threads 1 -exit tests/boundary_budgets.tcl > $(BUDGET_BUILD)/$$1.log 2>&1; \
+	  echo "$$1: openroad status $$?"' run RUN
+	python3 tests/boundary_budgets.py $(BUDGET_BUILD) --modes $(BUDGET_MODES) --corners $(BUDGET_CORNERS) \
+	  --inputs "$(BUDGET_INPUTS)" --output $(BUDGET_TABLE)
 
 # SLVT SHARE
 check-slvt: $(filter $(NETLIST_BUILD)/%,$(SLVT_NETLISTS))
@@ -215,15 +335,19 @@ check-strobe: $(WRITTEN_NETLISTS)
 # NEGATIVE NETLIST TESTS
 # Each check runs on a copy of a netlist with one deliberate fault and must
 # report it (status 1 and its own message). The scan enable fault leaves the
-# traced chains intact, so that only the shift simulation can find it.
+# traced chains intact, so that only the shift simulation can find it. Two
+# faults are in the scan description of the good netlist instead, each kept
+# consistent within the description: a lockup latch of chain 8 one place late
+# and chain 5 one flop longer. The shift simulation must report them on those
+# chains alone.
 NEGATIVE_NETLIST := $(TESTS_BUILD)/negative_netlist
 FAULT_CASE := PYTHONPATH=tests python3
 
 check-negative-netlist: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	rm -rf $(NEGATIVE_NETLIST)
-	mkdir -p $(NEGATIVE_NETLIST)/scan
-	python3 tests/scan_chains.py $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
-	  --elements $(NEGATIVE_NETLIST)/chains.txt > $(NEGATIVE_NETLIST)/trace.log
+	mkdir -p $(NEGATIVE_NETLIST)/scan $(NEGATIVE_NETLIST)/memories
+	python3 tests/scan_chains.py $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) --elements $(NEGATIVE_NETLIST)/chains.txt \
+	  --memories $(NEGATIVE_NETLIST)/memories/fxm_scan_memories.svh > $(NEGATIVE_NETLIST)/trace.log
 	$(FAULT_CASE) tests/cases/scan_crossed_heads.py $(PARTITION_TEST_NETLIST) $(NEGATIVE_NETLIST)/chains.txt \
 	  $(NEGATIVE_NETLIST)/crossed_heads.v
 	@status=0; \
@@ -236,14 +360,50 @@ check-negative-netlist: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	fi
 	$(FAULT_CASE) tests/cases/scan_enable_low.py $(PARTITION_TEST_NETLIST) $(NEGATIVE_NETLIST)/chains.txt \
 	  $(NEGATIVE_NETLIST)/enable_low.v
-	python3 tests/scan_chains.py $(NEGATIVE_NETLIST)/enable_low.v $(TEST_LIBRARY) \
-	  --table $(NEGATIVE_NETLIST)/scan/fxm_scan_chains.svh > $(NEGATIVE_NETLIST)/enable_low.log
+	$(DESCRIBE_SCAN) write --partition $(NEGATIVE_NETLIST)/enable_low.v $(TEST_LIBRARY) \
+	  --output $(NEGATIVE_NETLIST)/enable_low.json > $(NEGATIVE_NETLIST)/enable_low.log
+	$(DESCRIBE_SCAN) tables $(NEGATIVE_NETLIST)/enable_low.json --level partition --folder $(NEGATIVE_NETLIST)/scan \
+	  >> $(NEGATIVE_NETLIST)/enable_low.log
 	@status=0; \
 	$(SIMULATE) $(NEGATIVE_NETLIST)/scan fxm_scan_tb SCAN $(NETLIST_MODELS) $(NEGATIVE_NETLIST)/enable_low.v \
-	  tests/fxm_scan_tb.sv -I$(NEGATIVE_NETLIST)/scan > $(NEGATIVE_NETLIST)/enable_low_simulation.log || status=$$?; \
+	  tests/fxm_scan_tb.sv -I$(NEGATIVE_NETLIST)/scan -I$(NEGATIVE_NETLIST)/memories \
+	  > $(NEGATIVE_NETLIST)/enable_low_simulation.log || status=$$?; \
 	grep "bits wrong" $(NEGATIVE_NETLIST)/enable_low_simulation.log || true; \
 	if [ $$status -ne 1 ] || ! grep -q "SCAN FAIL chain 5: .* bits wrong" $(NEGATIVE_NETLIST)/enable_low_simulation.log; then \
 	  echo "check-negative-netlist: the shift simulation missed a flop with its scan enable low" >&2; \
+	  exit 1; \
+	fi
+	$(DESCRIBE_SCAN) write --partition $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
+	  --output $(NEGATIVE_NETLIST)/description.json > $(NEGATIVE_NETLIST)/description.log
+	$(FAULT_CASE) tests/cases/scan_description_latch_moved.py $(NEGATIVE_NETLIST)/description.json \
+	  $(NEGATIVE_NETLIST)/latch_moved.json
+	mkdir -p $(NEGATIVE_NETLIST)/latch_moved
+	$(DESCRIBE_SCAN) tables $(NEGATIVE_NETLIST)/latch_moved.json --level partition \
+	  --folder $(NEGATIVE_NETLIST)/latch_moved > $(NEGATIVE_NETLIST)/latch_moved_tables.log
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_NETLIST)/latch_moved fxm_scan_tb SCAN $(NETLIST_MODELS) $(PARTITION_TEST_NETLIST) \
+	  tests/fxm_scan_tb.sv -I$(NEGATIVE_NETLIST)/latch_moved -I$(NEGATIVE_NETLIST)/memories \
+	  > $(NEGATIVE_NETLIST)/latch_moved.log || status=$$?; \
+	grep -m 2 "SCAN FAIL" $(NEGATIVE_NETLIST)/latch_moved.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "SCAN FAIL chain 8: lockup latch " $(NEGATIVE_NETLIST)/latch_moved.log || \
+	    grep "SCAN FAIL" $(NEGATIVE_NETLIST)/latch_moved.log | \
+	    grep -qv "SCAN FAIL chain 8: \(lockup latch \|[0-9]* element contents\)"; then \
+	  echo "check-negative-netlist: the shift simulation missed a lockup latch described one place late" >&2; \
+	  exit 1; \
+	fi
+	$(FAULT_CASE) tests/cases/scan_description_long_chain.py $(NEGATIVE_NETLIST)/description.json \
+	  $(NEGATIVE_NETLIST)/long_chain.json
+	mkdir -p $(NEGATIVE_NETLIST)/long_chain
+	$(DESCRIBE_SCAN) tables $(NEGATIVE_NETLIST)/long_chain.json --level partition \
+	  --folder $(NEGATIVE_NETLIST)/long_chain > $(NEGATIVE_NETLIST)/long_chain_tables.log
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_NETLIST)/long_chain fxm_scan_tb SCAN $(NETLIST_MODELS) $(PARTITION_TEST_NETLIST) \
+	  tests/fxm_scan_tb.sv -I$(NEGATIVE_NETLIST)/long_chain -I$(NEGATIVE_NETLIST)/memories \
+	  > $(NEGATIVE_NETLIST)/long_chain.log || status=$$?; \
+	grep -m 2 "SCAN FAIL chain 5: [0-9]* of\|SCAN FAIL chain 5: the pattern" $(NEGATIVE_NETLIST)/long_chain.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "SCAN FAIL chain 5: the pattern leaves scan_out after" $(NEGATIVE_NETLIST)/long_chain.log || \
+	    grep "SCAN FAIL" $(NEGATIVE_NETLIST)/long_chain.log | grep -qv "SCAN FAIL chain 5: "; then \
+	  echo "check-negative-netlist: the shift simulation passed chain 5 described one flop longer" >&2; \
 	  exit 1; \
 	fi
 	sed -f tests/cases/slvt_rvt_swapped.sed $(PARTITION_TEST_NETLIST) > $(NEGATIVE_NETLIST)/slvt.v
@@ -264,7 +424,7 @@ check-negative-netlist: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	  echo "check-negative-netlist: the strobe check missed an extra register" >&2; \
 	  exit 1; \
 	fi
-	@echo "check-negative-netlist: all four faults were reported"
+	@echo "check-negative-netlist: all six faults were reported"
 
 # NEGATIVE TOP TESTS
 # Two chains crossed between partitions must fail the trace. u_part6 and
@@ -274,6 +434,12 @@ check-negative-netlist: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 # A functional D pin moved onto a scan_in net inside u_part6 must fail flat
 # timing, because the scan_in false path set again there would hide it, and so
 # must a scan_in pin that the SDC names but the run does not set false again.
+# u_part3's clk_ring pin 150 ps late must fail the shift skew check there, and
+# only there, on the inputs of check-shift-skew.
+# The bench built for the scan_en fault then reads, through +chain_table, the
+# description with partition chain 8's lockup latch one place late. Its probes
+# are the same, and only chain 8 may report lockup latches wrong, since the
+# scan_en fault changes the flops around each latch but not what it shows.
 NEGATIVE_TOP := $(TESTS_BUILD)/negative_top
 
 check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
@@ -289,8 +455,10 @@ check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	  exit 1; \
 	fi
 	$(FAULT_CASE) tests/cases/scan_top_enable_from_port.py $(TOP_TEST_NETLIST) $(NEGATIVE_TOP)/enable.v
-	python3 tests/top_scan_chains.py $(NEGATIVE_TOP)/enable.v $(PARTITION_TEST_NETLIST) $(TEST_LIBRARY) \
-	  --table $(NEGATIVE_TOP)/scan > $(NEGATIVE_TOP)/enable_trace.log || [ $$? -eq 1 ]
+	$(DESCRIBE_SCAN) write --partition $(PARTITION_TEST_NETLIST) --top $(NEGATIVE_TOP)/enable.v $(TEST_LIBRARY) \
+	  --output $(NEGATIVE_TOP)/enable.json > $(NEGATIVE_TOP)/enable_trace.log || [ $$? -eq 1 ]
+	$(DESCRIBE_SCAN) tables $(NEGATIVE_TOP)/enable.json --level top --folder $(NEGATIVE_TOP)/scan \
+	  >> $(NEGATIVE_TOP)/enable_trace.log || [ $$? -eq 1 ]
 	@status=0; \
 	$(VERILATE) $(NEGATIVE_TOP)/scan/sim fxm_scan_top_tb SCAN $(NETLIST_MODELS) $(NEGATIVE_TOP)/enable.v \
 	  $(PARTITION_TEST_NETLIST) $(NEGATIVE_TOP)/scan/fxm_scan_top_probes.sv tests/fxm_scan_top_tb.sv \
@@ -299,6 +467,26 @@ check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	if [ $$status -ne 1 ] || ! grep -q "SCAN FAIL chain .*(u_part[67])" $(NEGATIVE_TOP)/enable.log || \
 	    grep -q "SCAN FAIL chain .*(u_part[0-5])" $(NEGATIVE_TOP)/enable.log; then \
 	  echo "check-negative-top: the shift simulation missed u_part6 and u_part7 on the port's scan_en" >&2; \
+	  exit 1; \
+	fi
+	$(FAULT_CASE) tests/cases/scan_description_latch_moved.py $(NEGATIVE_TOP)/enable.json $(NEGATIVE_TOP)/latch_moved.json
+	mkdir -p $(NEGATIVE_TOP)/latch_moved
+	$(DESCRIBE_SCAN) tables $(NEGATIVE_TOP)/latch_moved.json --level top --folder $(NEGATIVE_TOP)/latch_moved \
+	  > $(NEGATIVE_TOP)/latch_moved_tables.log || [ $$? -eq 1 ]
+	@diff -q <(tail -n +2 $(NEGATIVE_TOP)/scan/fxm_scan_top_probes.sv) \
+	    <(tail -n +2 $(NEGATIVE_TOP)/latch_moved/fxm_scan_top_probes.sv) > /dev/null && \
+	  diff -q <(grep -v "^//\|TABLE" $(NEGATIVE_TOP)/scan/fxm_scan_top_sizes.svh) \
+	    <(grep -v "^//\|TABLE" $(NEGATIVE_TOP)/latch_moved/fxm_scan_top_sizes.svh) > /dev/null || \
+	  { echo "check-negative-top: the moved latch changed the probes or sizes of the bench built for the scan_en fault" >&2; \
+	    exit 1; }
+	@status=0; \
+	$(NEGATIVE_TOP)/scan/sim/obj/sim +verilator+rand+reset+2 +verilator+seed+1 \
+	  +chain_table=$(NEGATIVE_TOP)/latch_moved/chains.tab > $(NEGATIVE_TOP)/latch_moved.log 2>&1 || status=$$?; \
+	grep "lockup latches wrong" $(NEGATIVE_TOP)/latch_moved.log | grep -v ", 0 of [0-9]* lockup" | head -4 || true; \
+	if [ $$status -ne 0 ] || ! grep -q "^SCAN FAIL chain 8: .*, [1-9][0-9]* of [0-9]* lockup latches wrong" $(NEGATIVE_TOP)/latch_moved.log || \
+	    grep -q "^SCAN FAIL chain \([0-79]\|1[0-9]\|2[0-3]\): .*, [1-9][0-9]* of [0-9]* lockup latches wrong" \
+	      $(NEGATIVE_TOP)/latch_moved.log; then \
+	  echo "check-negative-top: the shift simulation missed partition chain 8's lockup latch described one place late" >&2; \
 	  exit 1; \
 	fi
 	$(call flat-timing-runs,func,fast,$(NEGATIVE_TOP)/flat,FLAT_FAULT=tests/cases/flat_late_partition_clock.tcl)
@@ -323,7 +511,8 @@ check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	  exit 1; \
 	fi
 	rm -rf $(NEGATIVE_TOP)/flat_unrestated && mkdir -p $(NEGATIVE_TOP)/flat_unrestated
-	cp -r $(NEGATIVE_TOP)/flat/func_fast $(NEGATIVE_TOP)/flat/func_fast.log $(NEGATIVE_TOP)/flat_unrestated/
+	cp -r $(NEGATIVE_TOP)/flat/func_fast $(NEGATIVE_TOP)/flat/func_fast.log $(NEGATIVE_TOP)/flat/func_fast_reference.log \
+	  $(NEGATIVE_TOP)/flat/func_fast_reference.txt $(NEGATIVE_TOP)/flat_unrestated/
 	sed -i '/ u_part3\/scan_in\[2\]$$/d' $(NEGATIVE_TOP)/flat_unrestated/func_fast/restated.rpt
 	@status=0; \
 	python3 tests/flat_timing.py $(NEGATIVE_TOP)/flat_unrestated --modes func --corners fast \
@@ -334,7 +523,18 @@ check-negative-top: $(WRITTEN_NETLISTS) $(CELL_MODELS)
 	  echo "check-negative-top: flat timing missed a scan_in exception that was not set again" >&2; \
 	  exit 1; \
 	fi
-	@echo "check-negative-top: all five faults were reported"
+	mkdir -p $(NEGATIVE_TOP)/skew
+	$(call shift-skew-runs,typical,$(NEGATIVE_TOP)/skew,SKEW_FAULT=tests/cases/skew_late_ring_clock.tcl)
+	@status=0; \
+	python3 tests/shift_skew.py $(NEGATIVE_TOP)/skew --corners typical --limit $(SKEW_LIMIT) \
+	  --table $(NEGATIVE_TOP)/skew/summary.txt > $(NEGATIVE_TOP)/skew.log || status=$$?; \
+	grep "FAIL" $(NEGATIVE_TOP)/skew.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q "SHIFT SKEW FAIL typical: u_part3 late clk_ring - early clk" $(NEGATIVE_TOP)/skew.log || \
+	    grep -q "SHIFT SKEW FAIL typical: u_part[0-24-7] " $(NEGATIVE_TOP)/skew.log; then \
+	  echo "check-negative-top: the shift skew check missed u_part3/clk_ring 150 ps late, or failed elsewhere" >&2; \
+	  exit 1; \
+	fi
+	@echo "check-negative-top: all seven faults were reported"
 
 # SRAM PIN MARKERS
 # The command's DRC of the top counts M4.W.3 markers on the SRAMs' own M4 pins

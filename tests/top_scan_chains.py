@@ -1,6 +1,5 @@
 import argparse
 import collections
-import os
 import re
 import sys
 
@@ -88,31 +87,36 @@ def tcl_pin(pin, pin_name):
     return "/".join(re.sub(r"([/\[\]])", r"\\\1", name) for name in names) + "/" + pin_name
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlists", nargs="+")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--table", help="folder for the bench's chain table")
-    parser.add_argument("--elements")
-    parser.add_argument("--crossings")
-    arguments = parser.parse_args()
+class TopTrace:
+    def __init__(self, design):
+        self.design = design
+        self.chains = []
+        self.clocks = {}
+        self.faults = []
+        self.missing = []
+        self.broken = set()
+        self.crossing_rows = []
+        self.output_phase = {}
+        self.visited = {}
+        self.report = []
 
-    library = netlist.read_library(arguments.liberty, arguments.lef)
-    design = netlist.Design(netlist.read_verilog(arguments.netlists), library)
+
+def trace_top(design):
     top = design.modules[design.top]
     if "scan_in" not in top.ranges:
         raise netlist.NetlistError(f"{design.top} has no scan_in bus")
     chain_count = len(top.bits("scan_in"))
     sources = ClockSources(design)
+    result = TopTrace(design)
+    chains = result.chains
+    clocks = result.clocks
+    faults = result.faults
+    missing = result.missing
+    broken = result.broken
+    visited = result.visited
 
     # CHAINS
-    visited = {}
     roots = {}
-    faults = []
-    missing = []
-    chains = []
-    broken = set()
     for chain in range(chain_count):
         elements, inversions, fault = scan_chains.trace_chain(design, chain, visited, roots)
         if fault is not None and not elements:
@@ -125,7 +129,6 @@ def main():
         chains.append((elements, inversions % 2))
 
     # CLOCKS OF EACH ELEMENT
-    clocks = {}
     for entry in chains:
         if entry is None:
             continue
@@ -142,9 +145,9 @@ def main():
     # partition or among the top's own registers. Other meetings of two trees
     # in one phase go without a latch and are left to flat timing, which sees
     # both trees.
-    crossing_rows = []
+    crossing_rows = result.crossing_rows
     segments = collections.defaultdict(dict)
-    output_phase = {}
+    output_phase = result.output_phase
     for chain, entry in enumerate(chains):
         if entry is None:
             continue
@@ -252,9 +255,10 @@ def main():
         faults.append(f"{len(unchained)} flops are on no chain, first {', '.join(unchained[:4])}")
 
     # REPORT
+    report = result.report
     for chain, entry in enumerate(chains):
         if entry is None:
-            print(f"Chain {chain:2d}: missing")
+            report.append(f"Chain {chain:2d}: missing")
             continue
         elements, inverted = entry
         flops = [element for element in elements if element.kind == "flop"]
@@ -263,137 +267,60 @@ def main():
         phases = collections.Counter(clocks[element.name][1] for element in flops)
         spread = ", ".join(f"{count} on phase {phase}" for phase, count in sorted(phases.items(), key=str))
         where = f"{parts['top']} top flops" + (f", {len(parts) - 1} partitions" if len(parts) > 1 else "")
-        print(f"Chain {chain:2d}: {len(flops)} flops ({where}; {spread}), {latches} lockup latches, "
-              f"output {'inverted' if inverted else 'true'}")
+        report.append(f"Chain {chain:2d}: {len(flops)} flops ({where}; {spread}), {latches} lockup latches, "
+                      f"output {'inverted' if inverted else 'true'}")
     kinds = collections.Counter((kind, partition_of(launch.name) == partition_of(capture.name))
                                 for _, kind, launch, capture in crossing_rows)
-    print(f"Tree crossings: {kinds[('lockup', True)]} through a lockup latch within one level, "
-          f"{kinds[('lockup', False)]} through a lockup latch between levels or partitions, "
-          f"{kinds[('direct', True)] + kinds[('direct', False)]} without a latch in one phase and domain")
-    print(f"{flop_count} flops in the netlist, {len(visited)} chain elements, {len(plain)} flops of the test clocks "
-          "off the chains")
+    report.append(f"Tree crossings: {kinds[('lockup', True)]} through a lockup latch within one level, "
+                  f"{kinds[('lockup', False)]} through a lockup latch between levels or partitions, "
+                  f"{kinds[('direct', True)] + kinds[('direct', False)]} without a latch in one phase and domain")
+    report.append(f"{flop_count} flops in the netlist, {len(visited)} chain elements, {len(plain)} flops of the test "
+                  "clocks off the chains")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--elements")
+    parser.add_argument("--crossings")
+    arguments = parser.parse_args()
+
+    library = netlist.read_library(arguments.liberty, arguments.lef)
+    design = netlist.Design(netlist.read_verilog(arguments.netlists), library)
+    result = trace_top(design)
+    print("\n".join(result.report))
 
     # OUTPUTS
     if arguments.elements:
         with open(arguments.elements, "w") as stream:
-            for chain, entry in enumerate(chains):
+            for chain, entry in enumerate(result.chains):
                 if entry is None:
                     continue
                 for position, element in enumerate(entry[0]):
-                    tree, phase, domain = clocks[element.name]
+                    tree, phase, domain = result.clocks[element.name]
                     stream.write(f"{chain} {position} {element.kind} {element.name} phase={phase} domain={domain} "
                                  f"tree={tree[0]}\n")
 
     # Launch clock pin and capture data pin of every crossing, for flat timing
     if arguments.crossings:
         with open(arguments.crossings, "w") as stream:
-            for chain, kind, launch, capture in crossing_rows:
+            for chain, kind, launch, capture in result.crossing_rows:
                 where = partition_of(capture.name)
                 if partition_of(launch.name) != where:
                     where = f"{partition_of(launch.name)}-{where}"
-                domains = f"{clocks[launch.name][2]}-{clocks[capture.name][2]}"
+                domains = f"{result.clocks[launch.name][2]}-{result.clocks[capture.name][2]}"
                 stream.write(f"{{{chain} {kind} {where} {domains} {{{tcl_pin(launch.pin, 'CLK')}}} "
                              f"{{{tcl_pin(capture.pin, capture.pin.pin)}}}}}\n")
 
-    if arguments.table:
-        simulated = [None if chain in broken else entry for chain, entry in enumerate(chains)]
-        write_table(arguments.table, design, simulated, output_phase, " ".join(arguments.netlists))
-
-    for fault in faults:
+    for fault in result.faults:
         print(f"SCAN TRACE FAIL: {fault}")
-    if faults:
+    if result.faults:
         return 1
     print("SCAN TRACE PASS")
     return 0
-
-
-# The bench reads each flop through a probe module bound into fxm_partition
-# and one bound into the top, which copy the flops' outputs into a package.
-# A reference from the bench into each partition copy would make Verilator
-# build the partition eight times.
-def write_table(folder, design, chains, output_phase, source):
-    header = f"// Generated by tests/top_scan_chains.py from {source}."
-    longest = max((sum(1 for element in entry[0] if element.kind == "flop") for entry in chains if entry), default=1)
-    probes = {}
-    for entry in chains:
-        if entry is None:
-            continue
-        for element in entry[0]:
-            if element.kind != "flop":
-                continue
-            names = [frame[1].name for frame in element.pin.path] + [element.pin.instance.name]
-            output = scan_chains.connected_outputs(design, element.pin.path, element.pin.instance)[0][0]
-            if PARTITION.match(element.name):
-                module, names = element.pin.path[0][1].cell, names[1:]
-            else:
-                module = design.top
-            reference = ".".join(netlist.escape(name) for name in names) + "." + output
-            probes.setdefault(module, {}).setdefault(reference, len(probes.get(module, {})))
-    width = max(len(references) for references in probes.values()) if probes else 1
-
-    lines = [header, "package fxm_scan_probe;", "",
-             f"  logic [{width - 1}:0] bits [{PARTITIONS + 1}];",
-             f"  string name [{PARTITIONS + 1}];",
-             "  int count = 0;", "",
-             "  function automatic int enroll(string path);",
-             "    name[count] = path;",
-             "    count++;",
-             "    return count - 1;",
-             "  endfunction", "", "endpackage", ""]
-    for module, references in sorted(probes.items()):
-        lines += [f"module {module}_scan_probe;", "",
-                  f"  logic [{width - 1}:0] contents = '0;",
-                  "  int slot = -1;", ""]
-        for reference, index in references.items():
-            lines.append(f"  assign contents[{index}] = {reference};")
-        lines += ["",
-                  "  initial begin",
-                  "    slot = fxm_scan_probe::enroll($sformatf(\"%m\"));",
-                  "    fxm_scan_probe::bits[slot] = contents;",
-                  "  end", "",
-                  "  always @(contents) begin",
-                  "    if (slot >= 0) begin",
-                  "      fxm_scan_probe::bits[slot] = contents;",
-                  "    end",
-                  "  end", "",
-                  "endmodule", "",
-                  f"bind {module} {module}_scan_probe scan_probe ();", ""]
-    with open(os.path.join(folder, "fxm_scan_top_probes.sv"), "w") as stream:
-        stream.write("\n".join(lines))
-
-    table = os.path.join(folder, "chains.tab")
-    sizes = [header,
-             f"localparam int CHAINS = {len(chains)};",
-             f"localparam int LONGEST = {longest};",
-             f"localparam int SEGMENTS = {PARTITIONS + 2};",
-             f"localparam string TABLE = \"{table}\";"]
-    with open(os.path.join(folder, "fxm_scan_top_sizes.svh"), "w") as stream:
-        stream.write("\n".join(sizes) + "\n")
-
-    lines = []
-    for chain, entry in enumerate(chains):
-        if entry is None:
-            continue
-        elements, inverted = entry
-        flops = [element for element in elements if element.kind == "flop"]
-        lines.append(f"chain {chain} {len(flops)} {inverted} {output_phase[chain]}")
-        previous = None
-        for position, element in enumerate(flops):
-            part = partition_of(element.name)
-            if part != previous:
-                lines.append(f"segment {chain} {position} {part}")
-                previous = part
-            names = [frame[1].name for frame in element.pin.path] + [element.pin.instance.name]
-            output = scan_chains.connected_outputs(design, element.pin.path, element.pin.instance)[0][0]
-            if PARTITION.match(element.name):
-                module, probe, names = element.pin.path[0][1].cell, f"dut.{names[0]}.scan_probe", names[1:]
-            else:
-                module, probe = design.top, "dut.scan_probe"
-            reference = ".".join(netlist.escape(name) for name in names) + "." + output
-            lines.append(f"flop {chain} {position} {element.parity} fxm_scan_top_tb.{probe} "
-                         f"{probes[module][reference]}")
-    with open(table, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

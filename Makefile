@@ -306,7 +306,7 @@ TOP_SIGNOFF_VARS = -D partition_views=$(PARTITION_VIEWS) -D partition_abstract=$
 SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml
 OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
 	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault \
-	check-drc-sram-pins check-drc-sram-pins-fault
+	check-drc-sram-pins check-drc-sram-pins-fault check-shift-skew check-partition-views check-top-views
 # The power and drop runs (three at a time, three jobs each: the partition's
 # modes side by side, then the top's) go beside the own checks; only the IR
 # checks, which read their reports, wait for them.
@@ -319,9 +319,12 @@ OWN_CHECKS_BESIDE_POWER := $(filter-out $(OWN_CHECKS_AFTER_POWER),$(OWN_CHECKS))
 signoff: signoff-build
 	$(MAKE) --no-print-directory signoff-run
 
+# The hand-off views are collected once both levels are built, under the
+# name of the run (RUN_NAME, make-signoff unless given).
 signoff-build:
 	$(MAKE) --no-print-directory partition-views partition-image
 	$(MAKE) --no-print-directory top-final top-image
+	$(MAKE) --no-print-directory views RUN_NAME=$(or $(RUN_NAME),make-signoff)
 
 signoff-run:
 	mkdir -p $(SIGNOFF_BUILD)

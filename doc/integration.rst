@@ -235,22 +235,22 @@ The two levels' drops add, and each has its share (*Power and IR drop*):
      - Share at 1.25 times power
      - Limit at the workload's power
      - Measured
-     - Release run
+     - After the changes after the freeze
    * - partition (M6 pins to cells)
      - 0.5%
      - 0.4%
      - 0.20% VDD, 0.34% VSS in func (run P13, equal in M3)
-     - (figure from the release run)
+     - 0.20% VDD, 0.24% VSS in func, 0.20% and 0.21% with BIST running, 0.04% and 0.05% in shift (run P15)
    * - top (bumps to partition pins and top cells)
      - 2.5%
      - 2.0%
      - 0.87% VDD, 1.06% VSS in func (run M3)
-     - (figure from the release run)
+     - not yet run: the top of T16 stopped in detailed routing
    * - block, both levels at 1.25 times power
      - 3.0%
      -
      - func 1.34% VDD, 1.74% VSS, shift 0.37% VDD, 0.50% VSS (run M3)
-     - (figure from the release run)
+     - not yet run
 
 Each partition draws 34.75 mW in func with ODU clients, 30.48 mW in BIST and 8.49 mW in
 shift, and the top's own logic 48.72 mW in func (runs M1 and M3, at SS). The block thus draws
@@ -333,40 +333,40 @@ for its cause. The last column gives the latest record of each count.
 
    * - Cause
      - Stage
-     - Release run
+     - After the changes after the freeze
      - Last recorded
    * - Port buffers, one on every signal port except ``clk_core`` and ``clk_ring``
      - placement
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 2,168 input and 1,669 output buffers before the scan ports had their own (run T2)
    * - Scan-enable tree
      - placement
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 276 BUFx4 under 12 BUFx12 (run T3)
    * - Electrical repair
      - clock tree, global route
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 4,966 at the tree, 235 at global route (run T11)
    * - Hold buffers, func
      - clock tree, ECO
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 1,888 at the tree (run T11), 3,105 in the ECO (run T13)
    * - Hold buffers, shift
      - mode hold, ECO
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 280 (run T11), 54 in the ECO (run T13)
    * - Hold buffers, capture
      - mode hold, ECO
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 1,214 (run T11), 3,294 in the ECO (run T13)
    * - ECO fixes: port-register clock buffers, the test-clock buffer, tie cells beside far
        constant pins, slew buffers
      - ECO
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 49, 1, 8 and 36 (run T13)
    * - All cells of the top's own logic
      - final
-     - (figure from the release run)
+     - not yet built to the end (T16 stopped in detailed routing)
      - 39,896 (run M3)
 
 The ECO's threshold swaps, resizing and the swap stage's SLVT buffers change cells without
@@ -389,38 +389,38 @@ clock gate and the shift skew between its clock ports, two of the causes in ``fl
      - Open item
      - Figure
      - Run
-     - Release run
+     - After the changes after the freeze
    * - ``flat_timing``
      - Flat timing of both levels fails in four of nine mode and corner runs.
      - -55.2 ps setup (func, SS) at the partitions' client clock-gate enables, -70.3 ps hold
        (shift, FF) inside the ring nodes, -42.8 ps hold at ``scan_out[15]`` and -0.7 ps of
        crossing hold into ``u_part0`` (shift, FF)
      - M3
-     - (figure from the release run)
+     - not yet run: T16 stopped in detailed routing
    * - ``scan_en_int_paths``
      - ``scan_en_int`` rose on a test edge that was still a capture edge, so the last capture
        edge of each window was undetermined.
      - -384.0 ps hold (capture, SS) on 6,479 of 6,491 endpoints
      - C9
-     - (figure from the release run)
+     - fixed in the RTL; the partition's sign-off times ``scan_en`` in shift and capture (P15, positive slack), the top's not yet run
    * - ``fxm_top:drc``
      - The sign-off DRC of the top counts M4.W.3 markers on the SRAMs' own M4 pins nested in
        the partition, and ``make check-drc-sram-pins`` stands in for it.
      - 9,518 markers, every one on an SRAM M4 pin
      - M3
-     - (figure from the release run)
+     - not yet retried
    * - ``make_signoff``
      - ``make signoff`` ran to its end from a clean checkout and exits non-zero.
      - flat timing fails, and the top reads SIGNOFF OPEN (27 groups passed) once two stale
        entries are taken out
      - M3
-     - (figure from the release run)
+     - not yet run after the change
    * - ``gid_core_reset``
      - A short core reset that starts while the GID acknowledgement crosses to the ring left
        GID 0 in the first frame after it.
      - GID taken 14 cycles after the partition's reset ends instead of 3
      - B3
-     - (figure from the release run)
+     - fixed in the RTL; ``test=reset_core_gid`` fails on the frozen ring node and passes on the change
 
 Hand-off views
 ==============

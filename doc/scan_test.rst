@@ -264,16 +264,16 @@ assume a true chain.
    :widths: 40 30 30
 
    * - Chains
-     - Flops in the release run
-     - Flops measured before the changes after the freeze
+     - Flops after the changes after the freeze
+     - Flops before them
    * - partition, each of 16
-     - (figure from the release run)
+     - 275 and 276 (run P15)
      - 275 and 276 (runs C2, M1)
    * - top, 0 to 15
-     - (figure from the release run)
+     - 2,202 and 2,210, with one lockup latch after the head register (P15 partitions)
      - 2,202 and 2,210 (run C6)
    * - top, 16 to 23
-     - (figure from the release run)
+     - 824 and 825 (run T16, stitched at global placement)
      - 824 and 825 (run C3)
 
 A shorter chain shifts in every burst as well, so it takes the last bits of a load of N and
@@ -318,10 +318,9 @@ leaves it 1.875 ns before the first rise of phase 0.
 
 A pattern that unloads the previous one and loads the next in one burst of N shifts, with C
 capture edges, takes 4N + 4 + C test cycles from one S to the next. From S to the first capture
-edge of a load takes 4N + 7 test cycles. The longest chain of the release run needs
-(figure from the release run) shifts, and a pattern with one capture edge then takes
-(figure from the release run) test cycles. Before the changes after the freeze, the longest chain had 2,210 flops (run C6),
-which gives 4 x 2,210 + 4 + 1 = 8,845 test cycles, or 11.06 us.
+edge of a load takes 4N + 7 test cycles. The longest chain has 2,210 flops, before and
+after the changes after the freeze (runs C6 and P15), which gives 4 x 2,210 + 4 + 1 = 8,845
+test cycles, or 11.06 us.
 
 Example
 =======
@@ -465,5 +464,6 @@ check-scan-top``) traces every chain and runs load, capture and unload bursts, a
 through the phase generator. On the netlists of run M1 it shifted all 24 chains of the top in ten bursts
 (2,274 shifts) and compared 54,576 unloaded bits, and it passed again in run M3. Both runs
 were made before the changes after the freeze, which moved ``scan_en_int`` and the clock
-selects to the falling edge and added the third retiming flop. On the release run's netlists
-the simulation compared (figure from the release run) unloaded bits.
+selects to the falling edge and added the third retiming flop. The simulation has not yet run
+on netlists of both levels built after those changes; the partition's own shift simulation
+passed on P15's final netlist.

@@ -420,6 +420,26 @@ run used.
      - top: 9,518 M4.W.3 on SRAM pins (tool row); partition 0
      - 843,040 um top wire
      - `make_signoff`_
+   * - P15
+     - partition
+     - the RTL changed after the freeze (commit 59e010c) and the shift-skew constraints, built from an empty folder to GDS and views with the ECO's new setup swaps and reroute session (scripts of commit 673673c), and signed off without --record: SIGNOFF FAIL on crossings (entry fixed, passes alone), one clock pin at 62.8 ps, the scan_en minimum delay and the die area goal
+     - +9.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 19,283 die (goal 19,280)
+     - `partition_route`_
+   * - T16
+     - top
+     - the changed RTL on P15's views, through detailed routing; shift skew between each partition's clock ports at most 94.1 ps (limit 100) on the tree's database; detailed routing kept five M6 shorts at the partitions' east edge; not carried to sign-off
+     - +28.6 (global route)
+     - n/a
+     - +5.6 (global route)
+     - 0
+     - 5 router shorts
+     - 160,780 (global route)
+     - `top_flow`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -521,3 +521,79 @@ The build repeated P11 and P13 exactly:
 Mutants (28 of 30, 93.3%; control 90%) and coverage (99.63% of lines, 99.11% of branches) ran
 in the same sign-off. DRC drew the same 41 of 204 windows and found no marker outside the
 stock rules (47,268 stock markers).
+
+P15: the partition on the changed RTL
+=====================================
+
+P15 is the partition built from an empty build folder on the RTL changed after the freeze
+(specification, Changes after the freeze) and the new partition constraints: the shift clock
+``clk_shift_ring`` on ``clk_ring`` with 108 ps of hold and 127 ps of setup uncertainty to
+``clk_shift``, the same hold uncertainty between the two clocks in the flow, ``cli_valid`` at
+460 ps, and ``scan_in[8]`` counted from the ring clock. Stages up to global routing and the ECO
+ran at eight threads. The RTL is that of commit 59e010c and the scripts those of commit
+673673c.
+
+- The first attempt stopped the flow at the clock tree on -4,550.8 ps of setup: the ring
+  reset's 5 ns port delay counted into the one-period bound of the new GID reset
+  synchronizer. The bound now adds the ring budget (commit 88c6e31).
+- The second reached the clock tree with -11.6 ps, on ``scan_in[8]`` into the ring flop
+  ``gid_hold[16]``, whose hold against the shift skew had taken thirteen hold buffers; it was
+  stopped, and ``scan_in[8]`` now counts from the ring clock (commit f4e298a).
+- The third reached the tree at -2.5 ps setup and +15.0 ps hold (4,769 hold buffers, 32,866
+  cells), global routing at +10.2 ps and +4.7 ps with no overflow, and detailed routing went
+  from 17,504 violations to 0 in eleven passes in 37.5 minutes, with 321,998 um of wire and
+  427,176 vias.
+- The ECO stopped twice. First on a clock pin of 69.4 ps slew whose leaf arrived more than
+  15 ps after every other, then on a second leaf's pins that could not move without losing hold;
+  the moves now weigh setup and hold in the direction of the shift and may go up to 45 ps away,
+  and a pin under the 60 ps limit may stay (commit 202af74). It also gained setup
+  swaps, since the routed partition missed setup by 23.2 ps (``u_interleaver/read_select`` to
+  ``bist_rd[44]``). The ECO then made 18 swaps, 7 resized drivers, 4 buffers and 10 clock pin
+  moves, and ended at +9.7 ps setup and +6.7 ps hold on the extraction of its routed result.
+- The ECO route ended with one short on M2 between a new slew buffer's net and a held net.
+  The nets of a last marker are now routed again in a session of their own (a second route in
+  one session stopped with DRT-0053), and the two nets routed clean in the second session.
+
+The sign-off run (``signoff run signoff/fxm_partition.toml -j 3``, not recorded) gave::
+
+  SIGNOFF FAIL fxm_partition (not signed off): 24 passed; failed: crossings, clocks, sdc, goals,
+    record; not applicable: frozen, antenna, rebuilt, levels, faults
+  fail synchroniser/ring_rst_n: ring_rst_n to u_ring_node.bist_request: stage 1 of 2 ...
+  fail slew/func/TT: 62.756 ps (at most 60), u_interleaver/bist_rd[99]$_DFF_P_/CLK; 1 of 4430 pins over
+  fail input_delay/shift: scan_en: [0.2, 3.3] ns against the mean clock arrival at SS (min at most 0, max at least 2)
+  fail die_area_um2: 19283 (at most 19280)
+
+Slack is met in every mode and corner (setup +9.7 ps func SS, +294.2 ps shift, +219.2 ps
+capture; hold +6.7 ps at FF), as are routing, LVS, DRC, equivalence, gate-level simulation,
+power (35.05 mW), drop (0.20% VDD, 0.24% VSS), mutants (28 of 30, control 85%) and coverage.
+The four misses and their fixes, which need a new build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause
+     - Fix, committed
+   * - crossings
+     - The ring reset's synchroniser entry took every flop that the reset clears as a
+       crossing.
+     - The entry names its destination, and an entry of its own covers the ring-domain flops;
+       the check passed alone on P15 (11 of 11 items, commit a16eb6a).
+   * - clocks, one pin at 62.8 ps
+     - The ECO moved ``bist_rd[99]`` 96 um to another leaf, and the new wire raised its slew.
+     - Not fixed: the move needs a bound on the distance or a split of the overloaded leaf.
+   * - sdc, ``scan_en`` minimum 200 ps in shift
+     - The limits hold every scan port's minimum delay to 0. With 0, P15 misses shift hold at
+       FF by 114.1 ps into the ring flops' scan enables and 12.9 ps inside the core tree.
+     - The shift constraints and the flow take 0, so the flow repairs that hold (commit
+       11ca3d8).
+   * - goals, die area 19,282.7 um2
+     - The floorplan derived the core from the new synthesis (3,672.8 um2 of cells), one site
+       wider than the frozen 167.022 um.
+     - The floorplan takes the frozen core (commit a16eb6a).
+
+The power and drop runs of ``make power-signoff`` for the partition passed on P15: func
+35.05 mW, 0.20% VDD and 0.24% VSS (peaks at ``u_ilv_bank1`` and the client clock gate's leaf on
+the west edge); BIST running 30.78 mW, 0.20% and 0.21%; shift 8.58 mW, 0.04% and 0.05%.
+``make check-scan-partition`` passed on P15's final netlist through the new scan description
+(16 chains of 275 and 276 flops).

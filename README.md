@@ -16,7 +16,14 @@ GMP banks (west) and interleaver banks (east) under their M5 grid, with strap pa
 buffer logic in the centre channel between them. A picture of the placed cells coloured by
 unit is in [runs/partition_place.rst](runs/partition_place.rst) (`make partition-picture`).
 
-The design is **not signed off**. The RTL is frozen at commit 1c3f748 (see below). `make
+The design is **not signed off**. The RTL changed once after the freeze at commit 1c3f748, at
+commit 59e010c, for three faults that the runs below had shown (the capture race of the scan
+enable, GID after a core reset, and the crossing into `u_part0`'s scan inputs), and both levels
+are being built again from it: the partition of run P15 passed slack in every mode, routing,
+LVS, DRC, power and drop but read SIGNOFF FAIL on four items whose fixes are committed or
+listed in `signoff/pending`, and the top of run T16 reached detailed routing. The figures in
+the rest of this section and in the table are those of the frozen RTL unless a row names P15
+or T16. `make
 signoff` rebuilt both levels to GDS from an empty build folder on a clean clone and ran every
 sign-off step in one go, in 4 hours 10 minutes (run M3, commit b80cfa7,
 [runs/make_signoff.rst](runs/make_signoff.rst)). The partition ends SIGNOFF PASS with 28
@@ -41,7 +48,11 @@ partitions merged from their GDS, drawn by `make top-image`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1c3f748, the last change to `rtl/` that stands. It gave each
+The RTL was frozen at commit 1c3f748 and changed once after it, at commit 59e010c
+(specification, Changes after the freeze): `scan_en_int` and the clock selects now change on
+the falling test edge, the core side of the GID handshake is cleared by the ring reset only,
+and each through-chain head register leaves through a lockup latch. Before that change, the
+RTL stood at commit 1c3f748. It gave each
 partition a third reset stage beside its `rst_n` pin (first tried in T7 at commit 205fb0f). The
 partition's RTL has not changed since the first freeze at commit 3ef5418, so the partition runs
 P7 to P11 stand on the frozen RTL. The top runs T3 to T10 and the own checks C2 to C5 were made
@@ -56,7 +67,9 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 |---|---|---|---|---|
 | Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s | bench `test=workload` (B1, P8) | 3ef5418, 05d983c |
 | Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles | bench `test=workload` (B1, P8) | 3ef5418, 05d983c |
-| Partition lane register to top output | at most 4 cycles | 4 cycles (by construction) | RTL | 3ef5418 |
+| Partition lane register to top output | at most 4 cycles | 4 cycles, measured by the bench (`FIGURE lane_to_output_cycles`) on RTL and the synthesized netlists | P15 sign-off bench and gate-level runs | 59e010c |
+| Shift skew between a partition's `clk` and `clk_ring` | at most 100 ps, as the partition's constraints take | 94.1 ps at SS (`u_part6`), 59.1 ps at FF (`make check-shift-skew`, clock-tree database) | T16 | 59e010c |
+| Partition die area | at most 19,280 um2 (frozen outline) | 19,282.7 um2 (floorplan fixed to the frozen core since, not yet rebuilt) | P15 | 673673c |
 | Strobe register to marker register | exactly 2 cycles | 2 for all eight partitions (`make check-strobe`) | C1 | 2e5f374 |
 | Partition setup at sign-off, all modes | not negative | +21.4 ps (SS); +8.3 ps before the slew ECO (P11) | P13, P14, M1 | 023d292, 2f52fa4, 250b11e |
 | Partition hold at sign-off, all modes | not negative | +7.5 ps (FF) | P13, P14, M1 | 023d292, 2f52fa4, 250b11e |
@@ -115,9 +128,9 @@ scan shift simulations of both levels, flat timing in sta, the SLVT share, the s
 the IR budget per mode, the top's M4.W.3 markers on the SRAM pins and the negative cases of
 each. The command's DRC item of the top stays open as a `tool:` row in `signoff/pending`,
 because at the top it counts markers on the SRAMs' own M4 pins nested in the partition's GDS,
-and `make check-drc-sram-pins` stands in for it. `make signoff` has not yet run to its end from a
-clean checkout: the flow of both levels alone takes about five hours (the top's detailed
-routing two to three of them), and the runs were taken stage by stage instead.
+and `make check-drc-sram-pins` stands in for it. `make signoff` ran to its end from a clean
+checkout once, in 4 hours 10 minutes (run M3, on the frozen RTL), and exited non-zero on flat
+timing; it has not run since the change after the freeze.
 
 ## Repository
 

@@ -91,6 +91,14 @@ from = ["scan_head[8]", "u_part*.scan_out", "scan_lockup_out_16"]
 to = ["u_part*.scan_in", "scan_out"]
 reason = "scan connections between the core and ring trees, each behind a lockup latch; they carry data only in shift, where the partitions of a pair and the top's own chains shift on one phase clock, and scan_en holds every scan input unselected in func and capture"
 
+# The tester changes scan_en within 600 ps after a rising edge of clk_test, so
+# that the first flop of its synchronizer samples the change on the next
+# rising edge (specification, Test protocol).
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 0.6]
+
 [[timing.port]]
 name = "cli*_ready"
 modes = ["func", "capture"]

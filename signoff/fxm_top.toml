@@ -75,9 +75,16 @@ modes = ["shift", "capture"]
 reason = "in test mode the tester drives the resets past their synchronizers and holds them through shift and capture"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_master.commit_req", "u_lane_switch.commit_ack", "u_ring_master.line_mode", "u_ring_master.select"]
+modes = ["capture"]
+reason = "in capture each first stage also feeds the next scan flop's scan input, which the scan enable leaves unselected at every capture edge (make test-clocks); the handshake and the held line mode and selects are checked as a synchroniser and a qualified bus in func"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_master.commit_req", "u_lane_switch.commit_ack"]
-reason = "the line-mode commit is a four-phase handshake with one two-flop synchronizer in each direction"
+gated_by = ["u_test_clocks.u_scan_en_flop"]
+reason = "the line-mode commit is a four-phase handshake with one two-flop synchronizer in each direction; the scan enable selects the first stages' scan inputs only in shift, and changes in capture while clk_ring is held low"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,9 +94,20 @@ reason = "the line mode and selects are held from the commit request until its a
 
 [[crossing]]
 scheme = "other"
-from = ["scan_head[8]", "u_part*.scan_out", "scan_lockup_out_16"]
-to = ["u_part*.scan_in", "scan_out"]
-reason = "scan connections between the core and ring trees, each behind a lockup latch; they carry data only in shift, where the partitions of a pair and the top's own chains shift on one phase clock, and scan_en holds every scan input unselected in func and capture"
+from = ["scan_lockup_head[8].u_latch.u_latch", "u_part*.scan_out", "scan_lockup_out_16", "scan_lockup_tree_16"]
+reason = "scan connections between the core and ring trees, each behind a lockup latch; they carry data only in shift, where the partitions of a pair and the top's own chains shift on one phase clock, and the scan enable holds every scan input unselected at every capture edge (make test-clocks)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_test_clocks.u_scan_en_flop"]
+modes = ["capture"]
+reason = "in capture the ring flops and the partitions' ring trees run on clk_ring, which the tester holds low from one test cycle before to two after every change of scan_en_int (specification, Mode changes)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_test_clocks.u_ring_reset_sync.stage2"]
+to = ["u_part*.ring_rst_n"]
+reason = "the ring reset leaves its synchronizer on clk_ring; inside each partition it clears the ring-domain flops in their own domain and reaches the core side of the GID handshake through the partition's own two-flop synchronizer, which the partition's crossing check covers"
 
 # The tester changes scan_en within 600 ps after a rising edge of clk_test, so
 # that the first flop of its synchronizer samples the change on the next

@@ -432,12 +432,12 @@ run used.
      - `partition_route`_
    * - T16
      - top
-     - the changed RTL on P15's views, through detailed routing; shift skew between each partition's clock ports at most 94.1 ps (limit 100) on the tree's database; detailed routing kept five M6 shorts at the partitions' east edge; not carried to sign-off
-     - +28.6 (global route)
-     - n/a
-     - +5.6 (global route)
+     - the changed RTL on P15's views, to GDS: detailed routing kept five M6 shorts at the partitions' east edge, which the ECO rounds' reroutes removed; shift skew at most 98.5 ps (limit 100); flat timing passes five of nine runs, every shift run among them
+     - +18.4
      - 0
-     - 5 router shorts
+     - +9.7
+     - 0
+     - 0 after the ECO
      - 160,780 (global route)
      - `top_flow`_
 

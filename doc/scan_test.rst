@@ -157,8 +157,8 @@ change only on falling edges of ``clk_test``. Edge S is the first rising edge of
 which the first retiming flop samples a new level of ``scan_en``. Since ``scan_en`` reaches
 nothing but these flops, the tester places its changes in ``clk_test`` cycles. A change made
 within 600 ps after a rising edge of ``clk_test`` is sampled at the next rising edge, which fixes
-S exactly; the capture constraints time the path from the pin to the first flop against that
-window.
+S exactly. Sign-off does not time the path from the pin to the first flop; it measured 470 ps
+at SS in run T16.
 
 .. list-table::
    :header-rows: 1

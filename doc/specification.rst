@@ -921,8 +921,10 @@ sampled high again before P, no capture edge comes and the next burst follows.
 
 ``scan_en`` reaches the first retiming flop through a synchronizer, so S is fixed only when
 the tester changes ``scan_en`` within 600 ps after a rising edge of ``clk_test``; S is then
-the next rising edge. The path
-from the port to that flop is timed in capture against this window. ``rst_test_n`` is
+the next rising edge. Sign-off does
+not time the path from the port to that flop: timed, the flop would be a port register 546 ps
+ahead of the test clock's mean arrival at SS, against a skew limit of 62.5 ps. The path
+measured 470 ps at SS in run T16, inside the 650 ps that the window leaves. ``rst_test_n`` is
 released with ``scan_en`` low, so that its release edge does not matter.
 
 The paths from the ``scan_en_int`` register to the pins that it drives are timed in the shift

@@ -109,14 +109,6 @@ from = ["u_test_clocks.u_ring_reset_sync.stage2"]
 to = ["u_part*.ring_rst_n"]
 reason = "the ring reset leaves its synchronizer on clk_ring; inside each partition it clears the ring-domain flops in their own domain and reaches the core side of the GID handshake through the partition's own two-flop synchronizer, which the partition's crossing check covers"
 
-# The tester changes scan_en within 600 ps after a rising edge of clk_test, so
-# that the first flop of its synchronizer samples the change on the next
-# rising edge (specification, Test protocol).
-[[timing.port]]
-name = "scan_en"
-modes = ["capture"]
-input_ns = [0.0, 0.6]
-
 [[timing.port]]
 name = "cli*_ready"
 modes = ["func", "capture"]

@@ -54,8 +54,9 @@ set_output_delay {*}$test_arrival -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_arrival -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
-# A partition takes scan_in only with its scan_en high, and scan_en_int is held
-# low in this mode, so nothing reaches a partition's scan_in pins. The
+# A partition takes scan_in only with its scan_en high, and scan_en_int is low
+# at every capture edge (make test-clocks), so nothing reaches a partition's
+# scan_in pins. The
 # partition's view times them against its clock all the same. scan_in[8] heads
 # the partition chain that holds its ring flops, so it is timed against
 # clk_ring and keeps the crossing bound below instead.

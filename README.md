@@ -84,7 +84,7 @@ The bench's own coverage of the frozen RTL is 99.7% of lines and 99.0% of branch
 | Static IR drop, both levels and modes | 3% at 1.25 times power | func 1.34% VDD, 1.74% VSS; shift 0.37% VDD, 0.50% VSS (`make check-ir` PASS) | M3 | b80cfa7 |
 | Scan chains per partition | 16, equal within one flop | 16 chains of 275 and 276 flops, shifted on the routed netlist (`make check-scan-partition`) | C2, M1 | 05d983c, 250b11e |
 | Scan chains of the top | 16 through-chains and 8 own chains | all 24 shifted with load, capture and unload bursts on the final netlists of both levels, 54,576 unloaded bits compared (`make check-scan-top`) | M1 | 250b11e |
-| Flat timing across the hierarchy, changed RTL | not negative | 5 of 9 runs pass, every shift run among them; -43.8 ps setup (func SS, ring reset into the GID synchronizers), -152.9 ps setup (capture SS, scan enable into the ring flops), -2.5 ps hold (FF, inside `u_part0`) (pending) | T16, P15 | 59e010c |
+| Flat timing across the hierarchy, changed RTL | not negative | 5 of 9 runs pass, every shift run among them; -43.8 ps setup (func SS, ring reset into the GID synchronizers), -152.9 ps setup (capture SS, scan enable into the ring flops), -2.5 ps hold (FF, ring node of `u_part3` into `u_part4`) (pending) | T16, P15 | 59e010c |
 | Flat timing across the hierarchy | not negative | -55.2 ps setup (func, SS, the partitions' client clock-gate enables), -70.3 ps hold (shift, FF, inside the ring nodes between the core and ring trees), -42.8 ps hold at scan_out[15] (shift, FF); func at TT and FF and capture pass (pending) | M3 | b80cfa7 |
 | Top timing | not negative | +8.8 ps setup (func, SS, after ten SLVT swaps of the swap stage; -14.9 ps before it), +9.6 ps hold (FF), every mode; port-register skew 36.9 ps against 44.4 ps; no pin over the 320 ps slew limit (worst 302.7 ps) | M3 | b80cfa7 |
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 groups (P13, P14, M1, M3); top SIGNOFF OPEN: 27 groups pass, among them slack, clocks, electrical, LVS, routing, IR, power and mutants; open: DRC (tool row, 9,518 M4.W.3 markers all on SRAM pins) | M3 | b80cfa7, 9a2f432 |

@@ -317,13 +317,24 @@ OWN_CHECKS_BESIDE_POWER := $(filter-out $(OWN_CHECKS_AFTER_POWER),$(OWN_CHECKS))
 .PHONY: signoff signoff-build signoff-run
 
 signoff: signoff-build
-	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_PRERUN=fxm_partition
 
-# The hand-off views are collected once both levels are built, under the
-# name of the run (RUN_NAME, make-signoff unless given).
+# The partition's sign-off needs nothing of the top, so it runs beside the
+# top's build, at SIGNOFF_BESIDE_JOBS jobs, and signoff-run takes its verdict
+# from there. The hand-off views are collected once both levels are built,
+# under the name of the run (RUN_NAME, make-signoff unless given).
+SIGNOFF_BESIDE_JOBS ?= 4
+# SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff-build:
 	$(MAKE) --no-print-directory partition-views partition-image
-	$(MAKE) --no-print-directory top-final top-image
+	mkdir -p $(SIGNOFF_BUILD)
+	rm -f $(SIGNOFF_BUILD)/fxm_partition.status $(SIGNOFF_BUILD)/fxm_partition.log
+	{ $(SIGNOFF) run signoff/fxm_partition.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_BESIDE_JOBS) --out $(SIGNOFF_BUILD)/fxm_partition \
+	    > $(SIGNOFF_BUILD)/fxm_partition.log 2>&1; echo $$? > $(SIGNOFF_BUILD)/fxm_partition.status; } & \
+	partition_pid=$$!; \
+	status=0; $(MAKE) --no-print-directory top-final top-image || status=1; \
+	wait $$partition_pid; exit $$status
 	$(MAKE) --no-print-directory views RUN_NAME=$(or $(RUN_NAME),make-signoff)
 
 signoff-run:
@@ -334,7 +345,11 @@ signoff-run:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  vars=; [ $$name = fxm_top ] && vars="$(TOP_SIGNOFF_VARS) -D partition_report=$(SIGNOFF_BUILD)/fxm_partition/report.json"; \
-	  $(SIGNOFF) run $$config $$vars -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
+	  if echo " $(SIGNOFF_PRERUN) " | grep -q " $$name "; then \
+	    [ "$$(cat $(SIGNOFF_BUILD)/$$name.status 2>/dev/null)" = 0 ] || status=1; \
+	  else \
+	    $(SIGNOFF) run $$config $$vars $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$name > $(SIGNOFF_BUILD)/$$name.log 2>&1 || status=1; \
+	  fi; \
 	  echo "$$name: $$(grep '^SIGNOFF' $(SIGNOFF_BUILD)/$$name.log | tail -1)" >> $(SIGNOFF_BUILD)/verdicts.txt; \
 	done; \
 	{ if $(MAKE) --no-print-directory -j $(POWER_SIGNOFF_JOBS) power-signoff > $(SIGNOFF_BUILD)/power-signoff.log 2>&1; \

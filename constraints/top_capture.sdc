@@ -85,6 +85,18 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n rst_test_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_test]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_ring]
 
+# scan_en_int reaches the ring flops' scan enables, inside the partitions and
+# at the top, and the ring-clock mux selects. clk_ring is held low from one
+# test cycle before to two test cycles after each change of scan_en_int
+# (specification, Mode changes), so two test cycles from its register bound
+# the change; the partition's share of that is its own capture bound from
+# scan_en. Before scan insertion the scan enables do not exist and no path
+# ends on clk_ring, so the bound stands only where a path exists.
+set enable_flop [get_cells u_test_clocks/u_scan_en_flop]
+if {[llength [find_timing_paths -from $enable_flop -to [get_clocks clk_ring] -path_delay max]]} {
+  set_max_delay 2500 -ignore_clock_latency -from $enable_flop -to [get_clocks clk_ring]
+}
+
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_test]
 set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_ring]

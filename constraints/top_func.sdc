@@ -88,6 +88,21 @@ if {[llength [get_timing_edges -from [get_pins u_part0/rst_n] -to [get_pins u_pa
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
+# The ring reset reaches the core side of each partition's GID handshake as a
+# level through a synchronizer on the partition's clk. The partition's own
+# constraints let it arrive at ring_rst_n within the ring budget of 5,000 ps
+# and bound it from there to the synchronizer by one core period, so the top
+# bounds the whole path from its ring reset synchronizer by their sum. The
+# partition's estimated view, used before its layout exists, has no arc from
+# ring_rst_n to its clock, so the bound stands only where a path exists.
+set ring_reset_flop [get_cells -quiet {u_test_clocks/u_ring_reset_sync/stage2*}]
+if {[llength $ring_reset_flop] != 1} {
+  error "top_func.sdc: the ring reset synchronizer's last stage is not one cell"
+}
+if {[llength [find_timing_paths -from $ring_reset_flop -to [get_clocks clk_core] -path_delay max]]} {
+  set_max_delay [expr {5000 + 888.9}] -ignore_clock_latency -from $ring_reset_flop -to [get_clocks clk_core]
+}
+
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

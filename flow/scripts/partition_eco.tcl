@@ -488,11 +488,16 @@ dict for {name master} $resizes {
 # Sign-off holds register clock pins to 60 ps of slew at TT. A register over
 # 55 ps takes its clock from the nearest leaf buffer below the same clock gate
 # or port whose output arrives within 15 ps of the register's own clock,
-# where its paths keep their hold and setup margins after the shift.
+# where its paths keep their hold and setup margins after the shift. The leaf
+# must lie within 40 um: in P15 a move of 96 um left the pin at 62.8 ps in
+# sign-off, the new wire's own slew. Where no leaf is near enough, the
+# overloaded leaf buffer itself takes the stronger BUFx16f.
 set clock_slew_target 55
 set clock_slew_limit 60
 set clock_window 15
 set clock_window_wide 45
+set clock_move_limit 40000
+set clock_leaf_upsize BUFx16f_ASAP7_75t_L
 
 # The clock gate or port above a chain of buffers
 proc clock_source {net} {
@@ -555,6 +560,7 @@ foreach inst [$block getInsts] {
 }
 
 set retaps 0
+set upsized_leaves {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[[$inst getMaster] isBlock]} continue
@@ -585,6 +591,7 @@ foreach pin [all_registers -clock_pins] {
           || $launch_slack - $shift < min($launch_slack, $setup_reserve)} continue
       lassign [centre $leaf] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > $clock_move_limit} continue
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
@@ -601,6 +608,21 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   if {$best eq ""} {
+    set driver ""
+    foreach old_iterm [$old_net getITerms] {
+      if {[$old_iterm isOutputSignal]} {
+        set driver [$old_iterm getInst]
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+      if {![dict exists $upsized_leaves [$driver getName]]} {
+        dict set upsized_leaves [$driver getName] 1
+        lappend edits "resize [$driver getName] $clock_leaf_upsize"
+      }
+      puts [format "ECO clock: %s at %.1f ps of slew has no leaf within %.0f um; its leaf %s takes %s" \
+        [get_full_name $pin] $slew [expr {$clock_move_limit / 1000.0}] [$driver getName] $clock_leaf_upsize]
+      continue
+    }
     puts [format "ECO clock: %s setup in %.1f ps, out %.1f ps, hold in %.1f ps, out %.1f ps" \
       [get_full_name $pin] $capture_slack $launch_slack $hold_slack $launch_hold_slack]
     error [format "ECO clock: %s at %.1f ps of slew has no leaf to move to" [get_full_name $pin] $slew]
@@ -618,7 +640,7 @@ foreach edit $edits {
   puts $file $edit
 }
 close $file
-puts "ECO: [dict size $resizes] resized drivers, $buffer_count buffers, $retaps clock pins moved"
+puts "ECO: [dict size $resizes] resized drivers, $buffer_count buffers, $retaps clock pins moved, [dict size $upsized_leaves] leaf buffers upsized"
 
 # The buffers and moved clock pins are not in this report, which is taken on
 # the extracted wires with the swaps and resized drivers only.

@@ -18,7 +18,7 @@ report_top_timing tree
 # Setup and hold at the slow and fast corners, with margins for the
 # difference between placement estimates and extracted wires.
 repair_timing -setup -setup_margin 10 -skip_crit_vt_swap -verbose
-hold_repair 15
+hold_repair 20
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1

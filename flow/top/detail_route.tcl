@@ -5,10 +5,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
 # Nothing routes above M7, whose straps join the partitions' supply pins.
+# The router stops after 24 passes: in T16 five shorts at the partitions' east
+# edge stood from the seventh pass to the 64th, about 50 minutes, and the
+# ECO's route of the shorted nets in a session of their own cleared them.
 set route_options [list \
   -output_drc $top_build/logs/route_drc.rpt \
   -output_maze $top_build/logs/route_maze.log \
   -drc_report_iter_step 10 \
+  -droute_end_iter 24 \
   -verbose 1]
 detailed_route {*}$route_options
 

@@ -133,7 +133,7 @@ if {$mode eq "func" && $corner eq "slow"} {
   set keep [expr {$fixes eq "last" ? {} : {-skip_buffer_removal}}]
   repair_timing -setup -setup_margin 5 -skip_crit_vt_swap {*}$keep -verbose
 }
-hold_repair 10
+hold_repair 18
 
 # LEGALIZATION
 # Only new and resized cells move. The rest are locked, and get their status

@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 10 -skip_crit_vt_swap -verbose
 }
-hold_repair 15
+hold_repair 20
 
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1

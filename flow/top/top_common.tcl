@@ -124,6 +124,10 @@ proc report_threshold_mix {} {
 # misses that remain show in the stage's report and in sign-off.
 # The partition edges need several delay cells an endpoint (T5), past the
 # resizer's default of a fifth of the cells.
+# The margins (20 ps after the tree, 18 in the ECO) leave room for paths
+# between partitions, which flat timing read worse than the top does on the
+# partitions' views: in T16 the ring node of u_part3 into u_part4 missed hold
+# by 2.5 ps at FF flat, with a 10 ps margin in the top's last round.
 proc hold_repair {margin} {
   if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 50 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {

@@ -329,3 +329,15 @@ top-check-chains-fault:
 	grep "without a lockup latch" $(TOP_LOGS)/check_chains_fault.log
 
 .PHONY: top-check-chains top-check-chains-fault
+
+# ADDED CELLS
+# The cells that the flow added to the synthesized netlist, by cause, from a
+# finished build (TOP_BUILD), with the hold buffers of each stage and mode.
+top-added-cells:
+	@if [ -z "$(RUN_NAME)" ]; then echo "top-added-cells needs RUN_NAME, the run of $(TOP_BUILD) (RUN_NAME=T16)"; exit 1; fi
+	python3 flow/scripts/added_cells.py --build $(TOP_BUILD) --run $(RUN_NAME) \
+		--lef $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+		--eco-sessions "$(TOP_ECO_SESSIONS) $(TOP_ECO_LAST_SESSIONS)" \
+		--output runs/top_added_cells.rst
+
+.PHONY: top-added-cells

@@ -306,7 +306,8 @@ TOP_SIGNOFF_VARS = -D partition_views=$(PARTITION_VIEWS) -D partition_abstract=$
 SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml
 OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
 	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault \
-	check-drc-sram-pins check-drc-sram-pins-fault check-shift-skew check-partition-views check-top-views
+	check-drc-sram-pins check-drc-sram-pins-fault check-shift-skew check-partition-views check-top-views \
+	check-bist-netlist
 # The power and drop runs (three at a time, three jobs each: the partition's
 # modes side by side, then the top's) go beside the own checks; only the IR
 # checks, which read their reports, wait for them.

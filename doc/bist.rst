@@ -296,3 +296,16 @@ Checks
 
 The bench and the mutants ran on the RTL before the changes after the freeze, which left
 ``fxm_mbist`` as it was.
+
+We run BIST on the final netlists with ``make check-bist-netlist``. Both levels are simulated
+together in Verilator, with the partition's netlist in all eight instances, the kit's cell
+models and the bench's SRAM model. The check stops running clients and starts all eight
+partitions as above, then repeats the starts four times with one of the bench's stuck cells in
+``u_part7``, in a different bank each time. Before the first start it compares every lane port
+with its partition's lane register to measure the delay between them. On the P15 partition and
+T16 top netlists every pass gave the expected STATUS, 0x002 in each clean partition and 0x106,
+0x206, 0x406 and 0x806 in ``u_part7`` for the cells in ``u_gmp_bank0`` to ``u_ilv_bank1``.
+Each pass took 330 ring cycles from the first start to the last BIST_DONE read, and all eight
+lanes were 4 cycles behind their partitions (``FIGURE lane_to_output_cycles``), the same as on
+the RTL. The strobe and buffer-read latencies were not measured on the netlists. The check
+took 4 minutes, 3.5 of them to build.

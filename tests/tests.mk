@@ -221,6 +221,48 @@ check-scan-top: $(SCAN_DESCRIPTION) $(CELL_MODELS)
 	echo "check-scan-top: description status $$trace, simulation status $$simulation ($(TOP_TEST_NETLIST), $(PARTITION_TEST_NETLIST))"; \
 	[ $$trace -eq 0 ] && [ $$simulation -eq 0 ] && $(DESCRIBE_SCAN) digest $(SCAN_DESCRIPTION) > $(SCAN_DESCRIPTION_BUILD)/top.passed
 
+# BIST ON THE NETLISTS
+# Both levels' final netlists, the partition linked into all eight instances,
+# with the kit's cell models and the SRAM model of the RTL bench. BIST runs in
+# all eight partitions through the ring, first clean and then once with a
+# stuck cell in each bank of one partition, and the lane delay from the
+# partition's lane register to the top's lane port is measured. The check
+# writes its own copies of the netlists and cell models, so that it never
+# changes the files that the other netlist checks are reading.
+BIST_NETLIST_BUILD := $(TESTS_BUILD)/bist_netlist
+BIST_PARTITION_DB ?= build/partition/final.odb
+BIST_TOP_DB ?= build/top/6_final.odb
+BIST_NETLIST_SECONDS ?= 3600
+BIST_NETLISTS := $(BIST_NETLIST_BUILD)/fxm_top.v $(BIST_NETLIST_BUILD)/fxm_partition.v
+BIST_CELL_MODELS := $(BIST_NETLIST_BUILD)/cell_models.v
+
+.PHONY: check-bist-netlist
+
+check-bist-netlist:
+	rm -rf $(BIST_NETLIST_BUILD)
+	mkdir -p $(BIST_NETLIST_BUILD)
+	@for database in $(BIST_PARTITION_DB) $(BIST_TOP_DB); do \
+	  if [ ! -f $$database ]; then echo "check-bist-netlist: FAIL, $$database is missing" >&2; exit 2; fi; \
+	done
+	NETLIST_DB=$(BIST_PARTITION_DB) NETLIST_OUTPUT=$(BIST_NETLIST_BUILD)/fxm_partition.v $(OPENROAD) \
+	  tests/write_netlist.tcl > $(BIST_NETLIST_BUILD)/fxm_partition.log 2>&1
+	NETLIST_DB=$(BIST_TOP_DB) NETLIST_OUTPUT=$(BIST_NETLIST_BUILD)/fxm_top.v $(OPENROAD) \
+	  tests/write_netlist.tcl > $(BIST_NETLIST_BUILD)/fxm_top.log 2>&1
+	python3 tests/cell_models.py --cells $(TEST_CELLS) --liberty $(COMBINATIONAL_LIBERTY) --lef $(PARTITION_LEFS) \
+	  --output $(BIST_CELL_MODELS)
+	@status=0; \
+	timeout $(BIST_NETLIST_SECONDS) $(VERILATE) $(BIST_NETLIST_BUILD)/sim fxm_bist_netlist_tb BIST $(BIST_CELL_MODELS) \
+	  $(TEST_CELLS) $(XCHECK_MODELS) $(BIST_NETLISTS) tests/fxm_bist_netlist_tb.sv || status=$$?; \
+	grep "^FIGURE" $(BIST_NETLIST_BUILD)/sim/sim.log 2> /dev/null || true; \
+	if [ $$status -eq 124 ]; then \
+	  echo "check-bist-netlist: build and run stopped after $(BIST_NETLIST_SECONDS) s" >&2; \
+	fi; \
+	if [ $$status -ne 0 ]; then \
+	  echo "check-bist-netlist: FAIL, status $$status ($(BIST_TOP_DB), $(BIST_PARTITION_DB))"; \
+	  exit 1; \
+	fi; \
+	echo "check-bist-netlist: PASS ($(BIST_TOP_DB), $(BIST_PARTITION_DB))"
+
 # FLAT TIMING
 # Two sessions for each mode and corner, three at a time, on the final
 # netlists and SPEF of both levels: an openroad session of the top's own

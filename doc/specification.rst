@@ -1407,6 +1407,17 @@ unrestricted.
      - One cycle over up to 375 um within a quad
    * - Shift, phase k to phase k + 1
      - Capture 1.25 ns after launch, and the lockup latch holds the old bit until 2.5 ns
+   * - Into a two-flop synchronizer between ``clk_core`` (``clk_test`` in capture) and
+       ``clk_ring``
+     - One period of the faster clock, from the launching register to the first stage, with
+       no hold relation
+   * - Ring reset to the core side of the GID handshake
+     - The ring budget of 5,000 ps to a partition's ``ring_rst_n`` and one core period from
+       there to the synchronizer, bounded at the top as their sum from the ring reset
+       synchronizer
+   * - ``scan_en_int`` to the ring flops and ring-clock muxes in capture
+     - Two test cycles from the falling edge that launches it, the time for which
+       ``clk_ring`` is held low after a change (`Mode changes`_)
    * - Ports
      - As given in the interface description
 

@@ -188,13 +188,14 @@ puts "ECO: [dict size $swaps] threshold swaps"
 
 # DRIVERS AND FAR SINKS
 # Threshold swaps do not reach a slew that comes from a weak driver or a long
-# wire. Every data pin within 10 ps of its limit at any corner is taken at
-# least 20 ps under it. Where the driver's own output slew is at least half of
+# wire. Every data pin within 25 ps of its limit at any corner is taken at
+# least 30 ps under it, because sign-off's extraction read a pin 13.5 ps
+# slower than this stage's in M4 (323.1 ps against 309.6). Where the driver's own output slew is at least half of
 # the worst on its net, the driver goes up one drive strength a round, judged
 # on the extracted wires. Otherwise the far sinks get one buffer halfway along
 # the routed wire.
-set slew_guard 10
-set slew_margin 20
+set slew_guard 25
+set slew_margin 30
 set far_buffer BUFx4f
 
 proc pin_slew {pin corner} {

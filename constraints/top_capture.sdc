@@ -93,7 +93,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_test] -to [get_cl
 # scan_en. Before scan insertion the scan enables do not exist and no path
 # ends on clk_ring, so the bound stands only where a path exists.
 set enable_flop [get_cells u_test_clocks/u_scan_en_flop]
-if {[llength [find_timing_paths -from $enable_flop -to [get_clocks clk_ring] -path_delay max]]} {
+if {[top_paths_exist $enable_flop [get_clocks clk_ring]]} {
   set_max_delay 2500 -ignore_clock_latency -from $enable_flop -to [get_clocks clk_ring]
 }
 

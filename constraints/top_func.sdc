@@ -99,7 +99,7 @@ set ring_reset_flop [get_cells -quiet {u_test_clocks/u_ring_reset_sync/stage2*}]
 if {[llength $ring_reset_flop] != 1} {
   error "top_func.sdc: the ring reset synchronizer's last stage is not one cell"
 }
-if {[llength [find_timing_paths -from $ring_reset_flop -to [get_clocks clk_core] -path_delay max]]} {
+if {[top_paths_exist $ring_reset_flop [get_clocks clk_core]]} {
   set_max_delay [expr {5000 + 888.9}] -ignore_clock_latency -from $ring_reset_flop -to [get_clocks clk_core]
 }
 

@@ -426,3 +426,72 @@ Flat timing on M3's netlists and SPEFs failed in four of nine runs:
        and ``scan_out[15]`` (-42.8) and the crossing from ``scan_head[5]`` into ``u_part0``
 
 Func at TT and FF and capture at every corner passed.
+
+make signoff on the changed RTL (M4)
+====================================
+
+M4 ran ``make signoff NUM_CORES=12 RUN_NAME=M4 SIGNOFF_RECORD=--record`` on a fresh clone of
+commit 11b8127, the first with the top's bounds on the ring reset into the GID synchronizers
+and on ``scan_en_int`` into the ring flops in capture, and with the partition's sign-off run
+beside the top's build. ``build/`` was a link to an empty folder. It started at 22:38 and
+stopped at 23:59 (UTC) with nothing done by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Written
+     - Figures
+   * - partition synthesis to global route
+     - 22:39 to 22:52
+     - at the frozen core, die 19,276.6 um\ :sup:`2`; setup +10.3 ps, hold +14.7 ps at global
+       route
+   * - partition detailed route
+     - 23:18
+     - 17,092 -> 3,873 -> 3,425 -> 162 -> 15 -> 9 -> 9 -> 0 violations, 27 minutes at twelve
+       threads
+   * - partition ECO
+     - 23:26
+     - 7 threshold swaps, 6 drivers resized, 1 buffer; no clock pin over 55 ps, so none moved;
+       setup +6.4 ps, hold +9.8 ps; its route 132 -> 6 -> 3 -> 3 -> 0
+   * - partition final, GDS, views, picture
+     - 23:27 to 23:30
+     -
+   * - top synthesis to clock tree
+     - 23:31 to 23:39
+     - on the partition's views
+   * - top tree repair
+     - 23:39
+     - stopped: the stage's SDC reading failed on a warning, see below
+   * - sign-off of the partition, beside the top
+     - 23:30 to 23:59
+     - SIGNOFF FAIL, see below
+
+The top stopped at its tree repair stage. The guard that sets the ring reset bound only where
+a path exists searches for one, and with the partition's routed views that search crossed
+between ``clk_core`` and ``clk_ring`` and printed STA-1010 (no common period), which the top
+flow's SDC reading takes for a fault::
+
+  Error: cts_repair.tcl, 4 SDC constraints/top_func.sdc: [WARNING STA-1010] No common period
+  was found between clocks clk_core and clk_ring.
+
+The floorplan and placement stages had read the same SDC on the partition's estimated views,
+where no such path exists. Commit 27f5f2d holds the message back during the search; with it
+the stage's SDC loads on M4's tree database and the bound applies (5,740.2 ps required at
+``u_part7/ring_rst_n``).
+
+The partition's sign-off read::
+
+  SIGNOFF FAIL fxm_partition (not signed off): 23 passed; failed: clocks, electrical, sdc,
+  goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Three of the four failures are pending rows that the build had closed: clocks ("nothing fails
+under the pending row fxm_partition:clocks"), sdc and goals (die 19,276.6 um\ :sup:`2`). The
+fourth is one pin over the slew limit at SS in every mode,
+``u_frame_builder/u_gearbox_a/buffer[54]$_DFF_P_/D`` at 323.1 ps against 320, which the ECO
+had read at 309.6 ps on its own extraction and so left, being more than 10 ps under. Commit
+7e5e488 takes the three rows out and has the ECO take every pin within 25 ps of its limit to
+30 ps under. The partition's other figures: setup +6.5 ps (func, SS), hold +0.9 ps (shift, FF,
+``scan_en`` into ``u_ring_node/g_status_sync[7].u_status_sync/stage1`` SE, from the port's
+minimum delay of 0) and +9.7 ps between registers, 34.74 mW, mutants passed (survivors 30 and
+31 of the drawn set), bench, coverage, gate-level simulation, DRC, LVS and drop passed.

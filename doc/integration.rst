@@ -333,41 +333,55 @@ for its cause. The last column gives the latest record of each count.
 
    * - Cause
      - Stage
-     - After the changes after the freeze
-     - Last recorded
+     - Release run M5
+     - Before the changes after the freeze
    * - Port buffers, one on every signal port except ``clk_core`` and ``clk_ring``
      - placement
-     - not yet built to the end (T16 stopped in detailed routing)
-     - 2,168 input and 1,669 output buffers before the scan ports had their own (run T2)
+     - 2,168 input and 1,669 output buffers, 27 on the ports that buffer_ports passes over
+     - 2,168 and 1,669 (run T2)
    * - Scan-enable tree
      - placement
-     - not yet built to the end (T16 stopped in detailed routing)
+     - 288
      - 276 BUFx4 under 12 BUFx12 (run T3)
    * - Electrical repair
-     - clock tree, global route
-     - not yet built to the end (T16 stopped in detailed routing)
+     - clock tree, global route, ECO
+     - 4,960
      - 4,966 at the tree, 235 at global route (run T11)
    * - Hold buffers, func
      - clock tree, ECO
-     - not yet built to the end (T16 stopped in detailed routing)
+     - at least 12,047 inserted, 6,401 of them at the tree
      - 1,888 at the tree (run T11), 3,105 in the ECO (run T13)
    * - Hold buffers, shift
      - mode hold, ECO
-     - not yet built to the end (T16 stopped in detailed routing)
+     - at least 362
      - 280 (run T11), 54 in the ECO (run T13)
    * - Hold buffers, capture
      - mode hold, ECO
-     - not yet built to the end (T16 stopped in detailed routing)
+     - at least 747
      - 1,214 (run T11), 3,294 in the ECO (run T13)
-   * - ECO fixes: port-register clock buffers, the test-clock buffer, tie cells beside far
-       constant pins, slew buffers
-     - ECO
-     - not yet built to the end (T16 stopped in detailed routing)
-     - 49, 1, 8 and 36 (run T13)
-   * - All cells of the top's own logic
+   * - Hold buffers left in the layout, all modes
      - final
-     - not yet built to the end (T16 stopped in detailed routing)
-     - 39,896 (run M3)
+     - 13,224
+     - 3,501 (run T16)
+   * - ECO fixes: port-register clock buffers, the test-clock buffer, tie cells beside far
+       constant pins
+     - ECO
+     - 61, 1 and 8
+     - 49, 1 and 8 (run T13)
+   * - Clock trunks, taps and roots, and the tree tool's buffers below the taps
+     - clock tree
+     - 265 and 709
+     -
+   * - All cells added by the flow (taps, end caps and fill apart)
+     - final
+     - 23,394 beside 22,228 synthesized leaf cells
+     - 39,896 cells in all (run M3)
+
+The hold counts by mode come from the repair logs, which restart their count when a buffer is
+taken out again, so they are lower bounds (``runs/top_added_cells.rst``, written by
+``make top-added-cells``). The top's hold margins were raised to 20 ps at the tree and 18 ps in
+the ECO for the paths between partitions, which flat timing reads worse than the top does on
+the partitions' views (2.5 ps of hold short in T16), and that nearly quadrupled the hold buffers.
 
 The ECO's threshold swaps, resizing and the swap stage's SLVT buffers change cells without
 adding any.

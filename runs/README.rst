@@ -440,6 +440,26 @@ run used.
      - 0 after the ECO
      - 160,780 (global route)
      - `top_flow`_
+   * - M4
+     - both
+     - make signoff on a clean clone of commit 11b8127 (the top's bounds on the ring reset and on scan_en_int in capture, bounded ECO clock-pin moves, wider top hold margins, the partition's sign-off beside the top's build): the partition reached GDS and views at the frozen core (19,276.6 um2) and read SIGNOFF FAIL on three rows it had closed and one pin at 323.1 ps of slew; the top stopped at its tree repair, whose SDC reading took the path guard's STA-1010 warning for a fault
+     - +6.5 (partition)
+     - 0
+     - +0.9 (partition)
+     - 0
+     - partition 0
+     - 19,277 die
+     - `make_signoff`_
+   * - M5
+     - both
+     - make signoff on a clean clone of commit 27f5f2d (the ECO's wider slew guard, the three rows out, the guard's warning held back), with the release runs beside it: the partition SIGNOFF PASS (27 passed; 28 with --release); the top to GDS with 13,224 hold buffers after its wider margins, then signed off (see the record)
+     - +6.4 (partition), +10.8 (top)
+     - 0
+     - +0.8 (partition), +11.2 (top)
+     - 0
+     - partition 0; top 0 after the ECO
+     - 19,277 die
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -495,3 +495,61 @@ had read at 309.6 ps on its own extraction and so left, being more than 10 ps un
 ``scan_en`` into ``u_ring_node/g_status_sync[7].u_status_sync/stage1`` SE, from the port's
 minimum delay of 0) and +9.7 ps between registers, 34.74 mW, mutants passed (survivors 30 and
 31 of the drawn set), bench, coverage, gate-level simulation, DRC, LVS and drop passed.
+
+make signoff on the changed RTL (M5)
+====================================
+
+M5 ran the same command (``make signoff NUM_CORES=12 RUN_NAME=M5 SIGNOFF_RECORD=--record``)
+on a fresh clone of commit 27f5f2d, with ``build/`` a link to an empty folder. It started at
+23:56 (UTC) with nothing done by hand. Beside it, and on the same build, ``signoff run
+--release`` ran at each level (see ``runs/release_1.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Written
+     - Figures
+   * - partition synthesis to global route
+     - 23:56 to 00:10
+     - as in M4, setup +10.3 ps, hold +14.7 ps at global route
+   * - partition detailed route
+     - 00:41
+     - as in M4, 30 minutes at twelve threads
+   * - partition ECO
+     - 00:52
+     - 7 threshold swaps, 11 drivers resized, 3 buffers (one on the net of
+       ``u_frame_builder/u_gearbox_a/buffer[54]``); no clock pin moved; setup +6.4 ps, hold
+       +9.8 ps; its route 62 -> 7 -> 4 -> 0
+   * - partition final, GDS, views, picture
+     - 00:53 to 00:57
+     -
+   * - top synthesis to clock tree and mode hold
+     - 00:59 to 01:15
+     - the tree repair inserted 6,401 hold buffers at its 20 ps margin (T16: 1,791 at 15 ps)
+   * - top global route
+     - 01:17
+     - setup +7.7 ps, hold -0.9 ps
+   * - top detailed route
+     - 02:10
+     - 11,011 -> 1,467 -> 845 -> 39 -> 8 -> 6 -> 6 -> 2 violations, the last two from the
+       eighth pass to the 24th, where the router stops; 52.5 minutes at twelve threads, peak
+       32.8 GB
+   * - top ECO, first round
+     - 02:12 to 02:36
+     - func FF: 2,379 endpoints under the 18 ps margin; 11,124 nets routed again (76 left),
+       then 144 nets, clean
+   * - top ECO, last round
+     - 02:38 to 02:49
+     - 505 nets routed again (15 left), then 30 nets, clean
+   * - top swap stage
+     - 02:50 to 02:53
+     - func SS -6.7 ps at ``u_part2/cli_valid`` before it, through two hold buffers, which
+       went to SLVT, and one clock buffer to SLVT for ``scan_tail[14]``; then every mode at
+       both corners met: setup +10.8 ps (func, SS), hold +11.2 ps (func and shift, FF)
+   * - top final, GDS, views, picture
+     - 02:53 to 03:04
+     -
+   * - sign-off of the partition, beside the top
+     - 00:57 to 01:33
+     - SIGNOFF PASS, 27 passed

@@ -3,6 +3,30 @@ source flow/top/top_common.tcl
 set ::clock_tree_built 1
 load_top 4_modes {slow fast}
 
+# PARTITION EDGES
+# The router ended M6 wires beside a partition's edge whose line end reached
+# 14 nm into the partition's M6 obstruction, and kept them through every pass:
+# two shorts on the ring reset net at u_part2 and u_part3's east edge in M5
+# (five in T16). A strip of M6 blockage 0.3 um wide around each partition keeps
+# the via stacks off the edge.
+set edge_keepout [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach strip [list \
+      [list [expr {$x0 - $edge_keepout}] $y0 $x0 $y1] \
+      [list $x1 $y0 [expr {$x1 + $edge_keepout}] $y1] \
+      [list [expr {$x0 - $edge_keepout}] [expr {$y0 - $edge_keepout}] [expr {$x1 + $edge_keepout}] $y0] \
+      [list [expr {$x0 - $edge_keepout}] $y1 [expr {$x1 + $edge_keepout}] [expr {$y1 + $edge_keepout}]]] {
+    odb::dbObstruction_create [ord::get_db_block] $m6 {*}$strip
+  }
+}
+
 # GLOBAL ROUTE
 # Signals route on M2 to M7, clocks on M4 to M7 (see global_route_layers.tcl).
 source flow/top/global_route_layers.tcl

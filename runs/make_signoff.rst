@@ -553,3 +553,65 @@ on a fresh clone of commit 27f5f2d, with ``build/`` a link to an empty folder. I
    * - sign-off of the partition, beside the top
      - 00:57 to 01:33
      - SIGNOFF PASS, 27 passed
+   * - sign-off of the top
+     - 03:04 to 04:09
+     - SIGNOFF FAIL, 25 passed, failed routing, open drc
+   * - own checks and power runs
+     - from 04:09
+     - make test, partition-check, top-check and check-scan-partition passed; the rest had
+       not ended when the machine stopped
+
+The partition passed every check, with setup +6.4 ps (func, SS, ``cli_ready`` from ``rst_n``)
+and hold +0.8 ps (shift, FF, ``scan_en`` into the SE pin of
+``u_ring_node/g_status_sync[7].u_status_sync/stage1``), 34.735 mW, 19,276.6 um2 of die and
+mutants 28 of 30 (17 of 20 in control). The top met timing in every mode and corner (setup
++10.8 ps at func SS, hold +11.2 ps at FF) and its drop, at 50.567 mW and 250,211 um2 of die,
+with mutants 27 of 30 (17 of 20 in control). Its routing check failed on two M6 shorts:
+
+.. code-block:: text
+
+   net3918 (ring_rst_n) against the M6 obstruction of u_part2 at (183.425, 328.976)
+   net3918 (ring_rst_n) against the M6 obstruction of u_part3 at (183.425, 448.528)
+
+The router ended an M6 stub of a via stack 2 nm outside the partition's east edge and kept both
+shorts from its eighth pass to its last, and neither ECO route counted them. The top's global
+route stage now puts a 0.3 um strip of M6 blockage around each partition (commit 2db12cb).
+The DRC stayed on its 'tool:' row with 9,422 markers of M4.W.3.
+
+The machine stopped while flat timing, the top's scan check, the SLVT, strobe, negative,
+SRAM-pin, shift-skew, view and drop checks were running, so none of their results, nor the
+exit status of ``make signoff``, was read, and the build was lost. The count of 9,422 was not
+checked by ``make check-drc-sram-pins``. ``make check-bist-netlist`` had been run on M5's
+netlists before and passed (see ``doc/bist.rst``).
+
+.. list-table:: M5, worst slack by mode and corner (ns, setup / hold)
+   :header-rows: 1
+
+   * - Mode
+     - Partition SS
+     - Partition TT
+     - Partition FF
+     - Top SS
+     - Top TT
+     - Top FF
+   * - func
+     - .1445 / .0259
+     - .3677 / .0168
+     - .4916 / .0106
+     - .4245 / .0382
+     - .5628 / .0273
+     - .6243 / .0112
+   * - shift
+     - .2774 / .0259
+     - not kept
+     - .3715 / .0106
+     - 1.0731 / .0415
+     - not kept
+     - 1.1563 / .0112
+   * - capture
+     - .5056 / .0393
+     - not kept
+     - .8527 / .0149
+     - .0900 / .0483
+     - .2729 / .0292
+     - .3804 / .0189

@@ -452,12 +452,12 @@ run used.
      - `make_signoff`_
    * - M5
      - both
-     - make signoff on a clean clone of commit 27f5f2d (the ECO's wider slew guard, the three rows out, the guard's warning held back), with the release runs beside it: the partition SIGNOFF PASS (27 passed; 28 with --release); the top to GDS with 13,224 hold buffers after its wider margins, then signed off (see the record)
+     - make signoff on a clean clone of commit 27f5f2d (the ECO's wider slew guard, the three rows out, the guard's warning held back), with the release runs beside it: the partition SIGNOFF PASS (27 passed; 28 with --release); the top to GDS with 13,224 hold buffers after its wider margins and SIGNOFF FAIL on two M6 shorts at the partitions' east edge, with every mode and corner met; the machine stopped before the own checks ended
      - +6.4 (partition), +10.8 (top)
      - 0
      - +0.8 (partition), +11.2 (top)
      - 0
-     - partition 0; top 0 after the ECO
+     - partition 0; top 0 in the router, 2 M6 shorts at sign-off
      - 19,277 die
      - `make_signoff`_
 

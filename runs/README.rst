@@ -132,6 +132,16 @@ run used.
      - n/a
      - n/a
      - `bench_mutants`_
+   * - B4
+     - both (RTL)
+     - testbench on the changed RTL (59e010c) with CM read across a short core reset and GID across a ring reset that ends just before a frame; both draws 28 of 30 and 18 of 20 in control
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_mutants`_
    * - F1
      - partition (RTL)
      - synthesis of the frozen RTL (3ef5418) at c9b40cc, the outlines in the specification

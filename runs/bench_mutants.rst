@@ -348,3 +348,81 @@ specification is changed.
 
 Not run on this bench: gate-level simulation and the sign-off coverage check. The short resets
 do not read CM, because a ring read takes longer than 20 cycles.
+
+Survivors of the changed RTL (B4)
+=================================
+
+On the RTL changed after the freeze (commit 59e010c), M5's draws left five survivors in the
+partition (30, 31, 91, 96, 107) and six in the top (4, 14, 18, 95, 108, 109). Two runs of the
+bench now look further:
+
+- ``test=reset_core`` starts a 20-cycle core reset, while the client runs, one cycle after the
+  CM request of node 0 returns to 0, and reads CM once the bound of the interface description
+  (*Reset of one domain and the first access after it*) has passed. It must read 0. No port
+  shows the CM handshake, so the bench counts its phase from the core reset release. Mutant 107
+  (``sum_valid`` of ``fxm_gmp_mapper`` stuck at 1) reads back the Cm from before the reset
+  (2414).
+- ``test=reset_ring`` writes GID again after its first ring reset, with no zero byte, and
+  starts a second ring reset whose end falls 4 cycles before the ``frame_req`` of frame 2. The
+  reference model now clears GID from the reset's assertion. Frame 2 must carry GID 0 on all
+  eight partitions (specification, *Reset of one clock domain* and *Resets*), GID must read 0,
+  and every partition must check a frame after the reset. Mutants 4 (reset value of
+  ``u_gid_request_sync.stage1`` in ``u_part1`` inverted) and 108 (reset value of
+  ``gid_request`` in ``u_part0`` inverted) put the old GID byte into frame 2.
+
+Each new check was seen to fail on its mutant, applied by hand to a scratch copy of the RTL,
+and both runs pass on the RTL. ``signoff run signoff/fxm_partition.toml --only
+lock,design,bench,mutants -j 3`` and the same on ``signoff/fxm_top.toml``, on the RTL of commit
+59e010c, unchanged since, with this bench::
+
+  PASS  bench        15 of 15 items passed, 44 s      (partition)
+  PASS  mutants      2 of 2 items passed, 408 s       (partition)
+  PASS  bench        16 of 16 items passed, 39 s      (top)
+  PASS  mutants      2 of 2 items passed, 512 s       (top)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Before (M5)
+     - Survivors
+   * - partition
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30, 17 of 20
+     - 30, 31, 91, 96
+   * - top
+     - 28 of 30
+     - 18 of 20
+     - 27 of 30, 17 of 20
+     - 14, 18, 95, 109
+
+No test was found for the eight that survive, and none is claimed:
+
+- 30 (``word_index`` wraps to 8) makes no difference at the ports. The wrap always falls on the
+  edge of the period restart, which has priority, and the strobe reloads only counters that
+  already agree (specification, *Period and restart* and *Multiframe strobe*). A scratch probe
+  saw the one wrap of ``test=switch`` and of ``test=bist`` fall on the restart.
+- 31 (one bit of ``req_pipe`` resets to 1) gives one extra unit load just after a core reset,
+  before framing starts. The unit leaves the gearbox within 4 cycles, before the first restart
+  clears it, and no word reaches the interleaver without ``word_valid``.
+- 96 (``read_issue`` of ``fxm_gmp_buffer`` not reset) reads one bank in the first cycle of a
+  core reset. The data is dropped because ``read_done`` is reset.
+- 91 and 109 (first stage of the GID acknowledgement synchronizer inverted) and 95
+  (``gid_request`` toggles on every clk_ring edge) let the ring side toggle without waiting for
+  the acknowledgement. The core runs more than ten times faster than the ring and ``gid_hold``
+  changes only on a request edge, so the core still loads the right word. A scratch probe saw
+  the same values and the same clears on a ring reset as the RTL, with a write landing 1 to 2
+  clk_ring cycles sooner. The interface description gives no latency for a GID write
+  (*Requests on one resource*).
+- 14 (test enable of ``u_part6``'s overhead clock gate stuck at 1) loads the overhead register
+  every cycle, which differs only if GID or the client type reaches the core in the 3 to 4
+  cycles between the normal load and its use, within the same freedom.
+- 18 (test reset synchronizer output inverted) acts only in shift, where the phase generator
+  never leaves park. The RTL has no scan chains and ties ``scan_out`` to 0, so no port of the
+  RTL shows it. ``make test-clocks`` reported 30 errors on a scratch copy.
+
+The reasoning for 91, 95, 109 and 14 rests on the ring and core clock ratio of the
+specification. A tighter GID latency in the specification would make them testable.

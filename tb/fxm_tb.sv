@@ -47,6 +47,11 @@ module fxm_tb;
   localparam int GID_RESETS = 6;            // short core resets started inside a GID crossing
   localparam int GID_RELEASE_LEAD = 2;      // clk_core edges from the rise of rst_core_n to a GID request toggle, at least
   localparam int FRAME_CHECKED = 300;       // core reset release to the first frame's overhead checked
+  localparam int CM_RELEASE_TOGGLE = 4;     // clk_core edges from the rise of rst_core_n to the first CM request toggle
+  localparam int CM_TOGGLE_EDGES = 3;       // clk_ring edges from one CM acknowledgement to the next
+  localparam int CM_ANSWER = 3;             // clk_core edges from an acknowledgement's clk_ring edge to the next request toggle
+  localparam int CM_RESET = 20;             // clk_core cycles of the short core reset at a CM crossing
+  localparam int RING_RELEASE_LEAD = 2;     // clk_core cycles, at least, from the ring side leaving reset to a frame_req
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // CLOCKS AND RESETS
@@ -672,13 +677,16 @@ module fxm_tb;
     end
   endtask
 
-  // Ring registers are back at zero: clients stop, GID and client type clear.
+  // Ring registers are back at zero: clients stop, GID and client type clear. The core's copy of
+  // GID is cleared by the reset itself and only a GID write brings a value back, so every frame
+  // built from SETTING_SETTLE cycles after the assertion carries GID 0, however soon the reset
+  // ends. Called as the reset asserts.
   function void ring_reset_effects(longint assert_cycle);
     for (int p = 0; p < PARTS; p++) begin
-      models[p].gid_change(32'd0, assert_cycle, cycle + SETTING_SETTLE);
+      models[p].gid_change(32'd0, assert_cycle, assert_cycle + SETTING_SETTLE);
       gid_value[p] = 0;
       if (type_register[p]) begin
-        models[p].type_change(0, assert_cycle, cycle + SETTING_SETTLE);
+        models[p].type_change(0, assert_cycle, assert_cycle + SETTING_SETTLE);
       end
       type_register[p] = 0;
       client_enabled[p] = 0;
@@ -899,12 +907,49 @@ module fxm_tb;
     end
   endtask
 
+  // clk_ring edges up to a nearby clk_core edge, past or coming
+  function automatic longint ring_edges_at(longint core_edge);
+    real edge_ns;
+
+    edge_ns = core_edge_ns + (core_edge - cycle) * core_period;
+    return ring_edges + longint'($floor((edge_ns - ring_edge_ns) / ring_period));
+  endfunction
+
+  // CM CROSSING AGAINST A SHORT CORE RESET
+  // No port shows the CM handshake, so its phase is counted from the core reset release. The core
+  // side toggles its request on its first edge out of reset. The ring side acknowledges on the
+  // third clk_ring edge after a toggle, and the core toggles again on the third clk edge after
+  // that, so the request returns to 0 after clk_ring edges first + 2 + 6m, with first the first
+  // clk_ring edge after the release toggle. A short reset just after such a return ends while
+  // the ring side still acknowledges the old request, and a CM read taken after the bound must
+  // still return 0.
+  task automatic check_cm_short_reset(longint first_edge);
+    longint toggle_edge;
+    longint toggle_cycle;
+    logic [11:0] kept;
+
+    kept = 12'(models[0].cm_seen[models[0].cm_seen.size() - 1]);
+    #0.1;
+    toggle_edge = first_edge + 2;
+    while (cycle_before_ring_edge(toggle_edge) + CM_ANSWER < cycle + 20) begin
+      toggle_edge += 2 * CM_TOGGLE_EDGES;
+    end
+    toggle_cycle = cycle_before_ring_edge(toggle_edge) + CM_ANSWER;
+    wait_until(toggle_cycle + 1);
+    $display("CM crossing: core reset of %0d cycles from %0d cycles after the request toggle at cycle %0d",
+             CM_RESET, cycle - toggle_cycle, toggle_cycle);
+    core_reset(CM_RESET);
+    wait_until(core_release_cycle + longint'($ceil(CM_FIRST_CROSSING * ring_period / core_period)));
+    check_cm_released(0, kept, "CM at its bound after a short core reset");
+  endtask
+
   task automatic run_reset_core();
     longint units_before_reset [PARTS];
     longint sweep_start;
     logic [31:0] cm_kept;
     longint answered;
     longint next_frame_req;
+    longint cm_first_edge;
 
     power_on();
     for (int p = 0; p < PARTS; p++) begin
@@ -930,7 +975,10 @@ module fxm_tb;
       units_before_reset[p] = models[p].units_checked;
     end
     fork
-      core_reset(LONG_RESET);
+      begin
+        core_reset(LONG_RESET);
+        cm_first_edge = ring_edges_at(core_release_cycle + CM_RELEASE_TOGGLE) + 1;
+      end
       begin
         // ring side keeps its registers and CM, status reads as reset
         wait_cycles(40);
@@ -963,6 +1011,9 @@ module fxm_tb;
         miss($sformatf("part%0d carried no client unit after the core reset", p));
       end
     end
+
+    // a short reset while the client runs, against the CM crossing
+    check_cm_short_reset(cm_first_edge);
 
     // Short resets that release 0.4 ns later in the clk_ring period each time and alternate the
     // ring side of the GID crossing between its two states. The first frame after every release
@@ -1081,8 +1132,54 @@ module fxm_tb;
     ring_read_expect(6, REG_GID, 32'hFFFF_FFFF, gid_value[6], "GID after core resets");
   endtask
 
+  // GID with no zero byte, so that every frame of the overhead multiframe tells it from GID 0
+  function automatic logic [31:0] gid_without_zero_byte();
+    logic [31:0] value;
+
+    do begin
+      value = draw();
+    end while (value[7:0] == 8'h00 || value[15:8] == 8'h00 || value[23:16] == 8'h00 || value[31:24] == 8'h00);
+    return value;
+  endfunction
+
+  // RING RESET BEFORE A FRAME
+  // The partitions' ring side leaves reset on the second clk_ring edge after rst_ring_n rises.
+  // That edge is placed on the last clk_ring edge at least RING_RELEASE_LEAD cycles before the
+  // frame's frame_req, so that its overhead is formed within about two clk_ring cycles of the
+  // end of the reset, while a GID held from before the reset could still be crossing. The edge
+  // is found from nearby edges, because the simulated clk_core period is rounded to 1 ps.
+  task automatic ring_reset_before_frame(longint frame);
+    longint target;
+    longint release_edge;
+    longint assert_cycle;
+
+    target = models[0].frame_req_edge(frame) - RING_RELEASE_LEAD;
+    wait_until(target - 200);
+    #0.1;
+    release_edge = ring_edges + 10;
+    if (cycle_before_ring_edge(release_edge) > target) begin
+      miss($sformatf("cycle %0d: no time left for a ring reset before frame %0d", cycle, frame));
+    end
+    while (cycle_before_ring_edge(release_edge + 1) <= target) begin
+      release_edge++;
+    end
+    wait_ring_edge(release_edge - 8);
+    #2.1;
+    rst_ring_n = 0;
+    ring_reset_on = 1;
+    assert_cycle = cycle;
+    ring_reset_effects(assert_cycle);
+    wait_ring_edge(release_edge - 2);
+    #1.3;
+    rst_ring_n = 1;
+    ring_reset_on = 0;
+    $display("ring reset from cycle %0d, ring side out of reset %0d cycles before the frame_req of frame %0d",
+             assert_cycle, models[0].frame_req_edge(frame) - cycle_before_ring_edge(release_edge), frame);
+  endtask
+
   task automatic run_reset_ring();
     longint assert_cycle;
+    longint frames_before [PARTS];
 
     power_on();
     for (int p = 0; p < PARTS; p++) begin
@@ -1094,11 +1191,11 @@ module fxm_tb;
     rst_ring_n = 0;
     ring_reset_on = 1;
     assert_cycle = cycle;
+    ring_reset_effects(assert_cycle);
     repeat (6) @(posedge clk_ring);
     #3.7;
     rst_ring_n = 1;
     ring_reset_on = 0;
-    ring_reset_effects(assert_cycle);
     // a request waits from the first ring cycle after the release
     ring_read_expect(2, REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after ring reset");
     ring_read_expect(TOP_NODE, REG_SELECT, 32'hFFFF_FFFF, SELECT_IDENTITY, "SELECT after ring reset");
@@ -1108,11 +1205,26 @@ module fxm_tb;
     for (int p = 0; p < PARTS; p++) begin
       ring_read_expect(p, REG_STATUS, 1 << CLIENT_RUN | 1 << LANE_RUN, 1 << LANE_RUN, "STATUS after ring reset");
     end
-    wait_until(13200);
+
+    // GID again while the clients are stopped, then a second ring reset that ends just before
+    // frame 2 starts. That frame must carry GID 0 on every partition.
+    for (int p = 0; p < PARTS; p++) begin
+      set_gid(p, gid_without_zero_byte());
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      frames_before[p] = models[p].frames_checked;
+    end
+    ring_reset_before_frame(2);
+    ring_read_expect(6, REG_GID, 32'hFFFF_FFFF, 32'h0, "GID after the second ring reset");
     for (int p = 0; p < PARTS; p++) begin
       check_status(p, 32'h0000_0FFF, 1 << LANE_RUN, "status after the stopped clients drained");
     end
     wait_until(14300);
+    for (int p = 0; p < PARTS; p++) begin
+      if (models[p].frames_checked == frames_before[p]) begin
+        miss($sformatf("cycle %0d: part%0d checked no frame after the second ring reset", cycle, p));
+      end
+    end
   endtask
 
   task automatic run_reset_test();
@@ -1190,11 +1302,11 @@ module fxm_tb;
     begin
       longint assert_cycle;
       assert_cycle = cycle;
+      ring_reset_effects(assert_cycle);
       repeat (4) @(posedge clk_ring);
       #1.1;
       rst_ring_n = 1;
       ring_reset_on = 0;
-      ring_reset_effects(assert_cycle);
     end
     ring_read_expect(TOP_NODE, REG_SELECT, 32'hFFFF_FFFF, SELECT_IDENTITY, "SELECT after ring reset");
     wait_until(36000);
@@ -1496,9 +1608,9 @@ module fxm_tb;
       "workload": return 24000.0;
       "odu": return 16000.0;
       "burst": return 16000.0;
-      "reset_core": return 25000.0;
+      "reset_core": return 26000.0;
       "reset_core_gid": return 11500.0;
-      "reset_ring": return 16000.0;
+      "reset_ring": return 17000.0;
       "reset_test": return 11000.0;
       "switch": return 41000.0;
       "bist": return 52000.0;

@@ -584,34 +584,4 @@ exit status of ``make signoff``, was read, and the build was lost. The count of 
 checked by ``make check-drc-sram-pins``. ``make check-bist-netlist`` had been run on M5's
 netlists before and passed (see ``doc/bist.rst``).
 
-.. list-table:: M5, worst slack by mode and corner (ns, setup / hold)
-   :header-rows: 1
-
-   * - Mode
-     - Partition SS
-     - Partition TT
-     - Partition FF
-     - Top SS
-     - Top TT
-     - Top FF
-   * - func
-     - .1445 / .0259
-     - .3677 / .0168
-     - .4916 / .0106
-     - .4245 / .0382
-     - .5628 / .0273
-     - .6243 / .0112
-   * - shift
-     - .2774 / .0259
-     - not kept
-     - .3715 / .0106
-     - 1.0731 / .0415
-     - not kept
-     - 1.1563 / .0112
-   * - capture
-     - .5056 / .0393
-     - not kept
-     - .8527 / .0149
-     - .0900 / .0483
-     - .2729 / .0292
-     - .3804 / .0189
+The per-mode slack figures of M5 were not kept.

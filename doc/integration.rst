@@ -245,16 +245,16 @@ The two levels' drops add, and each has its share (*Power and IR drop*):
      - 2.5%
      - 2.0%
      - 0.87% VDD, 1.06% VSS in func (run M3)
-     - not yet run: the top of T16 stopped in detailed routing
+     - 0.84% VDD, 1.09% VSS in func, 0.25% and 0.35% in shift (run M6)
    * - block, both levels at 1.25 times power
      - 3.0%
      -
      - func 1.34% VDD, 1.74% VSS, shift 0.37% VDD, 0.50% VSS (run M3)
-     - not yet run
+     - func 1.30% VDD, 1.68% VSS, shift 0.36% VDD, 0.50% VSS (run M6)
 
-Each partition draws 34.75 mW in func with ODU clients, 30.48 mW in BIST and 8.49 mW in
-shift, and the top's own logic 48.72 mW in func (runs M1 and M3, at SS). The block thus draws
-about 327 mW in func, computed from these figures. The SRAMs have a typical-only power view, so
+Each partition draws 34.74 mW in func with ODU clients, 30.55 mW in BIST and 8.51 mW in
+shift, and the top's own logic 50.07 mW in func and 14.02 mW in shift (run M6, at SS). The block thus draws
+about 328 mW in func, computed from these figures. The SRAMs have a typical-only power view, so
 every figure rests on an estimate of their power.
 
 Ring host port
@@ -333,7 +333,7 @@ for its cause. The last column gives the latest record of each count.
 
    * - Cause
      - Stage
-     - Release run M5
+     - Release run M6
      - Before the changes after the freeze
    * - Port buffers, one on every signal port except ``clk_core`` and ``clk_ring``
      - placement
@@ -349,19 +349,19 @@ for its cause. The last column gives the latest record of each count.
      - 4,966 at the tree, 235 at global route (run T11)
    * - Hold buffers, func
      - clock tree, ECO
-     - at least 12,047 inserted, 6,401 of them at the tree
+     - at least 10,795 inserted, 6,401 of them at the tree
      - 1,888 at the tree (run T11), 3,105 in the ECO (run T13)
    * - Hold buffers, shift
      - mode hold, ECO
-     - at least 362
+     - at least 357
      - 280 (run T11), 54 in the ECO (run T13)
    * - Hold buffers, capture
      - mode hold, ECO
-     - at least 747
+     - at least 824
      - 1,214 (run T11), 3,294 in the ECO (run T13)
    * - Hold buffers left in the layout, all modes
      - final
-     - 13,224
+     - 12,029
      - 3,501 (run T16)
    * - ECO fixes: port-register clock buffers, the test-clock buffer, tie cells beside far
        constant pins
@@ -374,7 +374,7 @@ for its cause. The last column gives the latest record of each count.
      -
    * - All cells added by the flow (taps, end caps and fill apart)
      - final
-     - 23,394 beside 22,228 synthesized leaf cells
+     - 22,178 beside 22,228 synthesized leaf cells
      - 39,896 cells in all (run M3)
 
 The hold counts by mode come from the repair logs, which restart their count when a buffer is
@@ -390,51 +390,58 @@ Open items
 ==========
 
 Every known miss stands as a row of the sign-off's list of open items, with its figure. The
-release run is the first on the RTL and constraints changed after the freeze (*Changes after
-the freeze*) and updates every row. The RTL change answers ``scan_en_int_paths`` and
-``gid_core_reset``, and the partition's constraints now take the early clock of the client
-clock gate and the shift skew between its clock ports, two of the causes in ``flat_timing``.
+release run M6 (commit 2db12cb) is the first to run every check on the RTL and constraints
+changed after the freeze (*Changes after the freeze*), and its figures are in every row.
+The RTL change closed ``scan_en_int_paths`` and ``gid_core_reset``: every ``scan_en_int`` path
+meets in shift and capture at both levels and flat, and ``test=reset_core_gid`` passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 38 22 6 18
+   :widths: 18 44 30 8
 
    * - Row
      - Open item
      - Figure
      - Run
-     - After the changes after the freeze
+   * - ``fxm_top:routing``
+     - Detailed routing left three markers on layer M5 between ``hop_addr[33]``,
+       ``hop_addr[37]`` and a VDD strap, and no ECO round touched them. The first ECO round
+       now routes such nets again (commit a400a23), which needs a new build.
+     - 2 of Metal Spacing, 1 of end-of-line spacing at (98.8, 509.4) um
+     - M6
+   * - ``fxm_top:drc:rule/M5.S.2``
+     - The same fault in the command's DRC.
+     - 2 markers
+     - M6
+   * - ``fxm_top:drc:rule/M4.W.3``
+     - A 'tool:' row. The sign-off DRC of the top counts M4.W.3 markers on the SRAMs' own M4
+       pins nested in the partition, and ``make check-drc-sram-pins`` stands in for it.
+     - 9,422 markers, every one on an SRAM M4 pin
+     - M6
    * - ``flat_timing``
-     - Flat timing of both levels fails in four of nine mode and corner runs.
-     - -55.2 ps setup (func, SS) at the partitions' client clock-gate enables, -70.3 ps hold
-       (shift, FF) inside the ring nodes, -42.8 ps hold at ``scan_out[15]`` and -0.7 ps of
-       crossing hold into ``u_part0`` (shift, FF)
-     - M3
-     - not yet run: T16 stopped in detailed routing
-   * - ``scan_en_int_paths``
-     - ``scan_en_int`` rose on a test edge that was still a capture edge, so the last capture
-       edge of each window was undetermined.
-     - -384.0 ps hold (capture, SS) on 6,479 of 6,491 endpoints
-     - C9
-     - fixed in the RTL; the partition's sign-off times ``scan_en`` in shift and capture (P15, positive slack), the top's not yet run
-   * - ``fxm_top:drc``
-     - The sign-off DRC of the top counts M4.W.3 markers on the SRAMs' own M4 pins nested in
-       the partition, and ``make check-drc-sram-pins`` stands in for it.
-     - 9,518 markers, every one on an SRAM M4 pin
-     - M3
-     - not yet retried
+     - Flat timing fails in one of nine mode and corner runs, at the enable of ``u_part6``'s
+       client data clock gate, which the top reads through the partition's timing view.
+     - -2.7 ps setup (func, SS) from ``cli6_valid``, where the top reads +11.7 ps
+     - M6
+   * - ``shift_skew``
+     - A partition's ``clk`` port arrives after its ``clk_ring`` port by more than the
+       100 ps that the partition's shift constraints take. Flat timing passes every shift run.
+     - 153.7 ps at SS (``u_part2``), 7 of 24 pairs over the limit
+     - M6
    * - ``make_signoff``
-     - ``make signoff`` ran to its end from a clean checkout and exits non-zero.
-     - flat timing fails, and the top reads SIGNOFF OPEN (27 groups passed) once two stale
-       entries are taken out
-     - M3
-     - not yet run after the change
-   * - ``gid_core_reset``
-     - A short core reset that starts while the GID acknowledgement crosses to the ring left
-       GID 0 in the first frame after it.
-     - GID taken 14 cycles after the partition's reset ends instead of 3
-     - B3
-     - fixed in the RTL; ``test=reset_core_gid`` fails on the frozen ring node and passes on the change
+     - ``make signoff`` ran to its end from a clean checkout and exits with status 2 on the
+       three failing own checks (flat timing, shift skew, the top's negative cases).
+     - 15 of 18 own checks pass
+     - M6
+   * - ``scan_en_window``
+     - The tester must change ``scan_en`` within 600 ps after a rising edge of ``clk_test``,
+       and the path from the port into its synchronizer is not timed by sign-off.
+     - 470 ps at SS on T16's placement, not measured again
+     - T16
+   * - ``mutant_survivors``
+     - Eight survivors of the two draws have no test, with the reasons in the bench record.
+     - 28 of 30 at each level (B4)
+     - B4, M6
 
 Hand-off views
 ==============

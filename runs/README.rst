@@ -470,6 +470,16 @@ run used.
      - partition 0; top 0 in the router, 2 M6 shorts at sign-off
      - 19,277 die
      - `make_signoff`_
+   * - M6
+     - both
+     - make signoff on a clean clone of commit 2db12cb (the M6 strips around the partitions), the release build of 1.0, with the release runs beside it: the partition SIGNOFF PASS (28 with --release); the top SIGNOFF OPEN on routing and drc (FAIL with --release) with three markers on layer M5 that detailed routing left; 15 of 18 own checks pass, flat timing -2.7 ps in func SS, shift skew 153.7 ps; exit status 2
+     - +6.4 (partition), +11.7 (top), -2.7 (flat)
+     - 0
+     - +0.8 (partition), +3.4 (top and flat)
+     - 0
+     - partition 0; top 3 in the router and at sign-off
+     - 19,277 and 250,211 die
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

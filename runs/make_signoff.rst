@@ -585,3 +585,135 @@ checked by ``make check-drc-sram-pins``. ``make check-bist-netlist`` had been ru
 netlists before and passed (see ``doc/bist.rst``).
 
 The per-mode slack figures of M5 were not kept.
+
+make signoff with the M6 strips (M6)
+====================================
+
+M6 ran ``make signoff NUM_CORES=12 RUN_NAME=M6 SIGNOFF_RECORD=--record`` on a fresh clone of
+commit 2db12cb, with ``build/`` a link to an empty folder and an empty home folder, from 04:35
+to 08:49 (UTC) with nothing done by hand. It exited with status 2. Beside it, on the same
+build, ``signoff run --release`` ran at each level (``runs/release_1.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Written
+     - Figures
+   * - partition synthesis to GDS and views
+     - 04:35 to 05:22
+     - figure for figure as M5 (29,150 synthesized cells, setup +6.4 ps, hold +0.8 ps)
+   * - sign-off of the partition, beside the top
+     - 05:22 to 05:52
+     - SIGNOFF PASS, 27 passed
+   * - top synthesis to mode hold
+     - 05:23 to 05:34
+     -
+   * - top global route
+     - 05:36
+     - setup +7.7 ps, hold -0.9 ps, as in M5
+   * - top detailed route
+     - 06:21
+     - 11,047 -> 1,552 -> 968 -> 39 -> 7 -> 7 -> 2 violations, then 3 from the 14th pass to
+       the 20th and last
+   * - top ECO, first round
+     - 06:23 to 06:50
+     - func FF: 912 endpoints under 0 (worst -29.1 ps) before it; 8,968 nets routed again
+       (92 violations left), then 176 nets, clean
+   * - top ECO, last round
+     - 06:51 to 07:01
+     - 349 nets routed again (9 left), then 18 nets, clean
+   * - top swap stage
+     - 07:04
+     - func SS -21.0 ps at ``u_part2/cli_valid`` before it; 9 cells to SLVT (hold and input
+       buffers on ``u_part2``, ``u_part3`` and ``u_part5``'s ``cli_valid``, one clock buffer for
+       ``scan_tail[14]``); after it +11.7 ps
+   * - top final, GDS, views, picture
+     - 07:06 to 07:15
+     -
+   * - sign-off of the top
+     - 07:15 to 08:01
+     - SIGNOFF OPEN, 25 passed, open routing and drc
+   * - own checks and power runs
+     - 08:02 to 08:49
+     - 15 of 18 pass; check-flat-timing, check-shift-skew and check-negative-top fail
+
+The partition passed every check, as in M5. The top met every mode and corner, with setup
++11.7 ps (func, SS) and hold +3.4 ps (FF, in every mode), 50.07 mW, 250,211 um2 of die,
+851,191 um of wire and 12,029 hold buffers (``runs/top_added_cells.rst``). The M6 strips
+around the partitions cleared M5's two shorts at their east edge. The routing check failed on
+three other markers, which stand open under the ``fxm_top:routing`` row:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M5: VDD and hop_addr[33] at 98.832 509.398 um,
+                                VDD and hop_addr[37] at 98.748 509.422 um
+   fail rules/Lef58SpacingEndOfLine/M5: VDD and hop_addr[37] at 98.748 509.422 um
+
+They are the three that detailed routing left. Neither net was changed by an ECO round, so no
+ECO route touched them. The command's DRC found the same fault as two M5.S.2 markers at
+(98.75, 509.41) and (98.75, 509.43) um, beside 9,422 markers of M4.W.3 in 515 drawn windows,
+all of which ``make check-drc-sram-pins`` found on SRAM M4 pins. The top read OPEN only because
+the ``fxm_top:drc`` row covered the whole DRC item, so the two M5.S.2 markers now have a row of
+their own, and the 'tool:' row covers M4.W.3 alone. The first ECO round now routes the nets of
+every violation that detailed routing left again (commit a400a23).
+
+Flat timing passed eight of nine runs. In func at SS it read -2.7 ps setup (four endpoints,
+-8.1 ps in all) from the top's ``cli6_valid`` port into the enable of ``u_part6``'s client data
+clock gate, through four hold buffers of the top and one of the partition, where the top's own
+sign-off read +11.7 ps at the partition's ``cli_valid`` pin through the timing view. Every
+``scan_en_int`` path met in shift and capture at every corner (setup at least +923.1 ps, hold
+at least +38.6 ps).
+
+.. code-block:: text
+
+   Mode     Corner   Setup WNS  Setup TNS  Hold WNS  Hold TNS  Result
+   func     slow     -2.7       -8.1       27.7      0.0       FAIL
+   func     typical  127.6      0.0        20.3      0.0       PASS
+   func     fast     183.7      0.0        3.4       0.0       PASS
+   shift    slow     192.3      0.0        35.1      0.0       PASS
+   shift    typical  272.2      0.0        20.3      0.0       PASS
+   shift    fast     318.2      0.0        3.4       0.0       PASS
+   capture  slow     62.7       0.0        19.8      0.0       PASS
+   capture  typical  252.0      0.0        18.2      0.0       PASS
+   capture  fast     363.0      0.0        3.4       0.0       PASS
+
+``make check-shift-skew`` failed on seven of 24 partition and corner pairs. On the final layout
+the clk port of ``u_part2`` arrives up to 153.7 ps after its clk_ring port at SS (``u_part3``
+136.3 ps, ``u_part1`` 109.0 ps, ``u_part0`` 101.6 ps), against the 100 ps that the
+partition's shift constraints take. Flat timing, which times those paths without that
+assumption, passed every shift run. ``make check-negative-top`` failed as a consequence: its
+planted late clk_ring on ``u_part3`` was found, but the check also failed on ``u_part2``,
+which the case does not allow.
+
+.. list-table:: M6, worst slack by mode and corner (ns, setup / hold), from each level's report
+   :header-rows: 1
+
+   * - Mode
+     - Partition SS
+     - Partition TT
+     - Partition FF
+     - Top SS
+     - Top TT
+     - Top FF
+   * - func
+     - .0064 / .0259
+     - .0644 / .0168
+     - .0948 / .0106
+     - .0117 / .0372
+     - .1333 / .0264
+     - .1880 / .0034
+   * - shift
+     - .2774 / .0259
+     - .3410 / .0168
+     - .3715 / .0008
+     - .1923 / .0389
+     - .2722 / .0264
+     - .3182 / .0034
+   * - capture
+     - .2024 / .0259
+     - .2660 / .0168
+     - .2965 / .0106
+     - .0659 / .0293
+     - .2516 / .0264
+     - .3623 / .0034

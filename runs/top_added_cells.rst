@@ -2,9 +2,9 @@
 Cells added at the top
 ======================
 
-Written by flow/scripts/added_cells.py from ``build/top``, run M5.
+Written by flow/scripts/added_cells.py from ``build/top``, run M6.
 
-The final layout (``build/top/6_final.def``) holds 390,405 instances. 22,228 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 368,169 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
+The final layout (``build/top/6_final.def``) holds 388,117 instances. 22,228 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 365,881 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
 
 1 synthesized cell is not in the final layout: ``_65_``.
 
@@ -33,10 +33,10 @@ The final layout (``build/top/6_final.def``) holds 390,405 instances. 22,228 of 
      - ``port_buffer_<port>``, global_place.tcl
      - 27 (``global_place.log``)
    * - Clock buffers of early port registers (ECO)
-     - 61
-     - 6.2
+     - 40
+     - 4.1
      - ``port_delay_<round>_<n>``, eco_fixes.tcl
-     - 61 (``5_eco_func_slow.log``, one line each)
+     - 40 (``5_eco_func_slow.log``, one line each)
    * - Electrical repair buffers
      - 4,960
      - 1,565.8
@@ -78,10 +78,10 @@ The final layout (``build/top/6_final.def``) holds 390,405 instances. 22,228 of 
      - ``test_clock_registers``, eco_fixes.tcl, with the number that insert_buffer appends
      - 1 for 15 registers (``5_eco_func_slow.log``)
    * - Hold buffers
-     - 13,224
-     - 964.0
+     - 12,029
+     - 877.0
      - ``hold<n>``, named by repair_timing -hold
-     - 9,268 by RSZ-0032, at least 13,156 by the repair tables (stages below)
+     - 9,630 by RSZ-0032, at least 11,976 by the repair tables (stages below)
    * - Setup repair buffers and clones
      - 0
      - 0.0
@@ -93,8 +93,8 @@ The final layout (``build/top/6_final.def``) holds 390,405 instances. 22,228 of 
      - no rule above; examples: none
      - not logged
    * - All added logic
-     - 23,394
-     - 3,081.3
+     - 22,178
+     - 2,992.2
      -
      -
 
@@ -120,13 +120,13 @@ Taps, end caps and fill are not logic and are counted apart.
      - ``PHY_EDGE_ROW_*`` on a TAPCELL master, tapcell (floorplan)
      - not logged
    * - Decap fill
-     - 271,208
-     - 79,851.1
+     - 271,319
+     - 79,971.5
      - ``FILLER_*`` on a DECAP master, filler_placement (final)
      - not logged
    * - Filler cells
-     - 53,959
-     - 1,273.4
+     - 52,776
+     - 1,242.2
      - ``FILLER_*`` on a FILLER master, filler_placement (final)
      - not logged
 
@@ -178,30 +178,30 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - slow
      - ``5_eco_func_slow.log``
-     - 154
-     - 149
+     - 144
+     - 144
      - none
    * - first ECO round
      - func
      - fast
      - ``5_eco_func_fast.log``
-     - 2,379
-     - 1,973
-     - 2 restarts, at least 3,489 buffers before them
+     - 1,943
+     - 2,205
+     - 2 restarts, at least 2,009 buffers before them
    * - first ECO round
      - shift
      - fast
      - ``5_eco_shift_fast.log``
-     - 19
-     - 3
-     - 1 restart, at least 23 buffers before it
+     - 21
+     - 2
+     - 2 restarts, at least 19 buffers before them
    * - first ECO round
      - capture
      - fast
      - ``5_eco_capture_fast.log``
-     - 538
-     - 197
-     - 1 restart, at least 338 buffers before it
+     - 693
+     - 369
+     - 1 restart, at least 318 buffers before it
    * - first ECO round
      - func
      - slow
@@ -220,30 +220,30 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - fast
      - ``5_eco_last_func_fast.log``
-     - 54
-     - 35
+     - 49
+     - 36
      - none
    * - last ECO round
      - shift
      - fast
      - ``5_eco_last_shift_fast.log``
-     - 5
+     - 6
      - 1
      - none
    * - last ECO round
      - capture
      - fast
      - ``5_eco_last_edits.log``
-     - 197
-     - 154
-     - 1 restart, at least 38 buffers before it
+     - 124
+     - 117
+     - none
    * - All stages
      -
      -
      -
      -
-     - 9,268
-     - at least 13,156 in all
+     - 9,630
+     - at least 11,976 in all
 
 .. list-table::
    :header-rows: 1
@@ -253,16 +253,16 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - RSZ-0032
      - With the restarts
    * - func
-     - 8,558
-     - 12,047
+     - 8,786
+     - 10,795
    * - shift
-     - 339
-     - 362
+     - 338
+     - 357
    * - capture
-     - 371
-     - 747
+     - 506
+     - 824
 
-The final layout holds 13,224 ``hold*`` cells, 3,956 more than the sum of the RSZ-0032 lines and 68 more than the lower bound from the tables. Setup repair removed 0 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
+The final layout holds 12,029 ``hold*`` cells, 2,399 more than the sum of the RSZ-0032 lines and 53 more than the lower bound from the tables. Setup repair removed 0 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
 
 Cells changed in place
 ======================
@@ -280,7 +280,7 @@ These keep their names and add no cells.
      - 1,750
      - final rows of the repair_design tables (RSZ-0039)
    * - Resized or moved to a faster flavour by setup repair
-     - 13
+     - 18
      - final rows of the setup repair tables in 6 logs
    * - Buffers of any kind removed by setup repair
      - 0
@@ -292,8 +292,8 @@ These keep their names and add no cells.
      - 1
      - ``5_eco_last_func_slow.log``
    * - Clock buffers over late port registers made SLVT (ECO)
-     - 39
+     - 11
      - ``5_eco_last_func_slow.log``
    * - Buffers on setup paths made SLVT after the last route
-     - 3
+     - 9
      - ``swap.log``

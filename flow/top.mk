@@ -163,11 +163,11 @@ endef
 # and the detailed router runs in a second, with the other nets held. Nets
 # that the route leaves shorted against held wires get a second pair of
 # sessions of their own.
-# $(call eco-route,FROM,NET LISTS,TO,DETAILED ROUTE VIOLATIONS)
+# $(call eco-route,FROM,NET LISTS,TO)
 TOP_ECO_ROUTE := TOP_VIEWS=$(TOP_TREE_VIEWS) openroad -no_init -threads 12 -exit flow/top/eco_route.tcl
 
 define eco-route
-	ECO_FROM=$(1) ECO_NETS='$(2)' ECO_DRC_REPORT='$(4)' ECO_TO=$(3)_guides $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
+	ECO_FROM=$(1) ECO_NETS='$(2)' ECO_TO=$(3)_guides $(TOP_STAGE) flow/top/eco_guides.tcl 2>&1 | \
 		tee $(TOP_LOGS)/$(3)_guides.log
 	ECO_FROM=$(3)_guides ECO_TO=$(3)_routed ECO_LAST=0 $(TOP_ECO_ROUTE) 2>&1 | tee $(TOP_LOGS)/$(3)_route.log
 	if [ -s $(TOP_BUILD)/eco/shorted.txt ]; then \
@@ -191,7 +191,7 @@ $(TOP_BUILD)/5_eco_edits.odb: $(TOP_BUILD)/eco/route.spef $(call stamp,$(TOP_ECO
 	$(call eco-sessions,$(TOP_ECO_SESSIONS),route.spef)
 
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco_edits.odb $(call stamp,$(TOP_ECO_ROUTE_SCRIPTS)) $(call stamp,$(TOP_COMMON))
-	$(call eco-route,5_eco_edits,changed_5_eco_*.txt,5_eco,$(TOP_LOGS)/route_drc.rpt)
+	$(call eco-route,5_eco_edits,changed_5_eco_*.txt,5_eco)
 
 $(TOP_BUILD)/eco/eco.spef: $(TOP_BUILD)/5_eco.odb $(call stamp,flow/top/eco_extract.tcl)
 	ECO_EXTRACT_FROM=5_eco ECO_SPEF=eco.spef $(TOP_STAGE) flow/top/eco_extract.tcl 2>&1 | \

@@ -16,19 +16,6 @@ foreach file [glob $top_build/eco/$::env(ECO_NETS)] {
   close $channel
 }
 
-# Detailed routing can keep a violation from an early pass to its last (two M6
-# shorts of the ring reset net in M5, three M5 spacings to VDD in M6), and the
-# held ECO route would never touch it. The first round takes the nets of every
-# violation that detailed routing left as changed nets too.
-if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
-  set channel [open $::env(ECO_DRC_REPORT)]
-  set report [read $channel]
-  close $channel
-  foreach source [regexp -all -inline {net:[^ \n]+} $report] {
-    dict set changed [string range $source 4 end] 1
-  }
-}
-
 # GLOBAL ROUTE
 # The global router takes a net as changed when one of its pins is connected
 # again, so every listed net loses its wires and one pin is connected anew.

@@ -303,12 +303,12 @@ models and the bench's SRAM model. The check stops running clients and starts al
 partitions as above, then repeats the starts four times with one of the bench's stuck cells in
 ``u_part7``, in a different bank each time. Before the first start it compares every lane port
 with its partition's lane register to measure the delay between them. On the release netlists
-of run M5 (commit 27f5f2d), as on those of P15 and T16 before, every pass gave the expected
+of run M6 (commit 2db12cb), as on those of M5, P15 and T16 before, every pass gave the expected
 STATUS, 0x002 in each clean partition and 0x106,
 0x206, 0x406 and 0x806 in ``u_part7`` for the cells in ``u_gmp_bank0`` to ``u_ilv_bank1``.
 Each pass took 330 ring cycles from the first start to the last BIST_DONE read, and all eight
 lanes were 4 cycles behind their partitions (``FIGURE lane_to_output_cycles``), the same as on
 the RTL. This check does not measure the strobe or the buffer read to lane. Sign-off's gate-level
 runs of ``test=workload`` measure the latter on the final netlists of both levels (123 cycles in
-M5), and ``make check-strobe`` traces the strobe's two cycles on them. On M5's netlists the
-check took 305 s, 260 of them to build.
+M5 and M6), and ``make check-strobe`` traces the strobe's two cycles on them. On M6's netlists,
+in ``make signoff``, the check took 230 s, 209 of them to build.

@@ -405,8 +405,9 @@ meets in shift and capture at both levels and flat, and ``test=reset_core_gid`` 
      - Run
    * - ``fxm_top:routing``
      - Detailed routing left three markers on layer M5 between ``hop_addr[33]``,
-       ``hop_addr[37]`` and a VDD strap, and no ECO round touched them. The first ECO round
-       now routes such nets again (commit a400a23), which needs a new build.
+       ``hop_addr[37]`` and a VDD strap on M5 in the channel above ``u_part3``, which stands
+       over the partition's north-edge pins of both nets. Routing the nets again does not clear
+       them (run S2), so the strap has to move, which needs a new build.
      - 2 of Metal Spacing, 1 of end-of-line spacing at (98.8, 509.4) um
      - M6
    * - ``fxm_top:drc:rule/M5.S.2``

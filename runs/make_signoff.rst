@@ -655,8 +655,17 @@ ECO route touched them. The command's DRC found the same fault as two M5.S.2 mar
 (98.75, 509.41) and (98.75, 509.43) um, beside 9,422 markers of M4.W.3 in 515 drawn windows,
 all of which ``make check-drc-sram-pins`` found on SRAM M4 pins. The top read OPEN only because
 the ``fxm_top:drc`` row covered the whole DRC item, so the two M5.S.2 markers now have a row of
-their own, and the 'tool:' row covers M4.W.3 alone. The first ECO round now routes the nets of
-every violation that detailed routing left again (commit a400a23).
+their own, and the 'tool:' row covers M4.W.3 alone.
+
+The cause is in the top's grid. The VDD strap is an M5 segment from (98.712, 509.433) to
+(98.832, 517.073) um in the 9.18 um channel between ``u_part3`` (top edge at 509.22 um) and
+``u_part4``, and it stands over the place where both nets reach ``u_part3``'s pins on its north
+edge. In scratch run S2, on a copy of M6's build, the first ECO round took the nets of every
+violation that detailed routing left as changed nets too (commit a400a23). Routed again, the
+two nets still ended with two violations (``hop_addr[37]`` on M4 against ``u_part3``'s
+obstruction at (98.71, 509.22) um, ``hop_addr[33]`` on M5 against the strap), and the last ECO
+route stopped the flow, as it must. That change was taken out again (commit 44c4931), because a
+clean build would stop the same way. The strap has to leave the partitions' pin columns.
 
 Flat timing passed eight of nine runs. In func at SS it read -2.7 ps setup (four endpoints,
 -8.1 ps in all) from the top's ``cli6_valid`` port into the enable of ``u_part6``'s client data

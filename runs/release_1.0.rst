@@ -7,9 +7,9 @@ NUM_CORES=12 RUN_NAME=M6 SIGNOFF_RECORD=--record`` on a fresh clone of that comm
 empty build folder, started at 04:35 UTC on 2026-12-23 with nothing done by hand
 (``runs/make_signoff.rst``). The commit holds the RTL changed after the freeze (commit
 59e010c), the constraints and the flow. The records of the release were added by later
-commits. Of those, a400a23 (the first ECO round routes the nets of detailed routing's last
-violations again) and ac65cbe (two bench runs that look further, run B4) change the flow and
-the bench, and neither is in the release build.
+commits. Of those, ac65cbe (two bench runs that look further, run B4) changes the bench and
+is not in the release build, and a change to the ECO route (a400a23) was taken out again
+(44c4931).
 
 Release sign-off
 ================

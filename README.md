@@ -37,8 +37,10 @@ top still has a real routing fault.
   shift constraints take. The top's negative cases fail with it.
 - `make signoff` exited with status 2 on those three own checks.
 
-The flow after the release routes the nets of detailed routing's last violations again in the
-first ECO round (commit a400a23). That fix has not yet been run through a clean build.
+The cause of the routing fault lies in the top's grid: a VDD strap on M5 in the channel above
+`u_part3` stands over the partition's north-edge pins of the two nets. Routing the two nets
+again on a copy of M6's build (run S2) left two of the markers, so the fix belongs in the top's
+grid and needs a new build.
 
 ## RTL freeze
 

@@ -480,6 +480,16 @@ run used.
      - partition 0; top 3 in the router and at sign-off
      - 19,277 and 250,211 die
      - `make_signoff`_
+   * - S2
+     - top (scratch)
+     - a copy of M6's build: the nets of detailed routing's last violations routed again (two markers left, change taken out), the grid's M5 straps cut over partition pins (28 pins beside a strap before, none after, at the grid stage only), and the swap stage at 25 ps for partition pins, after which flat timing passed all nine runs
+     - +10.1 (flat, func SS)
+     - 0
+     - +3.4 (flat)
+     - 0
+     - n/a
+     - n/a
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -726,3 +726,48 @@ which the case does not allow.
      - .0659 / .0293
      - .2516 / .0264
      - .3623 / .0034
+
+Scratch run S2 on M6's build
+============================
+
+S2 tried the fixes of M6's routing fault and of its flat-timing miss on a copy of M6's build
+folder, with the stages before them kept. It is not a clean build, and nothing of it is part
+of release 1.0.
+
+- Routing the nets again. With the first ECO round taking the nets of detailed routing's last
+  violations as changed nets (commit a400a23), ``hop_addr[33]`` and ``hop_addr[37]`` were routed
+  again, 93 violations in the first pass and 2 after the second: ``hop_addr[37]`` on M4 against
+  ``u_part3``'s obstruction at (98.71, 509.22) um and ``hop_addr[33]`` on M5 against the VDD
+  strap. The last ECO route then stopped the flow, so the change was taken out (commit
+  44c4931).
+- The grid. The top's M5 straps, at the partition's pitch of 5.4 um, run through the channels
+  between the partitions, and on M6's grid 28 of the 1,024 partition pins on M5 (north and south
+  edges) had a VDD or VSS strap within 0.2 um of them and within 1 um of the edge, among them the
+  pins of ``u_part3`` where the two nets end. The grid stage now puts an M5 obstruction over
+  each such pin, 0.25 um to each side and 1 um out from the edge, while pdngen runs, which cuts
+  the straps there, and takes the obstructions out again. ``flow/top/check_pin_straps.tcl``,
+  now run at the end of the grid stage, fails on M6's grid (28 pins) and passes on the new one
+  (none of 1,024), on which ``check_power_grid`` finds every shape of both nets connected. The
+  change needs a new build, from the grid onwards, before routing can show it.
+- The swap stage. Flat timing read 14.4 ps less than the top's view at ``u_part6``'s client
+  data clock gate. The swap stage now takes every endpoint on a partition pin up to 25 ps
+  instead of 10. Run from M6's last ECO database, it swapped 19 cells (M6: 9), all hold and
+  input buffers on the eight ``cli_valid`` paths and the clock buffer for ``scan_tail[14]``,
+  and its checks in every mode at both corners passed (setup at least +17.5 ps, hold at least
+  +3.4 ps). Flat timing on the result passed all nine runs:
+
+.. code-block:: text
+
+   Mode     Corner   Setup WNS  Setup TNS  Hold WNS  Hold TNS  Result
+   func     slow     10.1       0.0        27.7      0.0       PASS
+   func     typical  127.6      0.0        20.3      0.0       PASS
+   func     fast     183.7      0.0        3.4       0.0       PASS
+   shift    slow     192.3      0.0        35.1      0.0       PASS
+   shift    typical  272.2      0.0        20.3      0.0       PASS
+   shift    fast     318.2      0.0        3.4       0.0       PASS
+   capture  slow     62.7       0.0        19.8      0.0       PASS
+   capture  typical  252.0      0.0        18.2      0.0       PASS
+   capture  fast     363.0      0.0        3.4       0.0       PASS
+
+Not run on S2: the sign-off of the top, the shift skew and the other own checks, and any stage
+with the new grid.

@@ -107,18 +107,28 @@ proc path_buffers {path_end} {
 }
 
 # Tcl commands and pin properties take and give times in ps, the SDC's unit.
+# A partition's input pin gets a higher target, because flat timing read
+# 14.4 ps less than the partition's timing view at the enable of u_part6's
+# client data clock gate (M6: -2.7 ps flat against +11.7 ps here).
 set target 10
+set partition_target 25
 set swaps {}
-set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max $target]
+set ends 0
 set work {}
-foreach path_end $ends {
-  lappend work [get_full_name [[$path_end path] pin]] [path_buffers $path_end]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $partition_target] {
+  set endpoint [get_full_name [[$path_end path] pin]]
+  set end_target [expr {[regexp {^u_part[0-9]+/[^/]+$} $endpoint] ? $partition_target : $target}]
+  set buffers [path_buffers $path_end]
+  if {[$path_end slack] * 1e12 < $end_target} {
+    lappend work $endpoint $end_target $buffers
+    incr ends
+  }
 }
-foreach {endpoint buffers} $work {
+foreach {endpoint end_target buffers} $work {
   foreach inst $buffers {
     set slack [get_property [get_pins $endpoint] slack_max]
-    if {$slack >= $target} {
+    if {$slack >= $end_target} {
       break
     }
     set master [regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
@@ -135,7 +145,7 @@ foreach {endpoint buffers} $work {
   puts [format "SWAP %s now %.1f ps" $endpoint $slack]
 }
 report_swap after
-puts "SWAP: [llength $ends] endpoints under $target ps, [dict size $swaps] cells swapped"
+puts "SWAP: $ends endpoints under $target ps ($partition_target ps at partition pins), [dict size $swaps] cells swapped"
 
 escape_names \\/ /
 set file [open $top_build/eco/swaps.txt w]

@@ -44,7 +44,51 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells fxm_partition -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.08
 
+# PARTITION PIN WINDOWS
+# A top strap on M5 in a channel can stand over a partition's M5 pin on its
+# north or south edge, and the router then cannot reach that pin (M6: hop_addr
+# at u_part3's north edge, x = 98.7 um, beside a VDD strap). Each such pin gets
+# an M5 obstruction out to 1 um from the edge while pdngen runs, which cuts the
+# straps there, and the obstructions are taken out again afterwards.
+set pin_windows {}
+set pin_clearance [expr {round(0.25 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set pin_reach [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set on_m5 0
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m5} { set on_m5 1 }
+      }
+    }
+    if {!$on_m5} continue
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $pin_clearance}]
+    set x1 [expr {[$box xMax] + $pin_clearance}]
+    if {[$box yMax] >= [$outline yMax]} {
+      set y0 [$outline yMax]
+      set y1 [expr {[$outline yMax] + $pin_reach}]
+    } elseif {[$box yMin] <= [$outline yMin]} {
+      set y0 [expr {[$outline yMin] - $pin_reach}]
+      set y1 [$outline yMin]
+    } else {
+      continue
+    }
+    lappend pin_windows [odb::dbObstruction_create [ord::get_db_block] $m5 $x0 $y0 $x1 $y1]
+  }
+}
+puts "PDN: [llength $pin_windows] partition M5 pin windows"
+
 pdngen
+
+foreach window $pin_windows {
+  odb::dbObstruction_destroy $window
+}
 
 # BUMPS
 # The bump array is on a 50 um grid centred on the die, VDD and VSS alternating
@@ -115,5 +159,6 @@ puts "Bumps: $bump_count, $columns columns by $rows rows from ($first_x, $first_
 # GRID CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+source flow/top/check_pin_straps.tcl
 
 write_db $top_build/2_pdn.odb

@@ -38,9 +38,12 @@ top still has a real routing fault.
 - `make signoff` exited with status 2 on those three own checks.
 
 The cause of the routing fault lies in the top's grid: a VDD strap on M5 in the channel above
-`u_part3` stands over the partition's north-edge pins of the two nets. Routing the two nets
-again on a copy of M6's build (run S2) left two of the markers, so the fix belongs in the top's
-grid and needs a new build.
+`u_part3` stands over the partition's north-edge pins of the two nets (28 of the 1,024
+partition M5 pins had a strap beside them). Routing the two nets again on a copy of M6's build
+(run S2) left two of the markers. Since the release, the grid stage cuts the straps out over
+those pins and checks that none is left, and the swap stage takes the paths into partition pins
+to 25 ps, with which flat timing on a copy of M6's build passed all nine runs (S2, func SS
++10.1 ps). Both changes need a clean build to count.
 
 ## RTL freeze
 

@@ -407,7 +407,8 @@ meets in shift and capture at both levels and flat, and ``test=reset_core_gid`` 
      - Detailed routing left three markers on layer M5 between ``hop_addr[33]``,
        ``hop_addr[37]`` and a VDD strap on M5 in the channel above ``u_part3``, which stands
        over the partition's north-edge pins of both nets. Routing the nets again does not clear
-       them (run S2), so the strap has to move, which needs a new build.
+       them (run S2). The grid stage now cuts the top's M5 straps over every partition M5 pin
+       on a north or south edge, which needs a new build.
      - 2 of Metal Spacing, 1 of end-of-line spacing at (98.8, 509.4) um
      - M6
    * - ``fxm_top:drc:rule/M5.S.2``
@@ -422,8 +423,9 @@ meets in shift and capture at both levels and flat, and ``test=reset_core_gid`` 
    * - ``flat_timing``
      - Flat timing fails in one of nine mode and corner runs, at the enable of ``u_part6``'s
        client data clock gate, which the top reads through the partition's timing view.
-     - -2.7 ps setup (func, SS) from ``cli6_valid``, where the top reads +11.7 ps
-     - M6
+     - -2.7 ps setup (func, SS) from ``cli6_valid``, where the top reads +11.7 ps; +10.1 ps
+       with the swap stage's 25 ps for partition pins on a copy of M6's build (S2)
+     - M6, S2
    * - ``shift_skew``
      - A partition's ``clk`` port arrives after its ``clk_ring`` port by more than the
        100 ps that the partition's shift constraints take. Flat timing passes every shift run.

@@ -79,8 +79,8 @@ Figures are from run M6 (commit 2db12cb) unless the row names another run.
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN (routing, drc) in `make signoff`, SIGNOFF FAIL with `--release` | M6 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout
-of ac65cbe with an empty home folder in 35 minutes on four cores beside M6's run (10.9 minutes on
-twelve cores at 47264a8). The bench's coverage is 99.71% of lines and 99.01% of branches at the
+of 502a85b with an empty home folder in 6.9 minutes on the 15 cores, and on ac65cbe in 35 minutes
+on four cores beside M6's run. The bench's coverage is 99.71% of lines and 99.01% of branches at the
 top (M6). Both mutant draws catch 28 of 30 over all modules and 18 of 20 in control logic with
 the bench of run B4, and the eight survivors are listed with their reasons in
 [runs/bench_mutants.rst](runs/bench_mutants.rst); M6's draws ran on the bench before B4.

@@ -986,6 +986,17 @@ register at the top. ``scan_in`` and ``scan_en`` are timed against ``clk_shift0`
 ``scan_out[15:0]`` against ``clk_shift3``. Without the last register, ``scan_out`` would leave
 on the fall of ``clk_shift3`` through the whole tree and miss its 2 ns budget.
 
+The tail registers take ``u_part7``'s chain ends from its end latches, which open on the
+falling edge at the partition's internal clock arrival. The path from latch to tail
+register therefore has half a cycle less that latency, in func and capture as well, where
+it is timed at the core period. The tail registers' taps take five buffers of delay, about
+160 ps at SS, so that they are clocked with the top's registers rather than at the
+partition's pin: hung straight on pair 3's node, they came at 333.9 ps at SS against
+520.8 ps for the top's registers, and ``scan_tail[14]`` missed setup by 12.5 ps in flat func
+timing (run S4). The later clock costs nothing elsewhere: the latch path has half a cycle of
+hold margin, and ``scan_out``, the tail registers' only load, is unconstrained in func and
+capture and has a 2 ns budget in shift.
+
 Lockup latches
 --------------
 

@@ -216,7 +216,7 @@ proc median_of {iterms} {
 
 set tap_nets {}
 
-proc add_tap {name input node_x node_y iterms} {
+proc add_tap {name input node_x node_y iterms {delay_stages 0}} {
   global tap_nets trunk_span
   lassign [clear_of_partitions {*}[median_of $iterms]] x y
   set rise [expr {abs($y - $node_y)}]
@@ -235,6 +235,9 @@ proc add_tap {name input node_x node_y iterms} {
       }
       set input [trunk_buffer ${name}_feed$step $feed_x $feed_y $input]
     }
+  }
+  for {set stage 0} {$stage < $delay_stages} {incr stage} {
+    set input [trunk_buffer ${name}_delay$stage [expr {$x - 1000 * ($stage + 1)}] $y $input]
   }
   set tap [trunk_buffer $name $x $y $input]
   move_loads $iterms $tap
@@ -255,7 +258,7 @@ proc split_by {iterms axis} {
 # tail registers, takes a tap for each module instead, so that the two stages
 # of a synchronizer share one. The rows west of the strip, the through-chains'
 # head registers, hang one level higher, since their feed is a level longer.
-proc hang_registers {tree root x loads {level part}} {
+proc hang_registers {tree root x loads {level part} {delay_stages 0}} {
   global strip_left part_centres pair_centres
   set groups [dict create]
   foreach iterm $loads {
@@ -297,7 +300,7 @@ proc hang_registers {tree root x loads {level part}} {
     set band [trunk_to $tree $root $x $part $node_level]
     set band_y [lindex [set ${node_level}_centres] [expr {$node_level eq "pair" ? $part / 2 : $part}]]
     if {[lindex $key 0] ne "strip" || [llength $members] < 100} {
-      add_tap ${tree}_tap${part}_$count $band $x $band_y $members
+      add_tap ${tree}_tap${part}_$count $band $x $band_y $members $delay_stages
       incr count
       continue
     }
@@ -305,7 +308,7 @@ proc hang_registers {tree root x loads {level part}} {
       set column_x [lindex [centre_of $registers] 0]
       set column_net [trunk_buffer ${tree}_column${part}_$column $column_x $band_y $band]
       foreach half {south north} group [split_by $registers y] {
-        add_tap ${tree}_tap${part}_${column}_$half $column_net $column_x $band_y $group
+        add_tap ${tree}_tap${part}_${column}_$half $column_net $column_x $band_y $group $delay_stages
       }
     }
   }
@@ -399,6 +402,18 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # about 150 ps earlier at SS against the top's registers than the balance of
 # the tree, set on estimated wires, gives, so that the top trees take the same
 # rule.
+#
+# A tail register takes the end of u_part7's chain from its end latch, which
+# opens on the falling edge at the partition's internal clock arrival, so the
+# path has half a cycle less that internal latency. Hung straight on the pair
+# node, the tail registers were clocked at about the partition's pin (333.9 ps
+# at SS against 520.8 ps for the top's registers and 630 ps at the latch, S4),
+# and scan_tail[14] missed setup in flat func timing by 12.5 ps. Their taps
+# therefore take five more buffers, about 160 ps at SS, which brings them to
+# about the top's registers. Nothing else bounds them: the latch path has half
+# a cycle of hold margin, and scan_out, their only load, is unconstrained in
+# func and capture and has a 2 ns budget of a 5 ns cycle in shift.
+set tail_delay_stages 5
 for {set pair 0} {$pair < 4} {incr pair} {
   set column 0
   foreach {tree mux} [list pair_clk$pair u_pair${pair}_clk_mux pair_clk_ring$pair u_pair${pair}_ring_mux] {
@@ -416,7 +431,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
       }
     }
     if {[llength $registers]} {
-      hang_registers $tree $root $tree_x $registers pair
+      hang_registers $tree $root $tree_x $registers pair $tail_delay_stages
     }
   }
 }

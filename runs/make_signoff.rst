@@ -913,3 +913,24 @@ The next clean build needs the ``scan_tail[14]`` path closed at its cause, which
 stage's six clock swaps only hid in the top's view: the path launches half a cycle after the
 latch's clock, which comes through ``u_part7``'s own tree, and flat timing reads it 12.7 ps
 worse than the view.
+
+Scratch run S5: the tail registers' delay on S4's placement
+===========================================================
+
+The ``scan_tail[14]`` miss of S4 is a latency fault. The tail registers take the ends of
+``u_part7``'s chains from its end latches, which open on the falling edge at the partition's
+internal clock arrival (630 ps at SS on S4's final layout), but they hung straight on pair 3's
+node and were clocked at about the partition's pin (333.9 ps), while the top's registers sat at
+520.8 ps. Half a cycle less about 300 ps was left for the latch, the partition's output buffer
+and the wire. The tree stage now gives each tail register's tap five more buffers (commit
+9a849ee). Nothing else bounds their clock: the latch path has half a cycle of hold margin, and
+``scan_out``, their only load, is unconstrained in func and capture and has a 2 ns budget of a
+5 ns cycle in shift.
+
+S5 ran the new tree stage (``flow/top/cts.tcl``) on a copy of S4's build, from its placement,
+and read the tail registers' setup at SS in func on estimated wires, beside S4's own tree
+database read the same way. 215 trunk nets took the rule (S4: 185, the 30 delay buffers of the
+six tail taps added). Every tail register's clock came 107 ps later (``scan_tail[0]`` 628.9 ps
+against 521.8 ps), and the worst tail setup rose from +6.7 ps (``scan_tail[14]``) to +113.0 ps.
+The tree report's worst slack was the same on both, -10.5 ps setup and -30.8 ps hold, from
+other paths. S5 stopped at the tree stage.

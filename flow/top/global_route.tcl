@@ -9,8 +9,14 @@ load_top 4_modes {slow fast}
 # two shorts on the ring reset net at u_part2 and u_part3's east edge in M5
 # (five in T16). A strip of M6 blockage 0.3 um wide around each partition keeps
 # the via stacks off the edge.
+# The same net, ring_rst_n to u_part0 to u_part3, then ran on M3 tracks 27 nm
+# from their east edges and jogged between them on M2, and one jog's via
+# enclosure stood 13 nm from u_part3's M2 obstruction: the one marker that
+# detailed routing left in S4 and M9, which no ECO round touches. M2 and M3
+# take the same strips. No partition pin is on M2 or M3, and rows stop 1 um
+# from each partition, so no pin loses its access.
 set edge_keepout [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set m6 [[ord::get_db_tech] findLayer M6]
+set edge_layers [lmap name {M2 M3 M6} {[ord::get_db_tech] findLayer $name}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -23,7 +29,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       [list $x1 $y0 [expr {$x1 + $edge_keepout}] $y1] \
       [list [expr {$x0 - $edge_keepout}] [expr {$y0 - $edge_keepout}] [expr {$x1 + $edge_keepout}] $y0] \
       [list [expr {$x0 - $edge_keepout}] $y1 [expr {$x1 + $edge_keepout}] [expr {$y1 + $edge_keepout}]]] {
-    odb::dbObstruction_create [ord::get_db_block] $m6 {*}$strip
+    foreach layer $edge_layers {
+      odb::dbObstruction_create [ord::get_db_block] $layer {*}$strip
+    }
   }
 }
 

@@ -460,6 +460,7 @@ def report(arguments):
         "lockups": f"{number(lockup_count)} (``global_place.log``, stitching)",
         "ties": f"{number(tie_count)} (``{first_fixes.name}``)",
         "trunks": f"not counted; ``cts.log`` gives {trunk_line.group(1)} trees and {trunk_line.group(2)} taps",
+        "phase_replicas": "not logged",
         "selects": "not logged",
         "clock_tree": f"{number(tree_count)} (``cts.log``, CTS-0018 by tap)",
         "test_clock": f"1 for {test_clock_line.group(1)} registers (``{first_fixes.name}``)",

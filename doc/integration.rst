@@ -245,16 +245,16 @@ The two levels' drops add, and each has its share (*Power and IR drop*):
      - 2.5%
      - 2.0%
      - 0.87% VDD, 1.06% VSS in func (run M3)
-     - 0.84% VDD, 1.09% VSS in func, 0.25% and 0.35% in shift (run M6)
+     - 0.84% VDD, 1.09% VSS in func, 0.19% and 0.22% in shift (run M9)
    * - block, both levels at 1.25 times power
      - 3.0%
      -
      - func 1.34% VDD, 1.74% VSS, shift 0.37% VDD, 0.50% VSS (run M3)
-     - func 1.30% VDD, 1.68% VSS, shift 0.36% VDD, 0.50% VSS (run M6)
+     - func 1.29% VDD, 1.68% VSS, shift 0.29% VDD, 0.33% VSS (run M9)
 
-Each partition draws 34.74 mW in func with ODU clients, 30.55 mW in BIST and 8.51 mW in
-shift, and the top's own logic 50.07 mW in func and 14.02 mW in shift (run M6, at SS). The block thus draws
-about 328 mW in func, computed from these figures. The SRAMs have a typical-only power view, so
+Each partition draws 34.74 mW in func with ODU clients, 30.55 mW in BIST and 8.43 mW in
+shift, and the top's own logic 49.14 mW in func and 9.97 mW in shift (run M9, at SS). The block thus draws
+about 327 mW in func, computed from these figures. The SRAMs have a typical-only power view, so
 every figure rests on an estimate of their power.
 
 Ring host port
@@ -390,10 +390,13 @@ Open items
 ==========
 
 Every known miss stands as a row of the sign-off's list of open items, with its figure. The
-release run M6 (commit 2db12cb) is the first to run every check on the RTL and constraints
-changed after the freeze (*Changes after the freeze*), and its figures are in every row.
-The RTL change closed ``scan_en_int_paths`` and ``gid_core_reset``: every ``scan_en_int`` path
-meets in shift and capture at both levels and flat, and ``test=reset_core_gid`` passes.
+release run M6 (commit 2db12cb) was the first to run every check on the RTL and constraints
+changed after the freeze (*Changes after the freeze*). The RTL change closed
+``scan_en_int_paths`` and ``gid_core_reset``: every ``scan_en_int`` path meets in shift and
+capture at both levels and flat, and ``test=reset_core_gid`` passes. Release run M9 (commit
+9a849ee) passed all 18 own checks, which closed ``flat_timing`` (9 of 9 runs, func SS
++33.7 ps), ``shift_skew`` (at most 47.6 ps at SS) and M6's M5 markers of ``fxm_top:routing``
+and ``fxm_top:drc:rule/M5.S.2``; its figures are in every row below.
 
 .. list-table::
    :header-rows: 1
@@ -404,49 +407,32 @@ meets in shift and capture at both levels and flat, and ``test=reset_core_gid`` 
      - Figure
      - Run
    * - ``fxm_top:routing``
-     - Detailed routing left three markers on layer M5 between ``hop_addr[33]``,
-       ``hop_addr[37]`` and a VDD strap on M5 in the channel above ``u_part3``, which stands
-       over the partition's north-edge pins of both nets. Routing the nets again does not clear
-       them (run S2). The grid stage now cuts the top's M5 straps over every partition M5 pin
-       on a north or south edge, which needs a new build.
-     - 2 of Metal Spacing, 1 of end-of-line spacing at (98.8, 509.4) um
-     - M6
-   * - ``fxm_top:drc:rule/M5.S.2``
-     - The same fault in the command's DRC.
-     - 2 markers
-     - M6
+     - Detailed routing left one M2 spacing marker of the ring reset net of ``u_part0`` to
+       ``u_part3``, a jog between M3 tracks beside ``u_part3``'s east edge, which no ECO round
+       touches. Blockage strips on M2 and M3 beside the partitions made routing worse (run
+       S6); global routing now blocks M2 alone there, which needs a routed test and a new
+       build.
+     - 1 Metal Spacing at (183.445, 443.961) um
+     - M9, S6
    * - ``fxm_top:drc:rule/M4.W.3``
      - A 'tool:' row. The sign-off DRC of the top counts M4.W.3 markers on the SRAMs' own M4
        pins nested in the partition, and ``make check-drc-sram-pins`` stands in for it.
      - 9,422 markers, every one on an SRAM M4 pin
-     - M6
-   * - ``flat_timing``
-     - Flat timing fails in one of nine mode and corner runs, at the enable of ``u_part6``'s
-       client data clock gate, which the top reads through the partition's timing view.
-     - -2.7 ps setup (func, SS) from ``cli6_valid``, where the top reads +11.7 ps; +10.1 ps
-       with the swap stage's 25 ps for partition pins on a copy of M6's build (S2);
-       -12.5 ps from ``u_part7``'s chain 14 lockup latch into ``scan_tail[14]`` (S4)
-     - M6, S2, S4
-   * - ``shift_skew``
-     - A partition's ``clk`` port arrives after its ``clk_ring`` port by more than the
-       100 ps that the partition's shift constraints take. Flat timing passes every shift run.
-     - 153.7 ps at SS (``u_part2``), 7 of 24 pairs over the limit; 67.2 ps, every pair
-       passing, with the replica of the test mux and every trunk on its own column (S4)
-     - M6, S4
+     - M9
    * - ``make_signoff``
      - ``make signoff`` ran to its end from a clean checkout and exits with status 2 on the
-       three failing own checks (flat timing, shift skew, the top's negative cases).
-     - 15 of 18 own checks pass
-     - M6
+       top's verdict (drc failed on the stale M5.S.2 row, now removed; routing open).
+     - 18 of 18 own checks pass
+     - M9
    * - ``scan_en_window``
      - The tester must change ``scan_en`` within 600 ps after a rising edge of ``clk_test``,
        and the path from the port into its synchronizer is not timed by sign-off.
-     - 362.2 ps at SS on the final layout (``make scan-en-path``; 470 ps on T16's placement)
-     - M6
+     - 361.8 ps at SS on the final layout (``make scan-en-path``; 470 ps on T16's placement)
+     - M9
    * - ``mutant_survivors``
      - Seven survivors of the two draws have no test, with the reasons in the bench record.
-     - partition 28 of 30 (B4), top 29 of 30 (B5)
-     - B4, B5
+     - partition 28 of 30, top 29 of 30
+     - M9
 
 Hand-off views
 ==============

@@ -540,6 +540,36 @@ run used.
      - 1 after detailed routing
      - n/a
      - `make_signoff`_
+   * - S5
+     - top (scratch)
+     - S4's placement through the tree stage with five delay buffers ahead of each tail register's tap: tail clocks 107 ps later at SS on estimated wires, worst tail setup +6.7 -> +113.0
+     - -10.5 (tree report)
+     - n/a
+     - -30.8 (tree report)
+     - n/a
+     - n/a
+     - n/a
+     - `make_signoff`_
+   * - M9
+     - both
+     - make signoff on a clean clone of commit 9a849ee to its end in 4 h 13 min, exit status 2: partition SIGNOFF PASS (28 with --release), top SIGNOFF FAIL on a stale pending drc row and open on one M2 routing marker, 18 of 18 own checks passing (flat timing 9 of 9, shift skew 47.6 ps); release 1.1
+     - +6.4 (partition), +41.4 (top), +33.7 (flat)
+     - 0
+     - +0.8 (partition), +9.9 (top)
+     - 0
+     - partition 0; top 1 (M2, ``net3918`` at ``u_part3``), DRC 9,422 M4.W.3 on SRAM pins ('tool:')
+     - 19,277 (partition), 250,211 (top)
+     - `make_signoff`_
+   * - S6
+     - top (scratch)
+     - M9's database from global route with 0.3 um blockage strips on M2 and M3 around each partition: detailed routing kept 14 violations on two east-edge lane nets, stopped at its 13th pass
+     - +19.1 (global route)
+     - n/a
+     - -0.9 (global route)
+     - 0
+     - 14 after detailed routing
+     - n/a
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

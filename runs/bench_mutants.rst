@@ -484,3 +484,15 @@ Not run on the new bench: the top's gate-level simulation (M8 wrote no final top
 check, and the shift power and drop runs, whose figures come from the old stimulus and window.
 On netlists with scan chains the lane registers shift scan data, so there the change count
 follows the top's chains rather than each pair's phase.
+
+Draws of M9
+===========
+
+The sign-off of run M9 (commit 9a849ee) drew both levels' mutants on the bench of B5. The
+partition's draw caught 28 of 30 over all modules (one more proved equivalent, and 9 and 12 set
+aside by rule and redrawn) and 18 of 20 in control logic, with survivors 30, 31, 91 and 96; the
+top's caught 29 of 30 and 18 of 20, with survivors 14, 95 and 109. These are the survivors of
+B4 and B5, for the reasons given above. The coverage check passed at both levels: 99.63% of
+lines and 99.11% of branches in the partition, 99.71% and 99.01% at the top. The top's
+gate-level simulation passed all 22 items, the eleven bench runs on the synthesized and on the
+final netlist, ``test=shift`` among them.

@@ -21,6 +21,42 @@ rails, although sign-off counts only the cells that draw current. Before it draw
 reads the drop of the report's worst instance from the voltage file and stops if the two
 disagree, so that a map cannot come from another run or another supply.
 
+Run M9
+======
+
+Release 1.1 (run M9, commit 9a849ee) ran the same loads on its own final layouts. ``make
+check-ir`` passed, and the maps in ``doc/images`` are now M9's (``make ir-maps`` on M9's
+build). The partition's layout is figure for figure that of M6, and so are its func drops; its
+shift drop (VSS 0.048% against 0.051%) and the top's shift run take the bench's later shift
+window (run B5), and the top's drops changed with its tree as well. The tables and notes below this section are M6's.
+
+.. code-block:: text
+
+   IR func partition: 34.74 mW on test=odu,seed=2, VDD 1.25 mV, VSS 1.58 mV
+   IR func top: 49.14 mW on test=workload,seed=1, VDD 5.28 mV, VSS 6.89 mV
+   IR func VDD: 1.29% of 0.63 V at 1.25 times, limit 3.0%: pass
+   IR func VSS: 1.68% of 0.63 V at 1.25 times, limit 3.0%: pass
+   IR shift partition: 8.43 mW, VDD 0.26 mV, VSS 0.30 mV
+   IR shift top: 9.97 mW, VDD 1.21 mV, VSS 1.36 mV
+   IR shift VDD: 0.29% of 0.63 V at 1.25 times, limit 3.0%: pass
+   IR shift VSS: 0.33% of 0.63 V at 1.25 times, limit 3.0%: pass
+
+``make ir-maps`` on M9:
+
+.. code-block:: text
+
+   IR MAP partition func VDD: peak 1.25 mV (0.198% of 0.630 V) at u_interleaver/u_ilv_bank1/u_macro (132.29, 81.02); median 0.32 mV; 0 of 101,925 pins past 0.4%; doc/images/ir_partition_func_VDD.png
+   IR MAP partition func VSS: peak 1.58 mV (0.251% of 0.630 V) at clkbuf_leaf_1_u_client_rx/data_clk (1.94, 52.38); median 0.32 mV; 0 of 101,925 pins past 0.4%; doc/images/ir_partition_func_VSS.png
+   IR MAP partition bist VDD: peak 1.24 mV (0.197% of 0.630 V) at u_interleaver/u_ilv_bank1/u_macro (132.29, 81.02); median 0.25 mV; 0 of 101,925 pins past 0.4%; doc/images/ir_partition_bist_VDD.png
+   IR MAP partition bist VSS: peak 1.28 mV (0.203% of 0.630 V) at clkbuf_5_30__f_clk_regs (113.99, 63.18); median 0.28 mV; 0 of 101,925 pins past 0.4%; doc/images/ir_partition_bist_VSS.png
+   IR MAP partition shift VDD: peak 0.26 mV (0.041% of 0.630 V) at u_interleaver/u_ilv_bank1/u_macro (132.29, 81.02); median 0.09 mV; 0 of 101,925 pins past 0.4%; doc/images/ir_partition_shift_VDD.png
+   IR MAP partition shift VSS: peak 0.30 mV (0.048% of 0.630 V) at clkbuf_leaf_1_u_client_rx/data_clk (1.94, 52.38); median 0.09 mV; 0 of 101,925 pins past 0.4%; doc/images/ir_partition_shift_VSS.png
+   IR MAP top func VDD: peak 5.28 mV (0.838% of 0.630 V) at clkbuf_leaf_6_top_clk_tap1_west_north_net (193.27, 213.57); median 1.04 mV; 0 of 383,477 pins past 2.0%; doc/images/ir_top_func_VDD.png
+   IR MAP top func VSS: peak 6.89 mV (1.093% of 0.630 V) at clkbuf_1_1__f_top_clk_tap2_east_south_net (230.90, 315.90); median 1.45 mV; 0 of 383,477 pins past 2.0%; doc/images/ir_top_func_VSS.png
+   IR MAP top shift VDD: peak 1.21 mV (0.192% of 0.630 V) at top_clk_ring_tap7_10_feed0 (216.11, 944.73); median 0.23 mV; 0 of 383,477 pins past 2.0%; doc/images/ir_top_shift_VDD.png
+   IR MAP top shift VSS: peak 1.36 mV (0.217% of 0.630 V) at clkbuf_1_1__f_top_clk_tap2_east_south_net (230.90, 315.90); median 0.32 mV; 0 of 383,477 pins past 2.0%; doc/images/ir_top_shift_VSS.png
+
+
 Loads
 =====
 

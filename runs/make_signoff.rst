@@ -934,3 +934,158 @@ six tail taps added). Every tail register's clock came 107 ps later (``scan_tail
 against 521.8 ps), and the worst tail setup rose from +6.7 ps (``scan_tail[14]``) to +113.0 ps.
 The tree report's worst slack was the same on both, -10.5 ps setup and -30.8 ps hold, from
 other paths. S5 stopped at the tree stage.
+
+make signoff with the tail registers' delay (M9)
+================================================
+
+M9 ran ``make signoff NUM_CORES=12 RUN_NAME=M9 SIGNOFF_RECORD=--record`` on a fresh clone of
+commit 9a849ee, with ``build/`` a link to an empty folder and an empty home folder, from 15:39
+to 19:53 (UTC), 4 hours 13 minutes, with nothing done by hand. It exited with status 2, on the
+top's verdict alone. Beside it, on the same build, ``signoff run --release`` ran at each level
+(``runs/release_1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Written
+     - Figures
+   * - partition synthesis to GDS and views
+     - 15:39 to 16:21
+     - figure for figure as M8 (29,150 synthesized cells, setup +6.4 ps, hold +0.8 ps,
+       34.74 mW)
+   * - sign-off of the partition, beside the top
+     - to 16:44
+     - SIGNOFF PASS, 27 passed
+   * - top synthesis to mode hold
+     - 16:22 to 16:31
+     - 215 trunk nets on their own rule, 30 of them the tail taps' delay buffers
+   * - top global route
+     - 16:33
+     - setup +18.6 ps, hold -0.9 ps (S4: +7.6, -0.9)
+   * - top detailed route
+     - 17:26
+     - 12,384 -> 1,674 -> 992 -> 27 -> 5 -> 5 -> 1 violations, then 1 to the 20th and last
+       pass
+   * - top ECO, first round
+     - to 17:41
+     - no setup or hold miss in func at SS before it; 114 hold buffers (M6: 2,720; S4: 532);
+       299 nets routed, 8 violations left, then 10 nets, clean
+   * - top ECO, last round
+     - to 17:52
+     - 23 hold buffers; 52 nets routed, 2 left, then 4 nets, clean
+   * - top swap stage
+     - 17:52
+     - func SS +41.4 ps setup and +41.3 ps hold before it; no endpoint under its target, no
+       cell swapped
+   * - top final, GDS, views, picture
+     - to 18:00
+     -
+   * - sign-off of the top
+     - 18:04 to 18:55
+     - SIGNOFF FAIL, 25 passed, failed drc, open routing
+   * - own checks and power runs
+     - 18:56 to 19:53
+     - 18 of 18 pass
+
+The top met every mode and corner, with setup +41.4 ps (func, SS) and hold +9.9 ps (FF, every
+mode), 49.14 mW, 250,211 um2 of die and 846,581 um of wire. Its final layout holds 41,783
+standard cells (15.48% SLVT) and 9,404 hold buffers (``runs/top_added_cells.rst``; M6: 12,029).
+
+The top's drc item failed on one item only, the pending row of M6's two M5.S.2 markers, under
+which nothing fails any more ("remove the row"); the row is removed. The other rules passed
+but M4.W.3, whose 9,422 markers in 515 drawn windows stand under the 'tool:' row with the
+command at version 1.6d, and ``make check-drc-sram-pins`` found every one on an SRAM M4 pin.
+The routing item is open on one marker:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M2: 1 in routing/violations.txt: inst:u_part3 and net3918
+                                at 183.445 443.961 um
+
+It is the marker that S4's detailed routing left too, at the same place. ``net3918`` is the
+ring reset net of ``u_part0`` to ``u_part3``, driven from the channel above ``u_part3``. It
+runs down the partitions' east edges on M3 tracks 27 nm from them and jogs between two tracks
+on M2 at 443.961 um, and the via enclosure of that jog stands 13 nm from ``u_part3``'s M2
+obstruction. No ECO round changes the net, so no ECO route touches it. Scratch run S6 below tried
+blockage strips on M2 and M3 and made routing worse; global routing now puts the 0.3 um
+blockage strip around each partition that M6 already has on M2 alone, which needs a test.
+
+Every own check passed. Flat timing passed all nine runs, with func at SS at +33.7 ps, against
+-12.5 ps on S4; ``scan_tail[14]`` is not among the 30 worst paths of that run. Every
+``scan_en_int`` path met in shift and capture (setup at least +835.0 ps, hold at least
++38.7 ps).
+
+.. code-block:: text
+
+   Mode     Corner   Setup WNS  Setup TNS  Hold WNS  Hold TNS  Result
+   func     slow     33.7       0.0        35.1      0.0       PASS
+   func     typical  171.7      0.0        20.3      0.0       PASS
+   func     fast     228.3      0.0        9.9       0.0       PASS
+   shift    slow     194.4      0.0        35.1      0.0       PASS
+   shift    typical  279.7      0.0        20.3      0.0       PASS
+   shift    fast     327.5      0.0        9.9       0.0       PASS
+   capture  slow     85.2       0.0        30.4      0.0       PASS
+   capture  typical  272.3      0.0        20.3      0.0       PASS
+   capture  fast     381.8      0.0        7.4       0.0       PASS
+
+``make check-shift-skew`` passed all 24 partition and corner pairs, with at most 47.6 ps at SS
+(``u_part2``) against the 100 ps that the partition's shift constraints take (M6: 153.7 ps).
+``make check-negative-top`` reported all seven of its planted faults. ``make check-ir`` passed:
+at 1.25 times the power, func 1.29% on VDD and 1.68% on VSS, shift 0.29% and 0.33%, with the
+top's own peaks of 0.838% and 1.093% in func. ``make scan-en-path`` on the final top read
+361.8 ps at SS, 295.5 ps at TT and 250.9 ps at FF.
+
+The sign-off's draws ran on the current bench at both levels: the partition's caught 28 of 30
+and 18 of 20 in control (survivors 30, 31, 91, 96), the top's 29 of 30 and 18 of 20
+(survivors 14, 95, 109), the same survivors as B4 and B5. The top's gate-level simulation
+passed 22 of 22 items, the eleven bench runs on the synthesized and on the final netlist,
+``test=shift`` among them.
+
+.. list-table:: M9, worst slack by mode and corner (ns, setup / hold), from each level's report
+   :header-rows: 1
+
+   * - Mode
+     - Partition SS
+     - Partition TT
+     - Partition FF
+     - Top SS
+     - Top TT
+     - Top FF
+   * - func
+     - .0064 / .0259
+     - .0644 / .0168
+     - .0948 / .0106
+     - .0414 / .0413
+     - .1807 / .0261
+     - .2367 / .0099
+   * - shift
+     - .2774 / .0259
+     - .3410 / .0168
+     - .3715 / .0008
+     - .1944 / .0413
+     - .2797 / .0261
+     - .3275 / .0099
+   * - capture
+     - .2024 / .0259
+     - .2660 / .0168
+     - .2965 / .0106
+     - .0880 / .0398
+     - .2717 / .0261
+     - .3801 / .0099
+
+Scratch run S6: blockage strips on M2 and M3
+============================================
+
+S6 ran ``flow/top/global_route.tcl`` and ``flow/top/detail_route.tcl`` of commit 298c8eb, with
+0.3 um blockage strips on M2, M3 and M6 around each partition, on a copy of M9's database
+after mode hold (``4_modes.odb``). Global routing had no overflow, with setup +19.1 ps and hold
+-0.9 ps (M9: +18.6, -0.9). Detailed routing went 12,690 -> 1,676 -> 1,087 -> 52 -> 23 -> 16 ->
+16 -> 14 violations and kept 14 from its eighth pass on, worse than M9's one; it was stopped
+at its thirteenth pass. All 14 are on two lane nets, ``part_data[143]`` at ``u_part0`` and
+``part_data[648]`` at ``u_part3``, at their M4 pins on the east edge: shorts against the M6
+strip and M4, M5 and M6 spacings to the partitions' obstructions. With M3 blocked beside the
+edge, an M4 pin there can no longer drop to M3, and the router climbed to M6 instead. The M3
+strips are taken out again; the M2 strip, which the east-edge pins do not need, stays. A
+routed test of the M2 strip alone was started on the same database and had not ended when
+this record was written.

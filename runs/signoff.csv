@@ -4,8 +4,8 @@ fxm_partition,bench_lane_to_output_cycles,4
 fxm_partition,bench_power_from_ns,6216.1
 fxm_partition,bench_power_to_ns,12698.5
 fxm_partition,bench_read_to_lane_cycles,123
-fxm_partition,bench_shift_end_ns,3209.8
-fxm_partition,bench_shift_start_ns,209.8
+fxm_partition,bench_shift_end_ns,9579.8
+fxm_partition,bench_shift_start_ns,6579.8
 fxm_partition,cell_area_um2,4355.56
 fxm_partition,core_area_um2,18669.7
 fxm_partition,die_area_um2,19276.6
@@ -25,19 +25,19 @@ fxm_top,bench_lane_to_output_cycles,4
 fxm_top,bench_power_from_ns,6216.1
 fxm_top,bench_power_to_ns,19003.3
 fxm_top,bench_read_to_lane_cycles,123
-fxm_top,bench_shift_end_ns,3209.8
-fxm_top,bench_shift_start_ns,209.8
-fxm_top,cell_area_um2,6642.58
+fxm_top,bench_shift_end_ns,9579.8
+fxm_top,bench_shift_start_ns,6579.8
+fxm_top,cell_area_um2,6454.64
 fxm_top,core_area_um2,247470
 fxm_top,die_area_um2,250211
 fxm_top,excepted_endpoints,28209
 fxm_top,exceptions,43
-fxm_top,hold_slack_ns,0.003408
+fxm_top,hold_slack_ns,0.009889
 fxm_top,max_delays_ns,25.5278
 fxm_top,multicycles,3
 fxm_top,period_ns,0.8889
-fxm_top,power_mw,50.0716
-fxm_top,setup_slack_ns,0.011692
+fxm_top,power_mw,49.1424
+fxm_top,setup_slack_ns,0.041396
 fxm_top,synth_cells,22229
 fxm_top,timed_endpoints,63566
-fxm_top,wire_length_um,851191
+fxm_top,wire_length_um,846581

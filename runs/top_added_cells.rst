@@ -2,9 +2,9 @@
 Cells added at the top
 ======================
 
-Written by flow/scripts/added_cells.py from ``build/top``, run M6.
+Written by flow/scripts/added_cells.py from ``build/top``, run M9.
 
-The final layout (``build/top/6_final.def``) holds 388,117 instances. 22,228 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 365,881 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
+The final layout (``build/top/6_final.def``) holds 383,477 instances. 22,228 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 361,241 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
 
 1 synthesized cell is not in the final layout: ``_65_``.
 
@@ -33,15 +33,15 @@ The final layout (``build/top/6_final.def``) holds 388,117 instances. 22,228 of 
      - ``port_buffer_<port>``, global_place.tcl
      - 27 (``global_place.log``)
    * - Clock buffers of early port registers (ECO)
-     - 40
-     - 4.1
+     - 1
+     - 0.1
      - ``port_delay_<round>_<n>``, eco_fixes.tcl
-     - 40 (``5_eco_func_slow.log``, one line each)
+     - 1 (``5_eco_func_slow.log``, one line each)
    * - Electrical repair buffers
-     - 4,960
-     - 1,565.8
+     - 4,959
+     - 1,565.4
      - ``wire``, ``load_slew``, ``max_cap``, ``max_length``, ``fanout`` and a number, named by repair_design
-     - 4,960 (RSZ-0038 in ``cts.log``, ``global_route.log``, ``5_eco_func_slow.log``)
+     - 4,959 (RSZ-0038 in ``cts.log``, ``global_route.log``, ``5_eco_func_slow.log``)
    * - Scan-enable tree
      - 288
      - 31.1
@@ -58,10 +58,15 @@ The final layout (``build/top/6_final.def``) holds 388,117 instances. 22,228 of 
      - ``tie_eco_<n>``, eco_fixes.tcl
      - 8 (``5_eco_func_slow.log``)
    * - Clock trunks, taps and port roots of the top's trees
-     - 265
-     - 61.8
+     - 295
+     - 68.8
      - ``top_clk*``, ``pair_clk*``, ``clk_core_root``, ``clk_ring_root``, cts.tcl
      - not counted; ``cts.log`` gives 10 trees and 78 taps
+   * - Replicas of the pair test muxes on the ring muxes' shift phase, with their ties
+     - 12
+     - 0.9
+     - ``pair<k>_ring_phase``, ``pair<k>_ring_phase_high``, ``pair<k>_ring_phase_low``, cts.tcl
+     - not logged
    * - Repeaters of test_mode to the clock-mux selects
      - 5
      - 1.2
@@ -78,10 +83,10 @@ The final layout (``build/top/6_final.def``) holds 388,117 instances. 22,228 of 
      - ``test_clock_registers``, eco_fixes.tcl, with the number that insert_buffer appends
      - 1 for 15 registers (``5_eco_func_slow.log``)
    * - Hold buffers
-     - 12,029
-     - 877.0
+     - 9,404
+     - 685.6
      - ``hold<n>``, named by repair_timing -hold
-     - 9,630 by RSZ-0032, at least 11,976 by the repair tables (stages below)
+     - 9,383 by RSZ-0032, at least 9,401 by the repair tables (stages below)
    * - Setup repair buffers and clones
      - 0
      - 0.0
@@ -93,8 +98,8 @@ The final layout (``build/top/6_final.def``) holds 388,117 instances. 22,228 of 
      - no rule above; examples: none
      - not logged
    * - All added logic
-     - 22,178
-     - 2,992.2
+     - 19,555
+     - 2,804.3
      -
      -
 
@@ -120,13 +125,13 @@ Taps, end caps and fill are not logic and are counted apart.
      - ``PHY_EDGE_ROW_*`` on a TAPCELL master, tapcell (floorplan)
      - not logged
    * - Decap fill
-     - 271,319
-     - 79,971.5
+     - 271,877
+     - 80,231.0
      - ``FILLER_*`` on a DECAP master, filler_placement (final)
      - not logged
    * - Filler cells
-     - 52,776
-     - 1,242.2
+     - 50,201
+     - 1,170.6
      - ``FILLER_*`` on a FILLER master, filler_placement (final)
      - not logged
 
@@ -150,22 +155,22 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - slow and fast
      - ``cts_repair.log``
-     - 6,020
-     - 6,401
+     - 6,004
+     - 6,374
      - none
    * - mode hold
      - shift
      - slow and fast
      - ``hold_shift.log``
      - 95
-     - 335
+     - 332
      - none
    * - mode hold
      - capture
      - slow and fast
      - ``hold_capture.log``
-     - 20
-     - 20
+     - 2,055
+     - 2,540
      - none
    * - mode hold
      - func
@@ -178,30 +183,30 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - slow
      - ``5_eco_func_slow.log``
-     - 144
-     - 144
+     - 0
+     - 0
      - none
    * - first ECO round
      - func
      - fast
      - ``5_eco_func_fast.log``
-     - 1,943
-     - 2,205
-     - 2 restarts, at least 2,009 buffers before them
+     - 120
+     - 101
+     - 1 restart, at least 18 buffers before it
    * - first ECO round
      - shift
      - fast
      - ``5_eco_shift_fast.log``
-     - 21
-     - 2
-     - 2 restarts, at least 19 buffers before them
+     - 9
+     - 4
+     - none
    * - first ECO round
      - capture
      - fast
      - ``5_eco_capture_fast.log``
-     - 693
-     - 369
-     - 1 restart, at least 318 buffers before it
+     - 12
+     - 9
+     - none
    * - first ECO round
      - func
      - slow
@@ -220,30 +225,30 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - fast
      - ``5_eco_last_func_fast.log``
-     - 49
-     - 36
+     - 26
+     - 23
      - none
    * - last ECO round
      - shift
      - fast
      - ``5_eco_last_shift_fast.log``
-     - 6
-     - 1
+     - 2
+     - 0
      - none
    * - last ECO round
      - capture
      - fast
      - ``5_eco_last_edits.log``
-     - 124
-     - 117
+     - 2
+     - 0
      - none
    * - All stages
      -
      -
      -
      -
-     - 9,630
-     - at least 11,976 in all
+     - 9,383
+     - at least 9,401 in all
 
 .. list-table::
    :header-rows: 1
@@ -253,16 +258,16 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - RSZ-0032
      - With the restarts
    * - func
-     - 8,786
-     - 10,795
+     - 6,498
+     - 6,516
    * - shift
-     - 338
-     - 357
+     - 336
+     - 336
    * - capture
-     - 506
-     - 824
+     - 2,549
+     - 2,549
 
-The final layout holds 12,029 ``hold*`` cells, 2,399 more than the sum of the RSZ-0032 lines and 53 more than the lower bound from the tables. Setup repair removed 0 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
+The final layout holds 9,404 ``hold*`` cells, 21 more than the sum of the RSZ-0032 lines and 3 more than the lower bound from the tables. Setup repair removed 8 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
 
 Cells changed in place
 ======================
@@ -280,10 +285,10 @@ These keep their names and add no cells.
      - 1,750
      - final rows of the repair_design tables (RSZ-0039)
    * - Resized or moved to a faster flavour by setup repair
-     - 18
+     - 6
      - final rows of the setup repair tables in 6 logs
    * - Buffers of any kind removed by setup repair
-     - 0
+     - 8
      - final rows of the setup repair tables (RSZ-0059)
    * - Resized by hold repair
      - 0
@@ -292,8 +297,8 @@ These keep their names and add no cells.
      - 1
      - ``5_eco_last_func_slow.log``
    * - Clock buffers over late port registers made SLVT (ECO)
-     - 11
+     - 0
      - ``5_eco_last_func_slow.log``
    * - Buffers on setup paths made SLVT after the last route
-     - 9
+     - 0
      - ``swap.log``

@@ -11,51 +11,45 @@ with staggered shift phases and a march BIST.
 
 ![Routed top](doc/images/fxm_top_routed.png)
 
-The routed top of run M6, 243 x 1,028 um, with the eight partitions merged from their GDS
+The routed top of run M9, 243 x 1,028 um, with the eight partitions merged from their GDS
 (`make top-image`). Pictures of the partition are in [doc/images](doc/images) and
 [runs/partition_place.rst](runs/partition_place.rst).
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit 2db12cb as built by run M6, `make signoff` on a clean clone of that commit
-with an empty build folder and nothing done by hand ([runs/make_signoff.rst](runs/make_signoff.rst)),
-recorded in [runs/release_1.0.rst](runs/release_1.0.rst) with the hand-off views' manifest
+Release 1.1 is commit 9a849ee as built by run M9, `make signoff` on a clean clone of that commit
+with an empty build folder and nothing done by hand, from 15:39 to 19:53 UTC on 2026-12-23
+([runs/make_signoff.rst](runs/make_signoff.rst)), recorded in
+[runs/release_1.1.rst](runs/release_1.1.rst) with the hand-off views' manifest
 ([runs/views_manifest.rst](runs/views_manifest.rst)). The design is **not signed off**: the
-top still has a real routing fault.
+top has one real routing marker.
 
 - `fxm_partition`: **SIGNOFF PASS** in `make signoff` (27 groups) and with `--release`
   (28 groups). Setup +6.4 ps (func, SS), hold +0.8 ps (shift, FF), 34.74 mW, die 19,276.6 um2.
-- `fxm_top`: SIGNOFF OPEN in `make signoff` (25 groups pass, open routing and drc) and
-  SIGNOFF FAIL with `--release` (26 pass). Every mode and corner meets timing (setup +11.7 ps at
-  func SS, hold +3.4 ps at FF), and drop, power, LVS, clocks and electrical pass. Routing fails
-  on three markers on layer M5 between `hop_addr[33]`, `hop_addr[37]` and a VDD strap, which
-  detailed routing left and no ECO round touched. The DRC shows the same fault as two M5.S.2
-  markers, beside the 9,422 M4.W.3 markers on the SRAM pins of the 'tool:' row.
-- Own checks: 15 of 18 pass. Flat timing fails in one of nine runs (-2.7 ps setup in func at SS,
-  `cli6_valid` into `u_part6`'s client data clock gate). The shift skew between a partition's
-  `clk` and `clk_ring` ports reaches 153.7 ps at SS against the 100 ps that the partition's
-  shift constraints take. The top's negative cases fail with it.
-- `make signoff` exited with status 2 on those three own checks.
+- `fxm_top`: SIGNOFF FAIL in `make signoff` (25 groups pass, failed drc, open routing) and
+  with `--release` (26 pass, failed routing and drc). Every mode and corner meets timing
+  (setup +41.4 ps at func SS, hold +9.9 ps at FF), and drop, power, LVS, clocks, electrical
+  and the gate-level simulation of the final netlist pass. Routing is open on one M2 spacing
+  marker of the ring reset net against `u_part3`'s east edge at (183.445, 443.961) um, which
+  detailed routing left and no ECO round touches. The drc item failed on the pending row of
+  M6's two M5.S.2 markers, which M9 no longer has (the row is now removed), beside the 9,422
+  M4.W.3 markers on the SRAM pins of the 'tool:' row.
+- Own checks: 18 of 18 pass. Flat timing passes all nine runs (func SS +33.7 ps), and the shift
+  skew between a partition's `clk` and `clk_ring` ports is at most 47.6 ps at SS against the
+  100 ps that the partition's shift constraints take.
+- `make signoff` exited with status 2 on the top's verdict alone.
 
-The cause of the routing fault lies in the top's grid: a VDD strap on M5 in the channel above
-`u_part3` stands over the partition's north-edge pins of the two nets (28 of the 1,024
-partition M5 pins had a strap beside them). Routing the two nets again on a copy of M6's build
-(run S2) left two of the markers. Since the release, the grid stage cuts the straps out over
-those pins and checks that none is left, and the swap stage takes the paths into partition pins
-to 25 ps, with which flat timing on a copy of M6's build passed all nine runs (S2, func SS
-+10.1 ps). Both changes need a clean build to count.
-
-Two clean builds followed. M7 (commit 1480164) was stopped in the top's detailed routing for
-M8 (commit d5121c5), whose top tree takes each pair's shift phase to the ring mux through a
-replica of the test mux and gives each pair trunk a column and an M5 spacing rule of its own,
-against the coupling between trunks that caused M6's shift skew. M8's partition passed
-sign-off (28 checks with `--release`) and its top routed with no violation and a shift skew of
-at most 50.1 ps, but the top's own trunks, still coupled, then came about 150 ps late against
-the partitions' pins, hold repair doubled, and the first ECO route kept 8 markers and stopped
-the build. With every trunk isolated (commit 1a21d08), scratch run S4 on M8's build routed
-both ECO rounds clean with 532 hold buffers and passed the shift skew check (67.2 ps), while
-flat timing read -12.5 ps in func at SS into `scan_tail[14]` and detailed routing left one M2
-spacing marker. Details are in [runs/make_signoff.rst](runs/make_signoff.rst).
+Since release 1.0 (commit 2db12cb, run M6, [runs/release_1.0.rst](runs/release_1.0.rst)) the
+top's grid cuts the M5 straps out beside the partitions' pins, which cleared M6's three M5
+markers; the top's tree gives each pair's ring mux its shift phase through a replica of the
+pair's test mux and puts every trunk on a column and an M5 spacing rule of its own, which took
+the shift skew from 153.7 ps to 47.6 ps; and the through-chains' tail registers take five
+delay buffers ahead of their taps, so that they are clocked with the top's registers, which
+closed the half-cycle path from `u_part7`'s end latches that scratch run S4 missed by 12.5 ps.
+The remaining routing marker is a jog on M2 beside the partition's edge. Blockage strips on M2
+and M3 around the partitions made routing worse on a copy of M9's build (S6, 14 violations at
+east-edge M4 pins that could no longer drop to M3), so global routing now blocks M2 alone
+beside them, which still needs a routed test and a clean build.
 
 ## RTL freeze
 
@@ -68,35 +62,35 @@ specification's floorplan section.
 
 ## Targets and results
 
-Figures are from run M6 (commit 2db12cb) unless the row names another run.
+Figures are from run M9 (commit 9a849ee) unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s (bench `test=workload`, RTL and both levels' final netlists) | M6 sign-off bench and gatesim |
-| Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles, RTL and final netlists | M6 sign-off bench and gatesim |
-| Partition lane register to top output | at most 4 cycles | 4 cycles on every lane, RTL and final netlists (`FIGURE lane_to_output_cycles`, `make check-bist-netlist`) | M6 |
-| Strobe register to marker register | exactly 2 cycles | 2 cycles to all eight marker registers on the final netlist (`make check-strobe`) | M6 |
-| Shift skew between a partition's `clk` and `clk_ring` | at most 100 ps, as the partition's constraints take | 153.7 ps at SS (`u_part2`), 7 of 24 partition and corner pairs over the limit (`make check-shift-skew`, final layout; pending `shift_skew`); 67.2 ps, every pair passing, on scratch run S4 with the tree change | M6, S4 |
-| Partition die area | at most 19,280 um2 (frozen outline) | 19,276.6 um2 | M6 |
-| Top die area | at most 251,420 um2 | 250,211 um2 | M6 |
-| Partition timing, every mode and corner | not negative | setup +6.4 ps (func SS, `cli_ready` from `rst_n`), hold +0.8 ps (shift FF, `scan_en` into a ring-node synchronizer's SE) | M6 |
-| Top timing, every mode and corner | not negative | setup +11.7 ps (func SS), hold +3.4 ps (FF, every mode) | M6 |
-| Flat timing across the hierarchy, 9 runs | not negative | 8 of 9 runs pass; func SS -2.7 ps setup at `u_part6`'s client data clock gate; every `scan_en_int` path met (pending `flat_timing`) | M6 |
-| SLVT share of cells | at most 32% | partition 25.28% of 33,337 cells, top 14.63% of 44,406 (`make check-slvt`) | M6 |
-| Partition size | about 26,000 cells | 29,150 synthesized, 33,337 placed and routed | M6 |
-| Top's own size | about 19,000 cells | 22,228 synthesized leaf cells, 44,406 in the final layout with 12,029 hold buffers ([runs/top_added_cells.rst](runs/top_added_cells.rst)) | M6 |
-| Static IR drop | 3% at 1.25 times power; partition share 0.4% and top 2.0% at the workload's power | both levels at 1.25 times: func 1.30% VDD, 1.68% VSS; shift 0.36% VDD, 0.50% VSS; partition func 0.198% and 0.251%, top func 0.841% and 1.093% (`make check-ir` PASS, [runs/ir_modes.rst](runs/ir_modes.rst)) | M6 |
-| Scan chains | 16 per partition, 24 at the top | 16 chains of 275 and 276 flops per partition and all 24 top chains shifted with load, capture and unload bursts on the final netlists, read from [runs/scan_description.json](runs/scan_description.json) (`make check-scan-partition`, `make check-scan-top`) | M6 |
-| BIST | every bank, all eight partitions | clean on the final netlists of both levels, and a stuck cell in each of the four banks reported on its own bank (`make check-bist-netlist`) | M6 |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN (routing, drc) in `make signoff`, SIGNOFF FAIL with `--release` | M6 |
+| Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s (bench `test=workload`, RTL and both levels' final netlists) | M9 sign-off bench and gatesim |
+| Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles, RTL and final netlists | M9 sign-off bench and gatesim |
+| Partition lane register to top output | at most 4 cycles | 4 cycles on every lane, RTL and final netlists (`FIGURE lane_to_output_cycles`, `make check-bist-netlist`) | M9 |
+| Strobe register to marker register | exactly 2 cycles | 2 cycles to all eight marker registers on the final netlist (`make check-strobe`) | M9 |
+| Shift skew between a partition's `clk` and `clk_ring` | at most 100 ps, as the partition's constraints take | at most 47.6 ps at SS (`u_part2`), all 24 partition and corner pairs passing (`make check-shift-skew`, final layout); 153.7 ps in M6 before the tree change | M9 |
+| Partition die area | at most 19,280 um2 (frozen outline) | 19,276.6 um2 | M9 |
+| Top die area | at most 251,420 um2 | 250,211 um2 | M9 |
+| Partition timing, every mode and corner | not negative | setup +6.4 ps (func SS, `cli_ready` from `rst_n`), hold +0.8 ps (shift FF, `scan_en` into a ring-node synchronizer's SE) | M9 |
+| Top timing, every mode and corner | not negative | setup +41.4 ps (func SS), hold +9.9 ps (FF, every mode) | M9 |
+| Flat timing across the hierarchy, 9 runs | not negative | 9 of 9 runs pass; worst setup +33.7 ps (func SS), worst hold +7.4 ps (capture FF); every `scan_en_int` path met | M9 |
+| SLVT share of cells | at most 32% | partition 25.28% of 33,337 cells, top 15.48% of 41,783 (`make check-slvt`) | M9 |
+| Partition size | about 26,000 cells | 29,150 synthesized, 33,337 placed and routed | M9 |
+| Top's own size | about 19,000 cells | 22,229 synthesized leaf cells, 41,783 in the final layout with 9,404 hold buffers ([runs/top_added_cells.rst](runs/top_added_cells.rst)) | M9 |
+| Static IR drop | 3% at 1.25 times power; partition share 0.4% and top 2.0% at the workload's power | both levels at 1.25 times: func 1.29% VDD, 1.68% VSS; shift 0.29% VDD, 0.33% VSS; partition func 0.198% and 0.251%, top func 0.838% and 1.093% (`make check-ir` PASS, [runs/ir_modes.rst](runs/ir_modes.rst)) | M9 |
+| Scan chains | 16 per partition, 24 at the top | 16 chains of 275 and 276 flops per partition and all 24 top chains shifted with load, capture and unload bursts on the final netlists, read from [runs/scan_description.json](runs/scan_description.json) (`make check-scan-partition`, `make check-scan-top`) | M9 |
+| BIST | every bank, all eight partitions | clean on the final netlists of both levels, and a stuck cell in each of the four banks reported on its own bank (`make check-bist-netlist`) | M9 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL (drc, on a stale pending row; routing open on one marker) in `make signoff`, SIGNOFF FAIL with `--release` (routing, drc) | M9 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout
 of a848318 with an empty home folder in 6.6 minutes on the 15 cores, and on ac65cbe in 35 minutes
 on four cores beside M6's run. The bench's coverage is 99.71% of lines and 99.01% of branches at the
-top (M6). The partition's mutant draw catches 28 of 30 over all modules and 18 of 20 in control logic
-with the bench of run B4, and the top's 29 of 30 and 18 of 20 with the bench of run B5, whose
-shift run checks the lane ports during shift. The seven survivors are listed with their reasons in
-[runs/bench_mutants.rst](runs/bench_mutants.rst); M6's draws ran on the bench before B4.
+top (M9). In M9's sign-off, on the current bench, whose shift run checks the lane ports during
+shift, the partition's mutant draw catches 28 of 30 over all modules and 18 of 20 in control
+logic, and the top's 29 of 30 and 18 of 20. The seven survivors are listed with their reasons in
+[runs/bench_mutants.rst](runs/bench_mutants.rst).
 Every miss that is known stands in `signoff/pending` with its figure.
 
 ## What is needed
@@ -113,7 +107,7 @@ make test                                   # own checks: X check, test clocks, 
 signoff run signoff/fxm_top.toml --only lock,design,bench --out build/signoff_bench
 make partition-views NUM_CORES=12           # partition from RTL to GDS and hand-off views
 make top-final                              # top from RTL to GDS and hand-off views
-make signoff NUM_CORES=12 RUN_NAME=M6 SIGNOFF_RECORD=--record   # the release run: both levels, every sign-off run and own check
+make signoff NUM_CORES=12 RUN_NAME=M9 SIGNOFF_RECORD=--record   # the release run: both levels, every sign-off run and own check
 .ci/run                                     # what CI runs on every landing
 ```
 
@@ -128,8 +122,8 @@ the IR budget per mode, the top's M4.W.3 markers on the SRAM pins and the negati
 each. The command's DRC item of the top stays open as a `tool:` row in `signoff/pending`,
 because at the top it counts markers on the SRAMs' own M4 pins nested in the partition's GDS,
 and `make check-drc-sram-pins` stands in for it. `make signoff` ran to its end from a clean
-checkout on the changed RTL in 4 hours 14 minutes (run M6) and exited with status 2 on flat
-timing, the shift skew and the top's negative cases.
+checkout in 4 hours 13 minutes (run M9), with every own check passing, and exited with status 2
+on the top's verdict.
 
 ## Repository
 

@@ -409,11 +409,10 @@ and ``fxm_top:drc:rule/M5.S.2``; its figures are in every row below.
    * - ``fxm_top:routing``
      - Detailed routing left one M2 spacing marker of the ring reset net of ``u_part0`` to
        ``u_part3``, a jog between M3 tracks beside ``u_part3``'s east edge, which no ECO round
-       touches. Blockage strips on M2 and M3 beside the partitions made routing worse (run
-       S6); global routing now blocks M2 alone there, which needs a routed test and a new
-       build.
+       touches. Blockage strips on M2 and M3, or on M2 alone, beside the partitions made
+       routing worse (runs S6, S7); the fix is still to be found.
      - 1 Metal Spacing at (183.445, 443.961) um
-     - M9, S6
+     - M9, S6, S7
    * - ``fxm_top:drc:rule/M4.W.3``
      - A 'tool:' row. The sign-off DRC of the top counts M4.W.3 markers on the SRAMs' own M4
        pins nested in the partition, and ``make check-drc-sram-pins`` stands in for it.

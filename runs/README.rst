@@ -570,6 +570,16 @@ run used.
      - 14 after detailed routing
      - n/a
      - `make_signoff`_
+   * - S7
+     - top (scratch)
+     - M9's database from global route with a 0.3 um blockage strip on M2 (and M6) around each partition: detailed routing ended with 4 M4 spacings of three east-edge lane nets, against M9's one
+     - +19.5 (global route)
+     - n/a
+     - -0.9 (global route)
+     - 0
+     - 4 after detailed routing
+     - n/a
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -1007,9 +1007,9 @@ It is the marker that S4's detailed routing left too, at the same place. ``net39
 ring reset net of ``u_part0`` to ``u_part3``, driven from the channel above ``u_part3``. It
 runs down the partitions' east edges on M3 tracks 27 nm from them and jogs between two tracks
 on M2 at 443.961 um, and the via enclosure of that jog stands 13 nm from ``u_part3``'s M2
-obstruction. No ECO round changes the net, so no ECO route touches it. Scratch run S6 below tried
-blockage strips on M2 and M3 and made routing worse; global routing now puts the 0.3 um
-blockage strip around each partition that M6 already has on M2 alone, which needs a test.
+obstruction. No ECO round changes the net, so no ECO route touches it. Scratch runs S6 and S7 below
+tried blockage strips on M2 and M3, and on M2 alone, beside the partitions; both made routing
+worse, and global routing keeps the strip on M6 only, as in M9.
 
 Every own check passed. Flat timing passed all nine runs, with func at SS at +33.7 ps, against
 -12.5 ps on S4; ``scan_tail[14]`` is not among the 30 worst paths of that run. Every
@@ -1086,6 +1086,17 @@ at its thirteenth pass. All 14 are on two lane nets, ``part_data[143]`` at ``u_p
 ``part_data[648]`` at ``u_part3``, at their M4 pins on the east edge: shorts against the M6
 strip and M4, M5 and M6 spacings to the partitions' obstructions. With M3 blocked beside the
 edge, an M4 pin there can no longer drop to M3, and the router climbed to M6 instead. The M3
-strips are taken out again; the M2 strip, which the east-edge pins do not need, stays. A
-routed test of the M2 strip alone was started on the same database and had not ended when
-this record was written.
+strips are taken out again.
+
+Scratch run S7: a blockage strip on M2 alone
+============================================
+
+S7 ran the same two stages of commit b12a6f4, with the strips on M2 and M6, on the same copy
+of M9's database. Global routing had no overflow, with setup +19.5 ps and hold -0.9 ps.
+Detailed routing went 12,277 -> 1,634 -> 921 -> 61 -> 10 -> 5 violations, kept 5 to its 17th
+pass and ended its 20th with 4, against M9's one: three M4 Metal Spacing markers and one M4
+end-of-line spacing of the lane nets ``part_data[132]``, ``part_data[143]`` (``u_part0``) and
+``part_data[761]`` (``u_part3``) against the partitions' obstructions, at their east edges
+(183.438 um). The router's access to the east-edge M4 pins depends on the lower layers beside
+the edge, so the strips come out again, and global routing has M9's M6 strip alone. The
+``net3918`` marker stays open and needs another fix.

@@ -9,9 +9,9 @@ empty build folder, started at 15:39 UTC on 2026-12-23 with nothing done by hand
 changed in the top's grid (no M5 strap beside a partition pin), the top's tree (the replica of
 each pair's test mux on its ring mux, every trunk on its own column and M5 spacing rule, and
 delay buffers ahead of the tail registers' taps), the swap stage and ``test=shift``. The
-records of the release, the removal of the pending M5.S.2 row and an M2 blockage strip
-around each partition in global routing came in later commits and are not in the release
-build.
+records of the release and the removal of the pending M5.S.2 row came in later commits.
+Blockage strips on M2 and M3 in global routing were tried in later commits and taken out
+again (scratch runs S6 and S7).
 
 Release sign-off
 ================
@@ -115,9 +115,9 @@ Open
 
 Every open item stands in ``signoff/pending`` with its figure:
 
-- ``fxm_top:routing``: the one M2 marker of ``net3918`` at ``u_part3``'s east edge. Global
-  routing now keeps M2 off the partitions' edges, which needs a routed test and a new build
-  (strips on M3 as well made it worse, scratch run S6).
+- ``fxm_top:routing``: the one M2 marker of ``net3918`` at ``u_part3``'s east edge. Blockage
+  strips on M2 and M3, or on M2 alone, beside the partitions made routing worse (scratch runs
+  S6 and S7), and the marker needs another fix.
 - ``fxm_top:drc:rule/M4.W.3`` ('tool:'): 9,422 markers, every one on an SRAM M4 pin
   (``make check-drc-sram-pins``).
 - ``make_signoff``: M9 exited with status 2 on the top's verdict.

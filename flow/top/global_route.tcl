@@ -12,13 +12,12 @@ load_top 4_modes {slow fast}
 # The same net, ring_rst_n to u_part0 to u_part3, then ran on M3 tracks 27 nm
 # from their east edges and jogged between them on M2, and one jog's via
 # enclosure stood 13 nm from u_part3's M2 obstruction: the one marker that
-# detailed routing left in S4 and M9, which no ECO round touches. M2 takes the
-# same strips; no partition pin is on M2, and rows stop 1 um from each
-# partition. M3 does not: with M3 strips too (S6), the east-edge M4 pins could
-# not drop to M3 beside the edge, two lane nets climbed to M6 there instead,
-# and detailed routing kept 14 violations against the M6 strip.
+# detailed routing left in S4 and M9, which no ECO round touches. Strips on
+# M2 and M3 as well left 14 violations on two lane nets at their east-edge M4
+# pins (S6), and on M2 alone 4 on three (S7), against M9's one, so M6 keeps
+# the only strip and the marker stays open.
 set edge_keepout [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set edge_layers [lmap name {M2 M6} {[ord::get_db_tech] findLayer $name}]
+set edge_layers [lmap name {M6} {[ord::get_db_tech] findLayer $name}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]

@@ -48,8 +48,8 @@ delay buffers ahead of their taps, so that they are clocked with the top's regis
 closed the half-cycle path from `u_part7`'s end latches that scratch run S4 missed by 12.5 ps.
 The remaining routing marker is a jog on M2 beside the partition's edge. Blockage strips on M2
 and M3 around the partitions made routing worse on a copy of M9's build (S6, 14 violations at
-east-edge M4 pins that could no longer drop to M3), so global routing now blocks M2 alone
-beside them, which still needs a routed test and a clean build.
+east-edge M4 pins), and so did a strip on M2 alone (S7, 4), so the flow keeps M9's M6 strip
+only, and the marker needs another fix.
 
 ## RTL freeze
 

@@ -85,8 +85,8 @@ Figures are from run M9 (commit 9a849ee) unless the row names another run.
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL (drc, on a stale pending row; routing open on one marker) in `make signoff`, SIGNOFF FAIL with `--release` (routing, drc) | M9 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout
-of 9e54f7c with an empty home folder in 12.7 minutes on the 15 cores beside a 14-thread
-detailed routing run, and of a848318 in 6.6 minutes with the cores to itself. The bench's coverage is 99.71% of lines and 99.01% of branches at the
+of b214232 with an empty home folder in 9.3 minutes on the 15 cores, of 9e54f7c in 12.7 minutes
+beside a 14-thread detailed routing run, and of a848318 in 6.6 minutes. The bench's coverage is 99.71% of lines and 99.01% of branches at the
 top (M9). In M9's sign-off, on the current bench, whose shift run checks the lane ports during
 shift, the partition's mutant draw catches 28 of 30 over all modules and 18 of 20 in control
 logic, and the top's 29 of 30 and 18 of 20. The seven survivors are listed with their reasons in

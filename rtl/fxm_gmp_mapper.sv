@@ -13,6 +13,7 @@ module fxm_gmp_mapper
   input  logic               bist_clear,
   output logic               ready_next,
   output logic               client_run,
+  output logic               run_type,     // client type of the data path
   output logic               underflow,
 
   // FRAME BUILDER
@@ -77,6 +78,21 @@ module fxm_gmp_mapper
     end
   end
 
+  // CLIENT TYPE OF THE DATA PATH
+  // The transcoder, Cnom and the overhead's type bit take the type that the
+  // client started with, from its start until the frame of its last units
+  // has been sampled: units accepted after CLIENT_EN falls, and the frame in
+  // progress, keep their type when the write that stops the client changes
+  // CLIENT_TYPE. While the client is stopped and no frame runs, the type
+  // follows CLIENT_TYPE.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_type <= 1'b0;
+    end else if (~client_run & ~sample_run & ~frame_run) begin
+      run_type <= client_type;
+    end
+  end
+
   // BUFFER CLEAR
   // A frame that starts with the client stopped empties the buffer two edges after its frame_req,
   // late enough to catch the last unit accepted before the stop.
@@ -115,7 +131,7 @@ module fxm_gmp_mapper
     end
   end
 
-  assign base = client_type ? BASE_ODU : BASE_ETHERNET;
+  assign base = run_type ? BASE_ODU : BASE_ETHERNET;
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin

@@ -44,6 +44,7 @@ module fxm_partition
   // SETTINGS AND STATUS
   logic                 client_en;
   logic                 client_type;
+  logic                 run_type;
   logic [31:0]          gid;
   logic                 bist_start;
   logic [11:0]          status;
@@ -123,7 +124,7 @@ module fxm_partition
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .client_type (client_type),
+    .client_type (run_type),
     .rx_data     (rx_data),
     .rx_valid    (rx_valid),
     .unit        (unit),
@@ -165,6 +166,7 @@ module fxm_partition
     .bist_clear   (bist_clear),
     .ready_next   (ready_next),
     .client_run   (client_run),
+    .run_type     (run_type),
     .underflow    (underflow),
     .prefill_req  (prefill_req),
     .frame_req    (frame_req),
@@ -186,7 +188,7 @@ module fxm_partition
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .mf_strobe         (mf_strobe),
-    .client_type       (client_type),
+    .client_type       (run_type),
     .gid               (gid),
     .framing           (framing),
     .frame_req         (frame_req),

@@ -39,8 +39,24 @@ module fxm_ring_master
   logic       to_top;
 
   // Ready drops with the reset itself, so that no request is taken on the
-  // edge that begins a ring reset.
-  assign ring_ready = rst_n & ~busy;
+  // edge that begins a ring reset. After the reset it stays low for three
+  // edges, while the nodes' ring-side copies of status and Cm, which the
+  // reset clears, are filled again from the cores: a status synchronizer
+  // needs two edges, and a Cm crossing three, one more where its request
+  // meets an edge. The earliest request is then taken on the fourth edge.
+  logic [1:0] refill;
+  logic       refilled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill <= 2'd0;
+    end else if (!refilled) begin
+      refill <= refill + 2'd1;
+    end
+  end
+
+  assign refilled = (refill == 2'd3);
+  assign ring_ready = rst_n & refilled & ~busy;
   assign accept = ring_req & ring_ready;
   assign node = ring_addr[11:8];
   assign word_addr = ring_addr[7:0];

@@ -112,22 +112,44 @@ module fxm_ring_node (
   end
 
   // SETTINGS TO CORE
-  logic bist_request_core;
-  logic bist_request_seen;
+  // CLIENT_EN and CLIENT_TYPE cross through a synchronizer each, and two bits
+  // written on one clk_ring edge may resolve one clk edge apart. The pair is
+  // passed on only once both synchronized bits have held for two clk edges,
+  // so that the data path never sees a value that the register did not hold,
+  // at a start or a stop written with a new type.
+  logic       bist_request_core;
+  logic       bist_request_seen;
+  logic       client_en_core;
+  logic       client_type_core;
+  logic [1:0] ctrl_seen;
 
   fxm_sync u_client_en_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (ctrl_client_en),
-    .q     (client_en)
+    .q     (client_en_core)
   );
 
   fxm_sync u_client_type_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (ctrl_client_type),
-    .q     (client_type)
+    .q     (client_type_core)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_seen <= 2'b00;
+      client_en <= 1'b0;
+      client_type <= 1'b0;
+    end else begin
+      ctrl_seen <= {client_type_core, client_en_core};
+      if ({client_type_core, client_en_core} == ctrl_seen) begin
+        client_en <= ctrl_seen[0];
+        client_type <= ctrl_seen[1];
+      end
+    end
+  end
 
   // A start is a level held for one ring cycle, not a toggle, so that a reset of
   // either domain alone can never look like a start.
@@ -149,6 +171,16 @@ module fxm_ring_node (
     end
   end
 
+  // RING RESET ON CLK
+  logic        ring_rst_core_n;
+
+  fxm_sync u_gid_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_rst_core_n)
+  );
+
   // GID TO CORE
   // The copy is refreshed continuously by a request and acknowledge toggle
   // pair. The core side of the pair and the core's copy are cleared by the
@@ -157,7 +189,6 @@ module fxm_ring_node (
   // handshake: a core reset that cleared the acknowledgement while it was
   // crossing made the ring side toggle twice and left the copy at 0 until a
   // later crossing.
-  logic        gid_rst_n;
   logic        gid_request;
   logic        gid_request_core;
   logic        gid_ack;
@@ -179,22 +210,15 @@ module fxm_ring_node (
     end
   end
 
-  fxm_sync u_gid_reset_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (ring_rst_n),
-    .q     (gid_rst_n)
-  );
-
   fxm_sync u_gid_request_sync (
     .clk   (clk),
-    .rst_n (gid_rst_n),
+    .rst_n (ring_rst_core_n),
     .d     (gid_request),
     .q     (gid_request_core)
   );
 
   always_ff @(posedge clk) begin
-    if (!gid_rst_n) begin
+    if (!ring_rst_core_n) begin
       gid_ack <= 1'b0;
       gid <= 32'd0;
     end else if (gid_request_core != gid_ack) begin
@@ -211,6 +235,9 @@ module fxm_ring_node (
   );
 
   // STATUS TO RING
+  // The ring reset clears the ring-side copies of status and Cm. The ring
+  // master holds ring_ready low after the reset until both have been filled
+  // again from the core.
   for (genvar i = 0; i < 12; i++) begin : g_status_sync
     fxm_sync u_status_sync (
       .clk   (clk_ring),
@@ -221,22 +248,31 @@ module fxm_ring_node (
   end
 
   // CM TO RING
+  // The core reset clears the request, which the ring side may take as a
+  // toggle and answer. The acknowledgement's synchronizer is therefore cleared
+  // by the ring reset alone, and after a core reset the core side loads and
+  // toggles again only once the acknowledgement equals its request, so the
+  // held word never changes while the ring side may load it.
   logic        cm_request;
   logic        cm_request_ring;
   logic        cm_ack;
   logic        cm_ack_core;
+  logic        cm_load;
   logic [11:0] cm_hold;
 
+  assign cm_load = rst_n & ring_rst_core_n & (cm_request == cm_ack_core);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ring_rst_core_n) begin
       cm_request <= 1'b0;
-    end else if (cm_request == cm_ack_core) begin
+    end else if (cm_load) begin
       cm_request <= ~cm_request;
     end
   end
 
+  // No reset, so that the held word never changes under a capture.
   always_ff @(posedge clk) begin
-    if (rst_n && (cm_request == cm_ack_core)) begin
+    if (cm_load) begin
       cm_hold <= cm_last;
     end
   end
@@ -260,7 +296,7 @@ module fxm_ring_node (
 
   fxm_sync u_cm_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (ring_rst_core_n),
     .d     (cm_ack),
     .q     (cm_ack_core)
   );

@@ -35,8 +35,8 @@ set_clock_uncertainty -hold 108 -from [get_clocks clk_shift_ring] -to [get_clock
 # The top's scan_en_int changes on a falling edge of clk_test, while every
 # output clock stays low for the next test cycle, so the first phase edge
 # after a change comes at least one and a half test cycles (1,875 ps) later
-# (the clock bench's check scan_en_settle in make test-clocks). Against the
-# phase edge that follows a change, scan_en thus arrives at most 1,875 ps
-# less the top's share of 575 ps before it: 3,300 ps after the edge before.
-set_input_delay {*}$port_arrival -max 3300 [get_ports scan_en]
+# (the clock bench's check scan_en_settle in make test-clocks). With the top's
+# share of 700 ps, as in capture, scan_en arrives 1,175 ps before that edge:
+# 3,825 ps after the edge before.
+set_input_delay {*}$port_arrival -max 3825 [get_ports scan_en]
 set_input_delay {*}$port_arrival -min 0 [get_ports scan_en]

@@ -201,8 +201,33 @@ $(TOP_BUILD)/5_eco_last_edits.odb: $(TOP_BUILD)/eco/eco.spef $(call stamp,$(TOP_
 	rm -f $(TOP_BUILD)/eco/changed_5_eco_last_*.txt
 	$(call eco-sessions,$(TOP_ECO_LAST_SESSIONS),eco.spef)
 
-$(TOP_BUILD)/5_eco_last.odb: $(TOP_BUILD)/5_eco_last_edits.odb $(call stamp,$(TOP_ECO_ROUTE_SCRIPTS)) $(call stamp,$(TOP_COMMON))
-	$(call eco-route,5_eco_last_edits,changed_5_eco_last_*.txt,5_eco_last)
+$(TOP_BUILD)/5_eco_last_held.odb: $(TOP_BUILD)/5_eco_last_edits.odb $(call stamp,$(TOP_ECO_ROUTE_SCRIPTS)) $(call stamp,$(TOP_COMMON))
+	$(call eco-route,5_eco_last_edits,changed_5_eco_last_*.txt,5_eco_last_held)
+
+# LEFTOVER ROUND
+# The ECO routes touch only changed nets, so a violation that detailed routing
+# kept to its last pass stays. The nets of such violations are routed again
+# after the last ECO round, with every other net held and with strips of M2
+# blockage beside the partitions, which kept the ring reset net off the M2
+# obstruction at u_part3's east edge in S7 but cost lane nets their east-edge
+# pins when every net was routed under them. A round that does not end clean
+# is dropped, and the last ECO route's database goes on.
+$(TOP_BUILD)/5_eco_last.odb: $(TOP_BUILD)/5_eco_last_held.odb
+	if [ -f $(TOP_LOGS)/route_drc.rpt ]; then grep -o 'net:[^ ]*' $(TOP_LOGS)/route_drc.rpt || true; fi | \
+		cut -c5- | sort -u > $(TOP_BUILD)/eco/leftover.txt
+	if [ ! -s $(TOP_BUILD)/eco/leftover.txt ]; then \
+		cp $(TOP_BUILD)/5_eco_last_held.odb $@; \
+	elif ECO_EDGE_STRIPS=M2 ECO_FROM=5_eco_last_held ECO_NETS=leftover.txt ECO_TO=5_leftover_guides \
+			$(TOP_STAGE) flow/top/eco_guides.tcl > $(TOP_LOGS)/leftover_guides.log 2>&1 && \
+		ECO_EDGE_STRIPS=M2 ECO_FROM=5_leftover_guides ECO_TO=5_leftover ECO_LAST=1 \
+			$(TOP_ECO_ROUTE) > $(TOP_LOGS)/leftover_route.log 2>&1; then \
+		grep -h "^ECO route" $(TOP_LOGS)/leftover_guides.log $(TOP_LOGS)/leftover_route.log; \
+		cp $(TOP_BUILD)/5_leftover.odb $@; \
+	else \
+		tail -3 $(TOP_LOGS)/leftover_guides.log $(TOP_LOGS)/leftover_route.log; \
+		echo "LEFTOVER ROUND DROPPED: $$(wc -l < $(TOP_BUILD)/eco/leftover.txt) nets not routed clean"; \
+		cp $(TOP_BUILD)/5_eco_last_held.odb $@; \
+	fi
 
 # LAST SWAPS
 # Setup misses that the last route leaves are mended on its extracted wires by
@@ -254,21 +279,25 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(if $(TOP_PARTITION_GDS),$(T
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/gds.log
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, then the abstract, the
-# netlist, the parasitics and the constraints of every mode.
+# Each timing view, one for every mode and corner, is written in a session of
+# its own, then the abstract, the netlist, the parasitics and the constraints
+# of every mode.
 TOP_HANDOFF := $(TOP_BUILD)/views
+TOP_VIEW_MODES := func shift capture
 
 $(TOP_HANDOFF)/fxm_top.lef: $(TOP_BUILD)/6_final.gds $(call stamp,flow/top/views.tcl flow/top/mode_sdc.tcl flow/top/abstract.tcl) $(call stamp,$(TOP_COMMON))
 	mkdir -p $(TOP_HANDOFF)
-	for corner in slow typical fast; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_HANDOFF) $(TOP_STAGE) flow/top/views.tcl \
-			2>&1 | tee $(TOP_LOGS)/views_$$corner.log; \
+	for mode in $(TOP_VIEW_MODES); do \
+		for corner in slow typical fast; do \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(TOP_HANDOFF) $(TOP_STAGE) flow/top/views.tcl \
+				2>&1 | tee $(TOP_LOGS)/views_$${mode}_$$corner.log; \
+		done; \
 	done
 	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/fxm_top.gds
 	cp $(TOP_BUILD)/6_final.v $(TOP_HANDOFF)/fxm_top.v
 	cp $(TOP_BUILD)/6_final.spef $(TOP_HANDOFF)/fxm_top.spef
 	cp $(TOP_BUILD)/scan_chains.txt $(TOP_HANDOFF)/fxm_top_scan_chains.txt
-	for mode in func shift capture; do \
+	for mode in $(TOP_VIEW_MODES); do \
 		VIEW_MODE=$$mode VIEW_DIR=$(TOP_HANDOFF) $(TOP_STAGE) flow/top/mode_sdc.tcl \
 			2>&1 | tee $(TOP_LOGS)/sdc_$$mode.log; \
 	done

@@ -16,6 +16,14 @@ foreach file [glob $top_build/eco/$::env(ECO_NETS)] {
   close $channel
 }
 
+# EDGE STRIPS
+# The leftover round routes its nets with extra strips beside the partitions,
+# which the route session takes out again.
+if {[info exists ::env(ECO_EDGE_STRIPS)]} {
+  set strips [add_edge_strips $::env(ECO_EDGE_STRIPS)]
+  puts "ECO route: [llength $strips] edge strips on $::env(ECO_EDGE_STRIPS)"
+}
+
 # GLOBAL ROUTE
 # The global router takes a net as changed when one of its pins is connected
 # again, so every listed net loses its wires and one pin is connected anew.

@@ -61,6 +61,19 @@ foreach name $shorted {
 close $file
 puts "ECO route: $violations violations, [llength $shorted] nets to route again"
 
+# EDGE STRIPS REMOVED
+if {[info exists ::env(ECO_EDGE_STRIPS)]} {
+  set strip_layers [lmap name $::env(ECO_EDGE_STRIPS) {[ord::get_db_tech] findLayer $name}]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] in $strip_layers} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "ECO route: $removed edge strips on $::env(ECO_EDGE_STRIPS) taken out"
+}
+
 # HIDDEN WIRES AND HELD WIRING RETURNED
 check_hidden_wires $changed_nets $hidden
 return_held_wiring $held $hidden

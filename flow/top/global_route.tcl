@@ -15,30 +15,13 @@ load_top 4_modes {slow fast}
 # detailed routing left in S4 and M9, which no ECO round touches. Strips on
 # M2 and M3 as well left 14 violations on two lane nets at their east-edge M4
 # pins (S6), and on M2 alone 4 on three (S7), against M9's one, so M6 keeps
-# the only strip and the marker stays open.
-set edge_keepout [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set edge_layers [lmap name {M6} {[ord::get_db_tech] findLayer $name}]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach strip [list \
-      [list [expr {$x0 - $edge_keepout}] $y0 $x0 $y1] \
-      [list $x1 $y0 [expr {$x1 + $edge_keepout}] $y1] \
-      [list [expr {$x0 - $edge_keepout}] [expr {$y0 - $edge_keepout}] [expr {$x1 + $edge_keepout}] $y0] \
-      [list [expr {$x0 - $edge_keepout}] $y1 [expr {$x1 + $edge_keepout}] [expr {$y1 + $edge_keepout}]]] {
-    foreach layer $edge_layers {
-      odb::dbObstruction_create [ord::get_db_block] $layer {*}$strip
-    }
-  }
-}
+# the only strip here. The M2 strip is laid only in the leftover round after
+# the ECO (flow/top.mk), where every other net is held.
+source flow/top/global_route_layers.tcl
+add_edge_strips M6
 
 # GLOBAL ROUTE
 # Signals route on M2 to M7, clocks on M4 to M7 (see global_route_layers.tcl).
-source flow/top/global_route_layers.tcl
 set_global_route_layers
 pin_access
 global_route -congestion_iterations 50 -verbose \

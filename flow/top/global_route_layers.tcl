@@ -12,3 +12,30 @@ proc set_global_route_layers {} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set_global_routing_layer_adjustment M8 1.0
 }
+
+# Strips of blockage 0.3 um wide around each partition on the named layers.
+# Returns the obstructions, so that a round can take them out again.
+proc add_edge_strips {layer_names} {
+  set block [ord::get_db_block]
+  set keepout [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set layers [lmap name $layer_names {[ord::get_db_tech] findLayer $name}]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach strip [list \
+        [list [expr {$x0 - $keepout}] $y0 $x0 $y1] \
+        [list $x1 $y0 [expr {$x1 + $keepout}] $y1] \
+        [list [expr {$x0 - $keepout}] [expr {$y0 - $keepout}] [expr {$x1 + $keepout}] $y0] \
+        [list [expr {$x0 - $keepout}] $y1 [expr {$x1 + $keepout}] [expr {$y1 + $keepout}]]] {
+      foreach layer $layers {
+        lappend strips [odb::dbObstruction_create $block $layer {*}$strip]
+      }
+    }
+  }
+  return $strips
+}

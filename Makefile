@@ -240,6 +240,12 @@ endif
 # go into the manifest that make views wrote.
 VIEW_TIMING_BUILD ?= build/tests/view_timing
 
+# The top has a Liberty view for each mode, the partition one for them all.
+VIEW_MODE_LEVELS := fxm_top
+
+# $(call view-liberty,LEVEL,MODE,CORNER)
+view-liberty = $(1)$(if $(filter $(1),$(VIEW_MODE_LEVELS)),_$(2))_$(3).lib
+
 # $(call view-timing,LEVEL)
 define view-timing
 	rm -rf $(VIEW_TIMING_BUILD)/$(1)
@@ -248,6 +254,7 @@ define view-timing
 	for mode in $(HANDOFF_MODES); do \
 		for corner in SS TT FF; do \
 			VIEW_TIMING_CELL=$(1) VIEW_TIMING_DIR=$(HANDOFF)/$(1) VIEW_TIMING_BUILD=$(VIEW_TIMING_BUILD)/$(1) \
+				VIEW_TIMING_LIBERTY=$(call view-liberty,$(1),$${mode},$${corner}) \
 				VIEW_TIMING_MODE=$$mode VIEW_TIMING_CORNER=$$corner $(OPENROAD) tests/view_timing.tcl \
 				> $(VIEW_TIMING_BUILD)/$(1)/$${mode}_$$corner.log 2>&1 || status=1; \
 			grep "VIEW $(1)" $(VIEW_TIMING_BUILD)/$(1)/$${mode}_$$corner.log || \
@@ -265,28 +272,49 @@ check-top-views:
 check-partition-views:
 	$(call view-timing,fxm_partition)
 
-# The view timing must stop on a Liberty view cut short and on an abstract
-# with one pin renamed.
+# The view timing must stop on a Liberty view cut short, on an abstract with
+# one pin renamed, and on the top's functional view alone, as the release
+# before the views of each mode wrote it, checked in shift and capture.
 VIEW_FAULT_LEVEL ?= fxm_top
 VIEW_FAULT_BUILD := $(VIEW_TIMING_BUILD)/fault
-VIEW_FAULT_FILES := $(addprefix $(HANDOFF)/$(VIEW_FAULT_LEVEL)/$(VIEW_FAULT_LEVEL),.lef _SS.lib _func.sdc)
+VIEW_FAULT_LIBERTY := $(call view-liberty,$(VIEW_FAULT_LEVEL),func,SS)
+VIEW_FAULT_FILES := $(addprefix $(HANDOFF)/$(VIEW_FAULT_LEVEL)/,$(VIEW_FAULT_LEVEL).lef $(VIEW_FAULT_LIBERTY) $(VIEW_FAULT_LEVEL)_func.sdc)
+VIEW_FAULT_FUNCTIONAL := $(VIEW_FAULT_BUILD)/functional
 
 check-view-timing-fault:
 	rm -rf $(VIEW_FAULT_BUILD)
-	mkdir -p $(VIEW_FAULT_BUILD)/cut $(VIEW_FAULT_BUILD)/renamed
+	mkdir -p $(VIEW_FAULT_BUILD)/cut $(VIEW_FAULT_BUILD)/renamed $(VIEW_FAULT_FUNCTIONAL)
 	cp $(VIEW_FAULT_FILES) $(VIEW_FAULT_BUILD)/cut/
 	cp $(VIEW_FAULT_FILES) $(VIEW_FAULT_BUILD)/renamed/
-	head -c 20000 $(HANDOFF)/$(VIEW_FAULT_LEVEL)/$(VIEW_FAULT_LEVEL)_SS.lib > $(VIEW_FAULT_BUILD)/cut/$(VIEW_FAULT_LEVEL)_SS.lib
+	head -c 20000 $(HANDOFF)/$(VIEW_FAULT_LEVEL)/$(VIEW_FAULT_LIBERTY) > $(VIEW_FAULT_BUILD)/cut/$(VIEW_FAULT_LIBERTY)
 	sed -i 's/^\( *\)\(PIN\|END\) scan_out\[3\]$$/\1\2 scan_spare[3]/' $(VIEW_FAULT_BUILD)/renamed/$(VIEW_FAULT_LEVEL).lef
+	cp $(addprefix $(HANDOFF)/fxm_top/,fxm_top.lef fxm_top_shift.sdc fxm_top_capture.sdc) $(VIEW_FAULT_FUNCTIONAL)/
+	for mode in shift capture; do \
+		sed "1s/(fxm_top_func_SS)/(fxm_top_$${mode}_SS)/" $(HANDOFF)/fxm_top/fxm_top_func_SS.lib \
+			> $(VIEW_FAULT_FUNCTIONAL)/fxm_top_$${mode}_SS.lib; \
+	done
 	@for fault in cut renamed; do \
-		if VIEW_TIMING_CELL=$(VIEW_FAULT_LEVEL) VIEW_TIMING_DIR=$(VIEW_FAULT_BUILD)/$$fault VIEW_TIMING_BUILD=$(VIEW_FAULT_BUILD)/$$fault \
+		if VIEW_TIMING_CELL=$(VIEW_FAULT_LEVEL) VIEW_TIMING_LIBERTY=$(VIEW_FAULT_LIBERTY) \
+			VIEW_TIMING_DIR=$(VIEW_FAULT_BUILD)/$$fault VIEW_TIMING_BUILD=$(VIEW_FAULT_BUILD)/$$fault \
 			VIEW_TIMING_MODE=func VIEW_TIMING_CORNER=SS $(OPENROAD) tests/view_timing.tcl > $(VIEW_FAULT_BUILD)/$$fault.log 2>&1; then \
 			echo "check-view-timing-fault: the view timing passed the $$fault view"; exit 1; \
 		fi; \
 	done
-	grep "ERROR STA-[0-9]*\] .*_SS.lib" $(VIEW_FAULT_BUILD)/cut.log
+	@for mode in shift capture; do \
+		if VIEW_TIMING_CELL=fxm_top VIEW_TIMING_LIBERTY=fxm_top_$${mode}_SS.lib \
+			VIEW_TIMING_DIR=$(VIEW_FAULT_FUNCTIONAL) VIEW_TIMING_BUILD=$(VIEW_FAULT_FUNCTIONAL) \
+			VIEW_TIMING_MODE=$$mode VIEW_TIMING_CORNER=SS $(OPENROAD) tests/view_timing.tcl \
+			> $(VIEW_FAULT_BUILD)/functional_$$mode.log 2>&1; then \
+			echo "check-view-timing-fault: the view timing passed the functional view in $$mode"; exit 1; \
+		fi; \
+	done
+	grep "ERROR STA-[0-9]*\] .*$(VIEW_FAULT_LIBERTY)" $(VIEW_FAULT_BUILD)/cut.log
 	grep "scan_out\[3\] has no pin in the abstract" $(VIEW_FAULT_BUILD)/renamed.log
-	@echo "check-view-timing-fault: both faulty views were refused"
+	for mode in shift capture; do \
+		grep "VIEW fxm_top $$mode SS \(untimed\|budgets on\)" $(VIEW_FAULT_BUILD)/functional_$$mode.log; \
+		grep "FAIL: [0-9]* ports with a budget end no path in the model" $(VIEW_FAULT_BUILD)/functional_$$mode.log; \
+	done
+	@echo "check-view-timing-fault: the cut, renamed and functional-only views were refused"
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS and views, then the sign-off command runs on
@@ -307,7 +335,7 @@ SIGNOFF_CONFIGS ?= signoff/fxm_partition.toml signoff/fxm_top.toml
 OWN_CHECKS ?= test partition-check top-check check-scan-partition check-scan-top check-flat-timing \
 	check-slvt check-strobe check-negative-netlist check-negative-top check-ir check-ir-fault \
 	check-drc-sram-pins check-drc-sram-pins-fault check-shift-skew check-partition-views check-top-views \
-	check-bist-netlist
+	check-view-timing-fault check-bist-netlist
 # The power and drop runs (three at a time, three jobs each: the partition's
 # modes side by side, then the top's) go beside the own checks; only the IR
 # checks, which read their reports, wait for them.

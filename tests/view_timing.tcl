@@ -5,10 +5,11 @@ set view_dir $::env(VIEW_TIMING_DIR)
 set work_dir $::env(VIEW_TIMING_BUILD)
 set mode $::env(VIEW_TIMING_MODE)
 set corner $::env(VIEW_TIMING_CORNER)
+set liberty $::env(VIEW_TIMING_LIBERTY)
 set label "VIEW $cell_name $mode $corner"
 
 # VIEWS
-foreach name [list $cell_name.lef ${cell_name}_$corner.lib ${cell_name}_$mode.sdc] {
+foreach name [list $cell_name.lef $liberty ${cell_name}_$mode.sdc] {
   set path $view_dir/$name
   if {![file readable $path] || [file size $path] == 0} {
     error "$label FAIL: $path is missing, empty or unreadable"
@@ -17,11 +18,12 @@ foreach name [list $cell_name.lef ${cell_name}_$corner.lib ${cell_name}_$mode.sd
 suppress_message STA 1212
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $view_dir/$cell_name.lef
-read_liberty $view_dir/${cell_name}_$corner.lib
+read_liberty $view_dir/$liberty
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-set cell [get_lib_cells -quiet ${cell_name}_$corner/$cell_name]
+set library [file rootname $liberty]
+set cell [get_lib_cells -quiet $library/$cell_name]
 if {$cell eq ""} {
-  error "$label FAIL: ${cell_name}_$corner.lib holds no cell $cell_name in a library ${cell_name}_$corner"
+  error "$label FAIL: $liberty holds no cell $cell_name in a library $library"
 }
 
 # WRAPPER
@@ -99,16 +101,23 @@ puts "$label pins: [dict size $model_pins] in the Liberty view, all in the abstr
 # CONSTRAINTS
 # The level's hand-off constraints of the mode are read in two parts, its
 # clocks first, then the rest, once the model's insertion delay of each clock
-# is known. Commands on inner pins, cells and nets, and on clocks generated
-# at inner pins, have nothing to act on in the wrapper and are counted
-# instead. The derates are left out too, because write_timing_model writes
-# nominal arcs and a derate would scale each arc as one cell.
+# is known. A clock generated at an inner pin from a port is moved to the
+# model's pin of that port, where the level's views hang its arcs. Other
+# commands on inner pins, cells and nets, and on clocks generated from inner
+# pins, have nothing to act on in the wrapper and are counted instead. The
+# derates are left out too, because write_timing_model writes nominal arcs and
+# a derate would scale each arc as one cell.
 set handle [open $view_dir/${cell_name}_$mode.sdc]
 set text [string map [list "\\\n" " "] [read $handle]]
 close $handle
 set clock_lines {}
 set budget_lines {}
 set hidden_clocks {}
+set pin_clocks {}
+set budgeted {}
+set budget_clocks {}
+set held {}
+set false_ports {}
 set dropped {}
 foreach line [split $text \n] {
   set line [string trim $line]
@@ -116,17 +125,56 @@ foreach line [split $text \n] {
     continue
   }
   regexp {^(\S+)} $line -> command
+
+  # Budgets, held ports and false paths
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*get_ports \{([^\}]+)\}\]$} $line \
+         -> direction clock port]} {
+    dict set budgeted $port $direction
+    dict lappend budget_clocks $port $clock
+  }
+  if {$command eq "set_case_analysis"} {
+    foreach {- port} [regexp -all -inline {get_ports \{([^\}]+)\}\]} $line] {
+      dict set held $port 1
+    }
+  }
+  if {$command eq "set_false_path" && ![regexp {\-(setup|hold)|through } $line]} {
+    set from [string match "* -from *" $line]
+    set to [string match "* -to *" $line]
+    if {$from != $to} {
+      foreach {- port} [regexp -all -inline {get_ports \{([^\}]+)\}\]} $line] {
+        dict set false_ports $port 1
+      }
+    }
+  }
+
   set hidden ""
   foreach clock $hidden_clocks {
     if {[regexp "\\m$clock\\M" $line]} {
       set hidden $clock
     }
   }
-  if {$command eq "create_generated_clock"} {
+  if {$command eq "create_clock" && [regexp {\-name (\S+) .*get_ports \{([^\}]+)\}\]$} $line -> clock port]} {
+    dict lappend pin_clocks $port $clock
+    lappend clock_lines $line
+  } elseif {$command eq "create_generated_clock"} {
     regexp {\-name (\S+)} $line -> clock
     regexp {get_pins \{([^\}]+)\}\]$} $line -> pin
-    lappend hidden_clocks $clock
-    dict lappend dropped "clock $clock, generated at inner pin $pin" $command
+    if {[regexp {\-source \[get_ports \{([^\}]+)\}\]} $line -> source] && [dict exists $pin_clocks $source]} {
+      set moved [regsub {\[get_pins \{[^\}]+\}\]$} $line "\[get_pins {u_view/$source}\]"]
+      if {![string match "* -master_clock *" $moved]} {
+        set master [lindex [dict get $pin_clocks $source] 0]
+        set moved [string map [list " -source " " -master_clock \[get_clocks {$master}\] -source "] $moved]
+      }
+      if {![string match "* -add *" $moved]} {
+        set moved [string map {" -source " " -add -source "} $moved]
+      }
+      dict lappend pin_clocks $source $clock
+      lappend clock_lines $moved
+      puts "$label clock $clock: generated at inner pin $pin, moved to the model's pin $source"
+    } else {
+      lappend hidden_clocks $clock
+      dict lappend dropped "clock $clock, generated at inner pin $pin" $command
+    }
   } elseif {$hidden ne ""} {
     dict lappend dropped "clock $hidden, generated at an inner pin" $command
   } elseif {$command eq "set_timing_derate"} {
@@ -167,12 +215,23 @@ read_top_sdc $work_dir/wrapper_clocks_$mode$corner.sdc
 # latest insertion stands in for it, added to each input budget and taken
 # from each output budget.
 set_propagated_clock [all_clocks]
+set roles {}
+foreach arc_set [join [get_timing_edges -of_objects $cell]] {
+  dict incr roles [$arc_set role]
+}
+puts "$label model: [tcl::mathop::+ 0 {*}[dict values $roles]] arcs\
+  ([join [lmap {role number} $roles {string cat $number " " $role}] {, }])"
 set insertion {}
+set counted {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach source [get_property $clock sources] {
-    set arcs [llength [get_timing_edges -from [get_pins u_view/[get_name $source]]]]
-    puts "$label clock $name: $arcs arcs of the model from its pin [get_name $source]"
+    set pin [regsub {^u_view/} [get_full_name $source] {}]
+    if {![dict exists $counted $pin]} {
+      set arcs [llength [get_timing_edges -from [get_pins u_view/$pin]]]
+      puts "$label clock $name: $arcs arcs of the model from its pin $pin"
+      dict set counted $pin 1
+    }
   }
   tee -quiet -variable latency_report [list report_clock_latency -include_internal_latency -clock $clock -digits 3]
   if {[regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) internal clock latency} $latency_report -> early late]} {
@@ -185,8 +244,6 @@ foreach clock [all_clocks] {
   }
 }
 
-set budgeted {}
-set false_outputs {}
 set handle [open $work_dir/wrapper_budgets_$mode$corner.sdc w]
 foreach line $budget_lines {
   if {[regexp {^(set_input_delay|set_output_delay) (-?[\d.]+) (.*)$} $line -> command value rest]} {
@@ -195,15 +252,40 @@ foreach line $budget_lines {
     set shift [dict get $insertion $clock]
     set value [expr {$command eq "set_input_delay" ? $value + $shift : $value - $shift}]
     set line [format "%s %.3f %s" $command $value $rest]
-    regexp {get_ports \{([^\}]+)\}\]$} $rest -> port
-    dict set budgeted $port [expr {$command eq "set_input_delay" ? "input" : "output"}]
-  }
-  if {[string match "set_false_path*-to*" $line] && ![string match *-hold* $line] && ![string match *-setup* $line]} {
-    foreach {- port} [regexp -all -inline {get_ports \{([^\}]+)\}\]} $line] {
-      lappend false_outputs $port
-    }
   }
   puts $handle $line
+}
+
+# SHARED CLOCK PINS
+# The arcs of clocks that share a model pin do not say which clock they
+# belong to, so each port is timed only against the clocks of its own budget
+# among those on the pin.
+set exclusions {}
+dict for {pin clocks} $pin_clocks {
+  if {[llength $clocks] < 2} {
+    continue
+  }
+  puts "$label clocks on the model's pin $pin: [join $clocks {, }], each port timed against its budget's alone"
+  dict for {port direction} $budgeted {
+    set own [dict get $budget_clocks $port]
+    set others {}
+    foreach clock $clocks {
+      if {$clock ni $own} {
+        lappend others $clock
+      }
+    }
+    if {[llength $others] < [llength $clocks] && [llength $others]} {
+      dict lappend exclusions [list $direction $others] $port
+    }
+  }
+}
+dict for {key ports} $exclusions {
+  lassign $key direction others
+  if {$direction eq "input"} {
+    puts $handle "set_false_path -from \[get_ports {$ports}\] -to \[get_clocks {$others}\]"
+  } else {
+    puts $handle "set_false_path -from \[get_clocks {$others}\] -to \[get_ports {$ports}\]"
+  }
 }
 close $handle
 read_top_sdc $work_dir/wrapper_budgets_$mode$corner.sdc
@@ -242,20 +324,41 @@ foreach side {max min} {
 }
 
 # UNTIMED PORTS
-# Each port with a budget that ends no path in the model, by bus.
+# Each port with a budget that ends no path in the model, by bus. An input
+# whose arcs all lead to outputs is timed where a path starts at it. A port
+# whose only constraint is a false path, or that the mode holds by case
+# analysis, is listed and passes.
 set untimed {}
+set failed 0
 dict for {port direction} $budgeted {
-  if {![dict exists $timed $port]} {
-    set bus [regsub -all {[0-9]+} [regsub {\[\d+\]$} $port {}] *]
-    set reason [expr {$port in $false_outputs ? "false path" : "no arc in this mode"}]
-    dict incr untimed "$bus ($direction, $reason)"
+  if {[dict exists $timed $port]} {
+    continue
   }
+  if {$direction eq "input" && [llength [get_timing_edges -from [get_pins u_view/$port]]]
+      && [llength [find_timing_paths -from [get_ports $port] -path_delay min_max]]} {
+    continue
+  }
+  if {[dict exists $held $port]} {
+    set reason "held by case analysis"
+  } elseif {[dict exists $false_ports $port]} {
+    set reason "false path"
+  } else {
+    set reason "no path in the model"
+    incr failed
+  }
+  set bus [regsub -all {[0-9]+} [regsub {\[\d+\]$} $port {}] *]
+  dict incr untimed "$bus ($direction, $reason)"
 }
 dict for {group bits} $untimed {
   puts "$label untimed: $group, $bits bits"
 }
-puts "$label budgets on [dict size $budgeted] ports, [expr {[dict size $budgeted] - [tcl::mathop::+ 0 {*}[dict values $untimed]]}] timed"
+set excused [expr {[tcl::mathop::+ 0 {*}[dict values $untimed]] - $failed}]
+puts "$label budgets on [dict size $budgeted] ports: [expr {[dict size $budgeted] - $excused - $failed}] timed,\
+  $excused false or held, $failed untimed"
 
+if {$failed} {
+  error "$label FAIL: $failed ports with a budget end no path in the model"
+}
 if {$mode eq "func" && $count(max) == 0} {
   error "$label FAIL: the functional mode times no path through the model"
 }

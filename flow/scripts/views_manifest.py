@@ -11,11 +11,20 @@ from pathlib import Path
 CORNERS = {"SS": ("0.63", "100"), "TT": ("0.7", "25"), "FF": ("0.77", "0")}
 MODES = ["func", "shift", "capture"]
 SOURCE_FOLDERS = ("rtl/", "designs/", "constraints/", "flow/")
+# The top has a Liberty view for each mode, the partition one for them all.
+MODE_MODELS = {"fxm_top"}
+
+
+def liberty_views(level):
+    if level in MODE_MODELS:
+        return [(f"Liberty {mode} {corner}", f"{level}_{mode}_{corner}.lib", corner)
+                for mode in MODES for corner in CORNERS]
+    return [(f"Liberty {corner}", f"{level}_{corner}.lib", corner) for corner in CORNERS]
 
 
 def views(level):
     rows = [("GDS", f"{level}.gds"), ("LEF abstract", f"{level}.lef")]
-    rows += [(f"Liberty {corner}", f"{level}_{corner}.lib") for corner in CORNERS]
+    rows += [(kind, name) for kind, name, _ in liberty_views(level)]
     rows += [("Verilog netlist", f"{level}.v"), ("SPEF, SS TT FF", f"{level}.spef")]
     rows += [(f"SDC {mode}", f"{level}_{mode}.sdc") for mode in MODES]
     if level == "fxm_top":
@@ -76,21 +85,22 @@ def liberty_header(path):
 def liberty_problems(folder, level):
     problems = []
     digests = {}
-    for corner, (voltage, temperature) in CORNERS.items():
-        path = folder / f"{level}_{corner}.lib"
+    for _, file_name, corner in liberty_views(level):
+        voltage, temperature = CORNERS[corner]
+        path = folder / file_name
         if not path.is_file():
             continue
         name, nominal_voltage, nominal_temperature = liberty_header(path)
-        if name != f"{level}_{corner}":
+        if name != path.stem:
             problems.append(f"{path.name} names its library {name}")
         if nominal_voltage is None or float(nominal_voltage) != float(voltage) or \
                 nominal_temperature is None or float(nominal_temperature) != float(temperature):
             problems.append(f"{path.name} is at {nominal_voltage} V and {nominal_temperature} C, "
                             f"not at {corner}'s {voltage} V and {temperature} C")
-        digests.setdefault(sha256(path), []).append(corner)
-    for corners in digests.values():
-        if len(corners) > 1:
-            problems.append(f"the Liberty views of {' and '.join(corners)} are one file")
+        digests.setdefault(sha256(path), []).append(path.name)
+    for names in digests.values():
+        if len(names) > 1:
+            problems.append(f"the Liberty views {' and '.join(names)} are one file")
     return problems
 
 
@@ -325,6 +335,12 @@ def session_lines(path, label):
             if label in line]
 
 
+def liberty_note(level):
+    if level in MODE_MODELS:
+        return f"the Liberty view of the mode (``{level}_MODE_CORNER.lib``)"
+    return f"one Liberty view for every mode (``{level}_CORNER.lib``)"
+
+
 def timing(arguments):
     level = arguments.level
     heading = f"View timing of {level}"
@@ -356,7 +372,8 @@ def timing(arguments):
                     insertion.append(f"{key.split()[1]} {value.split(',')[0]}")
                 elif key == "budgets on" or line.startswith("budgets on"):
                     found["ports"] = line[len("budgets on "):]
-                elif corner == "SS" and (key in ("not in the wrapper", "untimed") or key.startswith("clock ")
+                elif corner == "SS" and (key in ("not in the wrapper", "untimed", "model")
+                                         or key.startswith(("clock ", "clocks on "))
                                          or value.startswith("supply")):
                     findings.setdefault(mode, []).append(f"{key}: {value}")
                 elif "FAIL" in line:
@@ -373,14 +390,19 @@ def timing(arguments):
     lines = [heading, "=" * len(heading), "",
              f"``make {target}`` at {written}, written here by the same script: the level's abstract and "
              "Liberty views on one instance in a wrapper netlist, in OpenSTA, under the level's hand-off "
-             f"constraints of each mode. Verdict: **{verdict}**. Slack is in ps, with the endpoints timed "
-             "in brackets; insertion is the model's earliest to latest clock arrival.", "",
+             f"constraints of each mode, with {liberty_note(level)}. Verdict: **{verdict}**. Slack is in "
+             "ps, with the endpoints timed in brackets; insertion is the model's earliest to latest clock "
+             "arrival.", "",
              "The slack is reported, not judged. The budgets count from the middle of the model's insertion "
-             "instead of the register that the level's constraints name, and write_timing_model writes "
-             "nominal arcs, without the constraints' derates. The verdict says that every view read, that "
+             "instead of the register that the level's constraints name, or from the clock edge where the "
+             "model has no insertion for the clock (the top's shift phases, whose slack is thus off by about "
+             "their insertion delay), and write_timing_model writes nominal arcs, without the constraints' "
+             "derates. The verdict says that every view read, that "
              "abstract and Liberty view agree pin for pin, that the constraints matched only what the "
-             "wrapper holds, and that the functional mode timed paths.", ""]
-    lines += table(["Mode", "Corner", "Setup", "Hold", "Ports with a budget, timed", "Insertion"], rows,
+             "wrapper holds, that every port with a budget in a mode ends a path in the model unless its "
+             "only constraint is a false path or the mode holds it by case analysis, and that the "
+             "functional mode timed paths.", ""]
+    lines += table(["Mode", "Corner", "Setup", "Hold", "Ports with a budget", "Insertion"], rows,
                    [8, 6, 14, 14, 18, 40])
     lines.append("")
     for mode, items in findings.items():

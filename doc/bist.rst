@@ -157,8 +157,7 @@ right banks, but it does not print the run time.
 The count runs from the ``clk`` edge that accepts the start to the edge that sets BIST_DONE.
 The march's last step is at edge 2,560, its last compare result is registered at edge 2,564,
 and the 64-cycle hold keeps BIST_DONE back until every fail bit has crossed to ``clk_ring``.
-BIST_BUSY falls one cycle after BIST_DONE is set, and ``bist_clear`` clears the buffer and
-interleaver state on the same edge as BIST_DONE. On both sides of the run come the crossings:
+``bist_clear`` clears the buffer and interleaver state on the same edge as BIST_DONE. On both sides of the run come the crossings:
 
 - The start is a one-cycle level on ``clk_ring``, which a two-flop synchronizer, an edge
   register and the accepting edge turn into a start three to four ``clk`` cycles later.

@@ -3,9 +3,10 @@ Chachalaca-FXM chip integration notes
 =====================================
 
 ``fxm_top`` sits between the eight client PCS blocks on its west edge and the eight FEC
-encoders on its east edge. It is a hard block of 244.404 x 1,028.700 um with eight hardened
-``fxm_partition`` instances in one column, ``u_part0`` at the south, fed with power from the
-chip's bump array. Its ports and registers are given in the interface description, and the
+encoders on its east edge. It is a hard block of 243.486 x 1,027.620 um (250,211
+um\ :sup:`2`) with eight hardened ``fxm_partition`` instances in one column, ``u_part0`` at
+the south, 14.256 um from the west edge at a pitch of 123.12 um (channels of 9.18 um), fed with
+power from the chip's bump array. Its ports and registers are given in the interface description, and the
 sections named below are those of the specification unless another document is named.
 
 Clocks
@@ -39,8 +40,17 @@ block is synchronized (*Ring and registers*, *Lane switch*). The shift phases
 ``clk_shift0`` to ``clk_shift3`` are derived inside the block, phase k rising k test cycles
 after phase 0. Sign-off allows 27 ps of setup and 8 ps of hold uncertainty on every clock,
 with 5% on-chip variation (*Timing budgets*). The clients and the encoders must be synchronous
-to ``clk_core`` at the ports, within the port budgets below. The top's timing views carry the
-insertion delay of each clock, from which the chip balances its own trees.
+to ``clk_core`` at the ports, within the port budgets below.
+
+The top has a timing view for each mode (*Hand-off views*). The functional view carries the
+insertion delay of ``clk_core`` and ``clk_ring``, and the capture view that of ``clk_test`` and
+``clk_ring``, from which the chip balances its own trees. The shift phases are generated inside
+the block and have no port, so the shift view hangs their arcs on ``clk_test``, each counted
+from the test clock edge on which its phase changes, and carries no insertion delay. The chip's
+shift constraints must therefore define ``clk_shift0`` to ``clk_shift3`` on the block's
+``clk_test`` pin, as clocks generated from ``clk_test`` with edges 1, 5 and 9 for phase 0 and
+two test edges later for each further phase, and time each port against its own phase alone,
+as given in the table of port budgets.
 
 Resets
 ======
@@ -439,10 +449,42 @@ Hand-off views
 For each of ``fxm_partition`` and ``fxm_top`` the Makefile builds, from one clean run:
 
 * GDS and LEF abstract
-* Liberty timing model
+* Liberty timing models at SS, TT and FF, for the partition one that serves all three modes,
+  for the top one for each mode (``fxm_top_MODE_CORNER.lib``)
 * gate-level netlist and SPEF
 * SDC for each mode (func, shift, capture)
 * for the top, the chain map of its own chains
+
+The partition's model leaves its ``scan_en`` free, so one view times the partition in every
+mode. The top's modes put different clocks on its registers through the clock muxes, so each
+of its views is written from the top's constraints of its mode, on the final layout and its
+SPEF, with ideal drivers on the inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 44
+
+   * - View
+     - Clocks on its pins
+     - Insertion delay
+     - Inputs without arcs, held or stopped in the mode
+   * - ``fxm_top_func_CORNER.lib``
+     - ``clk_core``, ``clk_ring``
+     - both clocks
+     - ``clk_test``, ``test_mode``, ``scan_en``, ``scan_in``, ``rst_test_n``
+   * - ``fxm_top_capture_CORNER.lib``
+     - ``clk_test``, ``clk_ring``
+     - both clocks
+     - ``clk_core``, ``test_mode``, ``scan_en``, ``scan_in``
+   * - ``fxm_top_shift_CORNER.lib``
+     - ``clk_test``, carrying ``clk_test`` and the four phases
+     - none
+     - ``clk_core``, ``clk_ring``, ``test_mode``, ``scan_en``, the client and ring inputs
+
+``scan_out`` has arcs in every view but is timed only in shift. ``make check-top-views`` reads
+each view in a wrapper under the top's hand-off SDC of its mode and fails when a port with a
+budget in that mode ends no path in the view, unless its only constraint is a false path or
+the mode holds it by case analysis.
 
 With them come the scan description (``runs/scan_description.json``), the two test documents
 named above, and the IR figures of each mode at both levels. The SRAM macros have a

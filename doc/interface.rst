@@ -286,7 +286,8 @@ Partition ports
      - 1
      - south
      - ``clk_shift``
-     - input 3.3 ns (shift); 700 ps after the falling edge (capture)
+     - input 3.825 ns (shift); 700 ps after the falling edge (capture). Both leave 1,175 ps
+       from the pin to the flops.
      - The top's ``scan_en_int``
    * - ``test_mode``
      - in
@@ -404,7 +405,8 @@ Partition registers (nodes 0 to 7)
      - CLIENT_TYPE
      - rw
      - 0
-     - 0 for Ethernet, 1 for ODU. Changed only while CLIENT_EN and CLIENT_RUN are 0.
+     - 0 for Ethernet, 1 for ODU. Changed only while CLIENT_EN and CLIENT_RUN are 0, or in
+       the write that clears CLIENT_EN.
    * - 0x01
      - BIST
      - 0
@@ -418,7 +420,7 @@ Partition registers (nodes 0 to 7)
      - BIST_BUSY
      - r
      - 0
-     - From an accepted start until BIST_DONE is set
+     - From an accepted start until one cycle after BIST_DONE is set
    * -
      -
      - 1
@@ -613,6 +615,9 @@ Requests on one resource
      - Start written while the core domain is in reset
      - Either carried out after the reset or dropped, and BIST_BUSY and BIST_DONE show which.
        A core reset does not start BIST by itself.
+   * - BIST
+     - Start written as a ring reset starts
+     - Either carried out or dropped, and BIST_BUSY and BIST_DONE show which.
 
 Reset of one domain and the first access after it
 =================================================
@@ -636,11 +641,12 @@ ports:
        ``cliN_ready`` rises one edge after the first ``prefill_req`` at which the client can
        start, which comes after the lane runs. The first strobe comes at most 8 cycles after
        the synchronized reset is released, and the lanes start with its period. CM reads
-       the kept Cm or 0 until 4 ``clk_ring`` cycles after ``rst_core_n`` rises, and 0 from
+       the kept Cm or 0 until 7 ``clk_ring`` cycles after ``rst_core_n`` rises, and 0 from
        then until the Cm of the first frame that finds the client running has crossed.
    * - ``rst_ring_n``
-     - ``ring_ready`` low and ``ring_resp`` low. A request in flight gets no response. All
-       clients stop, because CTRL is cleared. The lanes keep running.
+     - ``ring_ready`` low from the assertion, and ``ring_resp`` low from the first
+       ``clk_ring`` edge of the reset. A request in flight gets no response. All clients stop,
+       because CTRL is cleared. The lanes keep running.
      - A request held from the first cycle after ``rst_ring_n`` rises is taken on the first
        edge at which ``ring_ready`` is high, two ``clk_ring`` edges after the rise at the
        earliest, and is served normally.

@@ -230,8 +230,9 @@ The units meet at the interfaces below. All are on ``clk``.
        interleaver state.
    * - ``client_en``, ``client_type``, ``gid[31:0]``, ``bist_start``
      - ring node, data path
-     - Settings on ``clk``. Levels through ``fxm_sync``, ``gid`` as a held bus qualified by
-       a synchronized toggle, ``bist_start`` as a pulse.
+     - Settings on ``clk``. CLIENT_EN and CLIENT_TYPE through ``fxm_sync`` each and passed on
+       as a pair once both have held for two edges, ``gid`` as a held bus qualified by a
+       synchronized toggle, ``bist_start`` as a pulse.
    * - ``status``, ``cm_last[11:0]``
      - data path, ring node
      - The status bits of the STATUS register and the Cm of the latest frame. Status bits
@@ -292,6 +293,9 @@ ODU (CLIENT_TYPE 1)
 
 u = {1'b0, ``cli_data[255:0]``}. ``cli_data[263:256]`` is ignored.
 
+Each unit is transcoded with the type that the client started with (`Client running state`_),
+including the units accepted after CLIENT_EN falls.
+
 Frame format
 ============
 
@@ -348,7 +352,8 @@ Overhead
    * - 49
      - Instance (0 for A, 1 for B)
    * - 50
-     - CLIENT_TYPE
+     - Client type: the type that the client started with while it runs in this frame, and
+       CLIENT_TYPE otherwise
    * - 256:51
      - 0
 
@@ -365,7 +370,7 @@ when
 
 and stuff otherwise. This sigma-delta rule gives Cm data slots a frame, spread evenly.
 A data slot takes the next client unit pair, unit 2k for A and unit 2k + 1 for B, where k
-counts from the first unit accepted after the client started running. A stuff unit is all
+counts from the first unit written after the client started running. A stuff unit is all
 zero. A data slot that finds fewer than two units in the buffer is an underflow. Both instances
 then send an all-zero unit, no unit is consumed, and the sticky UNDERFLOW flag is set if the
 client is running.
@@ -576,7 +581,8 @@ are 2 to 6 cycles apart, so the skid is empty before the next pair read. The nex
 goes to the other bank and is written in the same cycle as the skid.
 
 The fill level counts the units in the banks and the skid. A unit accepted while the fill is
-128 is dropped and sets the sticky OVERFLOW flag.
+128 is dropped and sets the sticky OVERFLOW flag. n and k count the units written, so a dropped
+unit takes no place in the banks or the pairs.
 
 Burst bound
 -----------
@@ -644,7 +650,17 @@ thousands of cycles after a reset ends, so the gate passes only the reset's fall
   the next ``frame_req`` Cm is 0 and the buffer is emptied (fill 0). The slots of the frame in
   progress keep reading, and an underflow in them does not set UNDERFLOW.
 * OVERFLOW and UNDERFLOW clear when the client starts running.
-* CLIENT_TYPE and GID may be changed only while CLIENT_EN is 0 and CLIENT_RUN reads 0.
+* GID may be changed only while CLIENT_EN is 0 and CLIENT_RUN reads 0. CLIENT_TYPE may be
+  changed then too, or in the write that clears CLIENT_EN.
+
+CLIENT_EN and CLIENT_TYPE cross to ``clk`` through a synchronizer each, and the two bits of one
+write can resolve one edge apart. The ring node passes them on as a pair only once both
+synchronized bits have held for two edges, so a write of both bits acts on the core as one
+change. The mapper keeps the type that the client started with (the run type) while the client
+runs and until the first frame that finds it stopped has been sampled, and follows CLIENT_TYPE
+otherwise. The transcoder, Cnom and the overhead's type bit take the run type, so the up to
+two units accepted after CLIENT_EN falls, and the frame in progress, keep the client's type
+when the write that stops the client changes CLIENT_TYPE.
 
 A client that is enabled in the middle of a frame thus waits for the next ``prefill_req`` and
 reaches the fill target as its first frame starts. It starts within one frame (6.2 us) of
@@ -1068,16 +1084,21 @@ Reset of one clock domain
        commit that was already loaded, with its request dropped and only the
        acknowledgement still high, is lost: the reset restores identity and 1.6T and
        PENDING clears without a reload, so the host must commit again after a core reset. A
+       reset that starts after the load, while ``commit_req`` is still high, leaves the commit
+       either loaded again at the first ``lane_start`` after it or lost, and PENDING clears in
+       both cases. A
        client with CLIENT_EN set starts again at the first ``prefill_req`` after the lane
        runs.
    * - ring (``rst_ring_n``)
      - The ring master and nodes (a request in flight gets no response), CTRL (so every
-       client stops), GID, ``commit_req`` and the ring-side copies of status. LINE_MODE and
+       client stops), GID, ``commit_req`` and the ring-side copies of status and Cm. LINE_MODE and
        SELECT take their reset values only on reset edges at which ``commit_req`` is already
        low. A pending commit thus has its request cleared one ring cycle before the shadow set
        changes, and by then the core side has stopped sampling it.
-     - The data path, framing, the lanes, a running BIST and the active switch set. STATUS
-       and CM show the core's state again once the reset ends.
+     - The data path, framing, the lanes, a running BIST and the active switch set. The ring
+       side fills its copies of status and Cm again from the core while the ring master holds
+       ``ring_ready`` low for three ``clk_ring`` edges after the reset ends, so the first
+       read after the reset shows the core's state.
    * - test (``rst_test_n``)
      - The phase generator (parked, all phases low) and the retiming flops, so
        ``scan_en_int`` is low.
@@ -1091,16 +1112,23 @@ the request into ``cm_ack``. A crossing starts again as soon as the acknowledgem
 so the copy is refreshed once every round trip (at most 3 ``clk_ring`` and 3 ``clk``
 cycles) and shows a frame's Cm within two round trips (under 70 ns) of the mapper's update.
 
-A core reset holds the request low and stops the core side from loading ``cm_last``, so CM
-keeps the last Cm that crossed before the reset:
+A core reset clears the request and stops the core side from loading ``cm_last``. Where the
+request was high, the ring side takes the cleared request as a toggle and loads the held word
+again, which holds the last Cm that crossed or the one crossing. The acknowledgement's
+synchronizer on ``clk`` is cleared by the ring reset alone, and after the release the core
+side loads and toggles again only once the acknowledgement equals its request, so the held word
+never changes while the ring side may load it. CM thus keeps the last Cm that crossed before
+the reset:
 
 * During the reset CM reads that Cm. A crossing under way as the reset starts may complete or
   be lost, so a Cm that the mapper took less than one round trip before the reset may or may
   not show.
-* The first crossing after the release loads ``cm_last`` as the reset left it, which is 0.
-  The partition's reset is released 3 ``clk`` edges after ``rst_core_n`` rises, the request
-  toggles on the next edge and reaches CM within 3 ``clk_ring`` cycles, which gives the bound
-  of the interface description. A read in between returns the kept Cm or 0.
+* The first crossing after the release loads ``cm_last`` as the reset left it, which is 0. It
+  starts once the partition's reset is released, 3 ``clk`` edges after ``rst_core_n`` rises,
+  and the acknowledgement of the cleared request is back, at most 3 ``clk_ring`` and 5
+  ``clk`` cycles after the reset starts. It reaches CM within 3 ``clk_ring`` cycles more, so
+  CM reads 0 at most 7 ``clk_ring`` cycles after ``rst_core_n`` rises, the bound of the
+  interface description. A read in between returns the kept Cm or 0.
 * CM then reads 0, because every frame takes Cm 0 until a ``frame_req`` finds the client
   running, and it follows the frames again from that frame on.
 
@@ -1279,6 +1307,26 @@ commit that made it:
   rising edge on the top's tree, which missed flat shift hold by 0.7 ps at FF in run M3. Each
   now leaves through a lockup latch, as `Lockup latches`_ gives.
 
+A second change to ``rtl/``, after release 1.1 (commit 9a849ee), mends three faults of the ring
+node and the client path. It adds five flops to each partition and two to the top, so the
+outlines stand, and both levels are built again from it:
+
+* ``fxm_ring_node`` and ``fxm_gmp_mapper``: CLIENT_EN and CLIENT_TYPE crossed through separate
+  synchronizers, and the transcoder took the live type one edge after the ingress had
+  registered a unit, while ``cli_ready`` stays high for one edge after the stop. An ODU client
+  stopped by a CTRL write of 0 or by a ring reset thus sent up to two units transcoded as
+  Ethernet. The two bits now act on the core as one change, and the transcoder, Cnom and the
+  overhead's type bit take the run type (`Client running state`_).
+* ``fxm_ring_master``: the ring reset clears the nodes' ring-side copies of status and Cm,
+  which take two to three ring cycles to fill again, and node 0 could sample the first read
+  after the reset in that time (STATUS 0 while BIST ran). ``ring_ready`` now stays low for
+  three ``clk_ring`` edges after the reset (`Reset of one clock domain`_).
+* ``fxm_ring_node``: the core reset cleared the core side of the CM handshake and not the ring
+  side, so after a core reset of 20 to 40 ``clk`` cycles the core loaded ``cm_hold`` again
+  while the ring side was loading it (92 ps apart in simulation), and CM could read a mixture
+  of two values. The acknowledgement's synchronizer is now cleared by the ring reset alone, and
+  the core side waits for it after a core reset.
+
 Outlines at RTL freeze
 ----------------------
 
@@ -1309,7 +1357,7 @@ outlines stand; the partition built from it placed at 54% utilization (run P15).
      - n/a (see below)
    * - Outline
      - core 167.022 x 111.780 um, die 169.182 x 113.940 um
-     - die 244.404 x 1,028.700 um
+     - die 243.486 x 1,027.620 um
 
 For the partition, 18,672 um\ :sup:`2` at 1.5:1 gives 167.35 x 111.57 um, which snaps to 3,093
 sites of 0.054 um and 414 rows of 0.27 um. A 1.08 um margin (four rows) on every side keeps the
@@ -1317,11 +1365,13 @@ outer rails inside the die.
 
 The top is not sized by its cells. Its 3,130 um\ :sup:`2` would fill 5,906 um\ :sup:`2` at 53%,
 or a strip about 6 um wide beside the column. The top's area is the synthesized total less the
-eight partitions at the area of the timing view that synthesis read (10,376 um\ :sup:`2` each in F2),
-not at their outline area. The width is instead set by the column (169.182 um
-partitions), a west port margin of 15.2 um (14 um rounded up to the track step) and an east strip of 60 um that carries 800 vertical
-lane wires a quad, and the height by eight partitions, seven channels of 8.1 um and the north and
-south pin rows. The top's cells then take about 3% of the 97,200 um\ :sup:`2` outside the partitions.
+eight partitions at the area of the timing view that synthesis read (10,376 um\ :sup:`2` each
+in F2), not at their outline area. The width is instead set by the column (169.182 um
+partitions), a west port margin of 14.256 um (14 um rounded up to the 0.432 um track step) and
+an east strip of 60 um that carries 800 vertical lane wires a quad. The height is set by eight
+partitions at a pitch of 123.12 um, the largest multiple of the 2.16 um track step that leaves
+a channel of at most 10 um (so seven channels of 9.18 um), and by the north and south pin rows.
+The top's cells then take about 3% of the 96,000 um\ :sup:`2` outside the partitions.
 
 Power and IR drop
 =================

@@ -56,7 +56,8 @@
       "+test=switch +seed=7",
       "+test=bist +seed=8",
       "+test=enable +seed=9",
-      "+test=shift +seed=10"
+      "+test=shift +seed=10",
+      "+test=odu_stop +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -192,6 +192,19 @@ package fxm_model;
       return values[values.size() - 1];
     endfunction
 
+    // value of the latest change taken at or before cycle
+    function logic [31:0] taken_by(longint cycle);
+      int latest;
+
+      latest = 0;
+      for (int i = 0; i < change_low.size(); i++) begin
+        if (change_low[i] <= cycle) begin
+          latest = i + 1;
+        end
+      end
+      return values[latest];
+    endfunction
+
     function bit allows(logic [31:0] value, longint cycle);
       int settled;
 
@@ -412,6 +425,20 @@ package fxm_model;
       return builder_edge((frame * FRAME_BITS + PREFILL_BIT) / INSTANCE_BITS) + PREFILL_TO_READY;
     endfunction
 
+    // The client type that the client running at an edge was started with. A type written
+    // together with CLIENT_EN is taken before the start, and one written with the stop after it.
+    function bit started_type(longint cycle);
+      longint start;
+
+      start = -1;
+      for (int i = 0; i < ready_changes.size(); i++) begin
+        if (ready_levels[i] && ready_changes[i] <= cycle) begin
+          start = ready_changes[i];
+        end
+      end
+      return client_type.taken_by(start) != 0;
+    endfunction
+
     function bit ready_at(longint cycle);
       bit level;
 
@@ -630,7 +657,7 @@ package fxm_model;
         miss($sformatf("model: frame %0d fill wanted at edge %0d, buffer at edge %0d", gen_frame, request - 1, buffer_edge));
       end
       buffer_writes(request - 1);
-      expected_cm = cm_rule(held.size(), 1, client_type.current());
+      expected_cm = cm_rule(held.size(), 1, started_type(request));
       if (frame_cm != expected_cm) begin
         miss($sformatf("frame %0d: Cm %0d, fill rule gives %0d (fill %0d at edge %0d)",
                        gen_frame, frame_cm, expected_cm, held.size(), request));
@@ -681,11 +708,19 @@ package fxm_model;
         open_frame();
         mfas = int'(gen_frame % 256);
         gid_now = gid_for_frame(mfas);
-        type_now = client_type.current();
-        if (!client_type.allows(32'(observed_type()), builder_edge(gen_position / INSTANCE_BITS))) begin
-          miss($sformatf("frame %0d: client type %0d", gen_frame, observed_type()));
+        // A running frame carries the type that its client started with, a stopped one CLIENT_TYPE.
+        if (frame_run) begin
+          type_now = started_type(frame_req_edge(gen_frame));
+          if (observed_type() != type_now) begin
+            miss($sformatf("frame %0d: client type %0d, but its client started with %0d", gen_frame, observed_type(), type_now));
+          end
         end else begin
-          type_now = observed_type();
+          type_now = client_type.current();
+          if (!client_type.allows(32'(observed_type()), builder_edge(gen_position / INSTANCE_BITS))) begin
+            miss($sformatf("frame %0d: client type %0d", gen_frame, observed_type()));
+          end else begin
+            type_now = observed_type();
+          end
         end
         append_unit(overhead_unit(mfas, gid_now, frame_cm, frame_run, 0, type_now),
                     overhead_unit(mfas, gid_now, frame_cm, frame_run, 1, type_now));

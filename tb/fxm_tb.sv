@@ -55,6 +55,10 @@ module fxm_tb;
   localparam int SHIFT_ENTRY = 7400;        // clk_core cycle by which every lane carries client units
   localparam int SHIFT_TEST_CYCLES = 2400;  // clk_test cycles with scan_en high, 600 shifts
   localparam int SHIFT_OUTPUT_BUDGET = 2000;  // ps, lane port output budget in shift
+  localparam int CONTROL_DELAY = 17;        // clk_core edges to cli_ready low after a CTRL write and its hops
+  localparam int RESET_STOP_DELAY = 6;      // clk_core edges to cli_ready low after a ring reset
+  localparam int BIST_STATE_MASK = (1 << BIST_BUSY) | (1 << BIST_DONE) | (1 << LANE_RUN) | (1 << CLIENT_RUN);
+  localparam int CM_RESETS = 8;             // short core resets, each with a nonzero Cm held
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // CLOCKS AND RESETS
@@ -762,12 +766,9 @@ module fxm_tb;
   endtask
 
   // BIST
-  task automatic bist_run(int p, int fault_bank, logic [31:0] expected_banks, bit bridge_fault = 0);
+  task automatic bist_start(int p, output longint started, output longint taken);
     logic [31:0] status;
     longint answered;
-    longint previous;
-    longint started;
-    longint taken;
     bit error;
 
     started = cycle;
@@ -779,6 +780,45 @@ module fxm_tb;
     if (error || status !== '0) begin
       miss($sformatf("BIST write node %0d: ring_err %0d, ring_rdata %08h", p, error, status));
     end
+  endtask
+
+  task automatic bist_finish(int p, longint started, longint taken, logic [31:0] expected_banks);
+    logic [31:0] status;
+    longint answered;
+    longint previous;
+
+    previous = cycle;
+    do begin
+      ring_read(p, REG_STATUS, status, answered);
+      if (!status[BIST_DONE]) begin
+        previous = answered;
+        if (!status[BIST_BUSY]) begin
+          miss($sformatf("part%0d BIST neither busy nor done, status %08h", p, status));
+        end
+        if (status[LANE_RUN] || status[CLIENT_RUN]) begin
+          miss($sformatf("part%0d lane or client running in BIST, status %08h", p, status));
+        end
+        // u_ilv_bank1 is compared only once bist_bank is 1
+        if (status[11] && answered < taken + BIST_PASS_CYCLES) begin
+          miss($sformatf("cycle %0d: part%0d interleaver bank 1 failed in the bist_bank 0 run, status %08h", answered, p, status));
+        end
+      end
+    end while (!status[BIST_DONE] && cycle - started < BIST_TIMEOUT);
+    models[p].bist_done(previous - SETTING_SETTLE, answered);
+    if (!status[BIST_DONE]) begin
+      miss($sformatf("part%0d BIST not done after %0d cycles", p, BIST_TIMEOUT));
+    end
+    if (status[BIST_BUSY] || status[BIST_FAIL] != (expected_banks != 0) || status[11:8] != expected_banks[3:0] || status[BIST_REFUSED]) begin
+      miss($sformatf("part%0d BIST status %08h, expected fail banks %04b", p, status, expected_banks[3:0]));
+    end
+    $display("part%0d BIST done at cycle %0d, status %03h", p, answered, status[11:0]);
+  endtask
+
+  task automatic bist_run(int p, int fault_bank, logic [31:0] expected_banks, bit bridge_fault = 0);
+    longint started;
+    longint taken;
+
+    bist_start(p, started, taken);
     // window for BIST power, on the partition that sign-off reports
     if (p == 0) begin
       $display("FIGURE power_from_ns %.1f", $realtime);
@@ -799,35 +839,11 @@ module fxm_tb;
       fxm_fault_pkg::bridge[p] = bridge_fault;
       fxm_fault_pkg::bank[p] = fault_bank;
     end
-    previous = cycle;
-    do begin
-      ring_read(p, REG_STATUS, status, answered);
-      if (!status[BIST_DONE]) begin
-        previous = answered;
-        if (!status[BIST_BUSY]) begin
-          miss($sformatf("part%0d BIST neither busy nor done, status %08h", p, status));
-        end
-        if (status[LANE_RUN] || status[CLIENT_RUN]) begin
-          miss($sformatf("part%0d lane or client running in BIST, status %08h", p, status));
-        end
-        // u_ilv_bank1 is compared only once bist_bank is 1
-        if (status[11] && answered < taken + BIST_PASS_CYCLES) begin
-          miss($sformatf("cycle %0d: part%0d interleaver bank 1 failed in the bist_bank 0 run, status %08h", answered, p, status));
-        end
-      end
-    end while (!status[BIST_DONE] && cycle - started < BIST_TIMEOUT);
+    bist_finish(p, started, taken, expected_banks);
     fxm_fault_pkg::bank[p] = -1;
     if (p == 0) begin
       $display("FIGURE power_to_ns %.1f", $realtime);
     end
-    models[p].bist_done(previous - SETTING_SETTLE, answered);
-    if (!status[BIST_DONE]) begin
-      miss($sformatf("part%0d BIST not done after %0d cycles", p, BIST_TIMEOUT));
-    end
-    if (status[BIST_BUSY] || status[BIST_FAIL] != (expected_banks != 0) || status[11:8] != expected_banks[3:0] || status[BIST_REFUSED]) begin
-      miss($sformatf("part%0d BIST status %08h, expected fail banks %04b", p, status, expected_banks[3:0]));
-    end
-    $display("part%0d BIST done at cycle %0d, status %03h", p, answered, status[11:0]);
   endtask
 
   // LANE PORTS IN SHIFT
@@ -1647,6 +1663,264 @@ module fxm_tb;
     $display("FIGURE power_to_ns %.1f", shift_end_ns);
   endtask
 
+  // STOPS AT A CHOSEN EDGE
+  // A CTRL write taken on clk_ring edge w stops partition p's client, cli_ready low, CONTROL_DELAY
+  // clk_core edges after the last one before clk_ring edge w + p, and a ring reset asserted just
+  // before edge r stops every client RESET_STOP_DELAY edges after the last one before edge r.
+  // Both were measured on the RTL and vary by one edge with the phase of the two clocks. The write
+  // or reset goes out on the first clk_ring edge that stops the client at target or after it, so
+  // the stop comes up to one clk_ring cycle late.
+  function automatic longint control_edge(int p, longint write_edge);
+    return cycle_before_ring_edge(write_edge + p) + CONTROL_DELAY;
+  endfunction
+
+  task automatic control_at(int p, bit enable, bit kind, longint target);
+    longint write_edge;
+
+    wait_until(target - 300);
+    #0.1;
+    write_edge = ring_edges + 2;
+    while (control_edge(p, write_edge) < target) begin
+      write_edge++;
+    end
+    wait_ring_edge(write_edge - 1);
+    set_control(p, enable, kind);
+  endtask
+
+  task automatic ring_reset_at(longint target, real release_ns);
+    longint reset_edge;
+
+    wait_until(target - 300);
+    #0.1;
+    reset_edge = ring_edges + 2;
+    while (cycle_before_ring_edge(reset_edge) + RESET_STOP_DELAY < target) begin
+      reset_edge++;
+    end
+    wait_ring_edge(reset_edge - 1);
+    ring_reset_pulse(release_ns);
+  endtask
+
+  // stop edge against the nearest frame_req
+  task automatic report_stop(int p, string how);
+    longint stop;
+    longint frame;
+
+    stop = -1;
+    for (int i = 0; i < models[p].ready_changes.size(); i++) begin
+      if (!models[p].ready_levels[i]) begin
+        stop = models[p].ready_changes[i];
+      end
+    end
+    frame = 0;
+    while (models[p].frame_req_edge(frame + 1) - stop < stop - models[p].frame_req_edge(frame)) begin
+      frame++;
+    end
+    $display("part%0d stopped by %s at cycle %0d, %0d cycles from the frame_req of frame %0d",
+             p, how, stop, stop - models[p].frame_req_edge(frame), frame);
+  endtask
+
+  // RING RESET AND THE FIRST ACCESS AFTER IT
+  // Three clk_ring cycles of reset, released release_ns after a clk_ring edge, or on the edge
+  // itself for 0. The caller's next request is then held from the first cycle after the rise,
+  // and ring_taking_edge counts the clk_ring edges after the rise up to the one that takes it.
+  int ring_taking_edge = 0;
+  int ring_resets = 0;
+
+  task automatic ring_reset_pulse(real release_ns);
+    @(negedge clk_ring);
+    #2.1;
+    rst_ring_n = 0;
+    ring_reset_on = 1;
+    ring_reset_effects(cycle);
+    repeat (3) @(posedge clk_ring);
+    if (release_ns > 0.0) begin
+      #(release_ns);
+    end
+    rst_ring_n = 1;
+    ring_reset_on = 0;
+    ring_resets++;
+    ring_taking_edge = 0;
+    fork
+      begin
+        int edges;
+
+        edges = 0;
+        do begin
+          @(posedge clk_ring);
+          edges++;
+        end while (ring_ready !== 1'b1 && edges < RING_TIMEOUT);
+        ring_taking_edge = edges;
+      end
+    join_none
+  endtask
+
+  function void report_first_access(string what, bit on_edge);
+    $display("ring reset %0d, released %s: %s taken on clk_ring edge %0d after the rise of rst_ring_n",
+             ring_resets, on_edge ? "on a clk_ring edge" : "between clk_ring edges", what, ring_taking_edge);
+  endfunction
+
+  // ODU STOPS AND FIRST ACCESSES AFTER A RING RESET
+  task automatic run_odu_stop();
+    logic [31:0] status;
+    longint answered;
+    longint started [PARTS];
+    longint taken [PARTS];
+    longint cleared [PARTS];
+
+    for (int p = 0; p < PARTS; p++) begin
+      client_kind[p] = 1;
+    end
+    power_on();
+
+    // starts with CLIENT_TYPE written first, and from CTRL 0 to 3 in one write
+    for (int p = 0; p < 4; p++) begin
+      configure(p, 1);
+    end
+    for (int p = 4; p < PARTS; p++) begin
+      set_gid(p, gid_value[p]);
+      set_control(p, 1, 1);
+    end
+
+    // CTRL written to 0 just after the frame_req of frame 1, the first to run, then at three
+    // points of that frame. The slots of the frame in progress go on reading the units accepted
+    // after the stop, and take the buffer's last ones unless the stop comes just ahead of
+    // frame_req (part2).
+    control_at(3, 0, 0, models[3].frame_req_edge(1) + 1);
+    report_stop(3, "CTRL 0");
+    control_at(0, 0, 0, models[0].frame_req_edge(2) - 2400);
+    report_stop(0, "CTRL 0");
+    control_at(1, 0, 0, models[1].frame_req_edge(2) - 180);
+    report_stop(1, "CTRL 0");
+    control_at(2, 0, 0, models[2].frame_req_edge(2) - 30);
+    report_stop(2, "CTRL 0");
+
+    // again from CTRL 0 to 3 in one write, to start at the prefill_req of frame 2
+    for (int p = 0; p < 4; p++) begin
+      set_control(p, 1, 1);
+    end
+
+    // Each stop but part2's leaves at most the last unit in the buffer for the clear at the next
+    // frame_req, so the other units accepted after CLIENT_EN fell were sent and checked.
+    wait_until(models[0].frame_req_edge(3) - 300);
+    for (int p = 0; p < PARTS; p++) begin
+      cleared[p] = models[p].units_cleared;
+      if (p != 2 && cleared[p] > 1) begin
+        miss($sformatf("part%0d: %0d units cleared after its stop, so units accepted after CLIENT_EN fell went unsent", p, cleared[p]));
+      end
+    end
+
+    // A ring reset between the Cm and the overhead of frame 3 stops every client. The first read
+    // after it, and after each of seven more, shows one node's Cm, kept since frame 3. One
+    // release meets a clk_ring edge.
+    ring_reset_at(models[0].frame_req_edge(3) + 5, 1.3);
+    check_cm_register(0, 1);
+    report_first_access("CM read of node 0", 0);
+    for (int p = 0; p < PARTS; p++) begin
+      report_stop(p, "ring reset");
+    end
+    for (int p = 1; p < PARTS; p++) begin
+      ring_reset_pulse(p == 5 ? 0.0 : 1.3 + 1.1 * p);
+      check_cm_register(p, 1);
+      report_first_access($sformatf("CM read of node %0d", p), p == 5);
+    end
+    if (cycle >= models[0].frame_req_edge(4)) begin
+      miss($sformatf("cycle %0d: CM reads after the ring resets ran into the frame_req of frame 4", cycle));
+    end
+
+    // last units of the ring reset's stop
+    wait_until(models[0].frame_req_edge(4) + FRAME_CHECKED);
+    for (int p = 0; p < PARTS; p++) begin
+      if (models[p].units_cleared - cleared[p] > 1) begin
+        miss($sformatf("part%0d: %0d units cleared after the ring reset, so units accepted after CLIENT_EN fell went unsent",
+                       p, models[p].units_cleared - cleared[p]));
+      end
+    end
+
+    // BIST on every partition, each with a ring reset while it runs and a STATUS read after it
+    for (int p = 0; p < PARTS; p++) begin
+      bist_start(p, started[p], taken[p]);
+      ring_reset_pulse(1.7 + 0.9 * p);
+      ring_read(p, REG_STATUS, status, answered);
+      report_first_access($sformatf("STATUS read of node %0d", p), 0);
+      if ((status & BIST_STATE_MASK) != (1 << BIST_BUSY)) begin
+        miss($sformatf("cycle %0d: part%0d STATUS %03h on the first read after a ring reset in BIST, expected BIST_BUSY alone",
+                       answered, p, status[11:0]));
+      end
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      bist_finish(p, started[p], taken[p], 4'b0000);
+    end
+  endtask
+
+  // CM CAPTURE ACROSS SHORT CORE RESETS
+  // Only a checker bound into the ring nodes sees a capture, so this run needs
+  // tb/fxm_cm_crossing_check.sv (make test-cm-crossing) and fails without it. The checker also
+  // marks each rise of the CM request, which the resets are placed against. Every reset must
+  // find a nonzero Cm held, so the clients start again in between, one frame each time.
+  int cm_checkers = 0;              // ring nodes with a checker bound
+  longint cm_captures = 0;
+  longint cm_reset_captures = 0;    // of them, soon after a core reset
+  longint cm_request_rise = -1;     // clk_core edge of the latest request rise
+
+  // Resets of up to 30 cycles end while the ring side may still be taking the request that the
+  // reset cleared. Their releases step through the clk_ring period two clk_core cycles at a
+  // time, and two longer ones follow. Each starts at least one clk_ring cycle after a request
+  // rise, once the ring side has seen it, the longer ones when the request is about to fall.
+  task automatic run_cm_reset();
+    int lengths [CM_RESETS] = '{20, 22, 24, 26, 28, 30, 34, 40};
+    int before_edge [CM_RESETS] = '{0, 2, 4, 6, 8, 10, 3, 7};
+    int after_rise [CM_RESETS] = '{12, 12, 12, 12, 12, 12, 24, 30};
+    logic [11:0] kept [PARTS];
+    longint rise;
+    longint start;
+    longint ring_edge;
+
+    power_on();
+    if (cm_checkers != PARTS) begin
+      miss($sformatf("the CM capture checker is bound to %0d of %0d ring nodes; the run needs tb/fxm_cm_crossing_check.sv",
+                     cm_checkers, PARTS));
+      return;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      configure(p, 1);
+    end
+
+    for (int i = 0; i < CM_RESETS; i++) begin
+      wait_until(core_release_cycle + START_BOUND);
+      wait_until(models[0].frame_req_edge(1) + FRAME_CHECKED);
+      for (int p = 0; p < PARTS; p++) begin
+        kept[p] = 12'(models[p].cm_seen[models[p].cm_seen.size() - 1]);
+        if (kept[p] == 0) begin
+          miss($sformatf("cycle %0d: part%0d holds Cm 0 before core reset %0d", cycle, p, i));
+        end
+      end
+
+      // rst_core_n rises after edge start + length, before_edge clk_core edges ahead of a clk_ring edge
+      rise = cm_request_rise;
+      while (cm_request_rise == rise) begin
+        @(posedge clk_core);
+      end
+      #0.1;
+      ring_edge = ring_edges + 1;
+      do begin
+        ring_edge++;
+        start = cycle_before_ring_edge(ring_edge) - before_edge[i] - lengths[i];
+      end while (start < cm_request_rise + after_rise[i]);
+      wait_until(start);
+      $display("CM capture: core reset %0d of %0d cycles from %0d cycles after a request rise, released %0d clk_core edges before a clk_ring edge",
+               i, lengths[i], start - cm_request_rise, before_edge[i]);
+      core_reset(lengths[i]);
+      check_cm_released(i % PARTS, kept[i % PARTS], "CM right after a short core reset");
+    end
+    wait_until(core_release_cycle + START_BOUND);
+
+    $display("CM capture: %0d captures checked on %0d ring nodes, %0d of them after a core reset",
+             cm_captures, cm_checkers, cm_reset_captures);
+    if (cm_reset_captures == 0) begin
+      miss("the CM capture checker saw no capture after a core reset");
+    end
+  endtask
+
   // VERDICT
   task automatic finish_run();
     real slowest;
@@ -1727,6 +2001,8 @@ module fxm_tb;
       "switch": return 41000.0;
       "bist": return 52000.0;
       "enable": return 24000.0;
+      "odu_stop": return 37000.0;
+      "cm_reset": return 66000.0;
       "shift": return 1.25 * ((SHIFT_ENTRY + 500) * core_period + (SHIFT_TEST_CYCLES + 20) * test_period);  // power runs take a 5 ns clk_core
       default: return 1000.0;
     endcase
@@ -1793,6 +2069,8 @@ module fxm_tb;
       "bist": run_bist();
       "enable": run_enable();
       "shift": run_shift();
+      "odu_stop": run_odu_stop();
+      "cm_reset": run_cm_reset();
       default: miss($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -11,15 +11,24 @@ XCHECK_FILES ?= $(XCHECK_RTL) $(XCHECK_MODELS) $(TEST_CELLS)
 
 CLOCKS_RTL := rtl/fxm_sync.sv rtl/fxm_reset_sync.sv rtl/fxm_clock_mux.sv rtl/fxm_test_clocks.sv
 
-.PHONY: test test-xcheck test-clocks test-negative
+.PHONY: test test-xcheck test-clocks test-cm-crossing test-negative
 
-test: test-xcheck test-clocks test-negative
+test: test-xcheck test-clocks test-cm-crossing test-negative
 
 test-xcheck:
 	$(SIMULATE) $(TESTS_BUILD)/xcheck fxm_xcheck_tb XCHECK $(XCHECK_FILES) tests/fxm_xcheck_tb.sv
 
 test-clocks:
 	$(SIMULATE) $(TESTS_BUILD)/clocks fxm_clocks_tb CLOCKS $(CLOCKS_RTL) $(TEST_CELLS) tests/fxm_clocks_tb.sv
+
+# CM CROSSING
+# The bench's run test=cm_reset with a checker bound into every ring node. The checker reads the
+# node's own signals, which the bench that sign-off runs must not reach, so it runs here on the
+# RTL alone. The run fails if the checker is not bound to all eight nodes.
+CM_CROSSING_FILES := $(XCHECK_RTL) $(XCHECK_MODELS) $(TEST_CELLS) model/fxm_model.sv tb/fxm_tb.sv tb/fxm_cm_crossing_check.sv
+
+test-cm-crossing:
+	RUN_ARGS="+test=cm_reset +seed=13" tests/verilate.sh $(TESTS_BUILD)/cm_crossing fxm_tb BENCH $(CM_CROSSING_FILES)
 
 # NEGATIVE TESTS
 # Each check runs on a copy of the RTL with one deliberate fault and must

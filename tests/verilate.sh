@@ -24,7 +24,8 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
 fi
 compiled=$((SECONDS - start))
 
-"$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+1 >"$out/sim.log" 2>&1
+# RUN_ARGS adds plusargs, such as a bench's test name.
+"$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+1 ${RUN_ARGS:-} >"$out/sim.log" 2>&1
 status=$?
 grep "^$label" "$out/sim.log"
 seconds=$((SECONDS - start))

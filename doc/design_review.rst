@@ -7,7 +7,8 @@ concrete cases through the plan, recomputed its budgets and kept only faults tha
 show with a failing case (rows DR-1 to DR-13). A second review of the plan added six cases,
 all of which held for the plan (rows SR-1 to SR-6). Every fault was fixed in the plan, and the
 specification carries the fix. Runs on the frozen RTL later showed two faults, which a change
-of the RTL after the freeze fixed (rows FR-1 and FR-2). Testbench runs are named by their
+of the RTL after the freeze fixed (rows FR-1 and FR-2), and release 1.1 three more, which a
+second change fixed (rows FR-3 to FR-5). Testbench runs are named by their
 plusargs.
 
 .. list-table::
@@ -228,3 +229,38 @@ plusargs.
        a dead test cycle after each change, as *Test protocol* in the specification gives.
      - ``make test-clocks`` (check ``scan_en_settle``), ``make test-negative``, and the
        ``scan_en_int`` paths timed in shift and capture at both levels and in flat timing
+   * - FR-3
+     - An ODU client running when the host writes CTRL 0 or asserts ``rst_ring_n``: both CTRL
+       bits fall on one ``clk_ring`` edge, and the transcoder took the live type, so the up to
+       two units accepted after the synchronized CLIENT_EN fell left as the Ethernet
+       transcoding of their ``cli_data`` (partition 0, units of edges 8406 and 8407).
+     - serious
+     - CLIENT_EN and CLIENT_TYPE act on the core as one change, and the transcoder, Cnom and
+       the overhead's type bit take the type that the client started with (*Client running
+       state* in the specification).
+     - ``test=odu_stop``: stops by CTRL 0 at four phases against the frame and by a ring
+       reset, starts with both bits in one write, every unit of the frames in progress checked
+       against the model. It fails on release 1.1's RTL.
+   * - FR-4
+     - A read of node 0 STATUS held from the first cycle after ``rst_ring_n`` rises, with BIST
+       running, returned 0, because the ring reset clears the ring-side copies of status and
+       Cm and node 0 sampled the read before they had filled again. CM read 0 the same way.
+     - serious
+     - ``ring_ready`` stays low for three ``clk_ring`` edges after the reset, while the copies
+       fill again.
+     - ``test=odu_stop``: eight ring resets with a first CM read of a different node each, and
+       a ring reset during BIST on every node with a first STATUS read. It fails on release
+       1.1's RTL.
+   * - FR-5
+     - A core reset of 20 to 30 cycles cleared the core side of the CM handshake and not the
+       ring side. The ring side took the cleared request as a toggle and loaded ``cm_hold``
+       while the core, which found its cleared acknowledgement equal to its request, loaded
+       it again (92 ps apart), so CM could read a mixture of two values.
+     - serious
+     - The acknowledgement's synchronizer on ``clk`` is cleared by the ring reset alone, and
+       after a core reset the core side loads and toggles only once the acknowledgement equals
+       its request.
+     - ``make test-cm-crossing`` (``test=cm_reset``): eight core resets of 20 to 40 cycles at
+       steps through the ``clk_ring`` period, with a checker in every ring node that fails
+       when ``cm_hold`` changes between a request toggle and the ring side's load of it. It
+       fails on release 1.1's RTL on all eight nodes.

@@ -641,15 +641,16 @@ ports:
        ``cliN_ready`` rises one edge after the first ``prefill_req`` at which the client can
        start, which comes after the lane runs. The first strobe comes at most 8 cycles after
        the synchronized reset is released, and the lanes start with its period. CM reads
-       the kept Cm or 0 until 7 ``clk_ring`` cycles after ``rst_core_n`` rises, and 0 from
+       the kept Cm or 0 until 4 ``clk_ring`` cycles after ``rst_core_n`` rises (7 after a reset
+       shorter than 4 ``clk_ring`` cycles), and 0 from
        then until the Cm of the first frame that finds the client running has crossed.
    * - ``rst_ring_n``
      - ``ring_ready`` low from the assertion, and ``ring_resp`` low from the first
        ``clk_ring`` edge of the reset. A request in flight gets no response. All clients stop,
        because CTRL is cleared. The lanes keep running.
-     - A request held from the first cycle after ``rst_ring_n`` rises is taken on the first
-       edge at which ``ring_ready`` is high, two ``clk_ring`` edges after the rise at the
-       earliest, and is served normally.
+     - ``ring_ready`` rises on the fifth ``clk_ring`` edge after ``rst_ring_n`` rises, or the
+       fourth after the edge that the rise meets. A request held from the first cycle after
+       the rise is taken on the next edge and served normally.
    * - ``rst_test_n``
      - No effect at the functional ports. In shift the burst ends.
      - ``scan_en`` high from the first cycle after the reset starts a burst on phase 0 after

@@ -1126,8 +1126,9 @@ the reset:
 * The first crossing after the release loads ``cm_last`` as the reset left it, which is 0. It
   starts once the partition's reset is released, 3 ``clk`` edges after ``rst_core_n`` rises,
   and the acknowledgement of the cleared request is back, at most 3 ``clk_ring`` and 5
-  ``clk`` cycles after the reset starts. It reaches CM within 3 ``clk_ring`` cycles more, so
-  CM reads 0 at most 7 ``clk_ring`` cycles after ``rst_core_n`` rises, the bound of the
+  ``clk`` cycles after the reset starts. It reaches CM within 3 ``clk_ring`` cycles more. CM
+  thus reads 0 at most 4 ``clk_ring`` cycles after ``rst_core_n`` rises, as before, once the
+  reset has lasted 4 ``clk_ring`` cycles, and at most 7 after a shorter one, the bounds of the
   interface description. A read in between returns the kept Cm or 0.
 * CM then reads 0, because every frame takes Cm 0 until a ``frame_req`` finds the client
   running, and it follows the frames again from that frame on.

@@ -216,9 +216,63 @@ proc median_of {iterms} {
 
 set tap_nets {}
 
+# TAP SITES
+# A tap under an M7 strap has no M7 above it, so the clock nets of its
+# subtree, which route on M4 to M7, leave it on M5 alone. Two ring clock taps
+# on the ring master's registers stood together under one strap in M10, and
+# global routing kept an overflow of 79 on that gcell. A tap is therefore
+# moved east until it keeps 0.5 um clear of every M7 strap and 2 um from the
+# taps placed before it.
+set strap_spans {}
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+      if {[$wire yMax] - [$wire yMin] > [$wire xMax] - [$wire xMin]} {
+        dict set strap_spans "[$wire xMin] [$wire xMax]" 1
+      }
+    }
+  }
+}
+set strap_spans [dict keys $strap_spans]
+set tap_width [[[ord::get_db] findMaster BUFx12_ASAP7_75t_L] getWidth]
+set tap_sites {}
+puts "CTS tap sites: [llength $strap_spans] M7 strap spans"
+
+proc tap_site {x y} {
+  global strap_spans tap_sites tap_width
+  set clearance 500
+  set apart 2000
+  for {set tries 0} {$tries < 50} {incr tries} {
+    set moved 0
+    foreach span $strap_spans {
+      lassign $span x0 x1
+      if {$x + $tap_width > $x0 - $clearance && $x < $x1 + $clearance} {
+        set x [expr {$x1 + $clearance}]
+        set moved 1
+      }
+    }
+    foreach site $tap_sites {
+      lassign $site site_x site_y
+      if {abs($x - $site_x) < $apart && abs($y - $site_y) < $apart} {
+        set x [expr {$site_x + $apart}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  lappend tap_sites [list $x $y]
+  return [list $x $y]
+}
+
 proc add_tap {name input node_x node_y iterms {delay_stages 0}} {
   global tap_nets trunk_span
   lassign [clear_of_partitions {*}[median_of $iterms]] x y
+  lassign [clear_of_partitions {*}[tap_site $x $y]] x y
   set rise [expr {abs($y - $node_y)}]
   set run [expr {abs($x - $node_x)}]
   set distance [expr {$rise + $run}]

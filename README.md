@@ -103,7 +103,7 @@ Every miss that is known stands in `signoff/pending` with its figure.
 ## Use
 
 ```
-make test                                   # own checks: X check, test clocks, their faults
+make test                                   # own checks: X check, test clocks, CM crossing, their faults
 signoff run signoff/fxm_top.toml --only lock,design,bench --out build/signoff_bench
 make partition-views NUM_CORES=12           # partition from RTL to GDS and hand-off views
 make top-final                              # top from RTL to GDS and hand-off views
@@ -115,7 +115,10 @@ make signoff NUM_CORES=12 RUN_NAME=M9 SIGNOFF_RECORD=--record   # the release ru
 no control output may be unknown after each reset and the conditions behind the top's false
 paths hold, a directed test of the phase generator and clock muxes (design review DR-1 and
 the second review's first case), and shows each of them failing on a deliberately broken
-copy of the RTL. `make signoff` collects the verdict of every sign-off run and own check in
+copy of the RTL. It also runs the bench's core-reset run `test=cm_reset` in Verilator with a
+checker bound into every ring node, which fails when the held Cm changes while the ring side
+may load it (design review FR-5; the bench that sign-off runs may not reach inside the
+design). `make signoff` collects the verdict of every sign-off run and own check in
 `build/signoff/verdicts.txt`; its own checks are the floorplan checks of both levels, the
 scan shift simulations of both levels, flat timing in sta, the SLVT share, the strobe path,
 the IR budget per mode, the top's M4.W.3 markers on the SRAM pins and the negative cases of

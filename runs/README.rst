@@ -580,6 +580,16 @@ run used.
      - 4 after detailed routing
      - n/a
      - `make_signoff`_
+   * - M10
+     - both
+     - make signoff on a clean clone of commit 0cc7264, which stopped at the top's global routing (overflow 79 on one gcell under an M7 strap), then again in the same build on 75eea55 from the top's tree on: partition SIGNOFF PASS (28 with --release), top SIGNOFF FAIL on three slew pins of one scan stitch and a stale pending row, routing clean, drc open on its tool row
+     - +13.6 (partition), +28.8 (top)
+     - 0
+     - +8.3 (partition), +18.0 (top)
+     - 0
+     - 0 after detailed routing
+     - 250,211
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -496,3 +496,17 @@ B4 and B5, for the reasons given above. The coverage check passed at both levels
 lines and 99.11% of branches in the partition, 99.71% and 99.01% at the top. The top's
 gate-level simulation passed all 22 items, the eleven bench runs on the synthesized and on the
 final netlist, ``test=shift`` among them.
+
+Draws of M10
+============
+
+The sign-off of run M10 drew both levels' mutants on the changed RTL (commits 4de0ded and
+75eea55) and the bench with ``test=odu_stop``. The partition's draw caught 28 of 30 over all
+modules (9 and 12 set aside by rule and redrawn) and 18 of 20 in control logic, with survivors
+30, 32, 91 and 96; the top's caught 29 of 30 and 19 of 20, with survivors 14 and 96. Partition
+30, 91 and 96 and top 14 are the survivors of M9. Partition 32 (``u_gmp_mapper.req_pipe[4]``
+stuck at 1 in reset) and top 96 (``u_part5.u_ring_node.gid_request`` inverted in its toggle)
+are new with the changed RTL and were not examined in this run. The coverage check passed at
+both levels: 99.64% of lines and 99.14% of branches in the partition, 99.72% and 99.04% at the
+top. The top's gate-level simulation passed all 24 items.
+

@@ -2,9 +2,9 @@
 Cells added at the top
 ======================
 
-Written by flow/scripts/added_cells.py from ``build/top``, run M9.
+Written by flow/scripts/added_cells.py from ``build/top``, run M10.
 
-The final layout (``build/top/6_final.def``) holds 383,477 instances. 22,228 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 361,241 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
+The final layout (``build/top/6_final.def``) holds 381,274 instances. 22,174 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 359,092 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
 
 1 synthesized cell is not in the final layout: ``_65_``.
 
@@ -19,7 +19,7 @@ The final layout (``build/top/6_final.def``) holds 383,477 instances. 22,228 of 
      - Count in the logs
    * - Input port buffers
      - 2,168
-     - 159.4
+     - 159.3
      - ``input<n>``, named by buffer_ports (global placement)
      - 2,168 (``global_place.log``, RSZ-0027)
    * - Output port buffers
@@ -33,18 +33,18 @@ The final layout (``build/top/6_final.def``) holds 383,477 instances. 22,228 of 
      - ``port_buffer_<port>``, global_place.tcl
      - 27 (``global_place.log``)
    * - Clock buffers of early port registers (ECO)
-     - 1
-     - 0.1
+     - 0
+     - 0.0
      - ``port_delay_<round>_<n>``, eco_fixes.tcl
-     - 1 (``5_eco_func_slow.log``, one line each)
+     - 0 (``5_eco_func_slow.log``, one line each)
    * - Electrical repair buffers
-     - 4,959
-     - 1,565.4
+     - 4,949
+     - 1,562.8
      - ``wire``, ``load_slew``, ``max_cap``, ``max_length``, ``fanout`` and a number, named by repair_design
-     - 4,959 (RSZ-0038 in ``cts.log``, ``global_route.log``, ``5_eco_func_slow.log``)
+     - 4,949 (RSZ-0038 in ``cts.log``, ``global_route.log``, ``5_eco_func_slow.log``)
    * - Scan-enable tree
      - 288
-     - 31.1
+     - 31.0
      - ``scan_en_int_tree<level>_<n>``, place.tcl
      - 288 (``place.log``, by level)
    * - Lockup latches of the top's chains
@@ -58,10 +58,10 @@ The final layout (``build/top/6_final.def``) holds 383,477 instances. 22,228 of 
      - ``tie_eco_<n>``, eco_fixes.tcl
      - 8 (``5_eco_func_slow.log``)
    * - Clock trunks, taps and port roots of the top's trees
-     - 295
-     - 68.8
+     - 317
+     - 73.9
      - ``top_clk*``, ``pair_clk*``, ``clk_core_root``, ``clk_ring_root``, cts.tcl
-     - not counted; ``cts.log`` gives 10 trees and 78 taps
+     - not counted; ``cts.log`` gives 10 trees and 86 taps
    * - Replicas of the pair test muxes on the ring muxes' shift phase, with their ties
      - 12
      - 0.9
@@ -73,20 +73,20 @@ The final layout (``build/top/6_final.def``) holds 383,477 instances. 22,228 of 
      - ``test_mode_select_<n>``, cts.tcl
      - not logged
    * - Clock-tree buffers below the taps
-     - 709
-     - 165.4
+     - 716
+     - 167.0
      - ``clkbuf_*``, named by clock_tree_synthesis
-     - 709 (``cts.log``, CTS-0018 by tap)
+     - 716 (``cts.log``, CTS-0018 by tap)
    * - Buffer of the test-clock registers (ECO)
      - 1
      - 0.2
      - ``test_clock_registers``, eco_fixes.tcl, with the number that insert_buffer appends
      - 1 for 15 registers (``5_eco_func_slow.log``)
    * - Hold buffers
-     - 9,404
-     - 685.6
+     - 8,365
+     - 609.8
      - ``hold<n>``, named by repair_timing -hold
-     - 9,383 by RSZ-0032, at least 9,401 by the repair tables (stages below)
+     - 7,928 by RSZ-0032, at least 8,345 by the repair tables (stages below)
    * - Setup repair buffers and clones
      - 0
      - 0.0
@@ -98,8 +98,8 @@ The final layout (``build/top/6_final.def``) holds 383,477 instances. 22,228 of 
      - no rule above; examples: none
      - not logged
    * - All added logic
-     - 19,555
-     - 2,804.3
+     - 18,534
+     - 2,732.4
      -
      -
 
@@ -125,13 +125,13 @@ Taps, end caps and fill are not logic and are counted apart.
      - ``PHY_EDGE_ROW_*`` on a TAPCELL master, tapcell (floorplan)
      - not logged
    * - Decap fill
-     - 271,877
-     - 80,231.0
+     - 272,003
+     - 80,331.7
      - ``FILLER_*`` on a DECAP master, filler_placement (final)
      - not logged
    * - Filler cells
-     - 50,201
-     - 1,170.6
+     - 48,947
+     - 1,140.0
      - ``FILLER_*`` on a FILLER master, filler_placement (final)
      - not logged
 
@@ -155,29 +155,29 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - slow and fast
      - ``cts_repair.log``
-     - 6,004
-     - 6,374
+     - 6,270
+     - 6,673
      - none
    * - mode hold
      - shift
      - slow and fast
      - ``hold_shift.log``
-     - 95
-     - 332
+     - 104
+     - 341
      - none
    * - mode hold
      - capture
      - slow and fast
      - ``hold_capture.log``
-     - 2,055
-     - 2,540
+     - 905
+     - 905
      - none
    * - mode hold
      - func
      - slow and fast
      - ``hold_func.log``
-     - 0
-     - 0
+     - 2
+     - 2
      - none
    * - first ECO round
      - func
@@ -191,22 +191,22 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - fast
      - ``5_eco_func_fast.log``
      - 120
-     - 101
-     - 1 restart, at least 18 buffers before it
+     - 3
+     - 1 restart, at least 108 buffers before it
    * - first ECO round
      - shift
      - fast
      - ``5_eco_shift_fast.log``
-     - 9
-     - 4
-     - none
+     - 11
+     - 0
+     - 1 restart, at least 10 buffers before it
    * - first ECO round
      - capture
      - fast
      - ``5_eco_capture_fast.log``
-     - 12
-     - 9
-     - none
+     - 310
+     - 4
+     - 1 restart, at least 299 buffers before it
    * - first ECO round
      - func
      - slow
@@ -225,21 +225,21 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - fast
      - ``5_eco_last_func_fast.log``
-     - 26
-     - 23
+     - 5
+     - 0
      - none
    * - last ECO round
      - shift
      - fast
      - ``5_eco_last_shift_fast.log``
-     - 2
+     - 1
      - 0
      - none
    * - last ECO round
      - capture
      - fast
      - ``5_eco_last_edits.log``
-     - 2
+     - 1
      - 0
      - none
    * - All stages
@@ -247,8 +247,8 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      -
      -
      -
-     - 9,383
-     - at least 9,401 in all
+     - 7,928
+     - at least 8,345 in all
 
 .. list-table::
    :header-rows: 1
@@ -258,16 +258,16 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - RSZ-0032
      - With the restarts
    * - func
-     - 6,498
-     - 6,516
+     - 6,678
+     - 6,786
    * - shift
-     - 336
-     - 336
+     - 341
+     - 351
    * - capture
-     - 2,549
-     - 2,549
+     - 909
+     - 1,208
 
-The final layout holds 9,404 ``hold*`` cells, 21 more than the sum of the RSZ-0032 lines and 3 more than the lower bound from the tables. Setup repair removed 8 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
+The final layout holds 8,365 ``hold*`` cells, 437 more than the sum of the RSZ-0032 lines and 20 more than the lower bound from the tables. Setup repair removed 0 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
 
 Cells changed in place
 ======================
@@ -282,19 +282,19 @@ These keep their names and add no cells.
      - Cells
      - Source
    * - Resized by electrical repair
-     - 1,750
+     - 1,751
      - final rows of the repair_design tables (RSZ-0039)
    * - Resized or moved to a faster flavour by setup repair
      - 6
      - final rows of the setup repair tables in 6 logs
    * - Buffers of any kind removed by setup repair
-     - 8
+     - 0
      - final rows of the setup repair tables (RSZ-0059)
    * - Resized by hold repair
      - 0
      - final rows of the hold repair tables
    * - Slow buffers on far loads made BUFx12f (ECO)
-     - 1
+     - 0
      - ``5_eco_last_func_slow.log``
    * - Clock buffers over late port registers made SLVT (ECO)
      - 0

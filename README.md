@@ -41,7 +41,9 @@ run to its end on the current commit.
   change, and `make test-cm-crossing` fails there on all eight ring nodes and passes on the
   change. The top's view check fails on release 1.1's functional-only views in shift and
   capture (`make check-view-timing-fault`).
-- Own checks: see the M10 section of [runs/make_signoff.rst](runs/make_signoff.rst).
+- Own checks: 19 of 19 pass, among them flat timing (9 of 9 runs, func SS +28.8 ps), the shift
+  skew (at most 50.4 ps at SS), the drop per mode and the view checks. The second part of
+  `make signoff` exited with status 2 on the top's verdict alone.
 
 ## RTL freeze
 
@@ -55,15 +57,15 @@ specification's floorplan section.
 
 ## Targets and results
 
-Figures are from run M10 (commits 0cc7264 and 75eea55) unless the row names another run. Rows of own checks that had not finished when these records were written keep the figures of M9 (commit 9a849ee).
+Figures are from run M10 (commits 0cc7264 and 75eea55) unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s (bench `test=workload`, RTL and both levels' final netlists) | M10 sign-off bench and gatesim |
 | Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles, RTL and final netlists | M10 sign-off bench and gatesim |
-| Partition lane register to top output | at most 4 cycles | 4 cycles on every lane, RTL and final netlists (`FIGURE lane_to_output_cycles`, `make check-bist-netlist`) | M9 |
+| Partition lane register to top output | at most 4 cycles | 4 cycles on every lane, RTL and final netlists (`FIGURE lane_to_output_cycles`, `make check-bist-netlist`) | M10 |
 | Strobe register to marker register | exactly 2 cycles | 2 cycles to all eight marker registers on the final netlist (`make check-strobe`) | M10 |
-| Shift skew between a partition's `clk` and `clk_ring` | at most 100 ps, as the partition's constraints take | at most 47.6 ps at SS (`u_part2`), all 24 partition and corner pairs passing (`make check-shift-skew`, final layout); 153.7 ps in M6 before the tree change | M9 |
+| Shift skew between a partition's `clk` and `clk_ring` | at most 100 ps, as the partition's constraints take | at most 50.4 ps at SS (`u_part2`), all 24 partition and corner pairs passing (`make check-shift-skew`, final layout) | M10 |
 | Partition die area | at most 19,280 um2 (frozen outline) | 19,276.6 um2 | M10 |
 | Top die area | at most 251,420 um2 | 250,211 um2 | M10 |
 | Partition timing, every mode and corner | not negative | setup +13.6 ps (func SS), hold +8.3 ps (FF); shift setup +270.3 ps at SS on the scan_en budget of 3,825 ps | M10 |
@@ -72,13 +74,14 @@ Figures are from run M10 (commits 0cc7264 and 75eea55) unless the row names anot
 | SLVT share of cells | at most 32% | partition 25.85% of 32,491 cells, top 14.11% of 40,708 (`make check-slvt`) | M10 |
 | Partition size | about 26,000 cells | 29,165 synthesized, 32,491 placed and routed | M10 |
 | Top's own size | about 19,000 cells | 22,175 synthesized leaf cells, 40,708 in the final layout ([runs/top_added_cells.rst](runs/top_added_cells.rst)) | M10 |
-| Static IR drop | 3% at 1.25 times power; partition share 0.4% and top 2.0% at the workload's power | both levels at 1.25 times: func 1.29% VDD, 1.68% VSS; shift 0.29% VDD, 0.33% VSS; partition func 0.198% and 0.251%, top func 0.838% and 1.093% (`make check-ir` PASS, [runs/ir_modes.rst](runs/ir_modes.rst)) | M9 |
+| Static IR drop | 3% at 1.25 times power; partition share 0.4% and top 2.0% at the workload's power | both levels at 1.25 times: func 1.26% VDD, 1.64% VSS; shift 0.28% VDD, 0.33% VSS (`make check-ir` PASS, [runs/ir_modes.rst](runs/ir_modes.rst) holds M9's record) | M10 |
 | Scan chains | 16 per partition, 24 at the top | 16 chains of 275 and 276 flops per partition and all 24 top chains shifted with load, capture and unload bursts on the final netlists, read from [runs/scan_description.json](runs/scan_description.json) (`make check-scan-partition`, `make check-scan-top`) | M10 |
-| BIST | every bank, all eight partitions | clean on the final netlists of both levels, and a stuck cell in each of the four banks reported on its own bank (`make check-bist-netlist`) | M9 |
+| BIST | every bank, all eight partitions | clean on the final netlists of both levels, and a stuck cell in each of the four banks reported on its own bank (`make check-bist-netlist`) | M10 |
 | Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS (28 with `--release`); top SIGNOFF FAIL on three slew pins of one scan stitch and a stale pending row, drc open on its 'tool:' row | M10 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout
-of 0cc7264 with an empty home folder in 10.3 minutes, beside M10's partition flow. The bench's
+of 26803a5 with an empty home folder in 10.1 minutes, and of 0cc7264 in 10.3 minutes beside
+M10's partition flow. The bench's
 coverage is 99.72% of lines and 99.04% of branches at the top (M10). In M10's sign-off the
 partition's mutant draw catches 28 of 30 over all modules and 18 of 20 in control logic, and
 the top's 29 of 30 and 19 of 20. The six survivors are listed in

@@ -79,6 +79,12 @@ puts [format "ECO port registers: mean %.1f ps, %d clock buffers above late regi
 # less drive; the legalizer moves it by a few sites. Other drivers are listed
 # and left. T14 put a BUFx6f halfway between driver and loads instead, and
 # the buffers' input nets then read up to 1,779 ps after the held route.
+# A register or logic gate that drives such a net keeps its loads within
+# 10 um and hands the farther ones to a BUFx6f of its own flavour placed on
+# it: in M10 the QN of an SDFHx1 in the ring master drove an inverter beside
+# it and a scan stitch 98 um long, and read 342 ps at the far SI pin and
+# 328 ps at the inverter in sign-off. Buffers of BUFx12 and above, and
+# inverters, are listed and left.
 set slew_limit 290
 set_max_transition $slew_limit [current_design]
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
@@ -104,10 +110,46 @@ foreach line [split $slew_report \n] {
   dict set far [[$iterm getNet] getName] 1
 }
 set resized 0
+set inserted 0
 set left 0
+set near_limit [expr {10 * [$block getDbUnitsPerMicron]}]
 foreach net_name [dict keys $far] {
-  set driver [[$block findNet $net_name] getFirstOutput]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
   set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+  if {$master ne {} && ![regexp {^(BUF|INV)} $master] &&
+      [regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $near_limit} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads]} {
+      set buffer_master [$db findMaster BUFx6f_ASAP7_75t_$flavour]
+      if {$buffer_master eq "NULL"} {
+        error "ECO slew: no BUFx6f_ASAP7_75t_$flavour"
+      }
+      set name eco_slew_[incr inserted]
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      $buffer setLocation {*}[[$driver getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      puts "ECO slew: $name on $net_name, driven by $master, for [llength $loads] loads beyond 10 um"
+      continue
+    }
+  }
   if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive flavour] || $drive >= 12} {
     puts "ECO slew: $net_name left, driven by [expr {$master eq {} ? {a port} : $master}]"
     incr left
@@ -121,4 +163,4 @@ foreach net_name [dict keys $far] {
   puts "ECO slew: [[$driver getInst] getName] $master to [$stronger getName] on $net_name"
   incr resized
 }
-puts "ECO slew: [dict size $far] nets over $slew_limit ps, $resized drivers resized, $left left"
+puts "ECO slew: [dict size $far] nets over $slew_limit ps, $resized drivers resized, $inserted buffers inserted, $left left"

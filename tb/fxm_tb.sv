@@ -208,6 +208,7 @@ module fxm_tb;
   longint random_state = 64'h9E37_79B9_7F4A_7C15;
   longint cycle = 0;
   int misses = 0;
+  int replaced_model_misses = 0;   // misses of models replaced during the run
   int printed = 0;
   bit judging = 0;
 
@@ -1636,6 +1637,7 @@ module fxm_tb;
 
     // the ring reset clears CTRL, so every client stays stopped
     for (int p = 0; p < PARTS; p++) begin
+      replaced_model_misses += models[p].misses;
       models[p] = new(p, DEPTH, 32'd0, 0);
       models[p].core_reset(cycle);
       client_enabled[p] = 0;
@@ -1931,7 +1933,7 @@ module fxm_tb;
 
     slowest = 1.0e9;
     worst = 0;
-    model_misses = 0;
+    model_misses = replaced_model_misses;
     for (int p = 0; p < PARTS; p++) begin
       model_misses += models[p].misses;
       if (models[p].first_start >= 0) begin

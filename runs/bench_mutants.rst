@@ -510,3 +510,33 @@ are new with the changed RTL and were not examined in this run. The coverage che
 both levels: 99.64% of lines and 99.14% of branches in the partition, 99.72% and 99.04% at the
 top. The top's gate-level simulation passed all 24 items.
 
+
+Partition 32 and top 96
+-----------------------
+
+Both were read in the mutated netlists of M10's sign-off and written again by hand in a scratch
+copy of the RTL, where the bench ran all 12 entries with one simulation thread.
+
+Partition 32 changes the branch of ``req_pipe[4]`` taken out of reset, so ``req_pipe[5]``,
+``unit_load`` and ``slot_ack`` stay high on every cycle. The buffer's read register loads bank
+data only in the cycle after a read and zero otherwise, which is the cycle in which the
+unmutated ``slot_ack`` samples it, so the gearboxes receive the same units and zeros in the
+other cycles. A probe against an unmutated shadow of the pipeline found no cycle in which the
+gearbox input differed outside BIST. During BIST the bank data reaches the gearbox for 1,132 to
+1,173 cycles, but the lane is idle then, the 356-bit gearbox drains in four words, and the lane
+rejoins only at a restart, which drops what is left. A scratch run with core resets of 1, 2, 3
+and 40 cycles inside a BIST passed too. We found no legal stimulus that shows the change at
+the ports, and we take it as equivalent.
+
+Top 96 inverts the hold arm of ``gid_request`` in ``u_part5``, so the request toggles on every
+``clk_ring`` edge. The acknowledgement returns two ring edges later, the hold word is loaded on
+every edge, and the core copy follows the GID register about 12 ns after a write, against 12
+to 33 ns unmutated. The specification gives no latency for this crossing, and the bench allows
+40 cycles, so the change is not visible at the ports. Only a checker bound inside the ring node,
+which sign-off's flattened netlist can't carry, would see it. We take it as equivalent in
+simulation.
+
+The same probe showed that a core copy of GID held at 0 in ``u_part5`` fails 11 of the 12 bench
+runs, but that ``test=shift`` passed, because the run replaced the reference models at its
+return from shift and dropped the misses found before shift entry. The bench now keeps them,
+and ``test=shift +seed=10`` fails on that change with 1 miss.

@@ -590,6 +590,16 @@ run used.
      - 0 after detailed routing
      - 250,211
      - `make_signoff`_
+   * - M11
+     - both
+     - make signoff on a clean clone of commit fc73954, whose last ECO round buffers the ring master's 98 um scan stitch: partition SIGNOFF PASS (28 with --release), top SIGNOFF FAIL on the stale slew row alone (no pin over the slew limit, worst 0.2895 ns), drc open on its tool row
+     - +13.6 (partition), +28.8 (top)
+     - 0
+     - +8.3 (partition), +18.0 (top)
+     - 0
+     - 0 after detailed routing
+     - 250,211
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

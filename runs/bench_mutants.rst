@@ -540,3 +540,11 @@ The same probe showed that a core copy of GID held at 0 in ``u_part5`` fails 11 
 runs, but that ``test=shift`` passed, because the run replaced the reference models at its
 return from shift and dropped the misses found before shift entry. The bench now keeps them,
 and ``test=shift +seed=10`` fails on that change with 1 miss.
+
+Draws of M11
+============
+
+M11's sign-off (commit fc73954, the RTL and bench of M10) drew the same mutants, with the same
+results: partition 28 of 30 and 18 of 20 (survivors 30, 32, 91 and 96), top 29 of 30 and 19 of
+20 (survivors 14 and 96). Coverage was 99.64% of lines and 99.14% of branches in the partition,
+99.72% and 99.04% at the top.

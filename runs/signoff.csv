@@ -27,12 +27,12 @@ fxm_top,bench_power_to_ns,19003.3
 fxm_top,bench_read_to_lane_cycles,123
 fxm_top,bench_shift_end_ns,9579.8
 fxm_top,bench_shift_start_ns,6579.8
-fxm_top,cell_area_um2,6384.55
+fxm_top,cell_area_um2,6384.7
 fxm_top,core_area_um2,247470
 fxm_top,die_area_um2,250211
 fxm_top,excepted_endpoints,28223
 fxm_top,exceptions,43
-fxm_top,hold_slack_ns,0.017997
+fxm_top,hold_slack_ns,0.017963
 fxm_top,max_delays_ns,25.5278
 fxm_top,multicycles,3
 fxm_top,period_ns,0.8889
@@ -40,4 +40,4 @@ fxm_top,power_mw,48.761
 fxm_top,setup_slack_ns,0.02878
 fxm_top,synth_cells,22175
 fxm_top,timed_endpoints,63578
-fxm_top,wire_length_um,847647
+fxm_top,wire_length_um,847701

@@ -2,9 +2,9 @@
 Cells added at the top
 ======================
 
-Written by flow/scripts/added_cells.py from ``build/top``, run M10.
+Written by flow/scripts/added_cells.py from ``build/top``, run M11.
 
-The final layout (``build/top/6_final.def``) holds 381,274 instances. 22,174 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 359,092 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
+The final layout (``build/top/6_final.def``) holds 381,276 instances. 22,174 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 359,094 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
 
 1 synthesized cell is not in the final layout: ``_65_``.
 
@@ -93,13 +93,13 @@ The final layout (``build/top/6_final.def``) holds 381,274 instances. 22,174 of 
      - ``rebuffer``, ``split``, ``clone`` and a number, named by repair_timing -setup
      - 0 inserted or cloned (final rows of the setup repair tables)
    * - Other
-     - 0
-     - 0.0
-     - no rule above; examples: none
+     - 1
+     - 0.1
+     - no rule above; examples: ``eco_slew_1``
      - not logged
    * - All added logic
-     - 18,534
-     - 2,732.4
+     - 18,535
+     - 2,732.6
      -
      -
 
@@ -126,11 +126,11 @@ Taps, end caps and fill are not logic and are counted apart.
      - not logged
    * - Decap fill
      - 272,003
-     - 80,331.7
+     - 80,331.6
      - ``FILLER_*`` on a DECAP master, filler_placement (final)
      - not logged
    * - Filler cells
-     - 48,947
+     - 48,948
      - 1,140.0
      - ``FILLER_*`` on a FILLER master, filler_placement (final)
      - not logged

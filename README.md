@@ -11,32 +11,32 @@ with staggered shift phases and a march BIST.
 
 ![Routed top](doc/images/fxm_top_routed.png)
 
-The routed top of run M10, 243 x 1,028 um, with the eight partitions merged from their GDS
+The routed top of run M11, 243 x 1,028 um, with the eight partitions merged from their GDS
 (`make top-image`). Pictures of the partition are in [doc/images](doc/images) and
 [runs/partition_place.rst](runs/partition_place.rst).
 
-## Status: not signed off (run M10)
+## Status: not signed off (run M11)
 
 Release 1.1 (commit 9a849ee, run M9, [runs/release_1.1.rst](runs/release_1.1.rst)) had three
 faults of the ring node and the client path and two weakened hand-off items, which the RTL,
 constraints, flow and bench now mend (design review FR-3 to FR-5, the top's timing view of
 each mode, the partition's scan_en budget). Both levels were built once from the changed RTL
-by run M10 ([runs/make_signoff.rst](runs/make_signoff.rst)): `make signoff` on a clean clone
-of commit 0cc7264 from 05:30 UTC on 2026-12-24 built and signed off the partition and stopped
-at the top's global routing on an overflow under an M7 strap, where two clock taps stood
-together. Commit 75eea55 keeps the taps off the straps, and `make signoff` ran again in the
-same clone and build, which rebuilt the top from its tree on. No clean `make signoff` has yet
-run to its end on the current commit.
+by run M11 ([runs/make_signoff.rst](runs/make_signoff.rst)): `make signoff` on a clean clone
+of commit fc73954 from 14:10 UTC on 2026-12-24, which ran to its end in 4 hours 20 minutes
+with every own check passing and exited with status 2 on the top's verdict alone. The top
+failed only on a pending row that no longer had anything under it, so no clean `make signoff`
+has yet run to its end on the current commit.
 
 - `fxm_partition`: **SIGNOFF PASS** (27 groups; 28 with `--release`). Setup +13.6 ps (func,
   SS), hold +8.3 ps (FF), 34.31 mW, die 19,276.6 um2.
-- `fxm_top`: SIGNOFF FAIL (24 groups pass). Every mode and corner meets timing (setup
-  +28.8 ps at func SS, hold +18.0 ps at FF), routing is clean, so M9's M2 marker is gone, and
-  drc is open on its 'tool:' row alone (9,222 M4.W.3 markers on the SRAM pins). It fails on
-  three pins over the 0.32 ns slew limit at SS on one scan stitch of the ring master, 98 um
-  long from an SDFHx1 (0.342 ns at worst), the row `fxm_top:electrical:slew/*` in
-  `signoff/pending`, and on the pending routing row, under which nothing failed any more and
-  which is now removed.
+- `fxm_top`: SIGNOFF FAIL (25 groups pass). Every mode and corner meets timing (setup
+  +28.8 ps at func SS, hold +18.0 ps at FF), routing is clean, and no pin is over the 0.32 ns
+  slew limit (0.2895 ns at worst). The 98 um scan stitch of the ring master that read
+  0.342 ns in M10 now has a buffer from the last ECO round. The electrical item failed only
+  on the pending slew row, under which nothing failed any more, and the row is removed. drc is
+  open on its 'tool:' row alone (9,222 M4.W.3 markers on the SRAM pins).
+  The top's `--release` run on the same build with the row removed had not ended when this
+  status was written, and is not recorded.
 - The new bench run `test=odu_stop` fails on release 1.1's RTL with 28 misses and passes on the
   change, and `make test-cm-crossing` fails there on all eight ring nodes and passes on the
   change. The top's view check fails on release 1.1's functional-only views in shift and
@@ -57,35 +57,35 @@ specification's floorplan section.
 
 ## Targets and results
 
-Figures are from run M10 (commits 0cc7264 and 75eea55) unless the row names another run.
+Figures are from run M11 (commit fc73954) unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s (bench `test=workload`, RTL and both levels' final netlists) | M10 sign-off bench and gatesim |
-| Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles, RTL and final netlists | M10 sign-off bench and gatesim |
-| Partition lane register to top output | at most 4 cycles | 4 cycles on every lane, RTL and final netlists (`FIGURE lane_to_output_cycles`, `make check-bist-netlist`) | M10 |
-| Strobe register to marker register | exactly 2 cycles | 2 cycles to all eight marker registers on the final netlist (`make check-strobe`) | M10 |
-| Shift skew between a partition's `clk` and `clk_ring` | at most 100 ps, as the partition's constraints take | at most 50.4 ps at SS (`u_part2`), all 24 partition and corner pairs passing (`make check-shift-skew`, final layout) | M10 |
-| Partition die area | at most 19,280 um2 (frozen outline) | 19,276.6 um2 | M10 |
-| Top die area | at most 251,420 um2 | 250,211 um2 | M10 |
-| Partition timing, every mode and corner | not negative | setup +13.6 ps (func SS), hold +8.3 ps (FF); shift setup +270.3 ps at SS on the scan_en budget of 3,825 ps | M10 |
-| Top timing, every mode and corner | not negative | setup +28.8 ps (func SS), hold +18.0 ps (FF, every mode) | M10 |
-| Flat timing across the hierarchy, 9 runs | not negative | 9 of 9 runs pass; worst setup +28.8 ps (func SS), worst hold +6.5 ps (func FF); every `scan_en_int` path met (setup at least +815.4 ps, hold at least +38.3 ps) | M10 |
-| SLVT share of cells | at most 32% | partition 25.85% of 32,491 cells, top 14.11% of 40,708 (`make check-slvt`) | M10 |
-| Partition size | about 26,000 cells | 29,165 synthesized, 32,491 placed and routed | M10 |
-| Top's own size | about 19,000 cells | 22,175 synthesized leaf cells, 40,708 in the final layout ([runs/top_added_cells.rst](runs/top_added_cells.rst)) | M10 |
-| Static IR drop | 3% at 1.25 times power; partition share 0.4% and top 2.0% at the workload's power | both levels at 1.25 times: func 1.26% VDD, 1.64% VSS; shift 0.28% VDD, 0.33% VSS (`make check-ir` PASS, [runs/ir_modes.rst](runs/ir_modes.rst) holds M9's record) | M10 |
-| Scan chains | 16 per partition, 24 at the top | 16 chains of 275 and 276 flops per partition and all 24 top chains shifted with load, capture and unload bursts on the final netlists, read from [runs/scan_description.json](runs/scan_description.json) (`make check-scan-partition`, `make check-scan-top`) | M10 |
-| BIST | every bank, all eight partitions | clean on the final netlists of both levels, and a stuck cell in each of the four banks reported on its own bank (`make check-bist-netlist`) | M10 |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS (28 with `--release`); top SIGNOFF FAIL on three slew pins of one scan stitch and a stale pending row, drc open on its 'tool:' row | M10 |
+| Lane throughput, slowest partition | at least 225 Gb/s | 225.0 Gb/s (bench `test=workload`, RTL and both levels' final netlists) | M11 sign-off bench and gatesim |
+| Buffer read to lane register | at most 137 cycles (D = 64) | 123 cycles, RTL and final netlists | M11 sign-off bench and gatesim |
+| Partition lane register to top output | at most 4 cycles | 4 cycles on every lane, RTL and final netlists (`FIGURE lane_to_output_cycles`, `make check-bist-netlist`) | M11 |
+| Strobe register to marker register | exactly 2 cycles | 2 cycles to all eight marker registers on the final netlist (`make check-strobe`) | M11 |
+| Shift skew between a partition's `clk` and `clk_ring` | at most 100 ps, as the partition's constraints take | at most 50.4 ps at SS (`u_part2`), all 24 partition and corner pairs passing (`make check-shift-skew`, final layout) | M11 |
+| Partition die area | at most 19,280 um2 (frozen outline) | 19,276.6 um2 | M11 |
+| Top die area | at most 251,420 um2 | 250,211 um2 | M11 |
+| Partition timing, every mode and corner | not negative | setup +13.6 ps (func SS), hold +8.3 ps (FF); shift setup +270.3 ps at SS on the scan_en budget of 3,825 ps | M11 |
+| Top timing, every mode and corner | not negative | setup +28.8 ps (func SS), hold +18.0 ps (FF, every mode) | M11 |
+| Flat timing across the hierarchy, 9 runs | not negative | 9 of 9 runs pass; worst setup +28.8 ps (func SS), worst hold +6.5 ps (func FF); every `scan_en_int` path met (setup at least +815.4 ps, hold at least +38.3 ps) | M11 |
+| SLVT share of cells | at most 32% | partition 25.85% of 32,491 cells, top 14.11% of 40,709 (`make check-slvt`) | M11 |
+| Partition size | about 26,000 cells | 29,165 synthesized, 32,491 placed and routed | M11 |
+| Top's own size | about 19,000 cells | 22,175 synthesized leaf cells, 40,709 in the final layout ([runs/top_added_cells.rst](runs/top_added_cells.rst)) | M11 |
+| Static IR drop | 3% at 1.25 times power; partition share 0.4% and top 2.0% at the workload's power | both levels at 1.25 times: func 1.26% VDD, 1.64% VSS; shift 0.28% VDD, 0.33% VSS (`make check-ir` PASS, [runs/ir_modes.rst](runs/ir_modes.rst) holds M9's record) | M11 |
+| Scan chains | 16 per partition, 24 at the top | 16 chains of 275 and 276 flops per partition and all 24 top chains shifted with load, capture and unload bursts on the final netlists, read from [runs/scan_description.json](runs/scan_description.json) (`make check-scan-partition`, `make check-scan-top`) | M11 |
+| BIST | every bank, all eight partitions | clean on the final netlists of both levels, and a stuck cell in each of the four banks reported on its own bank (`make check-bist-netlist`) | M11 |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS (28 with `--release`); top SIGNOFF FAIL on the stale slew row alone, now removed (no pin over the slew limit), drc open on its 'tool:' row | M11 |
 
 The runs are recorded in [runs/](runs/README.rst). CI (`.ci/run`) passed on a clean checkout
-of 26803a5 with an empty home folder in 10.1 minutes, and of 0cc7264 in 10.3 minutes beside
-M10's partition flow. The bench's
-coverage is 99.72% of lines and 99.04% of branches at the top (M10). In M10's sign-off the
+of b8ee3a1 with an empty home folder in 11.3 minutes, beside M11's partition flow. The bench's
+coverage is 99.72% of lines and 99.04% of branches at the top (M11). In M11's sign-off the
 partition's mutant draw catches 28 of 30 over all modules and 18 of 20 in control logic, and
-the top's 29 of 30 and 19 of 20. The six survivors are listed in
-[runs/bench_mutants.rst](runs/bench_mutants.rst).
+the top's 29 of 30 and 19 of 20. The six survivors are listed, and two of them examined, in
+[runs/bench_mutants.rst](runs/bench_mutants.rst). The bench's shift run now keeps the misses of
+the reference models that it replaces (commit b8ee3a1, after M11's sign-off bench).
 Every miss that is known stands in `signoff/pending` with its figure.
 
 ## What is needed
@@ -102,7 +102,7 @@ make test                                   # own checks: X check, test clocks, 
 signoff run signoff/fxm_top.toml --only lock,design,bench --out build/signoff_bench
 make partition-views NUM_CORES=12           # partition from RTL to GDS and hand-off views
 make top-final                              # top from RTL to GDS and hand-off views
-make signoff NUM_CORES=12 RUN_NAME=M10 SIGNOFF_RECORD=--record  # the release run: both levels, every sign-off run and own check
+make signoff NUM_CORES=12 RUN_NAME=M11 SIGNOFF_RECORD=--record  # the release run: both levels, every sign-off run and own check
 .ci/run                                     # what CI runs on every landing
 ```
 
@@ -120,8 +120,8 @@ the IR budget per mode, the top's M4.W.3 markers on the SRAM pins and the negati
 each. The command's DRC item of the top stays open as a `tool:` row in `signoff/pending`,
 because at the top it counts markers on the SRAMs' own M4 pins nested in the partition's GDS,
 and `make check-drc-sram-pins` stands in for it. `make signoff` last ran to its end from a clean
-checkout in 4 hours 13 minutes (run M9, commit 9a849ee) with every own check passing; run M10
-is recorded in [runs/make_signoff.rst](runs/make_signoff.rst).
+checkout in 4 hours 20 minutes (run M11, commit fc73954) with every own check passing, and is
+recorded in [runs/make_signoff.rst](runs/make_signoff.rst).
 
 ## Repository
 

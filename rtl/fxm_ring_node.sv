@@ -248,11 +248,13 @@ module fxm_ring_node (
   end
 
   // CM TO RING
-  // The core reset clears the request, which the ring side may take as a
-  // toggle and answer. The acknowledgement's synchronizer is therefore cleared
-  // by the ring reset alone, and after a core reset the core side loads and
-  // toggles again only once the acknowledgement equals its request, so the
-  // held word never changes while the ring side may load it.
+  // A request and acknowledge toggle pair carries the held word. Both sides of
+  // the pair are cleared by the ring reset alone (the core side through the
+  // ring reset taken to clk), so a core reset can neither make nor cut a
+  // toggle: it only stops the core side's loads and toggles while rst_n is
+  // low. The core side loads the held word only when the acknowledgement
+  // equals its request, and the ring side loads it only after that toggle has
+  // crossed, so the held word never changes while the ring side may load it.
   logic        cm_request;
   logic        cm_request_ring;
   logic        cm_ack;
@@ -263,7 +265,7 @@ module fxm_ring_node (
   assign cm_load = rst_n & ring_rst_core_n & (cm_request == cm_ack_core);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !ring_rst_core_n) begin
+    if (!ring_rst_core_n) begin
       cm_request <= 1'b0;
     end else if (cm_load) begin
       cm_request <= ~cm_request;

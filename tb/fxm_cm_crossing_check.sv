@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 module fxm_cm_crossing_check #(
-  parameter real RESET_WINDOW_NS = 100.0    // captures counted as following a core reset
+  parameter real RESET_WINDOW_NS = 100.0,   // captures counted as following a core reset
+  parameter real CLK_PERIOD_NS = 0.8889     // bound of the path from cm_hold to the ring side
 ) (
   input logic        rst_n,
   input logic        clk_ring,
@@ -51,13 +52,18 @@ module fxm_cm_crossing_check #(
   // The ring side loads cm_hold on a clk_ring edge at which the synchronized request differs
   // from cm_ack. The held word must not change after the request toggle that the load answers,
   // whatever core reset falls in between. A change on the toggle's own edge is the core's load.
+  // Whichever toggle a load answers, it must also come at least one clk period after the held
+  // word last changed.
   always @(posedge clk_ring) begin
     if (!$isunknown(cm_request_ring) && cm_request_ring !== cm_ack) begin
       fxm_tb.cm_captures++;
       if (reset_ns >= 0.0 && $realtime - reset_ns < RESET_WINDOW_NS) begin
         fxm_tb.cm_reset_captures++;
       end
-      if (hold_changed > toggled[cm_request_ring]) begin
+      if ($realtime - hold_changed < CLK_PERIOD_NS) begin
+        fxm_tb.miss($sformatf("%m: the clk_ring edge at %.3f ns loads cm_hold %0d ps after it changed, less than one clk period",
+                              $realtime, longint'(1000.0 * ($realtime - hold_changed))));
+      end else if (hold_changed > toggled[cm_request_ring]) begin
         fxm_tb.miss($sformatf("%m: cm_hold changed %0d ps before the clk_ring edge at %.3f ns that loads it, %0d ps after the request toggle that the load answers",
                               longint'(1000.0 * ($realtime - hold_changed)), $realtime,
                               longint'(1000.0 * (hold_changed - toggled[cm_request_ring]))));

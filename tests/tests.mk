@@ -11,9 +11,9 @@ XCHECK_FILES ?= $(XCHECK_RTL) $(XCHECK_MODELS) $(TEST_CELLS)
 
 CLOCKS_RTL := rtl/fxm_sync.sv rtl/fxm_reset_sync.sv rtl/fxm_clock_mux.sv rtl/fxm_test_clocks.sv
 
-.PHONY: test test-xcheck test-clocks test-cm-crossing test-negative
+.PHONY: test test-xcheck test-clocks test-cm-crossing test-cm-node test-negative
 
-test: test-xcheck test-clocks test-cm-crossing test-negative
+test: test-xcheck test-clocks test-cm-crossing test-cm-node test-negative
 
 test-xcheck:
 	$(SIMULATE) $(TESTS_BUILD)/xcheck fxm_xcheck_tb XCHECK $(XCHECK_FILES) tests/fxm_xcheck_tb.sv
@@ -30,6 +30,14 @@ CM_CROSSING_FILES := $(XCHECK_RTL) $(XCHECK_MODELS) $(TEST_CELLS) model/fxm_mode
 test-cm-crossing:
 	RUN_ARGS="+test=cm_reset +seed=13" tests/verilate.sh $(TESTS_BUILD)/cm_crossing fxm_tb BENCH $(CM_CROSSING_FILES)
 
+# One ring node alone: core resets of every length from 1 to 40 clk edges at points stepped
+# through the CM handshake, failing on any ring-side load less than one clk period after a change
+# of cm_hold, whichever toggle the load answers.
+CM_NODE_FILES := rtl/fxm_sync.sv rtl/fxm_ring_node.sv
+
+test-cm-node:
+	$(SIMULATE) $(TESTS_BUILD)/cm_node fxm_cm_node_tb CM_NODE $(CM_NODE_FILES) tests/fxm_cm_node_tb.sv
+
 # NEGATIVE TESTS
 # Each check runs on a copy of the RTL with one deliberate fault and must
 # report it (status 1). A patch that no longer applies, or a bench that cannot
@@ -42,6 +50,7 @@ NEGATIVE_RESET := $(NEGATIVE_BUILD)/reset
 NEGATIVE_ENABLE := $(NEGATIVE_BUILD)/enable
 NEGATIVE_SELECT := $(NEGATIVE_BUILD)/select
 NEGATIVE_SETTLE := $(NEGATIVE_BUILD)/settle
+NEGATIVE_CM := $(NEGATIVE_BUILD)/cm_node
 
 test-negative:
 	rm -rf $(NEGATIVE_BUILD)
@@ -120,6 +129,17 @@ test-negative:
 	  tests/fxm_clocks_tb.sv > $(NEGATIVE_RESET)/sim.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "partition resets 00001000" $(NEGATIVE_RESET)/sim.log; then \
 	  echo "test-negative: the clock check missed a partition reset repeater without its asynchronous set" >&2; \
+	  exit 1; \
+	fi
+	rm -rf $(NEGATIVE_CM) && mkdir -p $(NEGATIVE_CM)
+	cp -r rtl $(NEGATIVE_CM)/
+	patch -s -p1 -d $(NEGATIVE_CM) < tests/cases/cm_request_cleared_by_core_reset.patch
+	@status=0; \
+	$(SIMULATE) $(NEGATIVE_CM)/sim fxm_cm_node_tb CM_NODE \
+	  $(patsubst rtl/%,$(NEGATIVE_CM)/rtl/%,$(CM_NODE_FILES)) \
+	  tests/fxm_cm_node_tb.sv > $(NEGATIVE_CM)/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "loads cm_hold [0-9]* ps after it changed" $(NEGATIVE_CM)/sim.log; then \
+	  echo "test-negative: the CM node check missed a request cleared by the core reset" >&2; \
 	  exit 1; \
 	fi
 	@echo "test-negative: every check failed on its faulty copy"

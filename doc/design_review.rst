@@ -252,15 +252,18 @@ plusargs.
        a ring reset during BIST on every node with a first STATUS read. It fails on release
        1.1's RTL.
    * - FR-5
-     - A core reset of 20 to 30 cycles cleared the core side of the CM handshake and not the
-       ring side. The ring side took the cleared request as a toggle and loaded ``cm_hold``
-       while the core, which found its cleared acknowledgement equal to its request, loaded
-       it again (92 ps apart), so CM could read a mixture of two values.
+     - A core reset cleared the core side of the CM handshake and not the ring side. Where it
+       cut a toggle that the ring side had taken, the ring side answered the cut toggle and
+       loaded ``cm_hold`` while the core, which found its cleared acknowledgement equal to its
+       request, loaded it again, so CM could read a mixture of two values.
      - serious
-     - The acknowledgement's synchronizer on ``clk`` is cleared by the ring reset alone, and
-       after a core reset the core side loads and toggles only once the acknowledgement equals
-       its request.
-     - ``make test-cm-crossing`` (``test=cm_reset``): eight core resets of 20 to 40 cycles at
-       steps through the ``clk_ring`` period, with a checker in every ring node that fails
-       when ``cm_hold`` changes between a request toggle and the ring side's load of it. It
-       fails on release 1.1's RTL on all eight nodes.
+     - Both sides of the CM handshake are cleared by the ring reset alone, and a core reset
+       only stops the core side's loads and toggles (commit 5d15554).
+     - ``make test-cm-node``: one ring node under 2,880 core resets, every length from 1 to
+       40 ``clk`` edges at 72 points 0.5 ns apart after a request toggle, failing on any
+       ring-side load less than one ``clk`` period after a change of ``cm_hold``. It fails on
+       release 1.1's RTL (120 failures) and on the RTL of commit 4de0ded (33), and passes on
+       5d15554; ``make test-negative`` shows it failing on the cleared request.
+       ``make test-cm-crossing`` (``test=cm_reset``): eight core resets of 20 to 40 cycles in
+       the whole bench with a checker in every ring node; it fails on release 1.1's RTL on
+       all eight nodes.

@@ -58,7 +58,9 @@ Resets
 ``rst_core_n``, ``rst_ring_n`` and ``rst_test_n`` are asynchronous and active low. Each is
 taken into a synchronizer on its clock, which asserts at once and releases on the second edge.
 The registers behind them reset synchronously, so each clock must run while its reset is
-asserted. The shortest core reset that the bench exercises is 20 cycles (run B2).
+asserted. The shortest core reset that the bench exercises at ``rst_core_n`` is 20 cycles
+(run B2). The CM crossing of one ring node is tested alone under partition resets of every
+length from 1 to 40 ``clk`` edges (``make test-cm-node``).
 
 At power-up:
 

@@ -1097,8 +1097,8 @@ Reset of one clock domain
        changes, and by then the core side has stopped sampling it.
      - The data path, framing, the lanes, a running BIST and the active switch set. The ring
        side fills its copies of status and Cm again from the core while the ring master holds
-       ``ring_ready`` low for three ``clk_ring`` edges after the reset ends, so the first
-       read after the reset shows the core's state.
+       ``ring_ready`` low until the fifth ``clk_ring`` edge after ``rst_ring_n`` rises, so the
+       first read after the reset shows the core's state.
    * - test (``rst_test_n``)
      - The phase generator (parked, all phases low) and the retiming flops, so
        ``scan_en_int`` is low.
@@ -1112,24 +1112,23 @@ the request into ``cm_ack``. A crossing starts again as soon as the acknowledgem
 so the copy is refreshed once every round trip (at most 3 ``clk_ring`` and 3 ``clk``
 cycles) and shows a frame's Cm within two round trips (under 70 ns) of the mapper's update.
 
-A core reset clears the request and stops the core side from loading ``cm_last``. Where the
-request was high, the ring side takes the cleared request as a toggle and loads the held word
-again, which holds the last Cm that crossed or the one crossing. The acknowledgement's
-synchronizer on ``clk`` is cleared by the ring reset alone, and after the release the core
-side loads and toggles again only once the acknowledgement equals its request, so the held word
-never changes while the ring side may load it. CM thus keeps the last Cm that crossed before
-the reset:
+Both sides of the handshake, the request and acknowledgement registers and their
+synchronizers, are cleared by the ring reset alone, the core side through the ring reset's
+synchronizer on ``clk``. A core reset only stops the core side from loading ``cm_last`` and
+from toggling while the partition's reset is asserted, so it can neither make nor cut a toggle.
+The held word changes only when the acknowledgement equals the request, and so never while the
+ring side may load it. CM thus keeps the last Cm that crossed before the reset:
 
-* During the reset CM reads that Cm. A crossing under way as the reset starts may complete or
-  be lost, so a Cm that the mapper took less than one round trip before the reset may or may
-  not show.
+* During the reset CM reads that Cm. A crossing under way as the reset starts completes with
+  the held word that it started with, so a Cm that the mapper took less than one round trip
+  before the reset may or may not show.
 * The first crossing after the release loads ``cm_last`` as the reset left it, which is 0. It
   starts once the partition's reset is released, 3 ``clk`` edges after ``rst_core_n`` rises,
-  and the acknowledgement of the cleared request is back, at most 3 ``clk_ring`` and 5
-  ``clk`` cycles after the reset starts. It reaches CM within 3 ``clk_ring`` cycles more. CM
-  thus reads 0 at most 4 ``clk_ring`` cycles after ``rst_core_n`` rises, as before, once the
-  reset has lasted 4 ``clk_ring`` cycles, and at most 7 after a shorter one, the bounds of the
-  interface description. A read in between returns the kept Cm or 0.
+  and the acknowledgement of the crossing under way is back, at most one round trip after the
+  reset starts. It reaches CM within 3 ``clk_ring`` cycles more. CM thus reads 0 at most 4
+  ``clk_ring`` cycles after ``rst_core_n`` rises once the reset has lasted 4 ``clk_ring``
+  cycles, and at most 7 after a shorter one, the bounds of the interface description. A read
+  in between returns the kept Cm or 0.
 * CM then reads 0, because every frame takes Cm 0 until a ``frame_req`` finds the client
   running, and it follows the frames again from that frame on.
 
@@ -1288,45 +1287,23 @@ from the bump array.
 Changes after the freeze
 ------------------------
 
-One change to ``rtl/`` after the freeze at commit 1c3f748 was made, for three faults that runs
-and reviews of the frozen RTL showed, and both levels were built again from it. It leaves
-every port, the memories and the outlines as they were, and the RTL is frozen again at the
-commit that made it:
+The RTL was frozen at commit 1c3f748. Each change to ``rtl/`` since then leaves every port, the
+memories and the outlines as they were, and both levels were built again from it:
 
-* ``fxm_test_clocks``: ``scan_en_int`` rose on a test edge that was still a capture edge and
-  reached the scan enables about 400 ps before that edge reached their flops, so the last
-  capture edge of every window was undetermined (-384.0 ps of hold at SS on 6,479 of 6,491
-  top endpoints in run C9). ``scan_en_int`` and the clock selects now change on the falling
-  edge of ``clk_test``, the selects one test cycle after ``scan_en_int`` on the way back to
-  capture, and the generator starts one test cycle later, as `Test protocol`_ gives.
-* ``fxm_ring_node``: a core reset that started while the GID acknowledgement was crossing to
-  the ring made the ring side toggle its request twice, and the first frame after the reset
-  carried GID 0 (run B3). The core side of the handshake and the core's copy of GID are now
-  cleared by the ring reset through a two-flop synchronizer on ``clk``, and a core reset
-  leaves them alone, as `Reset of one clock domain`_ gives.
-* ``fxm_top``: the head registers of the through-chains fed ``u_part0`` straight from a
-  rising edge on the top's tree, which missed flat shift hold by 0.7 ps at FF in run M3. Each
-  now leaves through a lockup latch, as `Lockup latches`_ gives.
-
-A second change to ``rtl/``, after release 1.1 (commit 9a849ee), mends three faults of the ring
-node and the client path. It adds five flops to each partition and two to the top, so the
-outlines stand, and both levels are built again from it:
-
-* ``fxm_ring_node`` and ``fxm_gmp_mapper``: CLIENT_EN and CLIENT_TYPE crossed through separate
-  synchronizers, and the transcoder took the live type one edge after the ingress had
-  registered a unit, while ``cli_ready`` stays high for one edge after the stop. An ODU client
-  stopped by a CTRL write of 0 or by a ring reset thus sent up to two units transcoded as
-  Ethernet. The two bits now act on the core as one change, and the transcoder, Cnom and the
-  overhead's type bit take the run type (`Client running state`_).
-* ``fxm_ring_master``: the ring reset clears the nodes' ring-side copies of status and Cm,
-  which take two to three ring cycles to fill again, and node 0 could sample the first read
-  after the reset in that time (STATUS 0 while BIST ran). ``ring_ready`` now stays low for
-  three ``clk_ring`` edges after the reset (`Reset of one clock domain`_).
-* ``fxm_ring_node``: the core reset cleared the core side of the CM handshake and not the ring
-  side, so after a core reset of 20 to 40 ``clk`` cycles the core loaded ``cm_hold`` again
-  while the ring side was loading it (92 ps apart in simulation), and CM could read a mixture
-  of two values. The acknowledgement's synchronizer is now cleared by the ring reset alone, and
-  the core side waits for it after a core reset.
+* 8e7fcd9, ``fxm_test_clocks``: ``scan_en_int`` and the clock selects change on the falling
+  edge of ``clk_test`` (`Test protocol`_).
+* 8e7fcd9, ``fxm_ring_node``: the core side of the GID handshake and the core's copy of GID
+  are cleared by the ring reset alone (`Reset of one clock domain`_).
+* 59e010c, ``fxm_top``: each through-chain head register leaves through a lockup latch
+  (`Lockup latches`_).
+* 4de0ded, ``fxm_ring_node`` and ``fxm_gmp_mapper``: CLIENT_EN and CLIENT_TYPE act on the
+  core as one change, and the transcoder, Cnom and the overhead's type bit take the run type
+  (`Client running state`_).
+* 4de0ded, ``fxm_ring_master``: ``ring_ready`` stays low after a ring reset while the
+  ring-side copies of status and Cm fill again (`Reset of one clock domain`_).
+* 4de0ded and 5d15554, ``fxm_ring_node``: both sides of the CM handshake are cleared by the
+  ring reset alone, and a core reset only stops the core side's loads and toggles (`Reset of
+  one clock domain`_, the paragraphs on CM).
 
 Outlines at RTL freeze
 ----------------------

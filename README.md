@@ -24,8 +24,9 @@ each mode, the partition's scan_en budget). Both levels were built once from the
 by run M11 ([runs/make_signoff.rst](runs/make_signoff.rst)): `make signoff` on a clean clone
 of commit fc73954 from 14:10 UTC on 2026-12-24, which ran to its end in 4 hours 20 minutes
 with every own check passing and exited with status 2 on the top's verdict alone. The top
-failed only on a pending row that no longer had anything under it, so no clean `make signoff`
-has yet run to its end on the current commit.
+failed only on a pending row that no longer had anything under it. Commit 5d15554 then changed
+the ring node's CM handshake again (design review FR-5), so M11's layouts are not of the
+current RTL, and no `make signoff` has yet run to its end on it.
 
 - `fxm_partition`: **SIGNOFF PASS** (27 groups; 28 with `--release`). Setup +13.6 ps (func,
   SS), hold +8.3 ps (FF), 34.31 mW, die 19,276.6 um2.
@@ -51,8 +52,8 @@ The RTL was frozen at commit 1c3f748 and changed once after it, at commit 59e010
 (specification, Changes after the freeze): `scan_en_int` and the clock selects change on the
 falling test edge, the core side of the GID handshake is cleared by the ring reset only, and
 each through-chain head register leaves through a lockup latch. Release 1.0 is built from that
-RTL. A second change after release 1.1, at commit 4de0ded, mends design review FR-3 to FR-5
-(specification, Changes after the freeze), and M10 is built from it. The outlines of both levels are derived from the frozen synthesis (runs F1 and F2) in the
+RTL. A second change after release 1.1, at commits 4de0ded and 5d15554, mends design review FR-3
+to FR-5 (specification, Changes after the freeze); M10 and M11 are built from 4de0ded. The outlines of both levels are derived from the frozen synthesis (runs F1 and F2) in the
 specification's floorplan section.
 
 ## Targets and results
@@ -112,8 +113,10 @@ paths hold, a directed test of the phase generator and clock muxes (design revie
 the second review's first case), and shows each of them failing on a deliberately broken
 copy of the RTL. It also runs the bench's core-reset run `test=cm_reset` in Verilator with a
 checker bound into every ring node, which fails when the held Cm changes while the ring side
-may load it (design review FR-5; the bench that sign-off runs may not reach inside the
-design). `make signoff` collects the verdict of every sign-off run and own check in
+may load it, and a test of one ring node under core resets of every length from 1 to 40
+`clk` edges that fails on any ring-side load less than one `clk` period after the held Cm
+changed (`make test-cm-node`; design review FR-5; the bench that sign-off runs may not reach
+inside the design). `make signoff` collects the verdict of every sign-off run and own check in
 `build/signoff/verdicts.txt`; its own checks are the floorplan checks of both levels, the
 scan shift simulations of both levels, flat timing in sta, the SLVT share, the strobe path,
 the IR budget per mode, the top's M4.W.3 markers on the SRAM pins and the negative cases of

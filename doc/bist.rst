@@ -226,7 +226,7 @@ All eight partitions
 
 The ring has no broadcast. Node 8 is the top's own registers and nodes 9 to 15 answer with an
 error, so each partition is started by a write of its own, and the host has one request
-outstanding at a time. We run all eight as follows:
+outstanding at a time. All eight are run as follows:
 
 #. Write 0 to CTRL of every partition whose client is enabled. The client stops at once, and
    the write reaches the core ahead of the start that follows it.
@@ -296,7 +296,7 @@ Checks
 The bench and the mutants ran on the RTL before the changes after the freeze, which left
 ``fxm_mbist`` as it was.
 
-We run BIST on the final netlists with ``make check-bist-netlist``. Both levels are simulated
+BIST runs on the final netlists with ``make check-bist-netlist``. Both levels are simulated
 together in Verilator, with the partition's netlist in all eight instances, the kit's cell
 models and the bench's SRAM model. The check stops running clients and starts all eight
 partitions as above, then repeats the starts four times with one of the bench's stuck cells in

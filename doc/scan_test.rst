@@ -187,7 +187,7 @@ at SS on run T16's placement and 362.2 ps at SS on run M6's final layout (``make
    * - first capture edge
      - P + 2 = S + 4N + 7
 
-We raise ``scan_en`` just after the rising edge one cycle before S, and lower it just after the
+``scan_en`` rises just after the rising edge one cycle before S, and falls just after the
 rising edge one cycle before S + 4N, the rise of phase 0 in the last shift. That edge lies in the middle
 of the window that gives exactly N shifts.
 

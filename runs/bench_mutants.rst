@@ -525,15 +525,15 @@ other cycles. A probe against an unmutated shadow of the pipeline found no cycle
 gearbox input differed outside BIST. During BIST the bank data reaches the gearbox for 1,132 to
 1,173 cycles, but the lane is idle then, the 356-bit gearbox drains in four words, and the lane
 rejoins only at a restart, which drops what is left. A scratch run with core resets of 1, 2, 3
-and 40 cycles inside a BIST passed too. We found no legal stimulus that shows the change at
-the ports, and we take it as equivalent.
+and 40 cycles inside a BIST passed too. No legal stimulus was found that shows the change at
+the ports, and it is taken as equivalent.
 
 Top 96 inverts the hold arm of ``gid_request`` in ``u_part5``, so the request toggles on every
 ``clk_ring`` edge. The acknowledgement returns two ring edges later, the hold word is loaded on
 every edge, and the core copy follows the GID register about 12 ns after a write, against 12
 to 33 ns unmutated. The specification gives no latency for this crossing, and the bench allows
 40 cycles, so the change is not visible at the ports. Only a checker bound inside the ring node,
-which sign-off's flattened netlist can't carry, would see it. We take it as equivalent in
+which sign-off's flattened netlist can't carry, would see it. It is taken as equivalent in
 simulation.
 
 The same probe showed that a core copy of GID held at 0 in ``u_part5`` fails 11 of the 12 bench

@@ -6,7 +6,7 @@ The specification holds the static drop on each rail to 3% of the supply at 1.25
 mode's power. The drops of the partition and the top add, so the partition has 0.5% of it and
 the top 2.5%, which at the workload's own power are limits of 0.4% and 2.0%. This record gives
 the drop of the release run (M6, commit 2db12cb) in func and shift for each level and for both together, the loads
-we weighed for each mode, and where the drop of each rail peaks.
+weighed for each mode, and where the drop of each rail peaks.
 
 The figures come from ``make power-signoff`` and ``make check-ir`` (``tests/power.mk``), all at
 SS (0.63 V, 100 C). The maps come from ``make ir-maps``, which runs ``tests/ir_map.py`` on each
@@ -66,7 +66,7 @@ on the final netlist, with the worst of them kept. This is the procedure of *Eff
 of Power Delivery Integrity for Power Gating* (Section 2.4, Overview of the Proposed Checking
 Methodology, and Section 3.1, Worst Case Validation), which simulates only the top-ranked
 operating configurations. Its Section 5.1 (Stable Mode Checking) notes that configurations with
-close estimates cannot be ranked reliably by the estimate, which is the case for our functional
+close estimates cannot be ranked reliably by the estimate, which is the case for the design's functional
 candidates. The reason to solve more than the highest-power run is given by *Interconnect-Power
 Dissipation in a Microprocessor* (section Power Breakdown by Net Types): clock and local nets
 carry most of the switching power. The drop therefore follows where clock buffers and busy
@@ -311,10 +311,10 @@ share.
 Scratch run S1
 ==============
 
-Before the release run, we ran the partition's func power and drop on its final database of
+Before the release run, the partition's func power and drop ran on its final database of
 19:32 (sha1 e77760b81f06, commit 202af74 with the ECO route's change in the working tree)
 with ``signoff run signoff/fxm_partition.toml --only power,ir -j 3`` into a scratch folder,
-and ``tests/ir_map.py`` on its voltage files. It is not the release run, and its maps are not committed. Power took
+and ``tests/ir_map.py`` read its voltage files. It is not the release run, and its maps are not committed. Power took
 425 s and the drop 562 s.
 
 .. list-table::

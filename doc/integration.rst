@@ -401,14 +401,10 @@ adding any.
 Open items
 ==========
 
-Every known miss stands as a row of the sign-off's list of open items, with its figure. The
-release run M6 (commit 2db12cb) was the first to run every check on the RTL and constraints
-changed after the freeze (*Changes after the freeze*). The RTL change closed
-``scan_en_int_paths`` and ``gid_core_reset``: every ``scan_en_int`` path meets in shift and
-capture at both levels and flat, and ``test=reset_core_gid`` passes. Release run M9 (commit
-9a849ee) passed all 18 own checks, which closed ``flat_timing`` (9 of 9 runs, func SS
-+33.7 ps), ``shift_skew`` (at most 47.6 ps at SS) and M6's M5 markers of ``fxm_top:routing``
-and ``fxm_top:drc:rule/M5.S.2``; its figures are in every row below.
+Every known miss stands as a row of the sign-off's list of open items, with its figure. Run M12
+(commit 732d597) built both levels from the RTL of *Changes after the freeze*, and its
+``make signoff`` ran to its end with all 19 own checks passing and exit status 0: the partition
+is SIGNOFF PASS and the top SIGNOFF OPEN on its 'tool:' row alone. The rows that stay open:
 
 .. list-table::
    :header-rows: 1
@@ -418,32 +414,20 @@ and ``fxm_top:drc:rule/M5.S.2``; its figures are in every row below.
      - Open item
      - Figure
      - Run
-   * - ``fxm_top:routing``
-     - Detailed routing left one M2 spacing marker of the ring reset net of ``u_part0`` to
-       ``u_part3``, a jog between M3 tracks beside ``u_part3``'s east edge, which no ECO round
-       touches. Blockage strips on M2 and M3, or on M2 alone, beside the partitions made
-       routing worse (runs S6, S7); the fix is still to be found.
-     - 1 Metal Spacing at (183.445, 443.961) um
-     - M9, S6, S7
    * - ``fxm_top:drc:rule/M4.W.3``
      - A 'tool:' row. The sign-off DRC of the top counts M4.W.3 markers on the SRAMs' own M4
        pins nested in the partition, and ``make check-drc-sram-pins`` stands in for it.
      - 9,422 markers, every one on an SRAM M4 pin
-     - M9
-   * - ``make_signoff``
-     - ``make signoff`` ran to its end from a clean checkout and exits with status 2 on the
-       top's verdict (drc failed on the stale M5.S.2 row, now removed; routing open).
-     - 18 of 18 own checks pass
-     - M9
+     - M12
    * - ``scan_en_window``
      - The tester must change ``scan_en`` within 600 ps after a rising edge of ``clk_test``,
        and the path from the port into its synchronizer is not timed by sign-off.
-     - 361.8 ps at SS on the final layout (``make scan-en-path``; 470 ps on T16's placement)
-     - M9
+     - 381.2 ps at SS on the final layout (``make scan-en-path``; 470 ps on T16's placement)
+     - M12
    * - ``mutant_survivors``
      - Seven survivors of the two draws have no test, with the reasons in the bench record.
      - partition 28 of 30, top 29 of 30
-     - M9
+     - M12
 
 Hand-off views
 ==============

@@ -600,6 +600,16 @@ run used.
      - 0 after detailed routing
      - 250,211
      - `make_signoff`_
+   * - M12
+     - both
+     - make signoff on a clean clone of commit 732d597, with the ring node's CM handshake cleared by the ring reset alone (commit 5d15554): ran to its end with exit status 0 and all 19 own checks passing; partition SIGNOFF PASS (28 with --release), top SIGNOFF OPEN on the drc tool row alone (routing clean, no pin over the slew limit)
+     - +21.8 (partition), +17.1 (top)
+     - 0
+     - +9.8 (partition), +18.0 (top)
+     - 0
+     - 0 after detailed routing
+     - 250,211
+     - `make_signoff`_
 
 .. _partition_place: partition_place.rst
 .. _partition_route: partition_route.rst

@@ -548,3 +548,24 @@ M11's sign-off (commit fc73954, the RTL and bench of M10) drew the same mutants,
 results: partition 28 of 30 and 18 of 20 (survivors 30, 32, 91 and 96), top 29 of 30 and 19 of
 20 (survivors 14 and 96). Coverage was 99.64% of lines and 99.14% of branches in the partition,
 99.72% and 99.04% at the top.
+
+Draws of M12
+============
+
+M12's sign-off (commit 732d597, the CM handshake of commit 5d15554) drew the partition's mutants
+as in M11, with the same results: 28 of 30 and 18 of 20 (survivors 30, 32, 91 and 96). The top's
+draw changed with the RTL and caught 29 of 30 and 18 of 20, with survivors 14, 95 and 109. Top
+95 is M11's top 96 (the hold arm of ``u_part5``'s GID request inverted) under its new number.
+Coverage was 99.64% of lines and 99.14% of branches in the partition, 99.72% and 99.04% at the
+top.
+
+Top 109 inverts ``gid_ack`` at the input of the first stage of ``u_part0``'s GID acknowledgement
+synchronizer, so the ring side sees the inverse of the core's acknowledgement. The ring side then
+toggles its request and loads the hold word whenever the core has not yet answered the last
+toggle, on some edges one after the other, and the core still takes the hold word two to three
+``clk`` edges after each toggle that it sees, at least one ``clk_ring`` cycle before the word
+changes again. GID thus reaches the core as before, with a crossing latency that the
+specification leaves free. The change was written again by hand in a scratch copy of the RTL, in
+all eight ring nodes (``.d (~gid_ack)`` on ``u_gid_ack_sync``), and the bench ran all 12 entries
+in Verilator: all 12 passed, ``test=reset_core_gid`` among them. No legal stimulus was found
+that shows it at the ports, and it is taken as equivalent in simulation, as top 95 is.

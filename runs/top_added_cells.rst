@@ -2,9 +2,9 @@
 Cells added at the top
 ======================
 
-Written by flow/scripts/added_cells.py from ``build/top``, run M11.
+Written by flow/scripts/added_cells.py from ``build/top``, run M12.
 
-The final layout (``build/top/6_final.def``) holds 381,276 instances. 22,174 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 359,094 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
+The final layout (``build/top/6_final.def``) holds 379,806 instances. 22,174 of them are leaf cells of the synthesized netlist (``build/top/1_synth.v``, flattened from ``fxm_top``), 8 are the partitions ``u_part0`` to ``u_part7``, and the other 357,624 were added by the flow. A name is compared with the DEF's escapes removed. Each added cell is given a cause by its name below, and taps, end caps and fill also by their masters. Areas are the cells' LEF sizes.
 
 1 synthesized cell is not in the final layout: ``_65_``.
 
@@ -38,10 +38,10 @@ The final layout (``build/top/6_final.def``) holds 381,276 instances. 22,174 of 
      - ``port_delay_<round>_<n>``, eco_fixes.tcl
      - 0 (``5_eco_func_slow.log``, one line each)
    * - Electrical repair buffers
-     - 4,949
+     - 4,948
      - 1,562.8
      - ``wire``, ``load_slew``, ``max_cap``, ``max_length``, ``fanout`` and a number, named by repair_design
-     - 4,949 (RSZ-0038 in ``cts.log``, ``global_route.log``, ``5_eco_func_slow.log``)
+     - 4,948 (RSZ-0038 in ``cts.log``, ``global_route.log``, ``5_eco_func_slow.log``)
    * - Scan-enable tree
      - 288
      - 31.0
@@ -83,10 +83,10 @@ The final layout (``build/top/6_final.def``) holds 381,276 instances. 22,174 of 
      - ``test_clock_registers``, eco_fixes.tcl, with the number that insert_buffer appends
      - 1 for 15 registers (``5_eco_func_slow.log``)
    * - Hold buffers
-     - 8,365
-     - 609.8
+     - 7,546
+     - 550.1
      - ``hold<n>``, named by repair_timing -hold
-     - 7,928 by RSZ-0032, at least 8,345 by the repair tables (stages below)
+     - 7,530 by RSZ-0032, at least 7,542 by the repair tables (stages below)
    * - Setup repair buffers and clones
      - 0
      - 0.0
@@ -98,8 +98,8 @@ The final layout (``build/top/6_final.def``) holds 381,276 instances. 22,174 of 
      - no rule above; examples: ``eco_slew_1``
      - not logged
    * - All added logic
-     - 18,535
-     - 2,732.6
+     - 17,715
+     - 2,672.8
      -
      -
 
@@ -125,13 +125,13 @@ Taps, end caps and fill are not logic and are counted apart.
      - ``PHY_EDGE_ROW_*`` on a TAPCELL master, tapcell (floorplan)
      - not logged
    * - Decap fill
-     - 272,003
-     - 80,331.6
+     - 272,110
+     - 80,411.5
      - ``FILLER_*`` on a DECAP master, filler_placement (final)
      - not logged
    * - Filler cells
-     - 48,948
-     - 1,140.0
+     - 48,191
+     - 1,119.8
      - ``FILLER_*`` on a FILLER master, filler_placement (final)
      - not logged
 
@@ -155,8 +155,8 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - slow and fast
      - ``cts_repair.log``
-     - 6,270
-     - 6,673
+     - 5,658
+     - 5,860
      - none
    * - mode hold
      - shift
@@ -169,15 +169,15 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - capture
      - slow and fast
      - ``hold_capture.log``
-     - 905
-     - 905
+     - 696
+     - 696
      - none
    * - mode hold
      - func
      - slow and fast
      - ``hold_func.log``
-     - 2
-     - 2
+     - 0
+     - 0
      - none
    * - first ECO round
      - func
@@ -190,23 +190,23 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - fast
      - ``5_eco_func_fast.log``
-     - 120
-     - 3
-     - 1 restart, at least 108 buffers before it
+     - 128
+     - 114
+     - 1 restart, at least 12 buffers before it
    * - first ECO round
      - shift
      - fast
      - ``5_eco_shift_fast.log``
+     - 10
      - 11
-     - 0
-     - 1 restart, at least 10 buffers before it
+     - none
    * - first ECO round
      - capture
      - fast
      - ``5_eco_capture_fast.log``
-     - 310
-     - 4
-     - 1 restart, at least 299 buffers before it
+     - 505
+     - 505
+     - none
    * - first ECO round
      - func
      - slow
@@ -225,21 +225,21 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - func
      - fast
      - ``5_eco_last_func_fast.log``
-     - 5
-     - 0
+     - 3
+     - 3
      - none
    * - last ECO round
      - shift
      - fast
      - ``5_eco_last_shift_fast.log``
-     - 1
+     - 0
      - 0
      - none
    * - last ECO round
      - capture
      - fast
      - ``5_eco_last_edits.log``
-     - 1
+     - 0
      - 0
      - none
    * - All stages
@@ -247,8 +247,8 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      -
      -
      -
-     - 7,928
-     - at least 8,345 in all
+     - 7,530
+     - at least 7,542 in all
 
 .. list-table::
    :header-rows: 1
@@ -258,16 +258,16 @@ Each stage's count is read from its RSZ-0032 line, or is 0 where RSZ-0033 report
      - RSZ-0032
      - With the restarts
    * - func
-     - 6,678
-     - 6,786
+     - 5,977
+     - 5,989
    * - shift
-     - 341
-     - 351
+     - 352
+     - 352
    * - capture
-     - 909
-     - 1,208
+     - 1,201
+     - 1,201
 
-The final layout holds 8,365 ``hold*`` cells, 437 more than the sum of the RSZ-0032 lines and 20 more than the lower bound from the tables. Setup repair removed 0 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
+The final layout holds 7,546 ``hold*`` cells, 16 more than the sum of the RSZ-0032 lines and 4 more than the lower bound from the tables. Setup repair removed 0 buffers in these stages, of kinds that its log does not give. The layout gives no stage or mode for a hold buffer, only the total.
 
 Cells changed in place
 ======================
@@ -282,7 +282,7 @@ These keep their names and add no cells.
      - Cells
      - Source
    * - Resized by electrical repair
-     - 1,751
+     - 1,749
      - final rows of the repair_design tables (RSZ-0039)
    * - Resized or moved to a faster flavour by setup repair
      - 6

@@ -33,8 +33,8 @@ check passing and exited with status 0. Later commits change records and documen
   (setup +17.1 ps at func SS, hold +18.0 ps at FF), routing is clean, and no pin is over the
   0.32 ns slew limit (0.2836 ns at worst). drc is open on its 'tool:' row alone (9,422 M4.W.3
   markers, all on the SRAMs' own M4 pins, which `make check-drc-sram-pins` checks in its
-  place). The top's `--release` run on the same build had not ended when this status was
-  written, and is not recorded.
+  place). The top's `--release` run on the same build passed 27 groups and failed drc alone,
+  since the release bars leave its 'tool:' row no room to stay open.
 - `make test-cm-node` fails on release 1.1's RTL (120 failures) and on the RTL before commit
   5d15554 (33), and passes on it. The bench run `test=odu_stop` fails on release 1.1's RTL with
   28 misses and passes on the change, and `make test-cm-crossing` fails there on all eight ring
